@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by readers who had only the requirements and the plan. A second reading of the
+plan added cases 21 to 25. Each row gives the failing case, its severity, the fix now in the specification, and the bench run
+(``+test=NAME``) or sign-off run that covers it. A row whose cover has not run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 33 30 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Request and acknowledge toggles fall out of step when only one side resets, so the last write repeats or a phantom
+       access runs.
+     - Four-phase handshake on levels, a Gray-coded state from ``clk``, each side waits for the other at rest after its reset,
+       request registers not reset by ``hresetn``.
+     - ``rst_clk``, ``rst_ahb``
+   * - R2
+     - serious
+     - A synchronized ``hresetn`` ignores a transfer in the first cycle after release and answers OKAY.
+     - ``hresetn`` is used directly as the ``hclk`` synchronous reset. A transfer after release is held with wait states.
+     - ``rst_ahb``
+   * - R3
+     - serious
+     - A ``trst_n`` synchronized on ``tck`` does nothing with ``tck`` stopped and shifts the TAP by two edges.
+     - TAP state, instruction register and BIST toggles have asynchronous reset. A BIST starts only on a new update.
+     - ``rst_tap``
+   * - R4
+     - serious
+     - ``tbase_sync`` with entries outstanding gives latencies near 2**32 and wrong ages.
+     - Epoch tag on entries and skew slots. A cross-epoch pair is a drop and an orphan, never a latency.
+     - ``wraps``. A sync on the natural wrap needs 2**27 cycles and is not in the bench.
+   * - R5
+     - serious
+     - BIST takes the macros while the sweeper, readout and queued events still use them.
+     - Drain first, stop the sweeper, readout ERROR, switch, then clear.
+     - ``bist``
+   * - R6
+     - serious
+     - Readout between an update's read and write returns the count one low.
+     - Readout forwards the words in flight.
+     - ``hazards``
+   * - R7
+     - serious
+     - A receive reaches its bank before its own transmit after a 15-cycle merge wait.
+     - Minimum loopback of 32 cycles in the specification.
+     - ``loopback32``
+   * - R8
+     - serious
+     - Bump feed points on the wrong rail, or pads with no strap of their own rail.
+     - M9 straps alternate at a pitch well under the 16 um pad. Feed points are the own rail's strap points under each pad.
+     - Not run yet: the feed-point script and the drop analysis come with the routed layout.
+   * - R9
+     - serious
+     - The 9 ns TAP budget kept in the scan modes makes ``tdo`` miss by 4 ns.
+     - Scan modes give every port the tester's 2 ns.
+     - Scan-mode constraints. Sign-off timing in the scan modes has not run yet.
+   * - R10
+     - serious
+     - A 360 ps output budget from register to pin leaves no room for insertion delay.
+     - Budgets count from the mean clock arrival, and port registers stay within 30 ps of it.
+     - Constraints use the mean arrival. Clock skew at the port registers is checked after the tree is built.
+   * - R11
+     - minor
+     - ``rst_n`` during BIST leaves no record of the abort, and a start level restarts BIST.
+     - MBIST_STATUS shows aborted. A start needs a new TAP update.
+     - ``rst_clk``
+   * - R12
+     - minor
+     - The first marker after reset with phase 65 to 127 is taken as a wrap.
+     - The first marker after ``rst_n`` loads its phase with no wrap test.
+     - ``wraps``
+   * - R13
+     - minor
+     - A folded bucket index puts close sequence numbers in one bucket and halves the capacity.
+     - Bucket index is lane bit 3 over ``seq[6:0]``. The in-flight limit is stated.
+     - ``hazards``
+   * - R14
+     - minor
+     - The BIST mux inside the histogram loop, and a loop budget without OCV on the read.
+     - BIST and clear data enter the loop's last mux. The budget counts 252 ps.
+     - Placed timing of the loop, in the runs record.
+   * - R15
+     - minor
+     - A 40 ps early macro clock does not cover 50 ps of hold plus uncertainty at the fast corner.
+     - Offset sized at the fast corner with room for hold cells in the pair channels.
+     - Not run yet: comes with the clock tree.
+   * - R16
+     - minor
+     - At 50,000 instances the middle channel is about 18 um before halos.
+     - Channel or abutting columns decided at the first placement.
+     - First placement record in the runs folder.
+   * - 21
+     - serious
+     - Skipping the wrap test after a time-base jump leaves a lane one UI low for good (phase 126, jump, phase 1).
+     - The lane keeps its phase and wrap count across jumps. Only the first marker after ``rst_n`` skips the test.
+     - ``wraps``
+   * - 22
+     - serious
+     - After ``hresetn``, a new access takes the acknowledge of an access that the ``clk`` side was still finishing.
+     - The ``clk`` side shows BUSY in its Gray-coded state, and the ``hclk`` side starts only from IDLE.
+     - ``rst_ahb``
+   * - 23
+     - serious
+     - ``rst_n`` clears the BIST fail bits while done is still seen in ``tck``, so a failing die reads as passing. An AHB read
+       acknowledged just before ``rst_n`` returns 0.
+     - Fail bits read 1 after ``rst_n`` and ``trst_n`` until a BIST completes. The read data register is not reset.
+     - ``rst_clk``
+   * - 24
+     - serious
+     - Case analysis holds the BIST select in both at-speed modes, so its switch to 14 macros is never timed.
+     - The ``mbist`` mode leaves the select free. Each wrapper registers its own copy.
+     - ``mbist`` mode constraints. Sign-off timing in that mode has not run yet.
+   * - 25
+     - serious
+     - At 256 markers in flight, a transmit can evict its bucket's oldest entry before that entry's receive leaves the merge,
+       so a lane loses every marker.
+     - The specification allows 255 markers in flight.
+     - ``hazards``

@@ -1,0 +1,337 @@
+paduasoy-LSA specification
+==========================
+
+paduasoy-LSA measures loopback latency and lane-to-lane skew for one 16-lane pin-electronics group of a SerDes production-test
+chip. Each lane's PCS reports a marker event when it transmits a marker and again when it receives it. The block timestamps both,
+pairs them in hashed match tables, gives the latency of every pair on a result stream, and bins latency and skew into histograms
+that you read over AHB-Lite. A TAP starts the memory BIST, and every functional flop is on one of 24 scan chains. The chip holds
+four copies, so nothing in the block depends on its copy number.
+
+What is seen at the ports and registers, with every rule that verification needs, is in the Interface page. This page gives the
+structure behind it. The floorplan, power grid and clock trees are derived in the Physical design page.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - Module
+     - Count
+     - Job
+   * - ``lsa_time_base``
+     - 1
+     - 27-bit time base, epoch counter, copies for the lane strip
+   * - ``lsa_rx_stamp``
+     - 16
+     - receive capture at the pins, phase unwrap, timestamp, reorder test, holding register
+   * - ``lsa_tx_stamp``
+     - 16
+     - transmit capture at the pins, timestamp, holding register
+   * - ``lsa_merge``
+     - 2
+     - round-robin pick of one event a cycle over the lanes' holding registers, one for each direction
+   * - ``lsa_match_bank``
+     - 8
+     - event queues, bucket read-modify-write with forwarding, eviction, sweeper
+   * - ``lsa_result``
+     - 1
+     - round-robin over the banks, east output registers, fail flags, latency bins
+   * - ``lsa_skew``
+     - 1
+     - skew table and skew bins
+   * - ``lsa_hist``
+     - 6
+     - histogram read-modify-write with merge of words in flight, readout
+   * - ``lsa_regs``
+     - 1
+     - registers, lane counters, access decode on the ``clk`` side
+   * - ``lsa_ahb``
+     - 1
+     - AHB-Lite slave and the request and acknowledge handshake to ``clk``
+   * - ``lsa_tap``
+     - 1
+     - IEEE 1149.1 controller, instruction and data registers
+   * - ``lsa_mbist``
+     - 1
+     - run state (drain, BIST, clear) and the March C- sequencer
+   * - ``lsa_sram_256x128``, ``lsa_sram_64x256``
+     - 12, 2
+     - macro with its input registers, BIST input mux and read comparator
+   * - ``lsa_clock_gate``, ``lsa_sync``
+     - many
+     - ICG cell with its test enable, two-flop synchronizer
+
+Lane ``l`` is served by match bank ``l mod 8``, by latency histogram ``l mod 4`` in field ``l / 4``, and by skew histogram
+``l mod 2`` in field ``l / 2``. This spreads 12 to 16 lanes evenly over the macros. A bank then carries two lanes' markers at
+most, whatever their sequence numbers are, so no pattern of sequence numbers can overload one bank.
+
+Receive path
+------------
+
+A receive marker sampled at the west pins on edge 1 drives the east result port from edge 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Edge
+     - Register
+     - Notes
+   * - 1
+     - lane capture
+     - beside the west pins
+   * - 2
+     - timestamp and holding register
+     - phase unwrap, 32-bit timestamp
+   * - 3
+     - merged receive event
+     - round-robin pick over the 16 holding registers
+   * - 4
+     - macro input register in the wrapper
+     - bucket address, with the bank's queue bypassed when empty
+   * - 5
+     - macro read
+     - 218 ps read, typical view only
+   * - 6
+     - matching entry
+     - both compares, with the words in flight forwarded
+   * - 7
+     - latency
+     - 32-bit subtract
+   * - 8
+     - result merge
+     - round-robin pick over the 8 banks
+   * - 9
+     - result output register
+     - beside the east pins
+
+The transmit path is the same up to the bank, where the entry is written back instead of compared.
+
+Memories and word layouts
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 8 50
+
+   * - Use
+     - Macro
+     - Count
+     - Word
+   * - match banks
+     - ``fakeram_256x128``
+     - 8
+     - two entries of 64 bits, entry 0 in bits [63:0]
+   * - latency histograms
+     - ``fakeram_256x128``
+     - 4
+     - four 32-bit counts, field ``f`` in bits [32f+31:32f], address = bin
+   * - skew histograms
+     - ``fakeram7_64x256``
+     - 2
+     - eight 32-bit counts, field ``f`` in bits [32f+31:32f], address = bin
+
+A match bank's address is the bucket index, lane bit 3 over sequence number bits [6:0]. An entry holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [63]
+     - valid
+   * - [62:61]
+     - epoch
+   * - [60:57]
+     - lane
+   * - [56:41]
+     - sequence number
+   * - [40:32]
+     - zero
+   * - [31:0]
+     - transmit timestamp in UI. Bits [31:5] are the time base of the capture cycle, from which the sweeper takes the age.
+
+Both macros have one port (``ce_in``, ``we_in``, ``addr_in``, ``wd_in``, ``rd_out``), no write mask, and give read data in the
+cycle after the read. The read data is not defined in a cycle without a read. A write returns the old word, which the design never
+uses. The kit ships no model for ``fakeram7_64x256``, so the project keeps one with the same behaviour.
+
+Every macro input comes from a register in its wrapper, and the BIST mux sits ahead of those registers. Each wrapper keeps a
+local copy of the BIST select, so the select's long wires end in 14 registers rather than in some 3,000 mux inputs.
+
+Match bank
+~~~~~~~~~~
+
+A bank takes receive events before transmit events before the sweeper, each into a four-deep queue. Each operation reads its
+bucket and writes it back. The port is shared, so an operation takes two port cycles. An operation on a bucket whose write-back is
+still in flight takes the bucket from the pipeline, not from the macro. A drop or a latency goes to a small result queue, and the
+sweeper runs only while that queue has room, so a burst of drops never blocks an event. At 16 lanes a bank sees at most 4 events in
+32 cycles, which take 8 of its 32 port cycles.
+
+Histogram
+~~~~~~~~~
+
+An update reads the word of its bin, adds one to the lane's field with saturation, and writes the word back. The loop runs from
+the macro's read data through the adder to the write-data register. An update to a word still in flight is merged into that word,
+so two updates to one bin in consecutive cycles never stall. Readout takes a free read cycle and forwards the words in flight in
+the same way. The BIST and clear data enter the loop's last mux, so the loop has one mux level after the adder.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 0.941 ns
+     - the whole data path, registers, BIST sequencer
+   * - ``hclk``
+     - 2.5 ns
+     - AHB slave
+   * - ``tck``
+     - 20 ns
+     - TAP controller, instruction and data registers
+
+The three clocks are asynchronous to each other. Flops have synchronous reset, because ASAP7's scan flops have no asynchronous
+reset. ``rst_n`` enters a two-flop synchronizer on ``clk``. In scan mode the synchronizer is bypassed, so that the tester controls
+the reset directly. ``hresetn`` is released on an ``hclk`` edge, as AHB requires, so the ``hclk`` flops use it directly and only
+its copy into ``clk`` is synchronized. ``trst_n`` is asynchronous, as IEEE 1149.1 requires. The TAP state, instruction register
+and BIST request toggles are non-scan flops with asynchronous reset. They are kept out of the scan chains, because ASAP7 has no
+scan flop with an asynchronous reset.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - AHB request level
+     - hclk to clk
+     - two-flop synchronizer
+   * - AHB address, write data, direction
+     - hclk to clk
+     - held stable while the request is high, sampled after it is synchronized
+   * - handshake state (3-bit Gray code)
+     - clk to hclk
+     - two-flop synchronizer on each bit
+   * - AHB read data
+     - clk to hclk
+     - held stable while the state shows acknowledge
+   * - BIST start and stop toggles
+     - tck to clk
+     - two-flop synchronizer
+   * - ``trst_n``
+     - to clk
+     - two-flop synchronizer
+   * - BIST busy, done, aborted
+     - clk to tck
+     - two-flop synchronizer
+   * - BIST fail bits
+     - clk to tck
+     - held stable once done is synchronized
+
+There are no multicycle paths.
+
+AHB handshake
+~~~~~~~~~~~~~
+
+The AHB slave and the ``clk`` side exchange each access by a four-phase handshake on levels. The ``hclk`` side raises a request
+level. The ``clk`` side sends its state as one Gray-coded word, so the ``hclk`` side can never see ready and acknowledge out of
+order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 75
+
+   * - State
+     - Code
+     - Meaning
+   * - NOT_READY
+     - 000
+     - ``clk`` domain in reset or in its first clear
+   * - IDLE
+     - 001
+     - ready, waiting for a request
+   * - BUSY
+     - 011
+     - access in progress
+   * - ACK
+     - 111
+     - access done, answer and read data held
+   * - RELEASE
+     - 101
+     - request seen low, going to IDLE
+
+After its own reset, each side waits to see the other's signal at rest (request low, state IDLE) before it starts or answers an
+access. The ``hclk`` side starts a new access only from IDLE. This keeps an access that was started before ``hresetn`` from
+answering a later one. The read data register is not reset by ``rst_n``, so a read that was acknowledged just before a reset is
+still answered with its data. The address, data and direction registers behind the request are not reset by ``hresetn``.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - clk 0.941, hclk 2.5, tck 20 ns
+     - ``scan_mode`` 0, ``scan_en`` 0, BIST select 0
+   * - ``mbist``
+     - as ``func``
+     - ``scan_mode`` 0, ``scan_en`` 0. The BIST select is left free, so its switch to the macros is timed at speed.
+   * - ``scan_shift``
+     - all three at 10 ns
+     - ``scan_mode`` 1, ``scan_en`` 1
+   * - ``scan_capture``
+     - all three at 10 ns
+     - ``scan_mode`` 1, ``scan_en`` 0
+
+In the scan modes the three clocks come from one tester clock and are timed together. Clock gates are ICG cells whose test enable
+is ``scan_en``.
+
+Run state
+~~~~~~~~~
+
+``lsa_mbist`` holds the run state. After reset it is CLEAR. In RUN the lanes take markers. A BIST start or CLEAR_MEM moves it to
+DRAIN, where the lanes stop taking markers and every unit reports when it is empty. Then BIST (if started) and CLEAR follow, and
+RUN again. The macros are switched to the BIST path only in BIST and CLEAR. Functional logic ignores their read data from then
+until the clear has ended.
+
+Test
+----
+
+Every functional flop is a scan flop, swapped after the floorplan and stitched by location after global placement into 24 chains
+whose lengths differ by at most 10 flops. A DLLx1 lockup latch, clocked by the launching clock, stands wherever a chain changes
+clock. No chain ends on the first stage of a synchronizer.
+
+The BIST sequencer runs March C- with solid and checkerboard data on all 14 macros at once at full speed. Each wrapper compares its
+own read data with the expected word and keeps a sticky fail bit.
+
+Sizing
+------
+
+``NUM_LANES`` may be set from 12 to 16. The 14 macros stay in every case. The planned size is about 50,000 instances, and the
+lane count is chosen at the first synthesis to come nearest to it.
+
+Limits of this specification
+----------------------------
+
+* The loopback latency must be at least 32 cycles. A shorter one can give an orphan and a drop.
+* A lane may have at most 255 markers in flight.
+* Time-base jumps must be at least 1,024 cycles apart.
+* A marker closer than 16 cycles to the lane's previous one of the same direction can be lost as an overrun.
+* Latencies are kept mod ``2**32`` in 1/128 UI, so a loopback of ``2**25`` UI (about 1 ms) or more is not measured.
