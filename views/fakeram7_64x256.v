@@ -1,0 +1,59 @@
+// fakeram7_64x256 simulation model
+//
+// The project's own model of the 64x256 single-port macro, written because the kit ships only an empty
+// black box for it. It follows the kit's fakeram_256x128 model, except that a write replaces the word
+// instead of ORing into it. Pins match the macro's LEF and Liberty views.
+
+module fakeram7_64x256
+(
+   rd_out,
+   addr_in,
+   we_in,
+   wd_in,
+   clk,
+   ce_in
+);
+   parameter BITS = 256;
+   parameter WORD_DEPTH = 64;
+   parameter ADDR_WIDTH = 6;
+   parameter corrupt_mem_on_X_p = 1;
+
+   output reg [BITS-1:0]    rd_out;
+   input  [ADDR_WIDTH-1:0]  addr_in;
+   input                    we_in;
+   input  [BITS-1:0]        wd_in;
+   input                    clk;
+   input                    ce_in;
+
+   reg    [BITS-1:0]        mem [0:WORD_DEPTH-1];
+
+   integer j;
+
+   always @(posedge clk)
+   begin
+      if (ce_in)
+      begin
+         // corrupt the whole array on an unknown write enable or address
+         if (corrupt_mem_on_X_p &&
+             ((^we_in === 1'bx) || (^addr_in === 1'bx))
+            )
+         begin
+            for (j = 0; j < WORD_DEPTH; j = j + 1)
+               mem[j] <= 'x;
+            $display("warning: ce_in=1, we_in is %b, addr_in = %x in fakeram7_64x256", we_in, addr_in);
+         end
+         else if (we_in)
+         begin
+            mem[addr_in] <= wd_in;
+         end
+         // a write cycle returns the old word
+         rd_out <= mem[addr_in];
+      end
+      else
+      begin
+         // read data is undefined after a cycle without ce_in
+         rd_out <= 'x;
+      end
+   end
+
+endmodule
