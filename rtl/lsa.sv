@@ -344,6 +344,7 @@ module lsa #(
     lsa_skew #(.NUM_LANES(NUM_LANES)) u_skew (
         .clk         (clk),
         .rst         (rst),
+        .scan_en     (scan_en),
         .clear       (skew_clear),
         .in_valid    (skew_in_valid),
         .in_lane     (skew_in_lane),
@@ -456,7 +457,8 @@ module lsa #(
         .drop           (lane_drop),
         .orphan         (lane_orphan),
         .reorder        (rx_reorder),
-        .overrun        (lane_overrun),
+        .rx_overrun     (rx_overrun),
+        .tx_overrun     (tx_overrun),
         .skew_lost      (skew_lost),
         .fail_flag      (fail_flag),
         .lhist_rd_valid (lhist_rd_valid),
