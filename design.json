@@ -35,8 +35,19 @@
     "files": ["tb/lsa_tb.sv"],
     "inc": ["tb"],
     "data": ["tb/vectors"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+               "+test=latency",
+               "+test=loopback32",
+               "+test=rst_clk",
+               "+test=rst_ahb",
+               "+test=rst_tap",
+               "+test=bist",
+               "+test=hazards",
+               "+test=wraps",
+               "+test=regs",
+               "+test=skew"]
   },
   "spec": "doc/specification.rst",
   "model": "model/lsa_model.py",

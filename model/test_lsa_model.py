@@ -1,0 +1,208 @@
+"""Reference model against hand-worked cases of the specification."""
+
+import contextlib
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+from lsa_model import (  # noqa: E402
+    BIN_SHIFT, FAIL, LAT_BASE, LAT_LIMIT, REF_LANE, SKEW_LOST, LsaModel, ModelError, Trace)
+
+
+@contextlib.contextmanager
+def refused():
+    try:
+        yield
+    except ModelError:
+        return
+    raise AssertionError("the model accepted a trace whose outcome is open")
+
+
+def latencies(results):
+    return [(result.lane, result.seq, result.latency) for result in results if result.kind == 0]
+
+
+def drops(results):
+    return sorted((result.lane, result.seq) for result in results if result.kind == 1)
+
+
+def test_latency_of_one_pair():
+    model = LsaModel()
+    trace = Trace(200)
+    trace.tx(0, 3, 5, 4)
+    trace.rx(100, 3, 5, 7, 127)
+    # 128 * (32 * 100 + 7) + 127 - 128 * 4
+    assert latencies(model.play(trace)) == [(3, 5, 410111)]
+    assert model.fail == 0
+
+
+def test_phase_wraps_and_limits():
+    model = LsaModel()
+    trace = Trace(400)
+    phases = [120, 5, 69, 5, 70]
+    for index, phase in enumerate(phases):
+        trace.tx(64 * index, 0, index, 0)
+        trace.rx(64 * index + 40, 0, index, 0, phase)
+    result = [latency - 40 * 4096 for _, _, latency in latencies(model.play(trace))]
+    # 120 to 5 wraps forward, 5 to 69 is exactly 64 and stays, 69 to 5 is exactly -64 and stays,
+    # 5 to 70 wraps backward
+    assert result == [120, 128 + 5, 128 + 69, 128 + 5, 70]
+
+
+def test_first_receive_loads_phase_without_test():
+    model = LsaModel()
+    trace = Trace(200)
+    trace.tx(0, 1, 9, 0)
+    trace.rx(50, 1, 9, 0, 127)
+    assert latencies(model.play(trace)) == [(1, 9, 50 * 4096 + 127)]
+
+
+def test_full_bucket_drops_oldest():
+    model = LsaModel()
+    trace = Trace(400)
+    for index, seq in enumerate((30, 158, 286)):
+        trace.tx(16 * index, 5, seq, 0)
+    trace.rx(100, 5, 158, 0, 0)
+    trace.rx(200, 5, 286, 0, 0)
+    trace.rx(300, 5, 30, 0, 0)
+    results = model.play(trace)
+    assert drops(results) == [(5, 30)]
+    assert [seq for _, seq, _ in latencies(results)] == [158, 286]
+    assert model.lanes[5].orphan == 1 and model.lanes[5].drop == 1
+    assert model.fail == 1 << 5
+
+
+def test_same_sequence_number_replaces_entry():
+    model = LsaModel()
+    trace = Trace(200)
+    trace.tx(0, 2, 7, 0)
+    trace.tx(32, 2, 7, 0)
+    trace.rx(100, 2, 7, 0, 0)
+    results = model.play(trace)
+    assert drops(results) == [(2, 7)]
+    assert latencies(results) == [(2, 7, 68 * 4096)]
+
+
+def test_jump_takes_effect_two_cycles_after_sync():
+    model = LsaModel()
+    trace = Trace(600)
+    trace.sync(200)
+    trace.tx(201, 0, 1, 0)
+    trace.rx(300, 0, 1, 0, 0)
+    trace.tx(202, 1, 1, 0)
+    trace.rx(300, 1, 1, 0, 0)
+    results = model.play(trace)
+    assert drops(results) == [(0, 1)]
+    assert latencies(results) == [(1, 1, 98 * 4096)]
+    assert model.lanes[0].orphan == 1
+
+
+def test_phase_state_kept_across_jump():
+    model = LsaModel()
+    trace = Trace(3000)
+    trace.tx(0, 3, 1, 0)
+    trace.rx(40, 3, 1, 0, 126)
+    trace.sync(100)
+    trace.tx(2000, 3, 2, 0)
+    trace.rx(2040, 3, 2, 0, 1)
+    assert [latency for _, _, latency in latencies(model.play(trace))] == [40 * 4096 + 126, 40 * 4096 + 128 + 1]
+
+
+def test_reorder_rule():
+    model = LsaModel()
+    trace = Trace(400)
+    for index, seq in enumerate((100, 100, 99, 101, 101 + 0x8000, 101 + 0x8000 + 0x7FFF)):
+        trace.rx(32 * index, 4, seq, 0, 0)
+    model.play(trace)
+    # repeat, older, newer, exactly half the range, and one short of it
+    assert model.lanes[4].reorder == 3
+    assert model.lanes[4].orphan == 6
+
+
+def test_bins_and_clamps():
+    model = LsaModel()
+    model.write(LAT_BASE, 1000)
+    model.write(BIN_SHIFT, (4 << 8) | 2)
+    assert model.lat_bin(999) == 0
+    assert model.lat_bin(1000) == 0
+    assert model.lat_bin(1007) == 1
+    assert model.lat_bin(1000 + 4 * 300) == 255
+    assert model.skew_bin(-1 & 0xFFFFFFFF) == 31
+    assert model.skew_bin(15) == 32
+    assert model.skew_bin(16 * 31 + 15) == 63
+    assert model.skew_bin(16 * 32) == 63
+    assert model.skew_bin(-16 * 32 & 0xFFFFFFFF) == 0
+    assert model.skew_bin(-16 * 33 & 0xFFFFFFFF) == 0
+
+
+def test_skew_reference_last_and_slot_restart():
+    model = LsaModel()
+    model.write(BIN_SHIFT, (12 << 8) | 7)
+    model.write(REF_LANE, 2)
+    trace = Trace(800)
+    # seq 8: lane 0 waits for the reference, which comes 10 cycles of loopback later
+    trace.tx(0, 0, 8, 0)
+    trace.rx(40, 0, 8, 0, 0)
+    trace.tx(0, 2, 8, 0)
+    trace.rx(50, 2, 8, 0, 0)
+    # seq 9: the reference never comes; seq 17 restarts the slot with lane 1 waiting
+    trace.tx(100, 1, 9, 0)
+    trace.rx(140, 1, 9, 0, 0)
+    trace.tx(300, 1, 17, 0)
+    trace.rx(340, 1, 17, 0, 0)
+    model.play(trace)
+    assert model.skews == [(2, 8, 0), (0, 8, -10 * 4096)]
+    assert model.skew_hist[0][32 - 10] == 1
+    assert model.skew_hist[2][32] == 1
+    assert sum(model.skew_hist[1]) == 0
+    assert model.read(SKEW_LOST) == 1
+
+
+def test_latency_limit_sets_fail_flag():
+    model = LsaModel()
+    model.write(LAT_LIMIT, 40 * 4096)
+    trace = Trace(200)
+    trace.tx(0, 6, 1, 0)
+    trace.rx(40, 6, 1, 0, 0)
+    trace.tx(0, 7, 1, 0)
+    trace.rx(40, 7, 1, 0, 1)
+    model.play(trace)
+    assert model.read(FAIL) == 1 << 7
+    model.write(FAIL, 1 << 7)
+    assert model.read(FAIL) == 0
+
+
+def test_ambiguous_order_is_refused():
+    model = LsaModel()
+    trace = Trace(300)
+    trace.tx(0, 12, 20, 0)
+    trace.tx(16, 12, 148, 0)
+    trace.rx(100, 12, 20, 0, 0)
+    trace.tx(100, 12, 276, 0)
+    trace.rx(100, 3, 1, 0, 0)
+    with refused():
+        model.play(trace)
+
+
+def test_short_loopback_is_refused():
+    model = LsaModel()
+    trace = Trace(100)
+    trace.tx(0, 0, 1, 0)
+    trace.rx(20, 0, 1, 0, 0)
+    with refused():
+        model.play(trace)
+
+
+if __name__ == "__main__":
+    tests = [(name, function) for name, function in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+            print(f"ok      {name}")
+        except AssertionError as error:
+            failed += 1
+            print(f"FAILED  {name}: {error}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)

@@ -1,0 +1,471 @@
+// Sequences that need their own timing
+
+localparam logic [15:0] REG_STATUS = 16'h0004;
+localparam logic [15:0] REG_CTRL = 16'h0008;
+localparam logic [15:0] REG_REF_LANE = 16'h000C;
+localparam logic [15:0] REG_TIMEOUT = 16'h0010;
+localparam logic [15:0] REG_LAT_BASE = 16'h0014;
+localparam logic [15:0] REG_LAT_LIMIT = 16'h001C;
+localparam logic [15:0] REG_ORPHAN = 16'h0140;
+
+// Flags and results shared with forked processes live here, not in automatic variables.
+bit          race_stop = 0;
+longint      race_marker_cycle[LANES][$];
+bit          case_started = 0;
+bit          case_reset_done = 0;
+logic [31:0] case_rdata;
+logic        case_error;
+
+task automatic stop_tck();
+  tck_on = 0;
+  @(negedge tck);
+endtask
+
+task automatic run_case(string name, int a, int b, int c, int d);
+  case (name)
+    "ready_race": ready_race(a);
+    "rst_access": rst_access(a, b[15:0], c, d != 0);
+    "status_across_rst": status_across_rst();
+    "ahb_reset_race": ahb_reset_race(a, b[15:0], c, d != 0);
+    "busy_readout": busy_readout(a, b);
+    "trst_stopped_tck": trst_stopped_tck();
+    "trst_in_shift": trst_in_shift();
+    "trst_running_tck": trst_running_tck();
+    "ahb_idle_busy": ahb_idle_busy();
+    "burst": ahb_burst(b[15:0], a);
+    "rdsum": read_sum(a, b);
+    default: report_error({"unknown case ", name});
+  endcase
+endtask
+
+// Receives on every lane in turn from the release of rst_n on, while AHB accesses run back to back.
+// Markers before READY are ignored and those after it are orphans, so each lane's ORPHAN count
+// must fit one first taken cycle shared by all lanes.
+task automatic ready_race(int seq_base);
+  longint start;
+  longint last_error_address;
+  longint first_ready_response;
+  logic [31:0] data;
+  logic [31:0] performed;
+  bit seen_ready;
+  int after_ready;
+  int orphans[LANES];
+  longint first_taken;
+  bit consistent;
+
+  performed = 0;
+  seen_ready = 0;
+  after_ready = 0;
+  race_stop = 0;
+  for (int lane = 0; lane < LANES; lane++)
+    race_marker_cycle[lane].delete();
+  first_ready_response = 0;
+  last_error_address = 0;
+  @(negedge clk);
+  start = cycle + 1;
+  fork
+    begin
+      int step = 0;
+      while (!race_stop) begin
+        int lane = step % LANES;
+        rx_valid = '0;
+        rx_valid[lane] = 1'b1;
+        rx_seq[16*lane +: 16] = 16'(seq_base + step / LANES);
+        rx_offset[5*lane +: 5] = 5'(step);
+        rx_phase[7*lane +: 7] = 7'd127;
+        race_marker_cycle[lane].push_back(cycle + 1);
+        step++;
+        @(negedge clk);
+      end
+      rx_valid = '0;
+    end
+  join_none
+
+  for (int round = 1; round < 4000 && after_ready < 4; round++) begin
+    bit ready_before;
+    ready_before = seen_ready;
+    ahb_clear();
+    ahb_push(REG_LAT_BASE, 1'b1, 32'(round));
+    ahb_push(REG_STATUS, 1'b0, 0);
+    ahb_push(REG_LAT_BASE, 1'b0, 0);
+    ahb_run();
+    if (ahb_error[0] === 1'b0)
+      performed = 32'(round);
+    if (ahb_error[1] === 1'b0) begin
+      if (ahb_rdata[1][0] !== 1'b1)
+        report_error($sformatf("STATUS %h read with OKAY before READY", ahb_rdata[1]));
+      if (!seen_ready)
+        first_ready_response = cycle;
+      seen_ready = 1;
+    end else if (!seen_ready) begin
+      last_error_address = cycle - longint'(($realtime - ahb_accept_time[1]) / clk_period_ns) - 1;
+    end
+    if (ahb_error[2] === 1'b0 && ahb_rdata[2] !== performed)
+      report_error($sformatf("LAT_BASE read %h, last write performed was %h", ahb_rdata[2], performed));
+    if (seen_ready)
+      after_ready++;
+    if (ready_before && any_error())
+      report_error("ERROR response after READY");
+  end
+  if (!seen_ready)
+    report_error("READY never seen after rst_n");
+  repeat (64) @(negedge clk);
+  race_stop = 1;
+  repeat (200) @(posedge clk);
+
+  for (int lane = 0; lane < LANES; lane++) begin
+    reg_read(REG_ORPHAN + 16'(4 * lane), data);
+    orphans[lane] = int'(data);
+  end
+
+  // The first taken cycle is the earliest marker cycle that reproduces every lane's count.
+  consistent = 0;
+  first_taken = 0;
+  for (longint candidate = start; candidate <= first_ready_response + 1 && !consistent; candidate++) begin
+    consistent = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int taken = 0;
+      foreach (race_marker_cycle[lane][index])
+        if (race_marker_cycle[lane][index] >= candidate)
+          taken++;
+      if (taken != orphans[lane])
+        consistent = 0;
+    end
+    if (consistent)
+      first_taken = candidate;
+  end
+  if (!consistent) begin
+    report_error("ORPHAN counts fit no single first cycle at or before the first READY response");
+    for (int lane = 0; lane < LANES; lane++)
+      say($sformatf("  lane %0d: %0d orphans of %0d receives", lane, orphans[lane], race_marker_cycle[lane].size()));
+  end else begin
+    say($sformatf("markers taken from cycle %0d, %0d cycles after release; READY answered at %0d", first_taken,
+                  first_taken - start, first_ready_response));
+    if (first_taken < last_error_address - 16)
+      report_error($sformatf("markers taken from cycle %0d, before an access at %0d got ERROR", first_taken,
+                             last_error_address));
+  end
+endtask
+
+// Start an access and assert rst_n a given time after its address phase.
+// A read must return its register's value with OKAY, or end with ERROR.
+task automatic rst_access(int delay_ps, logic [15:0] address, logic [31:0] value, bit write);
+  fork
+    ahb_single(address, write, value, 3'd2, case_rdata, case_error);
+    begin
+      @(posedge hclk iff (hsel === 1'b1 && htrans === HTRANS_NONSEQ && hreadyout === 1'b1));
+      #(delay_ps * 1ps);
+      rst_n = 1'b0;
+      repeat (8) @(negedge clk);
+      rst_n = 1'b1;
+    end
+  join
+  reset_shadows();
+  clear_observed();
+  for (int lane = 0; lane < LANES; lane++)
+    flag_deadline[lane] = 0;
+  if (!write && case_error === 1'b0 && case_rdata !== value)
+    report_error($sformatf("read of %h across rst_n returned %h with OKAY, register held %h", address, case_rdata,
+                           value));
+  say($sformatf("rst_n %0d ps after the address phase of a %s: %s", delay_ps, choose(write, "write", "read"),
+                choose(case_error, "ERROR", "OKAY")));
+endtask
+
+// MBIST_STATUS read again and again across rst_n after a passing BIST: once done has fallen it must
+// not come back, and the status must settle at no result.
+task automatic status_across_rst();
+  logic [63:0] status;
+  bit fallen;
+  fallen = 0;
+  case_reset_done = 0;
+  tap_ir(IR_MBIST_STATUS);
+  fork
+    begin
+      repeat (1000) @(negedge clk);
+      rst_n = 1'b0;
+      repeat (8) @(negedge clk);
+      rst_n = 1'b1;
+      reset_shadows();
+      clear_observed();
+      case_reset_done = 1;
+    end
+  join_none
+  for (int index = 0; index < 10; index++) begin
+    tap_dr(0, 17, status);
+    if (index == 0 && status[16:0] !== MBIST_PASSED)
+      report_error($sformatf("MBIST_STATUS %h before rst_n, expected a pass", status[16:0]));
+    if (status[1] !== 1'b1)
+      fallen = 1;
+    else if (fallen)
+      report_error($sformatf("MBIST_STATUS shows done again after rst_n (%h)", status[16:0]));
+    if (status[1] === 1'b1 && status[16:3] === 14'd0 && case_reset_done && index > 5)
+      report_error($sformatf("MBIST_STATUS shows a pass long after rst_n (%h)", status[16:0]));
+  end
+  if (!fallen)
+    report_error("MBIST_STATUS kept done across rst_n");
+  if (status[16:0] !== MBIST_CLEARED)
+    report_error($sformatf("MBIST_STATUS %h after rst_n, expected %h", status[16:0], MBIST_CLEARED));
+endtask
+
+// hresetn while the clk side still serves access A. The accesses right after the release must get
+// their own answers: a write of TIMEOUT, a read of it, and a read of LAT_LIMIT.
+task automatic ahb_reset_race(int delay_cycles, logic [15:0] first_address, logic [31:0] value, bit first_write);
+  logic [31:0] old_timeout;
+  old_timeout = 0;
+  wait (!ahb_busy);
+  ahb_busy = 1;
+  @(negedge hclk);
+  hsel = 1'b1;
+  haddr = first_address;
+  hwrite = first_write;
+  hsize = 3'd2;
+  htrans = HTRANS_NONSEQ;
+  @(posedge hclk iff hreadyout === 1'b1);
+  @(negedge hclk);
+  hsel = 1'b0;
+  htrans = HTRANS_IDLE;
+  hwdata = ~value;
+  repeat (delay_cycles) @(negedge hclk);
+
+  // reset with a transfer on the bus that must not be taken
+  hresetn = 1'b0;
+  hsel = 1'b1;
+  haddr = REG_REF_LANE;
+  hwrite = 1'b1;
+  htrans = HTRANS_NONSEQ;
+  @(negedge hclk);
+  hwdata = 32'h0000_000F;
+  @(negedge hclk);
+  hsel = 1'b0;
+  htrans = HTRANS_IDLE;
+  hwrite = 1'b0;
+  @(posedge hclk);
+  ahb_busy = 0;
+
+  ahb_clear();
+  ahb_push(REG_TIMEOUT, 1'b1, value);
+  ahb_push(REG_TIMEOUT, 1'b0, 0);
+  ahb_push(REG_LAT_LIMIT, 1'b0, 0);
+  fork
+    begin
+      @(negedge hclk);
+      hresetn = 1'b1;
+    end
+    ahb_run();
+  join
+  if (ahb_accept_time.size() == 0 || ahb_accept_time[0] > $realtime)
+    report_error("no transfer taken after hresetn");
+  if (any_error())
+    report_error("ERROR response to the accesses after hresetn");
+  if (ahb_rdata[1] !== value)
+    report_error($sformatf("TIMEOUT read %h after hresetn, %h written just before", ahb_rdata[1], value));
+  if (ahb_rdata[2] !== shadow_lat_limit)
+    report_error($sformatf("LAT_LIMIT read %h after hresetn, expected %h", ahb_rdata[2], shadow_lat_limit));
+  say($sformatf("hresetn %0d hclk cycles into a %s of %h: later accesses answered correctly", delay_cycles,
+                choose(first_write, "write", "read"), first_address));
+endtask
+
+// Histogram reads between STATUS reads while a clear (mode 0) or a BIST (mode 1) runs.
+// A read bracketed by two STATUS reads that both show the analyzer not running must end with ERROR.
+task automatic busy_readout(int mode, int lane);
+  logic [31:0] status_before;
+  logic [31:0] status_after;
+  logic [31:0] data;
+  logic error;
+  bit seen_busy;
+  bit seen_error;
+  bit seen_phase;
+  int rounds;
+  seen_busy = 0;
+  seen_error = 0;
+  seen_phase = 0;
+  case_started = 0;
+  if (mode == 1) begin
+    fork
+      begin
+        bist_command(2'b01);
+        case_started = 1;
+      end
+    join_none
+  end
+  status_after = 1;
+  for (rounds = 0; rounds < 3000; rounds++) begin
+    if (mode == 0 && rounds == 2) begin
+      reg_write(REG_CTRL, 32'h1);
+      case_started = 1;
+    end
+    status_before = status_after;
+    ahb_single(16'h4000 + 16'(1024 * lane), 1'b0, 0, 3'd2, data, error);
+    reg_read(REG_STATUS, status_after);
+    if (status_after[0] === 1'b0)
+      seen_busy = 1;
+    if (status_after[mode == 1 ? 3 : 1] === 1'b1)
+      seen_phase = 1;
+    if (status_before[0] === 1'b0 && status_after[0] === 1'b0) begin
+      if (error !== 1'b1)
+        report_error($sformatf("histogram read with OKAY (%h) while STATUS showed %h then %h", data, status_before,
+                               status_after));
+      else
+        seen_error = 1;
+    end
+    if (mode == 1 && status_after[3] === 1'b1 && status_after[0] === 1'b1)
+      report_error($sformatf("STATUS %h shows READY during BIST", status_after));
+    if (case_started && seen_busy && status_after[0] === 1'b1)
+      break;
+  end
+  if (!seen_busy || !seen_error)
+    report_error($sformatf("no ERROR seen on readout during the %s", choose(mode == 1, "BIST", "clear")));
+  if (!seen_phase)
+    report_error($sformatf("STATUS never showed %s", choose(mode == 1, "BIST", "CLEARING")));
+  wait (!tap_busy);
+  say($sformatf("readout during the %s: ERROR while it ran, READY after %0d reads",
+                choose(mode == 1, "BIST", "clear"), rounds));
+endtask
+
+// Keep TMS high while tck is stopped, so that the first edge after the restart shows Test-Logic-Reset.
+task automatic tap_restart_idcode();
+  logic [63:0] data_out;
+  logic out_bit;
+  tms = 1'b1;
+  tdi = 1'b0;
+  tck_on = 1;
+  @(posedge tck);
+  // One (stays in Test-Logic-Reset), zero (idle), one, zero, zero (Shift-DR); IDCODE is selected.
+  tap_steps(32'b00101, 5);
+  data_out = 0;
+  for (int i = 0; i < 32; i++) begin
+    tap_step(i == 31, 1'b0, out_bit);
+    data_out[i] = out_bit;
+  end
+  tap_steps(32'b01, 2);
+  if (data_out[31:0] !== IDCODE_VALUE)
+    report_error($sformatf("IDCODE %h from the first tck edges after trst_n, expected %h", data_out[31:0],
+                           IDCODE_VALUE));
+endtask
+
+// trst_n with tck stopped during BIST: BIST stops at once, its results clear, and no start is left over.
+task automatic trst_stopped_tck();
+  logic [31:0] data;
+  longint pulse;
+  longint stopped;
+  wait (!tap_busy);
+  tms = 1'b1;
+  stop_tck();
+  #55;
+  trst_n = 1'b0;
+  pulse = cycle;
+  #35;
+  trst_n = 1'b1;
+  stopped = 0;
+  for (int tries = 0; tries < 400 && stopped == 0; tries++) begin
+    reg_read(REG_STATUS, data);
+    if (data[3] === 1'b0)
+      stopped = cycle;
+  end
+  if (stopped == 0 || stopped - pulse > 1500)
+    report_error($sformatf("BIST still running %0d cycles after trst_n with tck stopped", cycle - pulse));
+  else
+    say($sformatf("BIST stopped within %0d cycles of trst_n", stopped - pulse));
+  wait_ready(3000);
+  #300;
+  tap_restart_idcode();
+endtask
+
+// trst_n in the middle of a BYPASS shift puts the TAP in Test-Logic-Reset with IDCODE selected.
+task automatic trst_in_shift();
+  logic out_bit;
+  tap_ir(IR_BYPASS);
+  tap_steps(32'b001, 3);
+  for (int i = 0; i < 5; i++)
+    tap_step(1'b0, 1'b1, out_bit);
+  @(negedge tck);
+  #3;
+  tms = 1'b1;
+  trst_n = 1'b0;
+  #4;
+  trst_n = 1'b1;
+  stop_tck();
+  #30;
+  tap_restart_idcode();
+endtask
+
+// trst_n held low across tck edges with TMS low: the TAP must stay in Test-Logic-Reset.
+task automatic trst_running_tck();
+  @(negedge tck);
+  trst_n = 1'b0;
+  tms = 1'b0;
+  repeat (6) @(negedge tck);
+  tms = 1'b1;
+  stop_tck();
+  #5;
+  trst_n = 1'b1;
+  #30;
+  tap_restart_idcode();
+endtask
+
+// IDLE and BUSY transfers get a zero-wait OKAY.
+task automatic ahb_idle_busy();
+  wait (!ahb_busy);
+  ahb_busy = 1;
+  for (int index = 0; index < 4; index++) begin
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = REG_LAT_BASE;
+    hwrite = index[0];
+    hsize = 3'd2;
+    htrans = index[1] ? HTRANS_BUSY : HTRANS_IDLE;
+    hwdata = 32'hDEAD_0000 | index;
+    @(posedge hclk);
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = HTRANS_IDLE;
+    @(posedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      report_error($sformatf("%s transfer not answered with a zero-wait OKAY",
+                             choose(index[1], "BUSY", "IDLE")));
+  end
+  ahb_busy = 0;
+endtask
+
+// An incrementing burst of reads over the configuration registers, beat by beat.
+task automatic ahb_burst(logic [15:0] address, int beats);
+  logic [31:0] single[$];
+  logic [31:0] data;
+  for (int beat = 0; beat < beats; beat++) begin
+    reg_read(address + 16'(4 * beat), data);
+    single.push_back(data);
+  end
+  ahb_clear();
+  for (int beat = 0; beat < beats; beat++)
+    ahb_push(address + 16'(4 * beat), 1'b0, 0, 3'd2, beat == 0 ? HTRANS_NONSEQ : HTRANS_SEQ);
+  ahb_run();
+  for (int beat = 0; beat < beats; beat++)
+    if (ahb_error[beat] !== 1'b0 || ahb_rdata[beat] !== single[beat])
+      report_error($sformatf("burst beat %0d at %h gave %h (error %b), single read gave %h", beat,
+                             address + 16'(4 * beat), ahb_rdata[beat], ahb_error[beat], single[beat]));
+
+  // write the same values back as a burst and read them again
+  ahb_clear();
+  for (int beat = 0; beat < beats; beat++)
+    ahb_push(address + 16'(4 * beat), 1'b1, single[beat], 3'd2, beat == 0 ? HTRANS_NONSEQ : HTRANS_SEQ);
+  ahb_run();
+  if (any_error())
+    report_error("ERROR response in a write burst");
+  for (int beat = 0; beat < beats; beat++)
+    reg_check(address + 16'(4 * beat), single[beat]);
+endtask
+
+// Sum of one lane's ORPHAN, OVERRUN and DROP: every marker of an overrun burst ends in one of them.
+task automatic read_sum(int lane, int total);
+  logic [31:0] orphan;
+  logic [31:0] overrun;
+  logic [31:0] drop;
+  reg_read(16'h0140 + 16'(4 * lane), orphan);
+  reg_read(16'h01C0 + 16'(4 * lane), overrun);
+  reg_read(16'h0100 + 16'(4 * lane), drop);
+  if (orphan + overrun + drop != total)
+    report_error($sformatf("lane %0d: %0d orphans, %0d overruns and %0d drops, %0d markers sent", lane, orphan,
+                           overrun, drop, total));
+  if (overrun == 0)
+    report_error($sformatf("lane %0d: no overrun counted from a burst of markers one cycle apart", lane));
+endtask
