@@ -73,14 +73,15 @@ module lsa_regs #(
 
     localparam logic [31:0] ID_VALUE = {16'h4C53, 8'h01, 8'(NUM_LANES)};
 
-    // synchronize the request
+    // The request synchronizer is not reset, so that after rst it shows the level the slave really holds and a
+    // request left from before rst is not mistaken for a new one.
     logic request;
 
     lsa_sync #(
         .WIDTH(1)
     ) u_req_sync (
         .clk(clk),
-        .rst(rst),
+        .rst(1'b0),
         .d(ahb_req),
         .q(request)
     );
