@@ -2,8 +2,8 @@ Interface
 =========
 
 This page gives what you see at the ports and registers of ``lsa``, one lane group's loopback latency and skew analyzer. It is
-written so that the block can be verified from it alone. Widths are for ``NUM_LANES`` = 16. Lane buses are packed with lane 0 in
-the low bits, so lane ``l`` of ``rx_seq`` is ``rx_seq[16*l +: 16]``.
+written so that the block can be verified from it alone. Widths are for ``NUM_LANES`` = 12, the lane count of this block. Lane buses are packed
+with lane 0 in the low bits, so lane ``l`` of ``rx_seq`` is ``rx_seq[16*l +: 16]``.
 
 Clocks and cycles
 -----------------
@@ -34,31 +34,31 @@ Ports
      - in
      - async
      - Reset of the ``clk`` domain, active low. Hold it low for at least 4 ``clk`` cycles.
-   * - ``rx_valid[15:0]``
+   * - ``rx_valid[11:0]``
      - in
      - clk
      - One cycle per receive marker event of the lane.
-   * - ``rx_seq[255:0]``
+   * - ``rx_seq[191:0]``
      - in
      - clk
      - 16-bit sequence number of the marker, per lane.
-   * - ``rx_offset[79:0]``
+   * - ``rx_offset[59:0]``
      - in
      - clk
      - 5-bit word offset of the marker in UI, per lane.
-   * - ``rx_phase[111:0]``
+   * - ``rx_phase[83:0]``
      - in
      - clk
      - 7-bit CDR phase code in 1/128 UI, per lane.
-   * - ``tx_valid[15:0]``
+   * - ``tx_valid[11:0]``
      - in
      - clk
      - One cycle per transmit marker event of the lane.
-   * - ``tx_seq[255:0]``
+   * - ``tx_seq[191:0]``
      - in
      - clk
      - 16-bit sequence number, per lane.
-   * - ``tx_offset[79:0]``
+   * - ``tx_offset[59:0]``
      - in
      - clk
      - 5-bit word offset in UI, per lane.
@@ -86,7 +86,7 @@ Ports
      - out
      - clk
      - Latency in 1/128 UI. Zero for a drop.
-   * - ``fail_flag[15:0]``
+   * - ``fail_flag[11:0]``
      - out
      - clk
      - Sticky per-lane fail flags (see `Fail flags`_).
@@ -128,7 +128,7 @@ previous marker of the same direction is still waiting in the merge is lost and 
 happen when markers of a lane are 16 or more cycles apart.
 
 Markers are taken only while the analyzer is running (STATUS.READY is 1) and the lane is enabled in LANE_ENABLE. Other markers are
-ignored and counted nowhere. This covers the time in reset, the memory clear after reset, a clear command and memory BIST.
+ignored. They are counted nowhere and change no lane state. This covers the time in reset, the memory clear after reset, a clear command and memory BIST.
 
 Time base and timestamps
 ------------------------
@@ -183,8 +183,9 @@ sequence numbers ``s`` and ``s + 128`` (mod 256) of one lane share a bucket of t
    * - Transmit, an entry has the same lane and sequence number
      - The old entry is retired as a drop (result of kind 1) and the new one takes its place.
    * - Transmit, both entries valid
-     - The older entry is retired as a drop and replaced. An entry of another epoch than the new marker counts as older,
-       otherwise the one with the larger age. On a tie, entry 0 goes.
+     - The older entry is retired as a drop and replaced. An entry of another epoch than the new marker counts as older.
+       Between two entries of the same standing, the one with the larger age goes, and on a tie entry 0. A transmit into a
+       bucket with two free entries takes entry 0.
    * - Receive, matching entry of the same epoch
      - The entry is retired and a latency result (kind 0) is given.
    * - Receive, matching entry of another epoch
@@ -245,7 +246,9 @@ epoch, the reference lane's latency when it has arrived, and the latency of ever
 * A latency of another lane gives a skew at once if the slot holds the reference latency for its sequence number, else it waits.
 * A latency whose sequence number or epoch differs from the slot's starts the slot afresh. If any lane was waiting there, its
   latencies are discarded and SKEW_LOST counts one.
-* A second latency of one lane for the slot's sequence number replaces the first.
+* A second latency of one lane for the slot's sequence number replaces the first. A second reference latency is used by the
+  lanes that arrive after it.
+* Every clear (after ``rst_n``, after BIST, and by CLEAR_MEM) empties the table.
 
 REF_LANE should be changed only while no marker is in flight. Skews of sequence numbers in flight at a change may use either lane.
 
@@ -282,7 +285,7 @@ histogram ends with an ERROR response and changes nothing. Writes to read-only r
    * - 0x0000
      - ID
      - RO
-     - 0x4C530110
+     - 0x4C53010C
      - [31:16] 0x4C53, [15:8] version 1, [7:0] NUM_LANES
    * - 0x0004
      - STATUS
@@ -322,7 +325,7 @@ histogram ends with an ERROR response and changes nothing. Writes to read-only r
    * - 0x0020
      - LANE_ENABLE
      - RW
-     - 0x0000FFFF
+     - 0x00000FFF
      - [NUM_LANES-1:0] lanes that take markers, both directions
    * - 0x0024
      - FAIL
@@ -353,7 +356,7 @@ histogram ends with an ERROR response and changes nothing. Writes to read-only r
      - OVERRUN[l]
      - RO
      - 0
-     - [15:0] cycles in which lane ``l`` lost a marker to an overrun, either direction, saturating
+     - [15:0] markers of lane ``l`` lost to an overrun, both directions, saturating
    * - 0x4000 + 1024l + 4b
      - LAT_HIST[l][b]
      - RO
@@ -394,8 +397,8 @@ Reset
    * - Reset
      - Effect
    * - ``rst_n``
-     - Resets the whole ``clk`` domain, configuration and counters included, and stops a running BIST, which MBIST_STATUS then
-       shows as aborted. After release, the memories are cleared (256 cycles), and then READY rises and the lanes take markers.
+     - Resets the whole ``clk`` domain, configuration and counters included, and stops a running BIST. MBIST_STATUS then shows
+       aborted 1 if a BIST was running and 0 otherwise. After release, the memories are cleared (256 cycles), and then READY rises and the lanes take markers.
        Until then every AHB access ends with ERROR. An AHB read whose data was already handed over is still answered with that
        data.
    * - ``hresetn``

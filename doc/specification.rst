@@ -1,8 +1,8 @@
 paduasoy-LSA specification
 ==========================
 
-paduasoy-LSA measures loopback latency and lane-to-lane skew for one 16-lane pin-electronics group of a SerDes production-test
-chip. Each lane's PCS reports a marker event when it transmits a marker and again when it receives it. The block timestamps both,
+paduasoy-LSA measures loopback latency and lane-to-lane skew for one pin-electronics group of a SerDes production-test chip, with
+12 lanes. Each lane's PCS reports a marker event when it transmits a marker and again when it receives it. The block timestamps both,
 pairs them in hashed match tables, gives the latency of every pair on a result stream, and bins latency and skew into histograms
 that you read over AHB-Lite. A TAP starts the memory BIST, and every functional flop is on one of 24 scan chains. The chip holds
 four copies, so nothing in the block depends on its copy number.
@@ -24,10 +24,10 @@ Units
      - 1
      - 27-bit time base, epoch counter, copies for the lane strip
    * - ``lsa_rx_stamp``
-     - 16
+     - 12
      - receive capture at the pins, phase unwrap, timestamp, reorder test, holding register
    * - ``lsa_tx_stamp``
-     - 16
+     - 12
      - transmit capture at the pins, timestamp, holding register
    * - ``lsa_merge``
      - 2
@@ -65,7 +65,8 @@ Units
 
 Lane ``l`` is served by match bank ``l mod 8``, by latency histogram ``l mod 4`` in field ``l / 4``, and by skew histogram
 ``l mod 2`` in field ``l / 2``. This spreads 12 to 16 lanes evenly over the macros. A bank then carries two lanes' markers at
-most, whatever their sequence numbers are, so no pattern of sequence numbers can overload one bank.
+most, whatever their sequence numbers are, so no pattern of sequence numbers can overload one bank. At 12 lanes, banks 0 to 3
+carry two lanes and banks 4 to 7 one.
 
 Receive path
 ------------
@@ -87,7 +88,7 @@ A receive marker sampled at the west pins on edge 1 drives the east result port 
      - phase unwrap, 32-bit timestamp
    * - 3
      - merged receive event
-     - round-robin pick over the 16 holding registers
+     - round-robin pick over the 12 holding registers
    * - 4
      - macro input register in the wrapper
      - bucket address, with the bank's queue bypassed when empty
@@ -167,7 +168,7 @@ Match bank
 A bank takes receive events before transmit events before the sweeper, each into a four-deep queue. Each operation reads its
 bucket and writes it back. The port is shared, so an operation takes two port cycles. An operation on a bucket whose write-back is
 still in flight takes the bucket from the pipeline, not from the macro. A drop or a latency goes to a small result queue, and the
-sweeper runs only while that queue has room, so a burst of drops never blocks an event. At 16 lanes a bank sees at most 4 events in
+sweeper runs only while that queue has room, so a burst of drops never blocks an event. A bank carries at most two lanes, so it sees at most 4 events in
 32 cycles, which take 8 of its 32 port cycles.
 
 Histogram
@@ -324,8 +325,10 @@ own read data with the expected word and keeps a sticky fail bit.
 Sizing
 ------
 
-``NUM_LANES`` may be set from 12 to 16. The 14 macros stay in every case. The planned size is about 50,000 instances, and the
-lane count is chosen at the first synthesis to come nearest to it.
+``NUM_LANES`` may be set from 12 to 16. The 14 macros stay in every case. The lane count was chosen at the first synthesis to
+come nearest to the planned 50,000 instances. That synthesis gave 77,400 cells at 16 lanes and 71,100 at 12, so the block has
+12 lanes, and the planned size is corrected to about 71,000 cells before scan and clock tree. The runs record gives the count by
+unit.
 
 Limits of this specification
 ----------------------------

@@ -1,7 +1,7 @@
 // Loopback latency and skew analyzer
 
 module lsa #(
-    parameter int NUM_LANES = 16
+    parameter int NUM_LANES = 12
 ) (
     // clock and reset
     input  logic                      clk,
@@ -62,7 +62,7 @@ module lsa #(
 );
 
     localparam int NUM_BANKS = 8;
-    localparam int NUM_COPIES = 4;
+    localparam int NUM_COPIES = (NUM_LANES + 3) / 4;
 
     // reset synchronizer, bypassed in scan mode
     logic rst_n_sync;
