@@ -47,7 +47,8 @@
                "+test=hazards",
                "+test=wraps",
                "+test=regs",
-               "+test=skew"]
+               "+test=skew",
+               "+test=skew_hold"]
   },
   "spec": "doc/specification.rst",
   "model": "model/lsa_model.py",

@@ -15,7 +15,7 @@ SWEEP_MARGIN = 1500
 ORDER_MARGIN = 64
 RACE_MARGIN = 32
 
-NUM_LANES = 16
+NUM_LANES = 12
 ID_VALUE = 0x4C530100
 
 # register addresses
@@ -43,7 +43,7 @@ CONFIG_RESET = {
     LAT_BASE: 0,
     BIN_SHIFT: 0x00000407,
     LAT_LIMIT: 0xFFFFFFFF,
-    LANE_ENABLE: 0x0000FFFF,
+    LANE_ENABLE: (1 << NUM_LANES) - 1,
 }
 
 CONFIG_MASK = {
@@ -52,7 +52,7 @@ CONFIG_MASK = {
     LAT_BASE: 0xFFFFFFFF,
     BIN_SHIFT: 0x00001F1F,
     LAT_LIMIT: 0xFFFFFFFF,
-    LANE_ENABLE: 0x0000FFFF,
+    LANE_ENABLE: (1 << NUM_LANES) - 1,
 }
 
 
@@ -164,6 +164,7 @@ class LsaModel:
         self.num_lanes = num_lanes
         self.block = 0
         self.clock = 0
+        self.order_margin = ORDER_MARGIN
         self.reset()
 
     # whole clk-domain reset
@@ -176,9 +177,8 @@ class LsaModel:
         self.epoch = 0
         self.epoch_start = self.clock
         self.jumps = []
-        self.table = {}
-        self.skew_slots = [SkewSlot() for _ in range(8)]
         self.skews = []
+        self.running = True
         self.clear_memories()
         self.block += 1
 
@@ -186,6 +186,7 @@ class LsaModel:
         self.table = {}
         self.lat_hist = [[0] * 256 for _ in range(self.num_lanes)]
         self.skew_hist = [[0] * 64 for _ in range(self.num_lanes)]
+        self.skew_slots = [SkewSlot() for _ in range(8)]
 
     def clear_counts(self):
         for lane in self.lanes:
@@ -296,7 +297,8 @@ class LsaModel:
             cycle = self.clock + marker.cycle
             while syncs and self.clock + syncs[0] + 2 <= cycle:
                 results += self.jump(self.clock + syncs.pop(0) + 2)
-            if not (self.config[LANE_ENABLE] >> marker.lane) & 1:
+            # ignored markers leave no trace, phase and sequence state included
+            if not self.running or not (self.config[LANE_ENABLE] >> marker.lane) & 1:
                 continue
             epoch = self.epoch
             tbase = self.time_base(cycle)
@@ -417,7 +419,7 @@ class LsaModel:
         slot = self.skew_slots[seq % 8]
         reference = self.config[REF_LANE]
         if not slot.valid or slot.seq != seq or slot.epoch != epoch:
-            if slot.valid and cycle - slot.last_cycle < ORDER_MARGIN:
+            if slot.valid and cycle - slot.last_cycle < self.order_margin:
                 raise ModelError(f"skew slot {seq % 8} restarted at cycle {cycle} while busy, order open")
             if slot.valid and slot.waiting:
                 self.skew_lost = min(MASK16, self.skew_lost + 1)

@@ -7,7 +7,8 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from lsa_model import (  # noqa: E402
-    BIN_SHIFT, FAIL, LAT_BASE, LAT_LIMIT, REF_LANE, SKEW_LOST, LsaModel, ModelError, Trace)
+    BIN_SHIFT, CTRL, FAIL, ID, LANE_ENABLE, LAT_BASE, LAT_LIMIT, REF_LANE, REORDER, SKEW_LOST, LsaModel, ModelError,
+    Trace)
 
 
 @contextlib.contextmanager
@@ -176,10 +177,10 @@ def test_latency_limit_sets_fail_flag():
 def test_ambiguous_order_is_refused():
     model = LsaModel()
     trace = Trace(300)
-    trace.tx(0, 12, 20, 0)
-    trace.tx(16, 12, 148, 0)
-    trace.rx(100, 12, 20, 0, 0)
-    trace.tx(100, 12, 276, 0)
+    trace.tx(0, 8, 20, 0)
+    trace.tx(16, 8, 148, 0)
+    trace.rx(100, 8, 20, 0, 0)
+    trace.tx(100, 8, 276, 0)
     trace.rx(100, 3, 1, 0, 0)
     with refused():
         model.play(trace)
@@ -192,6 +193,93 @@ def test_short_loopback_is_refused():
     trace.rx(20, 0, 1, 0, 0)
     with refused():
         model.play(trace)
+
+
+def test_twelve_lanes():
+    model = LsaModel()
+    assert model.read(ID) == 0x4C53010C
+    assert model.read(LANE_ENABLE) == 0xFFF
+    model.write(LANE_ENABLE, 0xFFFFFFFF)
+    assert model.read(LANE_ENABLE) == 0xFFF
+    with refused():
+        model.read(REORDER + 4 * 12)
+
+
+def test_ignored_markers_leave_no_lane_state():
+    model = LsaModel()
+    trace = Trace(200)
+    trace.tx(0, 4, 1, 0)
+    trace.rx(40, 4, 1, 0, 10)
+    model.play(trace)
+    model.write(LANE_ENABLE, 0xFFF & ~(1 << 4))
+    trace = Trace(200)
+    # a backward wrap and a sequence number half the range ahead, were they seen
+    trace.rx(0, 4, 0x4001, 0, 100)
+    trace.tx(20, 4, 2, 0)
+    model.play(trace)
+    model.running = False
+    trace = Trace(200)
+    trace.rx(0, 4, 0x4002, 0, 100)
+    model.play(trace)
+    model.running = True
+    model.write(LANE_ENABLE, 0xFFF)
+    trace = Trace(200)
+    trace.tx(0, 4, 2, 0)
+    trace.rx(40, 4, 2, 0, 12)
+    assert latencies(model.play(trace)) == [(4, 2, 40 * 4096 + 12)]
+    assert model.lanes[4].reorder == 0 and model.lanes[4].orphan == 0
+
+
+def test_clear_empties_skew_table():
+    model = LsaModel()
+    model.write(REF_LANE, 2)
+    trace = Trace(200)
+    trace.tx(0, 0, 8, 0)
+    trace.rx(40, 0, 8, 0, 0)
+    trace.tx(0, 1, 9, 0)
+    trace.rx(40, 1, 9, 0, 0)
+    model.play(trace)
+    model.write(CTRL, 1)
+    trace = Trace(200)
+    # the reference for seq 8 finds nobody waiting, and seq 17 restarts an empty slot
+    trace.tx(0, 2, 8, 0)
+    trace.rx(40, 2, 8, 0, 0)
+    trace.tx(0, 3, 17, 0)
+    trace.rx(40, 3, 17, 0, 0)
+    model.play(trace)
+    assert model.skews == [(2, 8, 0)]
+    assert model.read(SKEW_LOST) == 0
+
+
+def test_second_reference_latency_serves_later_lanes():
+    model = LsaModel()
+    model.write(REF_LANE, 2)
+    trace = Trace(500)
+    trace.tx(0, 2, 5, 0)
+    trace.rx(100, 2, 5, 0, 0)
+    trace.tx(50, 0, 5, 0)
+    trace.rx(152, 0, 5, 0, 0)
+    trace.tx(200, 2, 5, 0)
+    trace.rx(297, 2, 5, 0, 0)
+    trace.tx(300, 1, 5, 0)
+    trace.rx(399, 1, 5, 0, 0)
+    model.play(trace)
+    assert model.skews == [(2, 5, 0), (0, 5, 2 * 4096), (2, 5, 0), (1, 5, 2 * 4096)]
+
+
+def test_old_epoch_entry_goes_before_an_older_looking_one():
+    model = LsaModel()
+    trace = Trace(3000)
+    trace.sync(100)
+    trace.tx(112, 10, 50, 0)
+    trace.sync(1200)
+    trace.tx(1207, 10, 178, 0)
+    trace.tx(1252, 10, 306, 0)
+    trace.rx(1400, 10, 178, 0, 0)
+    trace.rx(1500, 10, 306, 0, 0)
+    results = model.play(trace)
+    assert drops(results) == [(10, 50)]
+    assert [seq for _, seq, _ in latencies(results)] == [178, 306]
 
 
 if __name__ == "__main__":

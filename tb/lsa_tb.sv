@@ -4,7 +4,11 @@
 
 module lsa_tb;
 
-  localparam int LANES = 16;
+  localparam int LANES = 12;
+
+  // Arrays indexed by lane have a power-of-two size: Verilator 5.046 loses queue pushes and member
+  // writes into arrays of queues of other sizes.
+  localparam int LANE_SLOTS = 16;
 
   // ports
   logic                 clk = 1'b0;
@@ -114,7 +118,7 @@ module lsa_tb;
     bit          based;
   } latency_t;
 
-  latency_t    expected_latency[LANES][$];
+  latency_t    expected_latency[LANE_SLOTS][$];
   int unsigned expected_drop[int unsigned];
   int          expected_drops = 0;
   string       score_mode = "exact";
@@ -124,8 +128,8 @@ module lsa_tb;
   int          probe_delay[$];
 
   // latency counts seen at the port, for bounds on histogram readout
-  int unsigned observed_lat[LANES][256];
-  longint      flag_deadline[LANES];
+  int unsigned observed_lat[LANE_SLOTS][256];
+  longint      flag_deadline[LANE_SLOTS];
 
   typedef struct {
     int          lane;
@@ -250,7 +254,7 @@ module lsa_tb;
 
   task automatic play_block();
     int index = 0;
-    longint last_marker[2][LANES];
+    longint last_marker[2][LANE_SLOTS];
     int gap;
     marker_interval = 0;
     markers_driven = 0;

@@ -6,11 +6,12 @@ localparam logic [15:0] REG_REF_LANE = 16'h000C;
 localparam logic [15:0] REG_TIMEOUT = 16'h0010;
 localparam logic [15:0] REG_LAT_BASE = 16'h0014;
 localparam logic [15:0] REG_LAT_LIMIT = 16'h001C;
+localparam logic [15:0] REG_FAIL = 16'h0024;
 localparam logic [15:0] REG_ORPHAN = 16'h0140;
 
 // Flags and results shared with forked processes live here, not in automatic variables.
 bit          race_stop = 0;
-longint      race_marker_cycle[LANES][$];
+longint      race_marker_cycle[LANE_SLOTS][$];
 bit          case_started = 0;
 bit          case_reset_done = 0;
 logic [31:0] case_rdata;
@@ -34,6 +35,10 @@ task automatic run_case(string name, int a, int b, int c, int d);
     "ahb_idle_busy": ahb_idle_busy();
     "burst": ahb_burst(b[15:0], a);
     "rdsum": read_sum(a, b);
+    "tap_hold_start": tap_hold_start();
+    "clear_ignores": clear_ignores(a != 0);
+    "count_races": count_races(a);
+    "status_quiet": status_quiet(a);
     default: report_error({"unknown case ", name});
   endcase
 endtask
@@ -49,7 +54,7 @@ task automatic ready_race(int seq_base);
   logic [31:0] performed;
   bit seen_ready;
   int after_ready;
-  int orphans[LANES];
+  int orphans[LANE_SLOTS];
   longint first_taken;
   bit consistent;
 
@@ -276,6 +281,10 @@ task automatic busy_readout(int mode, int lane);
   bit seen_error;
   bit seen_phase;
   int rounds;
+  int stopped_reads;
+  int phase_reads;
+  stopped_reads = 0;
+  phase_reads = 0;
   seen_busy = 0;
   seen_error = 0;
   seen_phase = 0;
@@ -297,10 +306,14 @@ task automatic busy_readout(int mode, int lane);
     status_before = status_after;
     ahb_single(16'h4000 + 16'(1024 * lane), 1'b0, 0, 3'd2, data, error);
     reg_read(REG_STATUS, status_after);
-    if (status_after[0] === 1'b0)
+    if (status_after[0] === 1'b0) begin
       seen_busy = 1;
-    if (status_after[mode == 1 ? 3 : 1] === 1'b1)
+      stopped_reads++;
+    end
+    if (status_after[mode == 1 ? 3 : 1] === 1'b1) begin
       seen_phase = 1;
+      phase_reads++;
+    end
     if (status_before[0] === 1'b0 && status_after[0] === 1'b0) begin
       if (error !== 1'b1)
         report_error($sformatf("histogram read with OKAY (%h) while STATUS showed %h then %h", data, status_before,
@@ -317,9 +330,13 @@ task automatic busy_readout(int mode, int lane);
     report_error($sformatf("no ERROR seen on readout during the %s", choose(mode == 1, "BIST", "clear")));
   if (!seen_phase)
     report_error($sformatf("STATUS never showed %s", choose(mode == 1, "BIST", "CLEARING")));
+
+  // BIST takes some 5,200 of the cycles in which the analyzer is stopped, so most reads must show it.
+  if (mode == 1 && 2 * phase_reads <= stopped_reads)
+    report_error($sformatf("STATUS showed BIST in %0d of the %0d reads while stopped", phase_reads, stopped_reads));
   wait (!tap_busy);
-  say($sformatf("readout during the %s: ERROR while it ran, READY after %0d reads",
-                choose(mode == 1, "BIST", "clear"), rounds));
+  say($sformatf("readout during the %s: ERROR while it ran, READY after %0d reads, %0d of %0d showing it",
+                choose(mode == 1, "BIST", "clear"), rounds, phase_reads, stopped_reads));
 endtask
 
 // Keep TMS high while tck is stopped, so that the first edge after the restart shows Test-Logic-Reset.
@@ -468,4 +485,153 @@ task automatic read_sum(int lane, int total);
                            overrun, drop, total));
   if (overrun == 0)
     report_error($sformatf("lane %0d: no overrun counted from a burst of markers one cycle apart", lane));
+endtask
+
+// Shift a BIST start and park in Pause-DR, so that its update can be placed inside a clear.
+task automatic tap_hold_start();
+  logic out_bit;
+  tap_ir(IR_MBIST_CTRL);
+  wait (!tap_busy);
+  tap_busy = 1;
+  tap_steps(32'b001, 3);
+  tap_step(1'b0, 1'b1, out_bit);
+  tap_step(1'b1, 1'b0, out_bit);
+  tap_step(1'b0, 1'b0, out_bit);
+endtask
+
+// During the clear that CLEAR_MEM started, a second CLEAR_MEM and the parked BIST start must both be
+// ignored: READY rises once and stays, and no BIST runs. With outside set, the start is updated at
+// once with no clear running, which the checks must see as a BIST that runs.
+task automatic clear_ignores(bit outside);
+  logic [31:0] status;
+  logic [63:0] mbist;
+  bit clearing;
+  clearing = 0;
+  for (int tries = 0; tries < 200 && !clearing && !outside; tries++) begin
+    reg_read(REG_STATUS, status);
+    clearing = status[1] === 1'b1;
+  end
+  if (!clearing && !outside)
+    report_error("STATUS never showed CLEARING after CLEAR_MEM");
+
+  // update the BIST start and write CLEAR_MEM together
+  fork
+    if (!outside)
+      reg_write(REG_CTRL, 32'h1);
+    begin
+      tap_steps(32'b011, 3);
+      tap_busy = 0;
+    end
+  join
+  if (!outside) begin
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b0)
+      report_error($sformatf("clear already over (STATUS %h), so the requests were not placed inside it", status));
+  end
+  wait_ready(3000);
+
+  status_quiet(40);
+  tap_ir(IR_MBIST_STATUS);
+  tap_dr(0, 17, mbist);
+  if (mbist[1:0] !== 2'b00)
+    report_error($sformatf("MBIST_STATUS %h: a BIST start during a clear was not ignored", mbist[16:0]));
+  say($sformatf("CLEAR_MEM and a BIST start during a clear ignored (MBIST_STATUS %h)", mbist[16:0]));
+endtask
+
+// A request ignored during a clear or BIST must leave nothing to run after it: READY stays.
+task automatic status_quiet(int reads);
+  logic [31:0] status;
+  for (int index = 0; index < reads; index++) begin
+    reg_read(REG_STATUS, status);
+    if (status[3:0] !== 4'b0001)
+      report_error($sformatf("STATUS %h after the clear: a request made before it ended was not ignored", status));
+  end
+endtask
+
+// One orphan receive in every cycle, on the lanes in turn, so that some lane's counter and flag
+// change in the very cycle of any clear. FAIL clears must leave that lane's flag set, so fail_flag
+// never falls to all zeros. CLEAR_COUNT must leave every counter at 0 plus the orphans that
+// arrived after it.
+task automatic count_races(int seq_base);
+  logic [31:0] data;
+  longint issue_cycle;
+  longint done_cycle;
+  int kept;
+  int after_issue;
+  int after_done;
+  bit all_low;
+
+  race_stop = 0;
+  for (int lane = 0; lane < LANES; lane++)
+    race_marker_cycle[lane].delete();
+  @(negedge clk);
+  fork
+    begin
+      int step = 0;
+      while (!race_stop) begin
+        int lane = step % LANES;
+        rx_valid = '0;
+        rx_valid[lane] = 1'b1;
+        rx_seq[16*lane +: 16] = 16'(seq_base + step / LANES);
+        rx_offset[5*lane +: 5] = 5'(step);
+        rx_phase[7*lane +: 7] = 7'd127;
+        race_marker_cycle[lane].push_back(cycle + 1);
+        step++;
+        @(negedge clk);
+      end
+      rx_valid = '0;
+    end
+  join_none
+  repeat (1200) @(negedge clk);
+
+  // FAIL clears against sets
+  kept = 0;
+  for (int trial = 0; trial < 8; trial++) begin
+    repeat (40) @(negedge clk);
+    if (fail_flag !== {LANES{1'b1}})
+      report_error($sformatf("fail_flag %h with an orphan on every lane in the last 40 cycles", fail_flag));
+    all_low = 0;
+    case_started = 0;
+    fork
+      begin
+        reg_write(REG_FAIL, {32{1'b1}});
+        repeat (30) @(negedge clk);
+        case_started = 1;
+      end
+      while (!case_started) begin
+        @(negedge clk);
+        if (fail_flag === '0)
+          all_low = 1;
+      end
+    join
+    if (!all_low)
+      kept++;
+  end
+  if (kept == 0)
+    report_error("every FAIL clear took all flags low, so a set in the cycle of the clear was lost");
+  say($sformatf("FAIL cleared during orphans: a flag kept in %0d of 8 clears", kept));
+
+  // CLEAR_COUNT against increments
+  issue_cycle = cycle;
+  reg_write(REG_CTRL, 32'h2);
+  done_cycle = cycle;
+  repeat (60) @(negedge clk);
+  race_stop = 1;
+  repeat (200) @(negedge clk);
+  for (int lane = 0; lane < LANES; lane++) begin
+    after_issue = 0;
+    after_done = 0;
+    foreach (race_marker_cycle[lane][index]) begin
+      if (race_marker_cycle[lane][index] >= issue_cycle - 16)
+        after_issue++;
+      if (race_marker_cycle[lane][index] > done_cycle)
+        after_done++;
+    end
+    reg_read(REG_ORPHAN + 16'(4 * lane), data);
+    if (int'(data) > after_issue || int'(data) < after_done)
+      report_error($sformatf("ORPHAN[%0d] %0d after CLEAR_COUNT during orphans, %0d to %0d expected", lane, data,
+                             after_done, after_issue));
+  end
+  say($sformatf("CLEAR_COUNT during orphans: counts restarted from 0 (write from cycle %0d to %0d)", issue_cycle,
+                done_cycle));
 endtask

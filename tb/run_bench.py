@@ -90,7 +90,11 @@ def main():
     parser.add_argument("--cases", action="store_true", help="run the bad inputs in tests/cases, which must fail")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("--threads", type=int, default=4, help="compile threads")
+    parser.add_argument("--build", help="build folder (default: build/tb)")
     arguments = parser.parse_args()
+    global BUILD
+    if arguments.build:
+        BUILD = (ROOT / arguments.build).resolve()
 
     design = json.loads((ROOT / "design.json").read_text())
     period_ns = design["clocks"][0]["period_ns"]
