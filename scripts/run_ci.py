@@ -12,7 +12,7 @@ STEPS = [
                   "--out", "build/ci/function"]),
     ("place", ["make", "place"]),
     ("floorplan-cases", ["make", "check-floorplan-cases"]),
-    ("eqcheck", ["make", "eqcheck"]),
+    ("equivalence", ["make", "equivalence"]),
     ("early", ["make", "early"]),
 ]
 

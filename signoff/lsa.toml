@@ -39,3 +39,16 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# port drivers and loads, every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+# the tester's budget on every port in the scan modes
+[[timing.port]]
+name = "*"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

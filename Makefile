@@ -1,0 +1,135 @@
+# Build of lsa
+
+TOP := lsa
+NPROC ?= 8
+BUILD := build/lsa
+MAIN_SDC := constraints/lsa_func.sdc
+
+# RTL files come from design.json, in its order
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+LAYOUT_SETUP := flow/config.tcl flow/setup.tcl $(CONSTRAINTS)
+
+include tools/tools.mk
+
+.PHONY: all ci synth floorplan scan place place-detail image equivalence equivalence-mutant early check-floorplan \
+    check-vt check-modes check-floorplan-cases test-checks test-flow-checks flow-case clean
+
+all: place
+
+# continuous integration, step by step
+ci:
+	python3 scripts/run_ci.py
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.def
+scan: $(BUILD)/scan.def
+place: $(BUILD)/place_global.def check-modes check-floorplan check-vt
+place-detail: $(BUILD)/place_detail.def
+
+# Signatures hold the content of a stage's scripts and sources. Each is rewritten only when
+# that content changes, so a stage reruns when what it reads has changed, not when a file was touched.
+$(BUILD)/%.sig: FORCE
+	@mkdir -p $(@D)
+	@cat $(filter-out FORCE,$^) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+$(BUILD)/synth.sig: $(DESIGN_FILES) tools/synth.tcl $(CONSTRAINTS)
+$(BUILD)/floorplan.sig: $(LAYOUT_SETUP) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
+$(BUILD)/scan.sig: $(LAYOUT_SETUP) flow/scan_swap.tcl
+$(BUILD)/place_global.sig: $(LAYOUT_SETUP) flow/place.tcl $(PNR_HOOKS)
+$(BUILD)/place_detail.sig: $(LAYOUT_SETUP) flow/place_detail.tcl $(PNR_HOOKS)
+
+# Synthesis, with the cell count by unit and the share of SLVT cells. The netlist is replaced
+# only when it differs, so an unchanged netlist leaves the later stages alone.
+$(BUILD)/synth.stamp: $(BUILD)/synth.sig
+	@echo "synthesis of $(TOP)"
+	$(run_synthesis)
+	@if cmp -s $(BUILD)/synth.v.new $(BUILD)/synth.v; then rm $(BUILD)/synth.v.new; \
+	    else mv $(BUILD)/synth.v.new $(BUILD)/synth.v; fi
+	python3 scripts/count_cells.py $(BUILD)/synth.v | tee $(BUILD)/cells_by_unit.rpt
+	python3 scripts/check_vt.py $(BUILD)/synth.v
+	@touch $@
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp ;
+
+# floorplan, pins and power grid, then the scan flop swap
+$(BUILD)/floorplan.def: $(BUILD)/synth.v $(BUILD)/floorplan.sig
+	@echo "floorplan"
+	$(call run_layout,flow/floorplan.tcl,floorplan)
+
+$(BUILD)/scan.def: $(BUILD)/floorplan.def $(BUILD)/scan.sig
+	@echo "scan flop swap"
+	$(call run_layout,flow/scan_swap.tcl,scan)
+
+# global placement, which continuous integration runs
+$(BUILD)/place_global.def: $(BUILD)/scan.def $(BUILD)/place_global.sig
+	@echo "global placement"
+	$(call run_layout,flow/place.tcl,place_global)
+	@cat $(BUILD)/place_global_wns.rpt
+	python3 scripts/paths_by_unit.py $(BUILD)/place_global_paths.rpt
+
+# repair and detailed placement for the trial layout
+$(BUILD)/place_detail.def: $(BUILD)/place_global.def $(BUILD)/place_detail.sig
+	@echo "repair and detailed placement"
+	$(call run_layout,flow/place_detail.tcl,place_detail)
+	@cat $(BUILD)/place_detail_wns.rpt
+	$(call check_modes,place_detail)
+	python3 scripts/check_floorplan.py --def $@ --config flow/config.tcl --netlist $(BUILD)/synth.v --legal
+	python3 scripts/check_vt.py $@
+	python3 scripts/paths_by_unit.py $(BUILD)/place_detail_paths.rpt
+	$(call run_image,$@,$(BUILD)/place_detail.png)
+
+image: $(BUILD)/place_detail.def
+	$(call run_image,$<,$(BUILD)/place_detail.png)
+
+# checks
+check-floorplan: $(BUILD)/place_global.def
+	python3 scripts/check_floorplan.py --def $< --config flow/config.tcl --netlist $(BUILD)/synth.v
+
+# Every mode's constraints read cleanly on a placed layout and reach every endpoint.
+# $(1) is the stage.
+MODES := func mbist scan_shift scan_capture
+define check_modes
+	@$(foreach mode,$(MODES),echo "constraints of mode $(mode) on $(1)" && \
+	    LSA_STAGE=$(1) LSA_MODE=$(mode) $(call run_layout,flow/check_mode.tcl,$(1)_$(mode)) && \
+	    cat $(BUILD)/$(1)_$(mode).rpt &&) true
+endef
+
+check-modes: $(BUILD)/place_global.def
+	$(call check_modes,place_global)
+
+check-vt: $(BUILD)/place_global.def
+	python3 scripts/check_vt.py $<
+
+# the checks themselves, on good and bad inputs
+check-floorplan-cases: test-checks test-flow-checks
+
+test-checks:
+	python3 tests/test_floorplan_checks.py
+
+# The flow's own checks must stop it on each bad case. flow-case runs one case, CASE=name.
+test-flow-checks: $(BUILD)/place_global.def
+	python3 tests/test_flow_checks.py
+
+flow-case:
+	LSA_CASE=tests/cases/$(CASE).tcl $(call run_layout,tests/flow_case.tcl,case_$(CASE))
+
+equivalence: $(BUILD)/place_global.def
+	@echo "equivalence of the placed netlist with the RTL"
+	$(call run_equivalence,$(BUILD)/place_global.v)
+
+# The check must not pass a netlist with one gate changed.
+equivalence-mutant: $(BUILD)/place_global.def
+	@echo "equivalence of a spoilt netlist with the RTL, which must not pass"
+	$(call run_equivalence,$(BUILD)/place_global.v,tests/cases/eq_and_to_or.txt,-ne)
+	@echo "pass: the spoilt netlist did not pass"
+
+early: $(BUILD)/place_global.def
+	$(call run_early,$<)
+
+clean:
+	rm -rf $(BUILD)

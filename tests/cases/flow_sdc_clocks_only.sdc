@@ -1,0 +1,3 @@
+# Clocks without port budgets or exceptions
+set lsa_mode func
+source constraints/clocks.sdc

@@ -1,0 +1,3 @@
+# endpoints that no constraint reaches
+read_constraints tests/cases/flow_sdc_clocks_only.sdc
+check_constraints
