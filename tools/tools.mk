@@ -52,3 +52,15 @@ endef
 define run_early
 	signoff run signoff/lsa.toml --early $(1)
 endef
+
+# Netlist simulation from an unknown start, in four states, with the kit's cell models: $(1) the run
+# folder that holds files.f, $(2) the bench in tests/. The models' specify blocks carry only zero delays
+# and checks, so they are left out. The exit status is kept in a file, because on a bad input a failing
+# run is the expected outcome and the judge step decides.
+GATE_THREADS ?= 2
+
+define run_gate_sim
+	timeout 900 poppy sim -f $(1)/files.f -I tests tests/$(2).sv --top $(2) -nospecify \
+	    --threads $(GATE_THREADS) > $(1)/sim.log 2>&1; echo $$? > $(1)/status
+	@tail -30 $(1)/sim.log
+endef
