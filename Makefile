@@ -131,5 +131,33 @@ equivalence-mutant: $(BUILD)/place_global.def
 early: $(BUILD)/place_global.def
 	$(call run_early,$<)
 
+# Netlist simulations: reset from an unknown start, and memory BIST from the TAP. Each has a
+# second target that runs it on a bad input from tests/cases, which it must fail.
+GATE_NETLIST ?= $(BUILD)/synth.v
+GATE_BUILD := build/gatecheck
+
+# $(1) run name, $(2) bench, $(3) word of its verdict line, $(4) bad input or nothing
+define gate_check
+	python3 scripts/gate_sim.py prepare --netlist $(GATE_NETLIST) --out $(GATE_BUILD)/$(1) $(if $(4),--case $(4))
+	$(call run_gate_sim,$(GATE_BUILD)/$(1),$(2))
+	python3 scripts/gate_sim.py judge --run $(GATE_BUILD)/$(1) --verdict $(3) $(if $(4),--case $(4))
+endef
+
+.PHONY: reset-x reset-x-lost-reset bist-sim bist-sim-stuck-bit gate-checks
+
+reset-x:
+	$(call gate_check,reset_x,reset_x_tb,RESET-X)
+
+reset-x-lost-reset:
+	$(call gate_check,reset_x_lost_reset,reset_x_tb,RESET-X,tests/cases/reset_x_lost_reset.txt)
+
+bist-sim:
+	$(call gate_check,bist,mbist_tb,MBIST)
+
+bist-sim-stuck-bit:
+	$(call gate_check,bist_stuck_bit,mbist_tb,MBIST,tests/cases/bist_stuck_bit.txt)
+
+gate-checks: reset-x reset-x-lost-reset bist-sim bist-sim-stuck-bit
+
 clean:
 	rm -rf $(BUILD)

@@ -409,6 +409,10 @@ Reset
      - Puts the TAP in Test-Logic-Reset at once, with or without ``tck``. A running BIST is stopped and the BIST results are
        cleared (done 0, aborted 0, every fail bit 1). A BIST starts only on a new update of MBIST_CTRL.
 
+``trst_n`` must be low at power-up, as IEEE 1149.1 requires of a TAP with a reset pin, and ``rst_n`` must be applied after it
+or with it. Until ``trst_n`` has been low once, the TAP and the BIST request toggles have no defined state, and a BIST could
+start by itself.
+
 No port accepts a transfer while the logic behind it is in reset: markers are ignored, ``hreadyout`` is high with OKAY and no
 transfer is taken while ``hresetn`` is low, and the TAP stays in Test-Logic-Reset while ``trst_n`` is low.
 
