@@ -12,6 +12,7 @@ STEPS = [
                   "--out", "build/ci/function"]),
     ("place", ["make", "place"]),
     ("floorplan-cases", ["make", "check-floorplan-cases"]),
+    ("gate-checks", ["make", "gate-checks"]),
     ("equivalence", ["make", "equivalence"]),
     ("early", ["make", "early"]),
 ]
