@@ -155,7 +155,7 @@ module lsa_match_bank #(
     // write in flight, kept as its change to the bucket
     logic       s4_valid;
     logic       s4_is_tx;
-    logic [7:0] s4_addr;
+    logic       s4_same;
     logic [1:0] s4_slot;
     logic       s4_write [2];
     logic       s4_clear [2];
@@ -319,6 +319,7 @@ module lsa_match_bank #(
     entry_t      bucket [2];
     logic        bucket_key [2];
     logic        forward_s3;
+    logic        forward_s3_q;
     logic        forward_s4;
     logic        match [2];
     logic [27:0] limit;
@@ -348,8 +349,21 @@ module lsa_match_bank #(
     end
 
     // the op one cycle ahead is still deciding, the one two ahead is being written
-    assign forward_s3 = s3_valid && (s3.addr == s2.addr);
-    assign forward_s4 = s4_valid && (s4_addr == s2.addr);
+    // Compare the addresses a cycle ahead, so that the forward muxes are selected by registers.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            forward_s3_q <= 1'b0;
+        end else begin
+            forward_s3_q <= s2_valid && (s2.addr == s1.addr);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        s4_same <= s3.addr == s1.addr;
+    end
+
+    assign forward_s3 = forward_s3_q;
+    assign forward_s4 = s4_valid && s4_same;
 
     always_comb begin
         for (int i = 0; i < 2; i++) begin
@@ -529,7 +543,6 @@ module lsa_match_bank #(
 
     always_ff @(posedge clk) begin
         s4_is_tx       <= s3.is_tx;
-        s4_addr        <= s3.addr;
         s4_slot        <= s3.slot;
         s4_write       <= write;
         s4_clear       <= clear;
@@ -547,6 +560,15 @@ module lsa_match_bank #(
     result_t    res_head;
 
     assign res_pop = res_valid && res_ready;
+
+    // Keep the head's valid in a register of its own, because it starts the result merge's grant.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            res_valid <= 1'b0;
+        end else begin
+            res_valid <= res_push_a || res_count[2] || res_count[1] || (res_count[0] && !res_ready);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -570,7 +592,6 @@ module lsa_match_bank #(
     end
 
     assign res_head    = res_mem[res_rd];
-    assign res_valid   = res_count != 3'd0;
     assign res_kind    = res_head.kind;
     assign res_lane    = {res_head.lane_hi, BANK_LANE};
     assign res_seq     = res_head.seq;

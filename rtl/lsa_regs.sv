@@ -253,11 +253,68 @@ module lsa_regs #(
         end
     end
 
+    // register the lane events and the clear beside the counters
+    // The events come from across the block, so they are registered here first. The clear is delayed with them,
+    // so it still wins over an event of its own cycle, and a read still misses an event in flight.
+    logic [NUM_LANES-1:0] drop_q;
+    logic [NUM_LANES-1:0] orphan_q;
+    logic [NUM_LANES-1:0] reorder_q;
+    logic [NUM_LANES-1:0] rx_overrun_q;
+    logic [NUM_LANES-1:0] tx_overrun_q;
+    logic                 skew_lost_q;
+    logic                 clear_count_q;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            drop_q        <= '0;
+            orphan_q      <= '0;
+            reorder_q     <= '0;
+            rx_overrun_q  <= '0;
+            tx_overrun_q  <= '0;
+            skew_lost_q   <= 1'b0;
+            clear_count_q <= 1'b0;
+        end else begin
+            drop_q        <= drop;
+            orphan_q      <= orphan;
+            reorder_q     <= reorder;
+            rx_overrun_q  <= rx_overrun;
+            tx_overrun_q  <= tx_overrun;
+            skew_lost_q   <= skew_lost;
+            clear_count_q <= clear_count;
+        end
+    end
+
     // saturating lane counters
+    // The step only gates which bits toggle, so that an event reaches the count through a few gates and not
+    // through the carry chain.
     function automatic logic [15:0] saturate_add(input logic [15:0] count, input logic [1:0] step);
-        logic [16:0] sum;
-        sum = {1'b0, count} + 17'(step);
-        return sum[16] ? 16'hFFFF : sum[15:0];
+        logic [15:0] carry_one;
+        logic [15:0] carry_two;
+        logic        full_one;
+        logic        full_two;
+        logic [15:0] toggle;
+
+        // find the bits that a step of one or two would toggle
+        carry_one[0] = 1'b1;
+        carry_two[0] = 1'b0;
+        carry_two[1] = 1'b1;
+        for (int i = 1; i < 16; i++) begin
+            carry_one[i] = carry_one[i-1] && count[i-1];
+        end
+        for (int i = 2; i < 16; i++) begin
+            carry_two[i] = carry_two[i-1] && count[i-1];
+        end
+        full_one = carry_one[15] && count[15];
+        full_two = carry_two[15] && count[15];
+
+        // saturate instead of wrapping
+        toggle = '0;
+        if (step[0] && !full_one) begin
+            toggle = carry_one;
+        end else if (step[1] && !full_two) begin
+            toggle = carry_two;
+        end
+        return (step[1] && full_two) ? 16'hFFFF : count ^ toggle;
     endfunction
 
     logic [15:0] drop_count    [NUM_LANES];
@@ -269,26 +326,27 @@ module lsa_regs #(
     // A clear in the cycle of an event leaves the counter at zero.
     for (genvar l = 0; l < NUM_LANES; l++) begin : g_counter
         always_ff @(posedge clk) begin
-            if (rst || clear_count) begin
+            if (rst || clear_count_q) begin
                 drop_count[l]    <= '0;
                 orphan_count[l]  <= '0;
                 reorder_count[l] <= '0;
                 overrun_count[l] <= '0;
             end else begin
-                drop_count[l]    <= saturate_add(drop_count[l], {1'b0, drop[l]});
-                orphan_count[l]  <= saturate_add(orphan_count[l], {1'b0, orphan[l]});
-                reorder_count[l] <= saturate_add(reorder_count[l], {1'b0, reorder[l]});
+                drop_count[l]    <= saturate_add(drop_count[l], {1'b0, drop_q[l]});
+                orphan_count[l]  <= saturate_add(orphan_count[l], {1'b0, orphan_q[l]});
+                reorder_count[l] <= saturate_add(reorder_count[l], {1'b0, reorder_q[l]});
                 // Both directions can overrun in one cycle, so this one steps by two.
-                overrun_count[l] <= saturate_add(overrun_count[l], {rx_overrun[l] && tx_overrun[l], rx_overrun[l] ^ tx_overrun[l]});
+                overrun_count[l] <= saturate_add(overrun_count[l],
+                                                 {rx_overrun_q[l] && tx_overrun_q[l], rx_overrun_q[l] ^ tx_overrun_q[l]});
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (rst || clear_count) begin
+        if (rst || clear_count_q) begin
             skew_lost_count <= '0;
         end else begin
-            skew_lost_count <= saturate_add(skew_lost_count, {1'b0, skew_lost});
+            skew_lost_count <= saturate_add(skew_lost_count, {1'b0, skew_lost_q});
         end
     end
 

@@ -73,6 +73,8 @@ module lsa_result #(
 
     // latency bin
     logic [32:0]  offset;
+    logic         offset_valid;
+    logic [32:0]  offset_q;
     logic [31:0]  scaled;
     logic [7:0]   bin;
 
@@ -167,12 +169,25 @@ module lsa_result #(
             fail_flag <= (fail_flag & ~fail_clear) | ({NUM_LANES{event_fail}} & event_lanes) | orphan | overrun;
     end
 
-    // bin the latency, with bin 0 below the base and bin 255 beyond the range
+    // take the latency's offset from the base, edge 9
     assign offset = {1'b0, merge_latency} - {1'b0, lat_base};
-    assign scaled = offset[31:0] >> lat_shift;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            offset_valid <= 1'b0;
+        else
+            offset_valid <= merge_valid & ~merge_kind;
+    end
+
+    always_ff @(posedge clk) begin
+        offset_q <= offset;
+    end
+
+    // bin the offset, with bin 0 below the base and bin 255 beyond the range
+    assign scaled = offset_q[31:0] >> lat_shift;
 
     always_comb begin
-        if (offset[32])
+        if (offset_q[32])
             bin = 8'd0;
         else if (scaled[31:8] != '0)
             bin = 8'd255;
@@ -180,20 +195,20 @@ module lsa_result #(
             bin = scaled[7:0];
     end
 
-    // send the update to histogram lane % 4, field lane / 4
+    // send the update to histogram lane % 4, field lane / 4, edge 10
     always_ff @(posedge clk) begin
         if (rst) begin
             lhist_valid <= '0;
         end else begin
             for (int h = 0; h < 4; h++) begin
-                lhist_valid[h] <= merge_valid & ~merge_kind & (merge_lane[1:0] == 2'(h));
+                lhist_valid[h] <= offset_valid & (event_lane[1:0] == 2'(h));
             end
         end
     end
 
     always_ff @(posedge clk) begin
         lhist_bin <= bin;
-        lhist_field <= merge_lane[3:2];
+        lhist_field <= event_lane[3:2];
     end
 
     // pass matched latencies to the skew unit, which queues them on arrival
@@ -203,6 +218,6 @@ module lsa_result #(
     assign skew_latency = merge_latency;
     assign skew_epoch = merge_epoch;
 
-    assign idle = ~merge_valid & ~res_valid & ~event_drop & ~event_fail & (lhist_valid == '0);
+    assign idle = ~merge_valid & ~res_valid & ~event_drop & ~event_fail & ~offset_valid & (lhist_valid == '0);
 
 endmodule

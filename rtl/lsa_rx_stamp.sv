@@ -53,19 +53,17 @@ module lsa_rx_stamp #(
     logic [15:0] seq_last_q;
 
     // unwrap the phase against the last marker
-    logic signed [7:0] phase_step;
-    logic              wrap_forward;
-    logic              wrap_backward;
-    logic [24:0]       wrap_next;
+    // A step below -64 or above 64 needs the top bits of the two codes to differ, so a compare of the low six bits
+    // decides it without a subtract.
+    logic        wrap_forward;
+    logic        wrap_backward;
+    logic [24:0] wrap_next;
 
-    assign phase_step    = $signed({1'b0, capture_phase}) - $signed({1'b0, phase_last_q});
-    assign wrap_forward  = seen_q && (phase_step < -8'sd64);
-    assign wrap_backward = seen_q && (phase_step > 8'sd64);
+    assign wrap_forward  = seen_q && phase_last_q[6] && !capture_phase[6] && (capture_phase[5:0] < phase_last_q[5:0]);
+    assign wrap_backward = seen_q && !phase_last_q[6] && capture_phase[6] && (capture_phase[5:0] > phase_last_q[5:0]);
 
     always_comb begin
-        if (!seen_q) begin
-            wrap_next = '0;
-        end else if (wrap_forward) begin
+        if (wrap_forward) begin
             wrap_next = wrap_q + 25'd1;
         end else if (wrap_backward) begin
             wrap_next = wrap_q - 25'd1;
@@ -87,16 +85,34 @@ module lsa_rx_stamp #(
     always_ff @(posedge clk) begin
         if (capture_valid) begin
             phase_last_q <= capture_phase;
-            wrap_q       <= wrap_next;
             seq_last_q   <= capture_seq;
         end
     end
 
+    // Reset the wrap count, because the stamp adds it before the first marker has loaded it.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            wrap_q <= '0;
+        end else if (capture_valid) begin
+            wrap_q <= wrap_next;
+        end
+    end
+
     // timestamp in 1/128 UI
+    // Add the wrap step as a row of all ones and a carry in, so that a single adder follows wrap_q.
+    logic [24:0] stamp_base;
+    logic [24:0] stamp_step;
+    logic [24:0] stamp_sum;
+    logic [23:0] stamp_carry;
     logic [31:0] stamp;
 
+    assign stamp_base  = {tbase[19:0], capture_offset};
+    assign stamp_step  = {25{wrap_backward}};
+    assign stamp_sum   = stamp_base ^ wrap_q ^ stamp_step;
+    assign stamp_carry = (stamp_base[23:0] & wrap_q[23:0]) | (stamp_step[23:0] & (stamp_base[23:0] | wrap_q[23:0]));
+
     assign stamp[6:0]  = capture_phase;
-    assign stamp[31:7] = {tbase[19:0], capture_offset} + wrap_next;
+    assign stamp[31:7] = stamp_sum + {stamp_carry, wrap_forward};
 
     // test the order against the last sequence number
     logic [15:0] seq_step;
@@ -129,15 +145,26 @@ module lsa_rx_stamp #(
     end
 
     // event pulses for the counters
+    // An overrun is decided a cycle late from registered copies, to keep the merge's grant out of a flop that
+    // sits near the counters.
+    logic contend_q;
+    logic granted_q;
+
     always_ff @(posedge clk) begin
         if (rst) begin
-            reorder <= 1'b0;
-            overrun <= 1'b0;
+            reorder   <= 1'b0;
+            contend_q <= 1'b0;
+            overrun   <= 1'b0;
         end else begin
-            reorder <= capture_valid && out_of_order;
-            overrun <= capture_valid && hold_valid && !grant;
+            reorder   <= capture_valid && out_of_order;
+            contend_q <= capture_valid && hold_valid;
+            overrun   <= contend_q && !granted_q;
         end
     end
 
-    assign idle = !capture_valid && !hold_valid;
+    always_ff @(posedge clk) begin
+        granted_q <= grant;
+    end
+
+    assign idle = !capture_valid && !hold_valid && !contend_q;
 endmodule

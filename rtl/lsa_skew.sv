@@ -103,6 +103,9 @@ module lsa_skew #(
     logic [31:0]          emit_latency;
     logic [31:0]          emit_reference;
     logic [31:0]          skew;
+    logic                 skew_valid;
+    logic [3:0]           skew_lane;
+    logic [31:0]          skew_q;
     logic [31:0]          scaled;
     logic [5:0]           bin;
 
@@ -365,9 +368,23 @@ module lsa_skew #(
         emit_reference <= (take_at_once & head_is_ref) ? head_latency : selected_reference;
     end
 
-    // bin the skew by an arithmetic shift, a clamp to six signed bits and an offset of 32
+    // take the skew
     assign skew = emit_latency - emit_reference;
-    assign scaled = $signed(skew) >>> skew_shift;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            skew_valid <= 1'b0;
+        else
+            skew_valid <= emit_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        skew_lane <= emit_lane;
+        skew_q <= skew;
+    end
+
+    // bin the skew by an arithmetic shift, a clamp to six signed bits and an offset of 32
+    assign scaled = $signed(skew_q) >>> skew_shift;
 
     always_comb begin
         if (scaled[31:5] == '0 || scaled[31:5] == '1)
@@ -384,17 +401,17 @@ module lsa_skew #(
             shist_valid <= '0;
             lost <= 1'b0;
         end else begin
-            shist_valid <= {emit_valid & emit_lane[0], emit_valid & ~emit_lane[0]};
+            shist_valid <= {skew_valid & skew_lane[0], skew_valid & ~skew_lane[0]};
             lost <= take_lost;
         end
     end
 
     always_ff @(posedge clk) begin
         shist_bin <= bin;
-        shist_field <= emit_lane[3:1];
+        shist_field <= skew_lane[3:1];
     end
 
-    assign idle = (queue_count == '0) & (any_pending == '0) & ~emit_valid & (shist_valid == '0);
+    assign idle = (queue_count == '0) & (any_pending == '0) & ~emit_valid & ~skew_valid & (shist_valid == '0);
 
     // check that the queue never overflows
     always_ff @(posedge clk) begin

@@ -63,13 +63,24 @@ module lsa_tx_stamp #(
     end
 
     // overrun pulse for the counters
+    // The overrun is decided a cycle late from registered copies, to keep the merge's grant out of a flop that
+    // sits near the counters.
+    logic contend_q;
+    logic granted_q;
+
     always_ff @(posedge clk) begin
         if (rst) begin
-            overrun <= 1'b0;
+            contend_q <= 1'b0;
+            overrun   <= 1'b0;
         end else begin
-            overrun <= capture_valid && hold_valid && !grant;
+            contend_q <= capture_valid && hold_valid;
+            overrun   <= contend_q && !granted_q;
         end
     end
 
-    assign idle = !capture_valid && !hold_valid;
+    always_ff @(posedge clk) begin
+        granted_q <= grant;
+    end
+
+    assign idle = !capture_valid && !hold_valid && !contend_q;
 endmodule
