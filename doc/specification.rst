@@ -179,6 +179,25 @@ the macro's read data through the adder to the write-data register. An update to
 so two updates to one bin in consecutive cycles never stall. Readout takes a free read cycle and forwards the words in flight in
 the same way. The BIST and clear data enter the loop's last mux, so the loop has one mux level after the adder.
 
+Skew table
+~~~~~~~~~~
+
+Latencies enter the skew unit through a four-deep queue. A reference latency gives its own skew at once and turns the lanes
+waiting in its slot into pending lanes, which a drain then sends one a cycle, spacing the updates of one skew histogram by two
+cycles. A latency of another lane whose slot holds its reference gives its skew at once, ahead of the drain.
+
+Each slot keeps two reference registers. A new reference latency is written into the register that no pending lane owes
+against, and each pending lane keeps a bit that names its register, so a later reference of the same slot never changes the
+skew of a lane that saw an earlier one. Only when pending lanes owe against both registers does the new reference wait at the
+head of the queue while the drain goes on. If a latency would then find the queue full, the reference is taken, and the lanes
+still owing against the older register are binned against the new one.
+
+That case needs three reference latencies of one slot within one drain. At one marker every 32 cycles, reference latencies
+reach the unit at least 21 cycles apart (32 cycles less the receive merge's longest wait of 11), so three span at least 42
+cycles. The drain of at most 11 pending lanes takes about 12 cycles, and the latencies of all lanes in those 42 cycles take at
+most 24 more, so the drain ends first. This is an estimate from the rates, not a proof, and the testbench runs the held case
+only above the rate limits.
+
 Clocks, resets and modes
 ------------------------
 

@@ -52,11 +52,15 @@ module lsa_skew #(
 
     // table
     // A slot's waiting lanes have not seen its reference yet. Its pending lanes have, and still owe their skew
-    // against the stored reference, even after a later sequence number has taken the slot.
+    // against the reference they saw, even after a later reference has taken the slot. Each slot keeps two
+    // reference registers: the current one, and the one that its pending lanes may still owe against. A pending
+    // lane's bit in owed_ref names its register.
     logic [12:0]          slot_tag [SLOTS];
     logic [1:0]           slot_epoch [SLOTS];
     logic [SLOTS-1:0]     ref_valid;
-    logic [31:0]          ref_latency [SLOTS];
+    logic [SLOTS-1:0]     ref_current;
+    logic [31:0]          ref_latency [SLOTS][2];
+    logic [NUM_LANES-1:0] owed_ref [SLOTS];
     logic [NUM_LANES-1:0] waiting [SLOTS];
     logic [NUM_LANES-1:0] pending [SLOTS];
     logic [31:0]          wait_latency [SLOTS][NUM_LANES];
@@ -68,6 +72,10 @@ module lsa_skew #(
     logic [NUM_LANES-1:0] slot_pending;
     logic                 head_is_ref;
     logic                 head_pending;
+    logic                 slot_current;
+    logic [NUM_LANES-1:0] slot_owed_ref;
+    logic [1:0]           slot_ref_busy;
+    logic                 ref_write;
     logic                 ref_conflict;
     logic                 take;
     logic                 take_at_once;
@@ -95,6 +103,7 @@ module lsa_skew #(
     logic [NUM_LANES-1:0] read_lane;
     logic [31:0]          read_latency;
     logic [SLOTS-1:0]     reference_select;
+    logic                 reference_index;
     logic [31:0]          selected_reference;
 
     // emission
@@ -177,9 +186,17 @@ module lsa_skew #(
     assign head_is_ref = head_lane == ref_lane;
     assign head_pending = head_valid & ~head_is_ref & ((slot_pending & head_lanes) != '0);
 
-    // hold a reference while its slot still owes skews against the stored one
-    // A latency that would find the queue full ends the hold, and the lanes left then use the new reference.
-    assign ref_conflict = head_valid & head_is_ref & (slot_pending != '0);
+    // A new reference goes to the register that no pending lane owes against. Only when pending lanes owe against
+    // both registers is it held, while the drain empties one; a latency that would find the queue full ends the
+    // hold, and the lanes left of the register then written use the new reference. The interval between three
+    // reference latencies of one slot within the rate limits leaves the drain time to finish first (Skew table in
+    // the specification).
+    assign slot_current = ref_current[head_seq[2:0]];
+    assign slot_owed_ref = owed_ref[head_seq[2:0]];
+    assign slot_ref_busy[0] = (slot_pending & ~slot_owed_ref) != '0;
+    assign slot_ref_busy[1] = (slot_pending & slot_owed_ref) != '0;
+    assign ref_write = slot_ref_busy[slot_current] ? ~slot_current : slot_current;
+    assign ref_conflict = head_valid & head_is_ref & (slot_ref_busy == 2'b11);
     assign take = head_valid & ~(ref_conflict & ~(queue_full & in_valid));
 
     // emit at once when the reference is known, else wait in the slot
@@ -194,6 +211,7 @@ module lsa_skew #(
     always_ff @(posedge clk) begin
         if (rst || clear) begin
             ref_valid <= '0;
+            ref_current <= '0;
             for (int s = 0; s < SLOTS; s++) begin
                 waiting[s] <= '0;
                 pending[s] <= '0;
@@ -202,6 +220,8 @@ module lsa_skew #(
             for (int s = 0; s < SLOTS; s++) begin
                 if (take && head_slot[s]) begin
                     ref_valid[s] <= take_at_once;
+                    if (head_is_ref)
+                        ref_current[s] <= ref_write;
                     if (head_is_ref)
                         waiting[s] <= '0;
                     else if (take_store)
@@ -215,14 +235,20 @@ module lsa_skew #(
         end
     end
 
+    // the register that each pending lane owes against, set as it leaves the waiting lanes
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < SLOTS; s++) begin
+            if (take && head_slot[s] && head_is_ref && slot_match)
+                owed_ref[s] <= (owed_ref[s] & ~waiting[s]) | ({NUM_LANES{ref_write}} & waiting[s]);
+        end
+    end
+
     // table contents, one gated clock for each slot's tag, each reference and each waiting latency
     generate
         for (genvar s = 0; s < SLOTS; s++) begin : g_slot
             logic        tag_clock;
-            logic        ref_clock;
             logic [12:0] tag;
             logic [1:0]  epoch;
-            logic [31:0] reference;
 
             lsa_clock_gate u_tag_gate (
                 .clk       (clk),
@@ -239,18 +265,23 @@ module lsa_skew #(
             assign slot_tag[s] = tag;
             assign slot_epoch[s] = epoch;
 
-            lsa_clock_gate u_ref_gate (
-                .clk       (clk),
-                .enable    (take & head_slot[s] & head_is_ref),
-                .scan_en   (scan_en),
-                .gated_clk (ref_clock)
-            );
+            for (genvar r = 0; r < 2; r++) begin : g_ref
+                logic        ref_clock;
+                logic [31:0] reference;
 
-            always_ff @(posedge ref_clock) begin
-                reference <= head_latency;
+                lsa_clock_gate u_ref_gate (
+                    .clk       (clk),
+                    .enable    (take & head_slot[s] & head_is_ref & (ref_write == 1'(r))),
+                    .scan_en   (scan_en),
+                    .gated_clk (ref_clock)
+                );
+
+                always_ff @(posedge ref_clock) begin
+                    reference <= head_latency;
+                end
+
+                assign ref_latency[s][r] = reference;
             end
-
-            assign ref_latency[s] = reference;
 
             for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
                 logic        wait_clock;
@@ -344,13 +375,20 @@ module lsa_skew #(
         end
     end
 
-    // read the reference of the emitting slot
+    // read the reference of the emitting slot: the current one for a latency that emits at once, else the one
+    // that the read lane owes against
     assign reference_select = take_emit ? head_slot : drain_slot;
 
     always_comb begin
+        reference_index = 1'b0;
+        for (int s = 0; s < SLOTS; s++) begin
+            reference_index = reference_index | (read_slot[s] & ((owed_ref[s] & read_lane) != '0));
+        end
+        if (take_at_once)
+            reference_index = slot_current;
         selected_reference = '0;
         for (int s = 0; s < SLOTS; s++) begin
-            selected_reference = selected_reference | ({32{reference_select[s]}} & ref_latency[s]);
+            selected_reference = selected_reference | ({32{reference_select[s]}} & ref_latency[s][reference_index]);
         end
     end
 
