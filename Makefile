@@ -13,7 +13,7 @@ LAYOUT_SETUP := flow/config.tcl flow/setup.tcl $(CONSTRAINTS)
 
 include tools/tools.mk
 
-.PHONY: all ci synth floorplan scan place place-detail image equivalence equivalence-mutant early check-floorplan \
+.PHONY: all ci synth floorplan scan place stitch place-detail image equivalence equivalence-mutant early check-floorplan \
     check-vt check-modes check-floorplan-cases test-checks test-flow-checks flow-case clean
 
 all: place
@@ -26,6 +26,7 @@ synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.def
 scan: $(BUILD)/scan.def
 place: $(BUILD)/place_global.def check-modes check-floorplan check-vt
+stitch: $(BUILD)/stitch.def
 place-detail: $(BUILD)/place_detail.def
 
 # Signatures hold the content of a stage's scripts and sources. Each is rewritten only when
@@ -41,6 +42,7 @@ $(BUILD)/synth.sig: $(DESIGN_FILES) tools/synth.tcl $(CONSTRAINTS)
 $(BUILD)/floorplan.sig: $(LAYOUT_SETUP) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
 $(BUILD)/scan.sig: $(LAYOUT_SETUP) flow/scan_swap.tcl
 $(BUILD)/place_global.sig: $(LAYOUT_SETUP) flow/place.tcl $(PNR_HOOKS)
+$(BUILD)/stitch.sig: $(LAYOUT_SETUP) flow/scan_stitch.tcl
 $(BUILD)/place_detail.sig: $(LAYOUT_SETUP) flow/place_detail.tcl $(PNR_HOOKS)
 
 # Synthesis, with the cell count by unit and the share of SLVT cells. The netlist is replaced
@@ -72,8 +74,18 @@ $(BUILD)/place_global.def: $(BUILD)/scan.def $(BUILD)/place_global.sig
 	@cat $(BUILD)/place_global_wns.rpt
 	python3 scripts/paths_by_unit.py $(BUILD)/place_global_paths.rpt
 
+# scan chains stitched by location, and their description
+$(BUILD)/stitch.def: $(BUILD)/place_global.def $(BUILD)/stitch.sig
+	@echo "scan chain stitching"
+	$(call run_layout,flow/scan_stitch.tcl,stitch)
+	@grep -h 'chain .*flops\|stitching wire' $(BUILD)/stitch.log
+	python3 scripts/check_floorplan.py --def $@ --config flow/config.tcl --netlist $(BUILD)/synth.v
+	python3 scripts/scan_chains.py $@ -o doc/scan_chains.txt
+
+$(BUILD)/stitch.v: $(BUILD)/stitch.def ;
+
 # repair and detailed placement for the trial layout
-$(BUILD)/place_detail.def: $(BUILD)/place_global.def $(BUILD)/place_detail.sig
+$(BUILD)/place_detail.def: $(BUILD)/stitch.def $(BUILD)/place_detail.sig
 	@echo "repair and detailed placement"
 	$(call run_layout,flow/place_detail.tcl,place_detail)
 	@cat $(BUILD)/place_detail_wns.rpt
@@ -85,6 +97,55 @@ $(BUILD)/place_detail.def: $(BUILD)/place_global.def $(BUILD)/place_detail.sig
 
 image: $(BUILD)/place_detail.def
 	$(call run_image,$<,$(BUILD)/place_detail.png)
+
+# clock trees, routing, GDS, the picture of the routed layout and the supply feed points
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: cts route eco gds final feed-points-case
+
+cts: $(BUILD)/cts.def
+route: $(BUILD)/route.def
+eco: $(BUILD)/final.def
+gds: $(BUILD)/final.gds
+final: $(BUILD)/final.gds $(BUILD)/final.png signoff/lsa.feeds.toml
+
+$(BUILD)/cts.sig: $(LAYOUT_SETUP) flow/scenes.tcl flow/cts.tcl
+$(BUILD)/route.sig: $(LAYOUT_SETUP) flow/scenes.tcl flow/route.tcl
+
+$(BUILD)/cts.def: $(BUILD)/place_detail.def $(BUILD)/cts.sig
+	@echo "clock trees"
+	$(call run_layout,flow/cts.tcl,cts)
+	@cat $(BUILD)/cts_wns.rpt $(BUILD)/cts_macros.rpt
+
+$(BUILD)/route.def: $(BUILD)/cts.def $(BUILD)/route.sig
+	@echo "routing"
+	$(call run_layout,flow/route.tcl,route)
+	@cat $(BUILD)/route_wns.rpt
+	@echo "router violations: $$(grep -c 'violation type' $(BUILD)/route_drc.rpt)"
+
+$(BUILD)/route.v: $(BUILD)/route.def ;
+
+# The SRAMs have no layout in the kit, so they stay empty cells that sign-off takes as black boxes.
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
+	@echo "GDS"
+	python3 scripts/merge_gds.py --def $< --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --gds $(CELL_GDS) --black-box 'fakeram.*' --out $@
+
+$(BUILD)/final.png: $(BUILD)/final.gds scripts/layout_image.py
+	python3 scripts/layout_image.py --gds $< --out $@
+
+signoff/lsa.feeds.toml: $(BUILD)/final.def scripts/feed_points.py
+	python3 scripts/feed_points.py --def $< --out $@
+
+# The feed points must not be written for a bump that covers no strap of its own rail.
+feed-points-case:
+	@echo "feed points of a grid with a VSS bump over VDD straps alone, which must fail"
+	! python3 scripts/feed_points.py --def tests/cases/feed_points_missing_vss.def --out $(BUILD)/feeds_case.toml
+	@echo "pass: the feed points were refused"
 
 # checks
 check-floorplan: $(BUILD)/place_global.def
@@ -158,6 +219,29 @@ bist-sim-stuck-bit:
 	$(call gate_check,bist_stuck_bit,mbist_tb,MBIST,tests/cases/bist_stuck_bit.txt)
 
 gate-checks: reset-x reset-x-lost-reset bist-sim bist-sim-stuck-bit
+
+# Scan shift through every chain of a netlist, as doc/scan_chains.txt describes them, and the same
+# on a copy with one chain cut, which the run must catch. SCAN_NETLIST picks the netlist, such as
+# the routed one.
+SCAN_NETLIST ?= $(BUILD)/stitch.v
+SCAN_THREADS ?= 4
+
+.PHONY: scan-sim scan-sim-cut scan-wire test-scan-checks
+
+scan-sim: $(SCAN_NETLIST)
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --out $(BUILD)/scan_sim --threads $(SCAN_THREADS)
+
+scan-sim-cut: $(SCAN_NETLIST)
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --out $(BUILD)/scan_sim_cut \
+	    --threads $(SCAN_THREADS) --case tests/cases/scan_chain_cut.txt
+
+# stitching wire against the routed wire, with the chain checks
+scan-wire: $(BUILD)/final.def
+	python3 scripts/check_floorplan.py --def $< --config flow/config.tcl --legal --routed
+
+# the chain checks on good and bad layouts
+test-scan-checks:
+	python3 tests/test_scan_checks.py
 
 clean:
 	rm -rf $(BUILD)

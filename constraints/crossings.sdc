@@ -47,3 +47,21 @@ set clk_to_tap [get_cells {u_tap.u_status_sync.* u_tap.dr_shift_q*}]
 set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to $clk_to_tap
 # clk and tck edges are unrelated, so the status and fail bits have no hold check.
 set_false_path -hold -from [get_clocks clk] -to $clk_to_tap
+
+# scan chain clock changes, each through a lockup latch
+# Every chain runs on clk and leaves it for hclk or tck, and comes back, only through a lockup
+# latch. scan_en is 0 in these modes, so the flop after the latch never takes its data. The latch
+# between the rising-edge TAP flops and tdo_q stays on tck and is timed as usual.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+    # The chain's step from clk into hclk or tck is bounded to one clk period, like the other crossings.
+    set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -through $lockup_outputs \
+        -to [get_clocks {hclk tck}]
+    # clk and the other clocks have unrelated edges here, so the step has no hold check.
+    set_false_path -hold -from [get_clocks clk] -through $lockup_outputs -to [get_clocks {hclk tck}]
+    # The chain's step back from hclk or tck into clk is bounded to one clk period as well.
+    set_max_delay -ignore_clock_latency 941 -from [get_clocks {hclk tck}] -through $lockup_outputs \
+        -to [get_clocks clk]
+    # Those edges are unrelated too, so the step back has no hold check.
+    set_false_path -hold -from [get_clocks {hclk tck}] -through $lockup_outputs -to [get_clocks clk]
+}

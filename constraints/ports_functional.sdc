@@ -34,3 +34,13 @@ set_input_delay {*}$at_tck -max 9000 $tap_inputs
 set_input_delay {*}$at_tck -min 0 $tap_inputs
 set_output_delay {*}$at_tck -max 9000 [get_ports tdo]
 set_output_delay {*}$at_tck -min 0 [get_ports tdo]
+
+# scan chain ports, which start and end every chain on a clk flop
+# Functional use neither drives scan_in nor reads scan_out. Each gets half the clk period outside,
+# which keeps its path to the chain short.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$at_clk -max 470 $scan_inputs
+set_input_delay {*}$at_clk -min 0 $scan_inputs
+set_output_delay {*}$at_clk -max 470 $scan_outputs
+set_output_delay {*}$at_clk -min 0 $scan_outputs

@@ -4,7 +4,7 @@
 # All three clocks come from the tester clock here, so they are timed together.
 source /opt/signoff/sdc.tcl
 
-# clk ports
+# clk ports, scan chains among them, since every chain starts and ends on a clk flop
 set clk_inputs [get_ports {rx_* tx_* tbase_sync rst_n scan_in*}]
 set clk_outputs [get_ports {res_* fail_flag* scan_out*}]
 set at_clk [at_mean_arrival clk]

@@ -264,3 +264,30 @@ stay out of the chains. Until the chains are stitched, each scan input reads its
 output and every scan enable is tied to ``scan_en``, so the function is unchanged while
 ``scan_en`` is low. Note that ``SDFH`` has only an inverted output, so data inverts at every stage
 of a chain.
+
+``make stitch`` then joins the scan flops into 24 chains by their places after global placement
+(``flow/scan_stitch.tcl``). The die is cut into 24 stripes of equal flop count from west to east.
+Each chain starts at its ``scan_in`` pin on the south edge, runs north and south through its stripe
+in lanes about 8 um wide and ends at its ``scan_out`` pin, after which 2-opt and moves of short runs
+shorten it. At 18,383 scan flops every chain holds 765 or 766 flops.
+
+Almost every flop runs on ``clk``. The ``hclk`` flops of the AHB slave join the chain whose stripe
+holds their centre, and so do the ``tck`` flops of the TAP. Each such group sits between two
+``clk`` flops, so every chain starts and ends on ``clk``, and the scan ports count from ``clk`` in
+every mode. A DLLx1 latch on the launching clock stands at every change of clock, and also where
+the rising-edge TAP flops meet ``tdo_q``, which changes on the falling edge of ``tck``. The latch is
+open only while its clock is low, so data launched on a rising edge moves on half a cycle later,
+and the next flop has half a cycle of margin against the skew between the clocks. A latch takes no
+shift cycle.
+
+A synchronizer's first stage is always followed on its chain by its own second stage. It then
+feeds no other flop, so no chain ends on it and no latch follows it. Each ``scan_in`` pin gets a
+buffer, and each ``scan_out`` pin keeps the port buffer that held it low in the RTL. ``scan_en``
+reaches the scan enables and the clock gates through the buffer tree that repair builds.
+
+The stitching stage also writes the chain description, Scan chains of lsa
+(``scripts/scan_chains.py``): the cells of each chain in order, its clock changes and latches, and
+which cells hold the inverse of the bit shifted in. ``make scan-sim`` shifts random bits through
+all 24 chains of a netlist with Verilator and compares the outputs, and the state of every flop
+after the load, with that description. ``make scan-wire`` holds the stitching wire of the routed
+layout under 5% of its routed wire.

@@ -1,7 +1,7 @@
 # Repair and detailed placement of lsa
 
 source flow/setup.tcl
-read_db $build/place_global.odb
+read_db $build/stitch.odb
 read_constraints $layout_sdc
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -8,11 +8,15 @@ import re
 import sys
 from collections import defaultdict
 
+import scan_chains
+
 # targets of the plan
 UTILIZATION = 0.53
 ASPECT = 1.5
 TOP_SIGNAL_LAYER = 7
 CHAINS = 24
+CHAIN_SPREAD = 10
+STITCH_SHARE = 5.0
 ROW_HEIGHT = 0.27
 MACRO_ORDER = ["bank", "bank", "bank", "bank", "lat_hist", "lat_hist", "skew_hist"]
 MACRO_PINS = ["east", "west", "east", "west", "east", "west", "east"]
@@ -348,22 +352,105 @@ def check_scan(design, config, failures):
             if inst != "PIN" and pin in ("QN", "Q"):
                 driver[net] = inst
     stitched = 0
-    heads = set()
     for net, pins in design["nets"].items():
         ports = [pin for inst, pin in pins if inst == "PIN" and pin.startswith("scan_in")]
         for inst, pin in pins:
-            if pin != "SI":
-                continue
-            if ports:
-                heads.update(ports)
+            if pin == "SI" and (ports or driver.get(net) not in (None, inst)):
                 stitched += 1
-            elif driver.get(net) not in (None, inst):
-                stitched += 1
+    netlist = scan_chains.Netlist(design)
+    heads = set()
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if inst == "PIN" and pin.startswith("scan_in"):
+                try:
+                    if netlist.next_stage(net, pin)[0] == "flop":
+                        heads.add(pin)
+                except scan_chains.ChainError:
+                    pass
     if stitched == 0:
         print("  chains: not stitched yet")
         return
     print(f"  chains: {len(heads)} scan inputs lead into a chain")
     failures.check(len(heads) == CHAINS, f"{len(heads)} chains, not {CHAINS}")
+
+    # trace each chain from its scan input to its scan output
+    try:
+        chains = scan_chains.trace(design)
+    except scan_chains.ChainError as error:
+        failures.check(False, str(error))
+        return None
+    lengths = [chain["length"] for chain in chains]
+    print(f"  chain lengths {min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all")
+    failures.check(max(lengths) - min(lengths) <= CHAIN_SPREAD,
+                   f"chain lengths differ by {max(lengths) - min(lengths)} flops, more than {CHAIN_SPREAD}")
+    failures.check(sum(lengths) == scan, f"the chains hold {sum(lengths)} flops of {scan}")
+
+    # a lockup latch at every change of clock or edge, and no synchronizer first stage before a latch or an output
+    lockups = 0
+    for chain in chains:
+        for before, after, latch in scan_chains.clock_changes(chain):
+            failures.check(latch is not None, f"chain {chain['index']} changes from {' '.join(before)} to "
+                           f"{' '.join(after)} with no lockup latch")
+            lockups += latch is not None
+        stages = chain["stages"]
+        for stage, following in zip(stages, stages[1:] + [None]):
+            if stage["kind"] == "flop" and "sync_meta" in stage["name"] and (following is None or following["kind"] == "latch"):
+                where = "ends the chain" if following is None else f"feeds {following['name']}"
+                failures.check(False, f"chain {chain['index']}: synchronizer first stage {stage['name']} {where}")
+    print(f"  lockup latches {lockups}")
+    return chains
+
+
+def stitching_wire(design, chains):
+    """Manhattan length of every chain link, from each stage to the next."""
+    def place(name):
+        if name in design["pins"]:
+            return design["pins"][name]["xy"]
+        return design["components"][name][1:3]
+
+    total = 0.0
+    for chain in chains:
+        names = [f"scan_in[{chain['index']}]"] + [stage["name"] for stage in chain["stages"]] \
+            + [f"scan_out[{chain['index']}]"]
+        for first, second in zip(names, names[1:]):
+            (x1, y1), (x2, y2) = place(first), place(second)
+            total += abs(x1 - x2) + abs(y1 - y2)
+    return total
+
+
+def routed_wire(path):
+    """Length of the routed signal wires of a DEF, in um."""
+    dbu = 1000
+    total = 0
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+    for statement in def_statements(path, "NETS"):
+        for wire in re.split(r"\+\s*ROUTED|\bNEW\b", statement)[1:]:
+            wire = re.sub(r"RECT\s*\([^)]*\)|VIRTUAL\s*\([^)]*\)|\+.*$", "", wire)
+            last = None
+            for x, y in point.findall(wire):
+                x = last[0] if x == "*" else int(x)
+                y = last[1] if y == "*" else int(y)
+                if last is not None:
+                    total += abs(x - last[0]) + abs(y - last[1])
+                last = (x, y)
+    with open(path) as text:
+        for line in text:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                dbu = int(match.group(1))
+                break
+    return total / dbu
+
+
+def check_stitching_wire(design, chains, path, failures):
+    print("stitching wire")
+    stitch = stitching_wire(design, chains)
+    routed = routed_wire(path)
+    if not failures.check(routed > 0, "the layout has no routed signal wire"):
+        return
+    share = 100 * stitch / routed
+    print(f"  chain links {stitch:.0f} um, routed signal wire {routed:.0f} um, {share:.2f} %")
+    failures.check(share < STITCH_SHARE, f"stitching wire is {share:.2f} % of the routed wire, not under {STITCH_SHARE} %")
 
 
 def main():
@@ -373,6 +460,7 @@ def main():
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--legal", action="store_true", help="the placement is legal: hold cells to the keep-outs")
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the platform's)")
+    parser.add_argument("--routed", action="store_true", help="the layout is routed: hold the stitching wire to its share")
     args = parser.parse_args()
 
     lefs = args.lef or glob.glob(os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef/*.lef"))
@@ -387,7 +475,10 @@ def main():
     macros = check_macros(design, sizes, core, config, failures)
     check_keepouts(design, sizes, macros, config, args.legal, failures)
     check_pins(design, failures)
-    check_scan(design, config, failures)
+    chains = check_scan(design, config, failures)
+    if args.routed:
+        if failures.check(chains is not None, "no chains to measure the stitching wire on"):
+            check_stitching_wire(design, chains, args.def_file, failures)
 
     if failures.items:
         print(f"FAIL: {len(failures.items)} floorplan checks failed")
