@@ -1,5 +1,5 @@
 # paduasoy-LSA sign-off configuration
-include = "signoff/lsa.limits.toml"
+include = ["signoff/lsa.limits.toml", "signoff/lsa.feeds.toml"]
 design = "design.json"
 patience = 3
 
@@ -52,3 +52,60 @@ name = "*"
 modes = ["scan_shift", "scan_capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain changes clock, open while the launching clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the AHB-Lite slave ignores burst and protection, and treats BUSY as IDLE, as the interface states"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.ahb_req", "u_regs.state_q", "u_mbist.busy_q", "u_mbist.done_q", "u_mbist.aborted_q",
+        "u_tap.start_toggle_q", "u_tap.stop_toggle_q"]
+reason = "four-phase AHB request into clk and its Gray-coded handshake state back into hclk; BIST status into tck; TAP start and stop toggles into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.sync_meta"]
+modes = ["func", "mbist"]
+reason = "rst_n is asserted asynchronously and released through its own synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_mbist.u_trst_sync.sync_meta"]
+modes = ["func", "mbist"]
+reason = "trst_n reaches the clk domain only through a synchronizer that aborts a running BIST"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["trst_n"]
+to = ["u_mbist.u_trst_sync.sync_meta"]
+modes = ["scan_capture"]
+reason = "the tester times trst_n against tck in scan capture, and it still reaches clk only through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.ahb_addr", "u_ahb.ahb_write", "u_ahb.ahb_wdata"]
+to = ["u_regs.addr_q", "u_regs.write_q", "u_regs.wdata_q"]
+reason = "held stable by the hclk side while the request is high, and taken in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ahb_rdata", "u_regs.ahb_error"]
+to = ["u_ahb.hrdata", "u_ahb.hresp"]
+reason = "held stable while the handshake state shows acknowledge, and taken in hclk only after that state is synchronized"
+
+[[crossing]]
+scheme = "other"
+from = ["u_mbist.fail_q"]
+to = ["u_tap.dr_shift_q"]
+reason = "the fail bits are stable from before done is set until the next start, and done reaches tck through a two-stage synchronizer, so a Capture-DR that shows done also captures settled fail bits"
