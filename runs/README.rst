@@ -1,0 +1,80 @@
+Runs
+====
+
+Each row is one run of the flow that decided something, with the record that gives its cause and
+figures. Setup and hold slack are at the slow corner unless the row says otherwise. Before the
+clock tree, clocks are ideal and hold is only an estimate. Area counts cells, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 14 10 10 10 8 8 12
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - First placement, 16 lanes (first_placement.rst)
+     - before 29ae025
+     - detailed placement
+     - +46.6 ps
+     - 0
+     - -9.0 ps
+     - 0
+     - not run
+     - 34,010 um2
+   * - First placement, 12 lanes (first_placement.rst)
+     - 722c161
+     - detailed placement
+     - +26.1 ps
+     - 0
+     - not read
+     - 0
+     - not run
+     - not read
+   * - Scan stitching (scan_stitching.rst)
+     - b671630 scripts, on an earlier machine
+     - detailed route
+     - 0.0 ps
+     - 0
+     - +5.5 ps
+     - 0
+     - M4 spacing at macro edges, not counted
+     - not read
+   * - Rebuild with two skew references (this file)
+     - b671630
+     - detailed placement
+     - 0.0 ps (-252.8 ps at global placement)
+     - 0 (-1,187.9 ps)
+     - -6.9 ps
+     - 0
+     - not run
+     - 32,945 um2, 57%
+
+Rebuild with two skew references
+--------------------------------
+
+The skew unit now keeps two reference registers in each slot, and the layout was rebuilt from
+synthesis on a new machine (``make place-detail``, 8 threads). Synthesis gave 71,538 cells and
+18,753 registers, 690 cells more than before::
+
+    Note: [FLOW-040] 71538 cells, 18753 of them registers, area 30282.3; the clock of 941 ps is
+    met with 3 ps to spare
+
+Global placement read -252.8 ps, against -56 ps on the last placement of the earlier machine.
+The worst path is a status wire that crosses the die, from a match bank's orphan flag on the
+west side to the BIST sequencer's idle register in the east strip::
+
+    g_bank[*].u_bank  u_mbist  1 path  -233.7 ps  g_bank[4].u_bank.orphan -> u_mbist.units_idle_q
+    g_lane[*].u_rx_stamp       54 paths -104.8 ps  capture_seq[2] -> reorder
+
+Repair buffers the long wire, and the detailed placement meets 941 ps with no failing endpoint,
+overflow 0 at global route (12.3% of the tracks, the tightest spot at the mouth of the pair
+channel between banks 4 and 5 at 119%). The new reference mux in the skew unit is not among the
+worst paths (+50.8 ps after repair).
+
+The picture ``place_detail.png`` is of this placement.
