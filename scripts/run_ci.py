@@ -12,6 +12,8 @@ STEPS = [
                   "--out", "build/ci/function"]),
     ("place", ["make", "place"]),
     ("floorplan-cases", ["make", "check-floorplan-cases"]),
+    ("scan-cases", ["make", "test-scan-checks"]),
+    ("feed-points-case", ["make", "feed-points-case"]),
     ("gate-checks", ["make", "gate-checks"]),
     ("equivalence", ["make", "equivalence"]),
     ("early", ["make", "early"]),
