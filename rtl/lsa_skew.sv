@@ -188,9 +188,8 @@ module lsa_skew #(
 
     // A new reference goes to the register that no pending lane owes against. Only when pending lanes owe against
     // both registers is it held, while the drain empties one; a latency that would find the queue full ends the
-    // hold, and the lanes left of the register then written use the new reference. The interval between three
-    // reference latencies of one slot within the rate limits leaves the drain time to finish first (Skew table in
-    // the specification).
+    // hold, and the lanes left of the register then written use the new reference. At the lanes' marker rate, three
+    // reference latencies of one slot come far enough apart for the drain to finish first.
     assign slot_current = ref_current[head_seq[2:0]];
     assign slot_owed_ref = owed_ref[head_seq[2:0]];
     assign slot_ref_busy[0] = (slot_pending & ~slot_owed_ref) != '0;
