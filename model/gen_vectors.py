@@ -205,6 +205,17 @@ def loopback32():
     s.say("lone transmits retire as drops when TIMEOUT falls to zero")
     s.flush()
     s.check_counters(lanes=range(0, NUM_LANES, 5))
+
+    s.say("one sequence number transmitted again and again, so every lane counts 300 drops")
+    trace = Trace(301 * 16 + 100)
+    for lane in range(NUM_LANES):
+        for index in range(301):
+            trace.tx(16 * index + lane, lane, 0x5000 + lane, rng.randrange(32))
+    s.play(trace)
+    s.results("exact", 1000)
+    s.check_counters()
+    s.flush()
+    s.check_counters(lanes=[0, 11])
     return s
 
 
@@ -345,6 +356,8 @@ def rst_tap():
     s.add("tap_dr 9 135 06a 1ff")
     s.add("tap_ir 9")
     s.add("tap_dr 17 0 1fff8 1ffff")
+    s.say("scans through Pause-IR and Pause-DR, and captures left at once")
+    s.add("call tap_pauses")
 
     s.say("trst_n with tck stopped during BIST")
     s.add("bist 1")
@@ -374,6 +387,9 @@ def rst_tap():
     s.add("bist_wait 9000 00002")
     s.wait_ready()
     s.add("call status_quiet 40")
+    s.say("trst_n in each step of a BIST start, up to the first march steps")
+    s.add("call bist_trst_sweep 0 30")
+    s.add("tap_reset")
     s.add("bist 1")
     s.add("bist_busy 3000")
     s.add("bist 2")
@@ -514,6 +530,49 @@ def hazards():
     s.results("exact", 2000)
     s.check_counters()
     s.check_histograms(lanes=[1, 5, 6])
+
+    s.say("a transmit one, two and three cycles after a receive of its bucket, on every lane")
+    trace = Trace(700)
+    for lane in range(NUM_LANES):
+        step = 2 * lane
+        for index, gap in enumerate((1, 2, 3)):
+            trace.tx(step + 16 * index, lane, 20 + index, rng.randrange(32))
+            trace.rx(step + 100 + 32 * index, lane, 20 + index, rng.randrange(32), 50)
+            trace.tx(step + 100 + 32 * index + gap, lane, 148 + index, rng.randrange(32))
+            trace.rx(step + 400 + 32 * index, lane, 148 + index, rng.randrange(32), 50)
+    s.play(trace)
+    s.results("exact", 500)
+    s.check_counters(lanes=[3, 11])
+
+    s.say("a transmit two cycles after a receive of another bucket, on every lane")
+    trace = Trace(400)
+    for lane in range(NUM_LANES):
+        step = 2 * lane
+        trace.tx(step, lane, 40, rng.randrange(32))
+        trace.tx(step + 16, lane, 41, rng.randrange(32))
+        trace.rx(step + 100, lane, 40, rng.randrange(32), 50)
+        trace.tx(step + 102, lane, 169, rng.randrange(32))
+        trace.rx(step + 200, lane, 41, rng.randrange(32), 50)
+        trace.rx(step + 300, lane, 169, rng.randrange(32), 50)
+    s.play(trace)
+    s.results("exact", 500)
+
+    s.say("sweeps that retire both entries of a bucket, with every bank's drops at once and orphans arriving")
+    trace = Trace(8 * 32 + 100)
+    for lane in range(NUM_LANES):
+        for index in range(8):
+            trace.tx(32 * index + lane, lane, 0x2000 + index, rng.randrange(32))
+            trace.tx(32 * index + 16 + lane, lane, 0x2080 + index, rng.randrange(32))
+    s.play(trace)
+    s.results("exact", 100)
+    # The orphans take the banks' ports while the sweepers retire those buckets, and none shares a bucket.
+    trace = Trace(100 * 16 + 100)
+    for lane in range(NUM_LANES):
+        for index in range(100):
+            trace.rx(16 * index + lane, lane, 0x2410 + index, 3, 33)
+    s.play(trace)
+    s.flush()
+    s.check_counters()
     return s
 
 
@@ -886,14 +945,15 @@ def skew():
     s.check_counters(lanes=[5, 6, 11])
     s.check_histograms(lanes=[5, 6, 11])
 
-    s.say("a reference restarting a slot that owes skews, with three latencies queued behind it")
+    s.say("a second reference of a slot that owes skews, with three latencies close behind it")
     held_reference(s, 0x322, 3)
     return s
 
 
 def held_reference(s, base, extra):
     """Eleven lanes wait for the reference of seq base, and a reference for base + 8 follows while the
-    slot still owes their skews. Latencies of other lanes then queue behind that reference."""
+    slot still owes their skews, so it must go to the slot's other reference register. Latencies of other
+    lanes follow close behind it."""
     # The order of the two references is certain, because nothing else is in flight.
     s.model.order_margin = 12
     trace = Trace(400)
@@ -917,16 +977,67 @@ def held_reference(s, base, extra):
     s.model.order_margin = ORDER_MARGIN
 
 
+def three_references(s, base):
+    """References of base, base + 8 and base + 16 reach one slot while its lanes still owe skews against the
+    first two, so the third must wait until every skew owed against one of them has been given.
+
+    Lanes 0 to 10 receive in three bursts 16 cycles apart, each closed by the reference lane (11). Even lanes
+    owe against the first reference and odd lanes against the second. The other receives carry base + 1 and
+    base + 2, whose references came earlier, so they give their skews at once and keep the drain from running
+    during the bursts. Lanes 8 to 10 leave the last burst and arrive just after its reference, so three
+    latencies queue behind it while it waits, and none more.
+    """
+    reference = 11
+    near, far = base + 1, base + 2
+    start = 300
+
+    # Reference loopbacks in cycles, chosen so that each lane's transmits stay 16 cycles apart. A skew taken
+    # against the wrong one of the three references moves by 10 cycles, out of the bins that hold the right ones.
+    loopback = {base: 100, base + 8: 90, base + 16: 80, near: 140, far: 200}
+    lane_offset = [0, 1, -1, 2, -2, 1, -1, 2, -2, 1, -1]
+    late = {8: far, 9: base + 16, 10: base + 16}
+    receives = [(start - 32, reference, far), (start - 16, reference, near)]
+    for lane in range(11):
+        if lane % 2 == 0:
+            order = [base, near, far]
+        else:
+            order = [near, base + 8, far]
+        receives += [(start + 16 * index, lane, seq) for index, seq in enumerate(order[:2])]
+        if lane in late:
+            receives.append((start + 41 + lane - 8, lane, late[lane]))
+        else:
+            receives.append((start + 32, lane, order[2]))
+    receives += [(start + 16 * index, reference, base + 8 * index) for index in range(3)]
+
+    # The order within the slot is certain from 16 cycles on, because each burst is served in lane order.
+    s.model.order_margin = 12
+    trace = Trace(start + 300)
+    rng = random.Random(12)
+    for cycle, lane, seq in receives:
+        delay = loopback[seq] + (0 if lane == reference else lane_offset[lane])
+        trace.tx(cycle - delay, lane, seq, rng.randrange(32))
+        trace.rx(cycle, lane, seq, 0, 13)
+    s.play(trace)
+    s.results("exact", 500)
+    s.check_counters(lanes=[0, 9, 10, 11])
+    s.check_histograms(lanes=range(NUM_LANES))
+    s.model.order_margin = ORDER_MARGIN
+
+
 def skew_hold():
     s = Script("skew_hold")
     s.wait_ready()
     s.write(LAT_BASE, 4096 * 30)
     s.write(BIN_SHIFT, (10 << 8) | 12)
     s.write(REF_LANE, 11)
-    s.say("a reference restarting a slot that owes skews, with four latencies queued behind it")
+    s.say("a second reference of a slot that owes skews, with four latencies close behind it")
     held_reference(s, 0x340, 4)
     for bin_index in range(64):
         s.read(skew_hist_addr(6, bin_index))
+    s.say("three references of one slot, the third held while skews are owed against the first two")
+    three_references(s, 0x360)
+    for bin_index in range(64):
+        s.read(skew_hist_addr(10, bin_index))
     return s
 
 

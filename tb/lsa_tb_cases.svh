@@ -39,6 +39,8 @@ task automatic run_case(string name, int a, int b, int c, int d);
     "clear_ignores": clear_ignores(a != 0);
     "count_races": count_races(a);
     "status_quiet": status_quiet(a);
+    "tap_pauses": tap_pauses();
+    "bist_trst_sweep": bist_trst_sweep(a, b);
     default: report_error({"unknown case ", name});
   endcase
 endtask
@@ -634,4 +636,87 @@ task automatic count_races(int seq_base);
   end
   say($sformatf("CLEAR_COUNT during orphans: counts restarted from 0 (write from cycle %0d to %0d)", issue_cycle,
                 done_cycle));
+endtask
+
+// repeated text
+function automatic string repeat_text(string text, int count);
+  string result = "";
+  for (int i = 0; i < count; i++)
+    result = {result, text};
+  return result;
+endfunction
+
+// Step the TAP on a TMS string (first step first) and collect TDO in the steps marked by shift.
+task automatic tap_walk(string tms_bits, logic [63:0] tdi_bits, string shift, output logic [63:0] data_out);
+  logic out_bit;
+  int bit_index;
+  if (shift.len() != tms_bits.len())
+    report_error($sformatf("TAP walk of %0d steps with %0d shift marks", tms_bits.len(), shift.len()));
+  bit_index = 0;
+  data_out = 0;
+  for (int i = 0; i < tms_bits.len(); i++) begin
+    tap_step(tms_bits[i] == "1", tdi_bits[bit_index], out_bit);
+    if (shift[i] == "s") begin
+      data_out[bit_index] = out_bit;
+      bit_index++;
+    end
+  end
+endtask
+
+// Scans through Pause-IR and Pause-DR, and captures left at once, from Run-Test/Idle back to it.
+// A paused scan must shift on where it stopped, and a capture left with no shift must keep its value.
+task automatic tap_pauses();
+  logic [63:0] data_out;
+  wait (!tap_busy);
+  tap_busy = 1;
+
+  // load IDCODE in two halves around Pause-IR
+  tap_walk("11000100100110", {60'd0, IR_IDCODE}, "____ss____ss__", data_out);
+  if (data_out[3:0] !== 4'b0001)
+    report_error($sformatf("Capture-IR across Pause-IR gave %b, expected 0001", data_out[3:0]));
+
+  // read IDCODE in two parts around Pause-DR
+  tap_walk({"100", repeat_text("0", 9), "1", "0010", repeat_text("0", 21), "1", "10"}, 0,
+           {"___", repeat_text("s", 10), "____", repeat_text("s", 22), "__"}, data_out);
+  if (data_out[31:0] !== IDCODE_VALUE)
+    report_error($sformatf("IDCODE read across Pause-DR gave %h, expected %h", data_out[31:0], IDCODE_VALUE));
+
+  // leave Capture-DR at once, then shift the captured value after a pause
+  tap_walk({"101010", repeat_text("0", 31), "1", "10"}, 0, {"______", repeat_text("s", 32), "__"}, data_out);
+  if (data_out[31:0] !== IDCODE_VALUE)
+    report_error($sformatf("IDCODE shifted after Capture-DR, Exit1-DR and Pause-DR gave %h", data_out[31:0]));
+
+  // leave Capture-IR at once, so the captured 0001 is loaded and selects BYPASS
+  tap_walk("110110", 0, "______", data_out);
+  tap_walk({"100", repeat_text("0", 8), "1", "10"}, 64'h0AB, {"___", repeat_text("s", 9), "__"}, data_out);
+  if (data_out[8:0] !== 9'h156)
+    report_error($sformatf("BYPASS after an IR capture with no shift gave %h, expected 156", data_out[8:0]));
+
+  // load MBIST_STATUS and update it from Pause-IR through Exit2-IR
+  tap_walk("110000010110", {60'd0, IR_MBIST_STATUS}, "____ssss____", data_out);
+  tap_busy = 0;
+  tap_dr_check(0, 17, {47'd0, MBIST_CLEARED}, 64'h1FFFF);
+endtask
+
+// Two-cycle trst_n pulses at every other clk cycle from a BIST start's update on, so that some pulse meets
+// each step of the run state on the way into the march. Each must stop the BIST at once and leave no result.
+task automatic bist_trst_sweep(int first_delay, int last_delay);
+  logic [16:0] status;
+  tap_reset();
+  for (int delay = first_delay; delay <= last_delay; delay += 2) begin
+    bist_command(2'b01);
+    repeat (delay) @(posedge clk);
+    @(negedge clk);
+    trst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    trst_n = 1'b1;
+    wait_ready(1000);
+
+    // leave Test-Logic-Reset for Run-Test/Idle
+    tap_steps(32'b0, 1);
+  end
+  bist_status(status);
+  if (status !== MBIST_CLEARED)
+    report_error($sformatf("MBIST_STATUS %h after the trst_n pulses, expected %h", status, MBIST_CLEARED));
+  say($sformatf("trst_n pulses %0d to %0d cycles after a BIST start each stopped it", first_delay, last_delay));
 endtask
