@@ -357,3 +357,9 @@ Limits of this specification
 * Time-base jumps must be at least 1,024 cycles apart.
 * A marker closer than 16 cycles to the lane's previous one of the same direction can be lost as an overrun.
 * Latencies are kept mod ``2**32`` in 1/128 UI, so a loopback of ``2**25`` UI (about 1 ms) or more is not measured.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b43248e, with 71,538 cells after synthesis. From then on an RTL change needs a reason from a
+sign-off report, a review finding or a failing test, and the runs record names it.
