@@ -114,6 +114,7 @@ final: $(BUILD)/final.gds $(BUILD)/final.png signoff/lsa.feeds.toml
 
 $(BUILD)/cts.sig: $(LAYOUT_SETUP) flow/scenes.tcl flow/cts.tcl
 $(BUILD)/route.sig: $(LAYOUT_SETUP) flow/scenes.tcl flow/route.tcl
+$(BUILD)/eco.sig: $(LAYOUT_SETUP) flow/scenes.tcl flow/eco.tcl
 
 $(BUILD)/cts.def: $(BUILD)/place_detail.def $(BUILD)/cts.sig
 	@echo "clock trees"
@@ -127,6 +128,17 @@ $(BUILD)/route.def: $(BUILD)/cts.def $(BUILD)/route.sig
 	@echo "router violations: $$(grep -c 'violation type' $(BUILD)/route_drc.rpt)"
 
 $(BUILD)/route.v: $(BUILD)/route.def ;
+
+# repair on the extracted routed layout, which writes the final layout
+$(BUILD)/final.def: $(BUILD)/route.def $(BUILD)/eco.sig
+	@echo "repair of the routed layout"
+	@rm -f $(BUILD)/eco_after_wns.rpt $(BUILD)/eco_drc.rpt
+	$(call run_layout,flow/eco.tcl,eco)
+	@cat $(BUILD)/eco_before_wns.rpt
+	@if [ -f $(BUILD)/eco_after_wns.rpt ]; then cat $(BUILD)/eco_after_wns.rpt; \
+	    echo "router violations: $$(grep -c 'violation type' $(BUILD)/eco_drc.rpt)"; fi
+
+$(BUILD)/final.v: $(BUILD)/final.def ;
 
 # The SRAMs have no layout in the kit, so they stay empty cells that sign-off takes as black boxes.
 $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
@@ -245,3 +257,21 @@ test-scan-checks:
 
 clean:
 	rm -rf $(BUILD)
+
+# The whole sign-off: the layout to GDS, the project's own checks on the final netlist and
+# layout, then the sign-off command on every check.
+.PHONY: signoff final-checks
+
+final-checks: $(BUILD)/final.def
+	$(MAKE) reset-x reset-x-lost-reset bist-sim bist-sim-stuck-bit GATE_NETLIST=$(BUILD)/final.v
+	$(MAKE) scan-sim scan-sim-cut SCAN_NETLIST=$(BUILD)/final.v
+	python3 scripts/check_vt.py $(BUILD)/final.def
+	$(MAKE) scan-wire test-scan-checks feed-points-case
+
+signoff: final final-checks
+	signoff run signoff/lsa.toml
+
+# small picture of the placed cells by unit, for the runs record
+.PHONY: placement-picture
+placement-picture: $(BUILD)/place_detail.def
+	$(PYTHON_EXE) scripts/placement_image.py --def $< --out runs/place_detail.png

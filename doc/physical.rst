@@ -64,9 +64,12 @@ core edge and one flush with the south edge. Flush placement leaves no short row
 macro, which would get no tap cells. Every signal pin of these SRAMs is on the west edge, on M4.
 Two macros form a pair across a 12 um channel. The western one is mirrored so that its pins face
 east, and the eastern one is not, so both face the channel, which holds their pipelines and BIST
-collars. Pairs stand back to back, with no gap between them. The south row is also flipped top
-to bottom, so that the read data, at the lower end of each macro, faces the middle channel in
-both rows.
+collars. Pairs stand back to back, 0.07 to 0.13 um apart. The SRAMs' M4 obstructions cover them
+whole and count as wide metal, which needs 0.072 um of spacing on M4, so the floorplan adds that
+gap (``macro_back_gap``) before it snaps the next column to the site grid. With the snap alone
+the gap was 0.02 um, and the router reported M4 spacing violations along it. The south row is
+also flipped top to bottom, so that the read data, at the lower end of each macro, faces the
+middle channel in both rows.
 
 .. list-table::
    :header-rows: 1
@@ -90,27 +93,27 @@ both rows.
      - match bank 2 (MY)
      - match bank 6 (R180)
      - east
-     - 106.54
+     - 106.60
    * - 4
      - match bank 3 (R0)
      - match bank 7 (MX)
      - west
-     - 135.27
+     - 135.32
    * - 5
      - latency histogram 0 (MY)
      - latency histogram 2 (R180)
      - east
-     - 152.01
+     - 152.12
    * - 6
      - latency histogram 1 (R0)
      - latency histogram 3 (MX)
      - west
-     - 180.74
+     - 180.85
    * - 7
      - skew histogram 0 (MY)
      - skew histogram 1 (R180)
      - east
-     - 197.48
+     - 197.64
 
 The skew SRAMs face east, towards the skew unit in the east strip. The script finds each macro by
 its master and by the unit and index in its instance name, so the hierarchy may change without
@@ -120,9 +123,9 @@ between it and the core edge.
 The widths follow from the macro sizes:
 
 * west strip: 60 um, for the lanes' capture, timestamp and merge logic
-* macro columns: 6 x 16.72 + 33.25 + 3 x 12 = 169.57 um, from 61.08 to 230.73 um once each
-  column is snapped to the site grid
-* east strip: 294.62 - 230.73 = 63.89 um
+* macro columns: 6 x 16.72 + 33.25 + 3 x 12 + 3 x 0.072 = 169.79 um, from 61.08 to 230.90 um
+  once each column is snapped to the site grid
+* east strip: 294.62 - 230.90 = 63.72 um
 * middle channel: 195.75 - 2 x 84 = 27.75 um between the rows, 25.6 um of rows inside the halos
 
 Keep-outs
@@ -242,18 +245,132 @@ every crossing. The V6 and V7 cuts of those stacks are spread to 0.078 um and th
 
 On M9, VDD and VSS alternate every 4 um. A bump pad of the chip has a 16 um footprint, so it
 always covers at least one M9 strap of its own rail, and the feed points for the drop analysis
-are that rail's strap points inside the footprint. The script that derives those points from the
-50 um bump grid is not written yet.
+are that rail's strap points inside the footprint.
+
+``scripts/feed_points.py`` derives those points from the routed DEF and writes them to
+``signoff/lsa.feeds.toml``, which the sign-off configuration includes as its power sources. The
+bumps lie on the 50 um grid from (25, 25) um of the die's lower-left corner, VDD where the two
+grid indices add up to an even number and VSS where they add up to an odd one. Under each pad the
+script takes points one strap width (1.6 um) apart along the middle of every M9 strap of the pad's
+rail, so that the pad feeds the grid over its whole footprint and not at one point. It stops
+without writing the file if a pad covers no strap of its own rail. ``make final`` runs it, and
+``make feed-points-case`` runs it on a small grid whose VSS pad lies over VDD straps alone, which
+it must refuse. The die of 297 x 199 um holds 24 bumps, 12 on each rail, and each pad covers
+two straps of its rail, which gives 240 feed points a rail.
+
+At the workload's power, 129.9 mW at the typical corner of which 100 mW is the SRAMs', sign-off
+reads a static drop of 1.93% on VDD and 1.63% on VSS, against the limit of 2.4%. The worst
+points lie in the south-east, at an SRAM clock buffer on the core edge (VDD) and in skew
+histogram 1 (VSS). These figures rest on the SRAMs' estimated power.
 
 Clocks
 ------
 
-``clk`` enters at the middle of the west edge, between the lane groups. Its tree is to be
-balanced for the port registers on the west and east edges, whose registers must stay within
-30 ps of the mean arrival. The SRAM clock pins hang on the register tree and arrive ahead of their
-wrapper registers, which leaves room for at most two hold cells on each SRAM input in the pair
-channels. ``hclk`` enters in the middle of the AHB pins and has a small tree in the north-east, and
-``tck`` enters at the south-east corner for the TAP. The tree is built in a later stage.
+``clk`` enters at the middle of the west edge, between the lane groups. ``hclk`` enters in the
+middle of the AHB pins and has a small tree in the north-east, and ``tck`` enters at the
+south-east corner for the TAP. ``make cts`` (``flow/cts.tcl``) buffers the ports, takes the 14
+SRAM clock pins off ``clk``, and builds the three trees at once from LVT buffers (BUFx4, BUFx8,
+BUFx12f, and BUFx16f at the roots) without inverters, with a skew bound of 25 ps and the M5 wire
+values on which the trunks are routed. The trees balance the registers alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Buffers
+     - Levels
+     - Latency, slow corner, placed (ps)
+     - Skew (ps)
+   * - ``clk``
+     - 18,590
+     - 1,304
+     - 8 to 10
+     - 308 to 333
+     - 24.6
+   * - ``hclk``
+     - 113
+     - 16
+     - 4
+     - 112 to 114
+     - 1.8
+   * - ``tck``
+     - 55
+     - 12
+     - 4
+     - 143 to 145
+     - 1.5
+
+The port registers must stay within 30 ps of the mean arrival of ``clk``. On the routed layout the
+lane input registers arrive 2 ps before to 10 ps after the mean, and the result output registers
+16 ps before to 2 ps after it, at both corners.
+
+Each SRAM clock pin then hangs on the register tree, on a branch that makes it arrive 40 ps ahead
+of the mean of its wrapper's input registers at the fast corner, within 8 ps. The script picks the
+tap of the tree within 140 um from which the branch arrives nearest that target, early rather than
+late, and drives the branch from a buffer beside the tap, so that the tap sees a single new load.
+A buffer beside the pin drives the pin. The clock pin lies at the outer end of each macro, while
+the early taps lie in the middle channel, so a branch can run 130 um. A repeater every 75 um keeps
+the slew under the 75 ps clock limit, and a branch that still arrives early is padded with
+buffers. The 14 branches hold 12 repeaters and 7 pads.
+
+The offset gives the read paths that much more time and costs the SRAM inputs hold time, which is
+50 ps at the macro plus 8 ps of uncertainty at the fast corner. ``build/lsa/cts_macros.rpt`` lists
+the offset of each SRAM and the hold cells on its inputs once repair has run. In the routed layout
+the offsets are 17 to 49 ps at the fast corner. Of the 2,184 SRAM inputs 1,915 have no hold
+cell, 43 have one and 226 have two, so no input has more than the two that the pair channels
+leave room for. The smallest offset is that of skew histogram 0, whose pin sits at the north-east
+corner of its macro, furthest from every tap.
+
+``scan_en`` reaches the 18,867 scan enables and clock-gate test enables through a buffer tree that
+design repair builds, with ``scan_en`` freed from its case analysis for that repair alone. It
+holds 1,655 buffers in up to 30 levels with a fanout of 22 at most. The depth comes from the
+repeaters on its run from the south-east corner across the die, and it costs nothing at the
+100 MHz of scan shift.
+
+Routing
+-------
+
+``make route`` (``flow/route.tcl``) routes signals on M2 to M7 and clocks on M4 to M7, so M8 and M9
+carry the supply alone. Global routing stops the run on overflow. On the global routes, design
+repair, setup repair and hold repair run at the slow and the fast corner, each in the mbist and
+the scan capture mode, with 5 ps of margin for setup and for hold. The rows are then filled with
+decap and filler cells of every threshold voltage before detailed routing, because a decap cell
+put in later can break spacing to the wires. The stage writes ``build/lsa/route.def`` and its
+netlist.
+
+``make eco`` (``flow/eco.tcl``) extracts the routed layout and times every scene on it. It repairs
+only where a scene misses setup or hold or a slew, capacitance or fanout limit is broken. It then
+takes the fillers out, upsizes the drivers of clock nets that break the slew limit, since design
+repair leaves clock nets alone, repairs the rest on an incremental global route, fills the rows
+again and routes the changes. Either way it writes ``build/lsa/final.def``, ``final.odb`` and
+``final.v``, which sign-off reads. ``make final`` runs both stages, streams the GDS
+(``scripts/merge_gds.py``), draws a small picture of the routed layout
+(``scripts/layout_image.py``) and writes the feed points.
+
+The SRAMs have no layout in the kit, so they stay empty cells in the GDS, which sign-off takes as
+black boxes. The merge copies the top cell's pin shapes to the drawn datatype, which the DRC deck
+reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``make final``)
+     - Value
+   * - Standard cells, without taps and fillers
+     - 88,412
+   * - Tap cells
+     - 8,460
+   * - Decap and filler cells
+     - 135,672
+   * - Utilization, cells and macros over the core
+     - 58%
+   * - Global route overflow
+     - 0
+   * - Routed signal wire
+     - 692 mm
+   * - Router violations
+     - 0
 
 Scan
 ----

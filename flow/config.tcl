@@ -13,6 +13,7 @@ set macro_columns channel
 # keep-outs around macros
 set macro_halo_x 1.08
 set macro_halo_y 1.08
+set macro_back_gap 0.072
 
 # rows and taps
 set tap_distance 25

@@ -99,11 +99,15 @@ foreach column $columns {
         }
     }
 
-    # The next column abuts back to back, except across a pair channel.
+    # The next column stands back to back, except across a pair channel. Back-to-back macros keep
+    # the M4 spacing of wide metal between their obstructions, which cover them whole. The snap to
+    # the site grid alone left 20 nm there, and the router flagged it.
     set x [expr {$x + $width}]
     if {$pins eq "east" && $unit ne "skew_hist"} {
         lappend south_free [list $x [expr {$x + $pair_channel}]]
         set x [expr {$x + $pair_channel}]
+    } elseif {$pins eq "west"} {
+        set x [expr {$x + $macro_back_gap}]
     }
     set x [expr {$core_left + $site_width * ceil(($x - $core_left) / $site_width - 1e-6)}]
 }

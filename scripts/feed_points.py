@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+"""Supply feed points under the bumps"""
+
+import argparse
+import re
+import sys
+
+# The chip's bumps sit on this grid over the block, measured from the die's lower-left corner.
+# VDD takes the bumps whose grid indices add up to an even number, VSS the others.
+BUMP_PITCH_UM = 50.0
+BUMP_ORIGIN_UM = 25.0
+PAD_UM = 16.0
+LAYER = "M9"
+RAILS = ("VDD", "VSS")
+
+
+def read_def(path):
+    """(die box in um, {net: [strap box in um]}) of the given layer's special wires."""
+    units, die, straps = None, None, {rail: [] for rail in RAILS}
+    net, section = None, None
+    wire = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+(?:\+\s+SHAPE\s+\S+\s+)?"
+                      r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)")
+    with open(path) as text:
+        for line in text:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+                die = numbers[:4]
+            elif line.startswith("SPECIALNETS"):
+                section = "special"
+            elif line.startswith("END SPECIALNETS"):
+                break
+            elif section == "special":
+                found = re.match(r"\s*-\s+(\S+)", line)
+                if found:
+                    net = found.group(1)
+                match = wire.search(line)
+                if match and net in straps and match.group(1) == LAYER:
+                    width = float(match.group(2))
+                    x1, y1 = float(match.group(3)), float(match.group(4))
+                    x2 = x1 if match.group(5) == "*" else float(match.group(5))
+                    y2 = y1 if match.group(6) == "*" else float(match.group(6))
+                    half = width / 2
+                    if x1 == x2:
+                        box = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+                    else:
+                        box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+                    straps[net].append(tuple(value / units for value in box))
+    if units is None or die is None:
+        sys.exit(f"error: {path} has no UNITS or DIEAREA")
+    return [value / units for value in die], straps
+
+
+def bumps(die):
+    """(column, row, x, y) of every bump whose pad lies on the die."""
+    left, bottom, right, top = die
+    found = []
+    row = 0
+    while bottom + BUMP_ORIGIN_UM + row * BUMP_PITCH_UM + PAD_UM / 2 <= top:
+        column = 0
+        while left + BUMP_ORIGIN_UM + column * BUMP_PITCH_UM + PAD_UM / 2 <= right:
+            found.append((column, row, left + BUMP_ORIGIN_UM + column * BUMP_PITCH_UM,
+                          bottom + BUMP_ORIGIN_UM + row * BUMP_PITCH_UM))
+            column += 1
+        row += 1
+    return found
+
+
+def points_on(strap, pad):
+    """Points one strap width apart along the strap's middle, inside the pad."""
+    left, bottom = max(strap[0], pad[0]), max(strap[1], pad[1])
+    right, top = min(strap[2], pad[2]), min(strap[3], pad[3])
+    width = min(strap[2] - strap[0], strap[3] - strap[1])
+    if right - left < width or top - bottom < width:
+        return []
+    upright = strap[3] - strap[1] >= strap[2] - strap[0]
+    start, end = (bottom, top) if upright else (left, right)
+    middle = (left + right) / 2 if upright else (bottom + top) / 2
+    count = int((end - start) / width + 1e-6)
+    along = [start + width * (index + 0.5) for index in range(count)]
+    return [(middle, value) if upright else (value, middle) for value in along]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the feed points of each rail under its bumps as sign-off settings.")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF with the supply straps")
+    parser.add_argument("--out", required=True, help="TOML file to write")
+    args = parser.parse_args()
+
+    die, straps = read_def(args.def_file)
+    print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {LAYER} straps: "
+          + ", ".join(f"{rail} {len(straps[rail])}" for rail in RAILS))
+
+    sources = {rail: [] for rail in RAILS}
+    failed = []
+    for column, row, x, y in bumps(die):
+        rail = RAILS[(column + row) % 2]
+        pad = (x - PAD_UM / 2, y - PAD_UM / 2, x + PAD_UM / 2, y + PAD_UM / 2)
+        points = [point for strap in straps[rail] for point in points_on(strap, pad)]
+        print(f"bump ({column}, {row}) at ({x:.1f}, {y:.1f}) um, {rail}: {len(points)} points")
+        if not points:
+            failed.append(f"bump ({column}, {row}) at ({x:.1f}, {y:.1f}) um covers no {LAYER} strap of {rail}")
+        sources[rail] += points
+    if failed:
+        sys.exit("error: " + "\n  ".join(failed))
+
+    with open(args.out, "w") as toml:
+        toml.write("# Supply feed points of lsa\n")
+        toml.write(f"# Generated by scripts/feed_points.py from {args.def_file}; do not edit.\n\n")
+        toml.write("[power]\n")
+        for rail in RAILS:
+            toml.write(f"sources.{rail} = [\n")
+            for x, y in sources[rail]:
+                toml.write(f'    ["{LAYER}", {x:.3f}, {y:.3f}],\n')
+            toml.write("]\n")
+    print(f"wrote {args.out}: " + ", ".join(f"{rail} {len(sources[rail])} points" for rail in RAILS))
+
+
+if __name__ == "__main__":
+    main()
