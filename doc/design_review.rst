@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work, by readers who had only the requirements and the plan. A second reading of the
 plan added cases 21 to 25. Each row gives the failing case, its severity, the fix now in the specification, and the bench run
-(``+test=NAME``) or sign-off run that covers it. A row whose cover has not run yet says so.
+(``+test=NAME``) or sign-off run that covers it. A row whose cover has not run yet says so. The whole sign-off run is recorded in the runs folder.
 
 .. list-table::
    :header-rows: 1
@@ -55,17 +55,20 @@ plan added cases 21 to 25. Each row gives the failing case, its severity, the fi
      - serious
      - Bump feed points on the wrong rail, or pads with no strap of their own rail.
      - M9 straps alternate at a pitch well under the 16 um pad. Feed points are the own rail's strap points under each pad.
-     - Not run yet: the feed-point script and the drop analysis come with the routed layout.
+     - ``make feed-points-case`` (the feed-point script refuses a pad over no strap of its own rail). Whole sign-off run:
+       static drop 1.93% on VDD and 1.63% on VSS at 129.9 mW, against 2.4%.
    * - R9
      - serious
      - The 9 ns TAP budget kept in the scan modes makes ``tdo`` miss by 4 ns.
      - Scan modes give every port the tester's 2 ns.
-     - Scan-mode constraints. Sign-off timing in the scan modes has not run yet.
+     - Scan-mode constraints. Whole sign-off run: setup and hold pass in ``scan_shift`` and ``scan_capture`` at every
+       corner.
    * - R10
      - serious
      - A 360 ps output budget from register to pin leaves no room for insertion delay.
      - Budgets count from the mean clock arrival, and port registers stay within 30 ps of it.
-     - Constraints use the mean arrival. Clock skew at the port registers is checked after the tree is built.
+     - Constraints use the mean arrival. Sign-off clocks check on the routed layout: port registers within 17.4 ps of the
+       mean arrival (routing record).
    * - R11
      - minor
      - ``rst_n`` during BIST leaves no record of the abort, and a start level restarts BIST.
@@ -90,7 +93,7 @@ plan added cases 21 to 25. Each row gives the failing case, its severity, the fi
      - minor
      - A 40 ps early macro clock does not cover 50 ps of hold plus uncertainty at the fast corner.
      - Offset sized at the fast corner with room for hold cells in the pair channels.
-     - Not run yet: comes with the clock tree.
+     - Routing record: SRAM clock offsets of 17 to 49 ps at the fast corner, hold +4.1 ps at the fast corner in sign-off.
    * - R16
      - minor
      - At 50,000 instances the middle channel is about 18 um before halos.
@@ -116,7 +119,7 @@ plan added cases 21 to 25. Each row gives the failing case, its severity, the fi
      - serious
      - Case analysis holds the BIST select in both at-speed modes, so its switch to 14 macros is never timed.
      - The ``mbist`` mode leaves the select free. Each wrapper registers its own copy.
-     - ``mbist`` mode constraints. Sign-off timing in that mode has not run yet.
+     - ``mbist`` mode constraints. Whole sign-off run: setup and hold pass in ``mbist`` at every corner, at 0.941 ns.
    * - 25
      - serious
      - At 256 markers in flight, a transmit can evict its bucket's oldest entry before that entry's receive leaves the merge,
