@@ -38,23 +38,22 @@ frozen.
    * - Quantity
      - Value
    * - Standard cells, as synthesized
-     - 10,478 um2
+     - 10,736 um2
    * - Macros (12 x 16.72 x 84 um, 2 x 33.25 x 46.8 um)
      - 19,966 um2
-   * - Core area, (10,478 + 19,966) / 0.53
-     - 57,442 um2
-   * - Core width, sqrt(1.5 x 57,442), on the 0.054 um site grid
-     - 293.54 um
-   * - Core height, 293.54 / 1.5, on the 0.27 um row grid
-     - 195.75 um
+   * - Core area, (10,736 + 19,966) / 0.53
+     - 57,928 um2
+   * - Core width, sqrt(1.5 x 57,928), on the 0.054 um site grid
+     - 294.79 um
+   * - Core height, 294.79 / 1.5, on the 0.27 um row grid
+     - 196.56 um
    * - Core margin to the die edge, 4 rows
      - 1.08 um
    * - Die
-     - 295.70 x 197.91 um
+     - 296.95 x 198.72 um, 59,009 um2
 
-The figures are those of the synthesis at 12 lanes (about 70,000 cells). At 16 lanes the core was
-299.00 x 199.26 um. Any change of the RTL moves the core, and the script follows until the
-outline is frozen.
+The figures are those of the netlist frozen at b43248e (71,538 cells at 12 lanes), and the
+layout is built at this outline. At 16 lanes the core was 299.00 x 199.26 um.
 
 Macros
 ------

@@ -54,6 +54,24 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - 0
      - not run
      - 32,945 um2, 57%
+   * - Routing and sign-off groups (route.rst)
+     - 0b218ea
+     - routed, repaired, GDS
+     - 0.0 ps at the tdo lockup latch, +33.3 ps on flops
+     - 0
+     - +4.1 ps, fast corner
+     - 0
+     - router 0; deck 2 rules
+     - 13,563 um2 of cells, 58.3%
+   * - Whole sign-off run (signoff.rst)
+     - 0b218ea
+     - every check
+     - as routing
+     - 0
+     - +4.1 ps, fast corner
+     - 0
+     - deck 2 rules
+     - as routing
 
 Rebuild with two skew references
 --------------------------------
