@@ -93,7 +93,8 @@ plan added cases 21 to 25. Each row gives the failing case, its severity, the fi
      - minor
      - A 40 ps early macro clock does not cover 50 ps of hold plus uncertainty at the fast corner.
      - Offset sized at the fast corner with room for hold cells in the pair channels.
-     - Routing record: SRAM clock offsets of 17 to 49 ps at the fast corner, hold +4.1 ps at the fast corner in sign-off.
+     - Physical design, section Clocks: SRAM clock offsets of 17 to 49 ps at the fast corner. Whole sign-off run: hold
+       +4.2 ps at the fast corner.
    * - R16
      - minor
      - At 50,000 instances the middle channel is about 18 um before halos.

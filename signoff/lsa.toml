@@ -55,6 +55,18 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
+# scan chain ports in the functional modes, where nothing outside drives or reads them; half a
+# clk period outside keeps their path to the chains short
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.47]
+
 # the tester's budget on every port in the scan modes
 [[timing.port]]
 name = "*"

@@ -6,55 +6,99 @@ in fractions of a UI, pairs them in eight hashed match tables, gives the latency
 edge, and bins latency and lane-to-lane skew into histograms that you read over AHB-Lite. A JTAG TAP starts a March C- memory
 BIST of its 14 SRAMs, and every functional flop is a scan flop. The block is built in ASAP7 for 1.0625 GHz.
 
-![Placed layout](runs/first_placement.png)
+![Routed layout](runs/final_route.png)
 
-The picture is the placed trial layout: lane logic in the west strip, match banks and latency histograms in facing SRAM pairs
-on the north and south edges, the skew histograms, registers, TAP and BIST in the east strip.
+The picture is the routed layout, signal layers M2 to M7: lane logic in the west strip, match banks and latency histograms in
+facing SRAM pairs on the north and south edges with the middle channel between the rows, and the skew histograms, skew unit,
+registers, TAP and BIST in the east strip. `runs/place_detail.png` shows the placement by unit.
 
 ## Status
 
-The design is not signed off. RTL, testbench, constraints and the flow through detailed placement are in place. Clock tree,
-scan stitching, routing, GDS and the whole sign-off run are open. The RTL is not frozen. `signoff/pending` lists every open
-sign-off item with its figure and reason.
+The RTL is frozen at commit b43248e. The layout is routed, has a GDS, and has been through the whole sign-off run in all four
+modes (`func`, `mbist`, `scan_shift`, `scan_capture`) at the slow, typical and fast corners. That run gave `SIGNOFF FAIL`: 24
+checks passed and four failed. Two of them (the RTL comparison and the scan ports' budgets) were mended in the configuration
+and passed in runs of their own on the same layout. The design is not signed off.
+
+Closed: the specification, interface and design review; the reference model and the self-checking testbench (12 runs, all
+passing); constraints by mode; the flow from synthesis through scan stitching, clock trees, routing, the routed-layout repair
+stage and the GDS; the supply feed points and the static drop; the project's own checks on the final netlist.
+
+Open:
+
+- The kit's DRC deck finds two rules broken in the power grid's via stacks (M6.W.2, 336 markers, and V7.M7.EN.1, 50 markers,
+  in a sample of 120 of 600 windows). A grid with fewer via rows cleared the first on a trial and must still be run against
+  the drop limit.
+- Four exceptions of the crossing constraints, through the scan lockup latches, match no path in sign-off. Removing them
+  changes the constraints of every layout stage, so it waits for the next rebuild.
+- `make signoff` has not yet been run from a clean checkout; its stages were run one by one on the same layout. After the
+  fixes above, a whole sign-off run again on the new layout.
+- Known weaknesses: one mutant survives (the AHB read data loaded while no read answer is due, which the interface leaves
+  free); the time-base sync on the natural wrap of 2**27 cycles is not in the testbench; the skew unit's reference hold ends
+  by the drain in the testbench only at a marker rate above the specified one, and the case where a full queue ends it is
+  estimated from the rates, not tested.
+
+`signoff/pending` lists every open sign-off item with its figure and reason.
+
+## Outline
+
+The frozen netlist has 10,736 um2 of standard cells and 19,966 um2 of macros. At 53% starting utilization and 1.5:1 that
+gives a core of 294.79 x 196.56 um (57,943 um2 on the site and row grids) and, with a 1.08 um margin, a die of
+296.95 x 198.72 um, 59,009 um2. The floorplan is built at this outline; the physical design document derives it.
 
 ## Targets
 
-Figures come from the runs named in `runs/`, at the commit given there. Figures marked as estimates rest on ideal clocks or on
-the SRAMs' typical-only timing views.
+Each figure names the run that made it. The whole sign-off run is recorded in `runs/signoff.rst` and `runs/signoff.csv`; the
+routed layout in `runs/route.rst`. Figures that touch the SRAMs rest on their typical-only timing views and are estimates.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk at the slow corner, 5% OCV, 28 ps uncertainty | 0.941 ns, slack >= 0 | +26 ps after detailed placement, ideal clocks (estimate) | runs/first_placement.rst |
-| placed timing of the trial layout | WNS >= -47 ps | +26 ps | runs/first_placement.rst |
-| markers every 32 cycles on every lane, both directions | 32 cycles, 0 lost | 32 cycles, 0 lost | bench `+test=workload` |
-| receive marker to east result port | 10 cycles | 9 cycles | bench `+test=latency` |
-| SLVT share of cells | at most 32% | 4.5% | `make check-vt` |
-| starting utilization | 53% | 53.0% | `make check-floorplan` |
-| cells | about 50,000 planned | 70,300 at 12 lanes | runs/first_placement.rst |
-| hold at the fast corner, IR drop, DRC, LVS, scan, BIST on the netlist | see signoff/pending | not run yet | |
+| clk setup, slow corner, 5% OCV, 28 ps uncertainty | slack >= 0 at 0.941 ns | 0.0 ps at a borrowing lockup latch; +33.3 ps on flops, from the same run's reports in the routing record | whole sign-off run, 0b218ea |
+| hold in every mode | slack >= 0 | +4.2 ps at the fast corner | whole sign-off run, 0b218ea |
+| setup and hold in `mbist`, `scan_shift`, `scan_capture` | slack >= 0 | pass at every corner | whole sign-off run, 0b218ea |
+| port registers against the mean clock arrival | within 30 ps | 17.4 ps | whole sign-off run, 0b218ea |
+| static drop per rail at the workload's power | 2.4% | 1.93% VDD, 1.63% VSS at 129.9 mW | whole sign-off run, 0b218ea |
+| router DRC, opens, shorts | 0 | 0 | whole sign-off run, 0b218ea |
+| deck DRC, beyond a stock block's rules | 0 | 386 markers in 2 rules (open) | whole sign-off run, 0b218ea |
+| LVS | clean | pass (SRAMs as black boxes) | whole sign-off run, 0b218ea |
+| markers every 32 cycles on every lane, both directions | 32 cycles, 0 lost | 32 cycles, 0 lost | bench `+test=workload`, whole sign-off run |
+| receive marker to east result port | 10 cycles | 9 cycles | bench `+test=latency`, whole sign-off run |
+| coverage of lines and branches | 90% | 98.9%, 98.5% | whole sign-off run, cd7b86f |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | whole sign-off run, cd7b86f |
+| placed trial layout (before the clock tree) | WNS >= -47 ps | 0.0 ps, TNS 0 | rebuild in the table of runs, b671630 |
+| SLVT share of cells | at most 32% | 4.2% | own check on the final layout, 0b218ea |
+| starting utilization, aspect | 53%, 1.5:1 | 53.0%, 1.500 (58.3% after routing) | floorplan check, 0b218ea |
+| scan chains | 24, lengths within 10 flops | 24 of 780 to 781 flops | own check on the final layout, 0b218ea |
+| stitching wire | under 5% of routed wire | 4.02% | own check on the final layout, 0b218ea |
+| scan shift, reset from unknown, BIST from the TAP on the final netlist | pass | pass, 14 of 14 macros | own checks, 0b218ea |
+| cells | about 50,000 planned | 71,524 after synthesis at 12 lanes, 88,412 placed | whole sign-off run, 0b218ea |
 
 ## Building and testing
 
 The test command is `make ci` (it is what `.ci/run` calls). It runs the model's own tests, the testbench's bad inputs, the
 sign-off command's lock, design, bench and mutants checks, the flow through global placement with its floorplan and threshold
-checks, the equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout. It ends with a line
+checks, the chain and feed-point checks on their bad inputs, the netlist reset and BIST simulations with their bad inputs, the
+equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout. It ends with a line
 `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make place-detail` | the flow, stage by stage, in `build/lsa` |
+| `make synth`, `make floorplan`, `make place`, `make stitch`, `make place-detail` | the flow up to detailed placement, stage by stage, in `build/lsa` |
+| `make cts`, `make route`, `make eco`, `make gds`, `make final` | clock trees, routing, repair of the routed layout, GDS, picture and feed points |
+| `make signoff` | the whole flow to GDS, the project's own checks on the final netlist, then the sign-off command |
+| `make final-checks` | the project's own checks alone: reset and BIST netlist simulations, scan shift through all 24 chains, SLVT share, chain and stitching-wire checks, each with its bad input |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make early` | sign-off of constraints and taps on the placed layout |
 | `python3 tb/run_bench.py` | every testbench run, locally |
 | `python3 model/gen_vectors.py` | rewrites the testbench vectors from the reference model |
 
-Make `build/` a link to a folder with room (the flow needs a few GB). Runs pin their thread count with `NPROC` (default 8).
+Make `build/` a link to a folder with room (the flow needs about 2 GB, the sign-off run more). Runs pin their thread count
+with `NPROC` (default 8). A whole sign-off run takes about two hours on 6 cores and up to 30 GB of memory.
 
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PASS` counts as signed off. It also needs
-Verilator, Yosys, OpenROAD and KLayout, and the team's synthesis, place-and-route and equivalence tools. `tools/README.rst`
-gives their versions and which tool runs each step.
+Verilator, Yosys, OpenROAD and KLayout, and the team's synthesis, place-and-route, simulation and equivalence tools.
+`tools/README.rst` gives their versions and which tool runs each step.
 
 ## Layout of the repository
 
@@ -67,8 +111,8 @@ gives their versions and which tool runs each step.
 | `constraints/` | SDC by mode: `func`, `mbist`, `scan_shift`, `scan_capture` |
 | `flow/` | layout scripts by stage |
 | `tools/` | tool commands |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, physical design and design review |
+| `scripts/` | the project's own checks and pictures |
+| `signoff/` | sign-off configuration, locked limits, supply feed points and the pending list |
+| `doc/` | specification, interface, physical design, TAP guide, design review and scan chain description |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | bad inputs that the project's checks must fail on, and their tests |
