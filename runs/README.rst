@@ -68,7 +68,7 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - every check
      - as routing
      - 0
-     - +4.1 ps, fast corner
+     - +4.2 ps, fast corner
      - 0
      - deck 2 rules
      - as routing
