@@ -257,5 +257,6 @@ The first run of the timing groups on the final layout lost one timer session (s
 typical corner) to the machine running out of memory, while other runs shared it. It was stopped
 and run again with ``-j 6``, and the figures above are from that run. The scan shift simulation,
 the BIST simulation and equivalence were not run on the final netlist here, and neither were the
-crossing, structure and other logic groups of sign-off. The repair stage changed nothing on the
+crossing, structure and other logic groups of sign-off; they ran afterwards on the same layout,
+in the whole sign-off run and the project's own checks (Whole sign-off run record). The repair stage changed nothing on the
 final routing, so its repair branch has only run on a copy of the database, as described above.
