@@ -145,3 +145,12 @@ On the final netlist and layout of the same commit:
      - 4.2% (at most 32%)
    * - Chains and stitching wire
      - 24 chains of 780 to 781 flops, 5 lockup latches, stitching wire 4.02% of the routed wire
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make final NPROC=8`` in a fresh clone of 7c8f2b1, with an empty build folder and a new home
+folder, rebuilt the layout in 10 minutes. Its synthesized netlist and final DEF are identical
+to the ones signed off here (same MD5), and its GDS differs only in the time stamps of the
+library and of its 288 structures. ``make signoff`` as a whole, which adds the project's own
+checks and the sign-off run to this, was not run from the clean checkout.
