@@ -240,7 +240,11 @@ The grid reaches M9. Signals stay on M1 to M7, and M8 and M9 carry power only.
 The M5 straps cross every macro and connect to its M4 supply rails, about 3 straps over a 16.72 um
 SRAM and 6 over a 33.25 um one. Because M7 has no straps, M5 reaches M8 through stacked vias at
 every crossing. The V6 and V7 cuts of those stacks are spread to 0.078 um and the M8 to M9 cuts to
-0.114 um, since the default arrays break the cut spacing rules of the kit.
+0.114 um, since the default arrays break the cut spacing rules of the kit. Each stack has eight
+rows of cuts, so that its M6 piece stays 0.60 um tall, under the kit's 0.64 um limit for a
+level M6 shape, and every V7 cut is enclosed by the M7 pad of the V6 array below it. A stack
+over the whole 1.6 um of the M8 strap breaks both rules, which the technology LEF does not
+carry.
 
 On M9, VDD and VSS alternate every 4 um. A bump pad of the chip has a 16 um footprint, so it
 always covers at least one M9 strap of its own rail, and the feed points for the drop analysis

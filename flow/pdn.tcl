@@ -22,7 +22,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # M7 carries signals only, so the upright M5 straps reach M8 through stacked vias.
 # The default via arrays from V6 up break the cut spacing rules of the kit, so the cuts are spread by hand.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# Eight rows keep the stack's M6 piece under the deck's 0.64 um height for M6, which the technology
+# LEF lacks, and give every V7 cut its M7 enclosure from the V6 array below it.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # join each macro's M4 supply rails to the M5 straps that cross it
