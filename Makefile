@@ -255,6 +255,21 @@ scan-wire: $(BUILD)/final.def
 test-scan-checks:
 	python3 tests/test_scan_checks.py
 
+# The lockup latch exceptions of the functional modes each reach a flop in the final layout, and
+# a copy with the latch outputs cut must fail.
+.PHONY: lockup-paths lockup-paths-cut
+
+lockup-paths: $(BUILD)/final.def
+	@$(foreach mode,func mbist,echo "lockup latch paths in mode $(mode)" && \
+	    LSA_MODE=$(mode) $(call run_layout,flow/check_lockup_paths.tcl,lockup_paths_$(mode)) && \
+	    grep -h 'lockup step\|^  \|pass:' $(BUILD)/lockup_paths_$(mode).log &&) true
+
+lockup-paths-cut: $(BUILD)/final.def
+	@echo "lockup latch paths with the latch outputs cut, which must fail"
+	! LSA_MODE=func LSA_CUT_LOCKUPS=1 $(call run_layout,flow/check_lockup_paths.tcl,lockup_paths_cut)
+	@grep -h 'lockup step\|FLW-0021' $(BUILD)/lockup_paths_cut.log
+	@echo "pass: the cut latches were caught"
+
 clean:
 	rm -rf $(BUILD)
 
@@ -267,9 +282,13 @@ final-checks: $(BUILD)/final.def
 	$(MAKE) scan-sim scan-sim-cut SCAN_NETLIST=$(BUILD)/final.v
 	python3 scripts/check_vt.py $(BUILD)/final.def
 	$(MAKE) scan-wire test-scan-checks feed-points-case
+	$(MAKE) lockup-paths lockup-paths-cut
+
+# SIGNOFF_ARGS passes options to the command, such as -j 6 --record.
+SIGNOFF_ARGS ?=
 
 signoff: final final-checks
-	signoff run signoff/lsa.toml
+	signoff run signoff/lsa.toml $(SIGNOFF_ARGS)
 
 # small picture of the placed cells by unit, for the runs record
 .PHONY: placement-picture
