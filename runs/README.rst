@@ -18,7 +18,7 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - Overflow
      - DRC
      - Area
-   * - First placement, 16 lanes (first_placement.rst)
+   * - First placement, 16 lanes (First placement record)
      - before 29ae025
      - detailed placement
      - +46.6 ps
@@ -27,7 +27,7 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - 0
      - not run
      - 34,010 um2
-   * - First placement, 12 lanes (first_placement.rst)
+   * - First placement, 12 lanes (First placement record)
      - 722c161
      - detailed placement
      - +26.1 ps
@@ -36,7 +36,7 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - 0
      - not run
      - not read
-   * - Scan stitching (scan_stitching.rst)
+   * - Scan stitching (Scan stitching record)
      - b671630 scripts, on an earlier machine
      - detailed route
      - 0.0 ps
@@ -54,7 +54,7 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - 0
      - not run
      - 32,945 um2, 57%
-   * - Routing and sign-off groups (route.rst)
+   * - Routing and sign-off groups (Routing and sign-off of the routed layout record)
      - 0b218ea
      - routed, repaired, GDS
      - 0.0 ps at the tdo lockup latch, +33.3 ps on flops
@@ -63,7 +63,7 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - 0
      - router 0; deck 2 rules
      - 13,563 um2 of cells, 58.3%
-   * - Whole sign-off run (signoff.rst)
+   * - Whole sign-off run (Whole sign-off run record)
      - 0b218ea
      - every check
      - as routing
@@ -72,6 +72,24 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - 0
      - deck 2 rules
      - as routing
+   * - Via stacks of eight rows (Via stacks of the power grid record)
+     - 25b8a62
+     - routed, repaired, GDS
+     - 0.0 ps in the flow
+     - 0
+     - +5.9 ps in the flow, fast corner
+     - 0
+     - router 0; deck 0 in 120 windows
+     - 33,787 um2 with macros, 58%
+   * - ``make signoff`` from a clean checkout (Whole sign-off run record)
+     - 13c850f
+     - every check, ``SIGNOFF OPEN``
+     - 0.0 ps at the tdo lockup latch, +18.2 ps on flops
+     - 0
+     - +6.9 ps, fast corner
+     - 0
+     - router 0; deck 0 in 120 windows
+     - 13,575 um2 of cells, 58.3%
 
 Rebuild with two skew references
 --------------------------------

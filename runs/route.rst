@@ -251,7 +251,8 @@ checked against the deck and the drop together.
 Not run or open
 ---------------
 
-The deck DRC above is open, and the fix of the via stacks is still to be chosen and checked.
+The deck DRC above was open after these runs. The via stacks now have eight rows, which the
+deck and the drop were run on together (Via stacks of the power grid record).
 
 The first run of the timing groups on the final layout lost one timer session (scan_shift at the
 typical corner) to the machine running out of memory, while other runs shared it. It was stopped
