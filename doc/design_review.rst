@@ -56,7 +56,7 @@ plan added cases 21 to 25. Each row gives the failing case, its severity, the fi
      - Bump feed points on the wrong rail, or pads with no strap of their own rail.
      - M9 straps alternate at a pitch well under the 16 um pad. Feed points are the own rail's strap points under each pad.
      - ``make feed-points-case`` (the feed-point script refuses a pad over no strap of its own rail). Whole sign-off run:
-       static drop 1.93% on VDD and 1.63% on VSS at 129.9 mW, against 2.4%.
+       static drop 2.16% on VDD and 1.88% on VSS at 130.7 mW, against 2.4%.
    * - R9
      - serious
      - The 9 ns TAP budget kept in the scan modes makes ``tdo`` miss by 4 ns.

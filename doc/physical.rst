@@ -261,10 +261,12 @@ without writing the file if a pad covers no strap of its own rail. ``make final`
 it must refuse. The die of 297 x 199 um holds 24 bumps, 12 on each rail, and each pad covers
 two straps of its rail, which gives 240 feed points a rail.
 
-At the workload's power, 129.9 mW at the typical corner of which 100 mW is the SRAMs', sign-off
-reads a static drop of 1.93% on VDD and 1.63% on VSS, against the limit of 2.4%. The worst
-points lie in the south-east, at an SRAM clock buffer on the core edge (VDD) and in skew
-histogram 1 (VSS). These figures rest on the SRAMs' estimated power.
+At the workload's power, 130.7 mW at the typical corner of which 100 mW is the SRAMs', sign-off
+reads a static drop of 2.16% on VDD and 1.88% on VSS, against the limit of 2.4%. The worst
+points lie at an SRAM clock buffer on the south core edge (VDD) and at a clock buffer in the
+south half of the die (VSS). Limiting the via stacks between M8 and M5 to eight rows raised
+the drop by about a quarter of a point, and 0.24 points are left to the limit. These figures
+rest on the SRAMs' estimated power.
 
 Clocks
 ------

@@ -14,24 +14,26 @@ registers, TAP and BIST in the east strip. `runs/place_detail.png` shows the pla
 
 ## Status
 
-The RTL is frozen at commit b43248e. The layout is routed, has a GDS, and has been through the whole sign-off run in all four
-modes (`func`, `mbist`, `scan_shift`, `scan_capture`) at the slow, typical and fast corners. That run gave `SIGNOFF FAIL`: 24
-checks passed and four failed. Two of them (the RTL comparison and the scan ports' budgets) were mended in the configuration
-and passed in runs of their own on the same layout. The design is not signed off.
+The RTL is frozen at commit b43248e. `make signoff` ran from a clean checkout of 13c850f: it rebuilt the layout to GDS, ran
+the project's own checks on the final netlist and layout, and ran every sign-off check in all four modes (`func`, `mbist`,
+`scan_shift`, `scan_capture`) at the slow, typical and fast corners. The verdict was `SIGNOFF OPEN`: 26 checks passed, and the
+one that failed is on the pending list as a fault of the sign-off command. The design is not signed off, since only
+`SIGNOFF PASS` counts.
 
 Closed: the specification, interface and design review; the reference model and the self-checking testbench (12 runs, all
 passing); constraints by mode; the flow from synthesis through scan stitching, clock trees, routing, the routed-layout repair
-stage and the GDS; the supply feed points and the static drop; the project's own checks on the final netlist.
+stage and the GDS; the power grid, its supply feed points and the static drop; the kit's DRC deck on the sampled windows;
+the project's own checks on the final netlist.
 
 Open:
 
-- The kit's DRC deck finds two rules broken in the power grid's via stacks (M6.W.2, 336 markers, and V7.M7.EN.1, 50 markers,
-  in a sample of 120 of 600 windows). A grid with fewer via rows cleared the first on a trial and must still be run against
-  the drop limit.
-- Four exceptions of the crossing constraints, through the scan lockup latches, match no path in sign-off. Removing them
-  changes the constraints of every layout stage, so it waits for the next rebuild.
-- `make signoff` has not yet been run from a clean checkout; its stages were run one by one on the same layout. After the
-  fixes above, a whole sign-off run again on the new layout.
+- The sign-off command's exceptions check reports that the four exceptions through the scan lockup latches match no path,
+  while its own slack check fails at exactly those paths when they are taken out. The item stays open as a fault of the
+  command, and `make lockup-paths` stands in for it: it finds the flops behind each lockup step in `func` and `mbist`, and
+  fails on a copy with the latch outputs cut.
+- The DRC deck runs on 120 of the die's 600 windows, so the rest of the die has not been checked by it.
+- In the clean checkout the lock comparison had no locked limits beside it and did not apply; it passed in a run of its own
+  in the working tree.
 - Known weaknesses: one mutant survives (the AHB read data loaded while no read answer is due, which the interface leaves
   free); the time-base sync on the natural wrap of 2**27 cycles is not in the testbench; the skew unit's reference hold ends
   by the drain in the testbench only at a marker rate above the specified one, and the case where a full queue ends it is
@@ -47,30 +49,31 @@ gives a core of 294.79 x 196.56 um (57,943 um2 on the site and row grids) and, w
 
 ## Targets
 
-Each figure names the run that made it. The whole sign-off run is recorded in `runs/signoff.rst` and `runs/signoff.csv`; the
-routed layout in `runs/route.rst`. Figures that touch the SRAMs rest on their typical-only timing views and are estimates.
+Each figure names the run that made it. The whole sign-off run is recorded in the Whole sign-off run record under `runs/`,
+with its figures in `runs/signoff.csv`, and the grid's via stacks in the Via stacks of the power grid record. Figures that
+touch the SRAMs rest on their typical-only timing views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk setup, slow corner, 5% OCV, 28 ps uncertainty | slack >= 0 at 0.941 ns | 0.0 ps at a borrowing lockup latch; +33.3 ps on flops, from the same run's reports in the routing record | whole sign-off run, 0b218ea |
-| hold in every mode | slack >= 0 | +4.2 ps at the fast corner | whole sign-off run, 0b218ea |
-| setup and hold in `mbist`, `scan_shift`, `scan_capture` | slack >= 0 | pass at every corner | whole sign-off run, 0b218ea |
-| port registers against the mean clock arrival | within 30 ps | 17.4 ps | whole sign-off run, 0b218ea |
-| static drop per rail at the workload's power | 2.4% | 1.93% VDD, 1.63% VSS at 129.9 mW | whole sign-off run, 0b218ea |
-| router DRC, opens, shorts | 0 | 0 | whole sign-off run, 0b218ea |
-| deck DRC, beyond a stock block's rules | 0 | 386 markers in 2 rules (open) | whole sign-off run, 0b218ea |
-| LVS | clean | pass (SRAMs as black boxes) | whole sign-off run, 0b218ea |
-| markers every 32 cycles on every lane, both directions | 32 cycles, 0 lost | 32 cycles, 0 lost | bench `+test=workload`, whole sign-off run |
-| receive marker to east result port | 10 cycles | 9 cycles | bench `+test=latency`, whole sign-off run |
-| coverage of lines and branches | 90% | 98.9%, 98.5% | whole sign-off run, cd7b86f |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | whole sign-off run, cd7b86f |
+| clk setup, slow corner, 5% OCV, 28 ps uncertainty | slack >= 0 at 0.941 ns | 0.0 ps at a borrowing lockup latch; +18.2 ps on flops | whole sign-off run, 13c850f |
+| hold in every mode | slack >= 0 | +6.9 ps at the fast corner | whole sign-off run, 13c850f |
+| setup and hold in `mbist`, `scan_shift`, `scan_capture` | slack >= 0 | pass at every corner | whole sign-off run, 13c850f |
+| port registers against the mean clock arrival | within 30 ps | 11.3 ps | whole sign-off run, 13c850f |
+| static drop per rail at the workload's power | 2.4% | 2.16% VDD, 1.88% VSS at 130.7 mW | whole sign-off run, 13c850f |
+| router DRC, opens, shorts | 0 | 0 | whole sign-off run, 13c850f |
+| deck DRC, beyond a stock block's rules | 0 | 0 in 120 of 600 windows | whole sign-off run, 13c850f |
+| LVS | clean | pass (SRAMs as black boxes) | whole sign-off run, 13c850f |
+| markers every 32 cycles on every lane, both directions | 32 cycles, 0 lost | 32 cycles, 0 lost | bench `+test=workload`, whole sign-off run, 13c850f |
+| receive marker to east result port | 10 cycles | 9 cycles | bench `+test=latency`, whole sign-off run, 13c850f |
+| coverage of lines and branches | 90% | 98.9%, 98.5% | whole sign-off run, 13c850f |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | whole sign-off run, 13c850f |
 | placed trial layout (before the clock tree) | WNS >= -47 ps | 0.0 ps, TNS 0 | rebuild in the table of runs, b671630 |
-| SLVT share of cells | at most 32% | 4.2% | own check on the final layout, 0b218ea |
-| starting utilization, aspect | 53%, 1.5:1 | 53.0%, 1.500 (58.3% after routing) | floorplan check, 0b218ea |
-| scan chains | 24, lengths within 10 flops | 24 of 780 to 781 flops | own check on the final layout, 0b218ea |
-| stitching wire | under 5% of routed wire | 4.02% | own check on the final layout, 0b218ea |
-| scan shift, reset from unknown, BIST from the TAP on the final netlist | pass | pass, 14 of 14 macros | own checks, 0b218ea |
-| cells | about 50,000 planned | 71,524 after synthesis at 12 lanes, 88,412 placed | whole sign-off run, 0b218ea |
+| SLVT share of cells | at most 32% | 4.0% | own check on the final layout, 13c850f |
+| starting utilization, aspect | 53%, 1.5:1 | 53.0%, 1.500 (58.3% after routing) | floorplan check, 13c850f |
+| scan chains | 24, lengths within 10 flops | 24 of 780 to 781 flops | own check on the final layout, 13c850f |
+| stitching wire | under 5% of routed wire | 4.04% | own check on the final layout, 13c850f |
+| scan shift, reset from unknown, BIST from the TAP on the final netlist | pass | pass, 14 of 14 macros | own checks, 13c850f |
+| cells | about 50,000 planned | 71,524 after synthesis at 12 lanes, 87,782 placed | whole sign-off run, 13c850f |
 
 ## Building and testing
 
@@ -84,8 +87,8 @@ equivalence of the placed netlist with the RTL, and the early sign-off of the pl
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make stitch`, `make place-detail` | the flow up to detailed placement, stage by stage, in `build/lsa` |
 | `make cts`, `make route`, `make eco`, `make gds`, `make final` | clock trees, routing, repair of the routed layout, GDS, picture and feed points |
-| `make signoff` | the whole flow to GDS, the project's own checks on the final netlist, then the sign-off command |
-| `make final-checks` | the project's own checks alone: reset and BIST netlist simulations, scan shift through all 24 chains, SLVT share, chain and stitching-wire checks, each with its bad input |
+| `make signoff` | the whole flow to GDS, the project's own checks on the final netlist, then the sign-off command (`SIGNOFF_ARGS="-j 6 --record"` passes options to it) |
+| `make final-checks` | the project's own checks alone: reset and BIST netlist simulations, scan shift through all 24 chains, SLVT share, chain and stitching-wire checks, and the lockup latch paths, each with its bad input |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make early` | sign-off of constraints and taps on the placed layout |
 | `python3 tb/run_bench.py` | every testbench run, locally |
