@@ -87,6 +87,19 @@ step from ``clk`` into ``hclk`` or ``tck`` and two behind the step back, and
 ``make lockup-paths-cut``, on a copy with the latch outputs cut, fails with no path on either
 step.
 
+A third form was tried in a copy of the tree after the whole run. It writes the four exceptions
+from the latch cells, picked by the clock that opens them, in place of the clock and the latch
+outputs::
+
+    set clk_lockups [all_registers -clock clk -level_sensitive -cells]
+    set_max_delay -ignore_clock_latency 941 -from $clk_lockups -to [get_clocks {hclk tck}]
+
+Its final DEF is again identical to the signed-off one (same MD5). On that layout the command's
+slack check passed 96 of 96 items and its exceptions check passed 3 of 3 (6,730 s), with 448
+excepted endpoints against 432 before. The 16 further endpoints are not yet explained, and the
+sdc, constrained and clocks checks have not run on this form, so it is not yet in the crossing
+constraints.
+
 Not checked
 -----------
 

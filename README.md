@@ -30,7 +30,9 @@ Open:
 - The sign-off command's exceptions check reports that the four exceptions through the scan lockup latches match no path,
   while its own slack check fails at exactly those paths when they are taken out. The item stays open as a fault of the
   command, and `make lockup-paths` stands in for it: it finds the flops behind each lockup step in `func` and `mbist`, and
-  fails on a copy with the latch outputs cut.
+  fails on a copy with the latch outputs cut. Written from the latch cells instead, the exceptions passed that check and
+  the slack check in a trial on the same layout (Via stacks of the power grid record). That form still needs the other
+  constraint checks and a whole run before it replaces the present one.
 - The DRC deck runs on 120 of the die's 600 windows, so the rest of the die has not been checked by it.
 - In the clean checkout the lock comparison had no locked limits beside it and did not apply; it passed in a run of its own
   in the working tree.
