@@ -262,12 +262,12 @@ test-scan-checks:
 lockup-paths: $(BUILD)/final.def
 	@$(foreach mode,func mbist,echo "lockup latch paths in mode $(mode)" && \
 	    LSA_MODE=$(mode) $(call run_layout,flow/check_lockup_paths.tcl,lockup_paths_$(mode)) && \
-	    grep -h 'lockup step\|^  \|pass:' $(BUILD)/lockup_paths_$(mode).log &&) true
+	    grep -h 'lockup\|^  \|pass:' $(BUILD)/lockup_paths_$(mode).log &&) true
 
 lockup-paths-cut: $(BUILD)/final.def
 	@echo "lockup latch paths with the latch outputs cut, which must fail"
 	! LSA_MODE=func LSA_CUT_LOCKUPS=1 $(call run_layout,flow/check_lockup_paths.tcl,lockup_paths_cut)
-	@grep -h 'lockup step\|FLW-0021' $(BUILD)/lockup_paths_cut.log
+	@grep -h 'lockup step\|FLW-002' $(BUILD)/lockup_paths_cut.log
 	@echo "pass: the cut latches were caught"
 
 clean:

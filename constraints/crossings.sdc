@@ -50,18 +50,23 @@ set_false_path -hold -from [get_clocks clk] -to $clk_to_tap
 
 # scan chain clock changes, each through a lockup latch
 # Every chain runs on clk and leaves it for hclk or tck, and comes back, only through a lockup
-# latch. scan_en is 0 in these modes, so the flop after the latch never takes its data. The latch
-# between the rising-edge TAP flops and tdo_q stays on tck and is timed as usual.
-set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
-if {[llength $lockup_outputs]} {
-    # The chain's step from clk into hclk or tck is bounded to one clk period, like the other crossings.
-    set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -through $lockup_outputs \
-        -to [get_clocks {hclk tck}]
+# latch. The scan flop checks SI against its clock even with scan_en held at 0, so in these
+# modes the timer sees each step as a path between asynchronous clocks and times it against an
+# arbitrary pair of edges. The step is bounded to one clk period, like the other crossings, and
+# its hold check is dropped. The latches are picked by the clock that opens them, so each
+# exception starts at the latch itself. The latch between the rising-edge TAP flops and tdo_q
+# opens on tck, feeds a tck flop and is timed as usual.
+if {[llength [get_cells -quiet scan_lockup_*]]} {
+    set clk_lockups [all_registers -clock clk -level_sensitive -cells]
+    set other_lockups [all_registers -clock {hclk tck} -level_sensitive -cells]
+
+    # The step from clk into hclk or tck is bounded to one clk period.
+    set_max_delay -ignore_clock_latency 941 -from $clk_lockups -to [get_clocks {hclk tck}]
     # clk and the other clocks have unrelated edges here, so the step has no hold check.
-    set_false_path -hold -from [get_clocks clk] -through $lockup_outputs -to [get_clocks {hclk tck}]
-    # The chain's step back from hclk or tck into clk is bounded to one clk period as well.
-    set_max_delay -ignore_clock_latency 941 -from [get_clocks {hclk tck}] -through $lockup_outputs \
-        -to [get_clocks clk]
+    set_false_path -hold -from $clk_lockups -to [get_clocks {hclk tck}]
+
+    # The step back from hclk or tck into clk is bounded to one clk period as well.
+    set_max_delay -ignore_clock_latency 941 -from $other_lockups -to [get_clocks clk]
     # Those edges are unrelated too, so the step back has no hold check.
-    set_false_path -hold -from [get_clocks {hclk tck}] -through $lockup_outputs -to [get_clocks clk]
+    set_false_path -hold -from $other_lockups -to [get_clocks clk]
 }
