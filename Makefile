@@ -38,12 +38,21 @@ $(BUILD)/%.sig: FORCE
 
 FORCE:
 
-$(BUILD)/synth.sig: $(DESIGN_FILES) tools/synth.tcl $(CONSTRAINTS)
+$(BUILD)/synth.sig: $(DESIGN_FILES) tools/synth.tcl $(CONSTRAINTS) $(BUILD)/rtl_registers.txt
 $(BUILD)/floorplan.sig: $(LAYOUT_SETUP) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
 $(BUILD)/scan.sig: $(LAYOUT_SETUP) flow/scan_swap.tcl
 $(BUILD)/place_global.sig: $(LAYOUT_SETUP) flow/place.tcl $(PNR_HOOKS)
 $(BUILD)/stitch.sig: $(LAYOUT_SETUP) flow/scan_stitch.tcl
 $(BUILD)/place_detail.sig: $(LAYOUT_SETUP) flow/place_detail.tcl $(PNR_HOOKS)
+
+# The RTL's register names as the sign-off comparison reads them, for synthesis to keep
+MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+
+$(BUILD)/rtl_registers.txt: $(DESIGN_FILES) scripts/rtl_registers.py
+	@mkdir -p $(@D)
+	python3 scripts/rtl_registers.py --top $(TOP) $(addprefix --lib ,$(MACRO_LIBS)) --out $@ $(DESIGN_FILES)
 
 # Synthesis, with the cell count by unit and the share of SLVT cells. The netlist is replaced
 # only when it differs, so an unchanged netlist leaves the later stages alone.

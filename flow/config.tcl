@@ -5,6 +5,11 @@ set core_utilization 0.53
 set core_aspect 1.5
 set core_margin 1.08
 
+# The core was sized at RTL freeze from 10,736 um2 of cells and 19,966 um2 of macros at the
+# starting utilization and aspect above, on the site and row grids.
+set core_sites 5459
+set core_rows 728
+
 # macro columns
 set west_strip 60.0
 set pair_channel 12.0

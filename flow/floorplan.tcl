@@ -27,14 +27,15 @@ if {[llength $macros] != 14} {
     utl::error FLW 10 "expected 14 macros, found [llength $macros]"
 }
 
-# size the core for the starting utilization and aspect
+# Keep the outline fixed at RTL freeze, and report the starting utilization that this netlist
+# gives in it. Synthesis changes that leave the logic alone then leave the outline alone too.
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $core_aspect / $row_height)}]
-utl::report [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+set core_width [expr {$site_width * $core_sites}]
+set core_height [expr {$row_height * $core_rows}]
+utl::report [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, starting utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set core_left $core_margin
 set core_bottom $core_margin

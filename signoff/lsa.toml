@@ -44,11 +44,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# registers that pair with the RTL by proof elsewhere
-[[retimed]]
-registers = ["g_bank[*].u_bank.*"]
-reason = "synthesis names the match bank's unpacked arrays of entries (s3_entry, res_mem) by element and the RTL reader by flat bit, so their registers and those they feed do not pair by name; the equivalence check of the flow (make equivalence) proves the placed netlist equal to the RTL, and the final netlist is proved equal to the synthesized one"
-
 # port drivers and loads, every mode
 [[timing.port]]
 name = "*"
