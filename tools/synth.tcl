@@ -28,13 +28,16 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 # DFFHQx4 and DFFLQx4 have no scan twin, and the scan flops themselves come in after the floorplan.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*}
 
-# keep every register of the text
+# Keep every register of the text, under the names that the RTL reader of the sign-off
+# comparison gives them. The list holds those names, so that array rows are neither joined nor
+# added where that reader keeps them apart, and every register pairs with the RTL by name.
 set_design_rules -same_polarity
-set_register_policy keep
+set_register_policy -like $::env(LSA_REGISTERS) keep
 set_keep_registers
 
-# read the RTL and the functional constraints, which source the port-budget helper
-read_rtl -top lsa {*}$::env(LSA_FILES)
+# read the RTL, with array bits named as slang names them, and the functional constraints,
+# which source the port-budget helper
+read_rtl -top lsa -arrays bits {*}$::env(LSA_FILES)
 read_sdc -read_dir /opt/signoff $::env(LSA_SDC)
 
 # build and report

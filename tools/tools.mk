@@ -9,6 +9,7 @@ PNR_ENV = LSA_BUILD=$(BUILD) LSA_THREADS=$(NPROC) LSA_HOOKS=$(PNR_HOOKS)
 # synthesis to build/lsa/synth.v
 define run_synthesis
 	LSA_BUILD=$(BUILD) LSA_THREADS=$(NPROC) LSA_FILES="$(DESIGN_FILES)" LSA_SDC=$(MAIN_SDC) \
+	    LSA_REGISTERS=$(BUILD)/rtl_registers.txt \
 	    gatesyn tools/synth.tcl > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|FLOW-046' $(BUILD)/synth.log
 endef
