@@ -303,3 +303,104 @@ signoff: final final-checks
 .PHONY: placement-picture
 placement-picture: $(BUILD)/place_detail.def
 	$(PYTHON_EXE) scripts/placement_image.py --def $< --out runs/place_detail.png
+# Hand-off views of the final layout. VIEWS_LAYOUT names the layout folder, such as a saved copy
+# of build/lsa, whose final.def, final.gds and final.v the views are built from.
+VIEWS_LAYOUT ?= $(BUILD)
+VIEWS := build/views
+VIEWS_WORK := $(VIEWS)/work
+VIEWS_THREADS ?= 4
+CORNERS := slow typical fast
+VIEW_SPEFS := $(foreach corner,$(CORNERS),$(VIEWS)/lsa_$(corner).spef)
+VIEW_LIBS := $(foreach corner,$(CORNERS),$(VIEWS)/lsa_$(corner).lib)
+VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS)/lsa_$(mode).sdc)
+
+# the final report of the layout repair, from after the repair where it ran
+FLOW_REPORT = $(firstword $(wildcard $(VIEWS_LAYOUT)/eco_after_wns.rpt) $(VIEWS_LAYOUT)/eco_before_wns.rpt)
+
+.PHONY: views views-check views-check-bad
+
+views: $(VIEWS)/lsa.gds $(VIEWS)/lsa.lef $(VIEWS)/lsa.v $(VIEWS)/lsa_pg.v $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS)
+
+# The layout folder is kept in a signature, so that views of another folder are rebuilt.
+$(VIEWS_WORK)/layout.sig: FORCE
+	@mkdir -p $(@D)
+	@echo $(abspath $(VIEWS_LAYOUT)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS)/lsa.gds: $(VIEWS_LAYOUT)/final.gds $(VIEWS_LAYOUT)/final.def scripts/views_gds.py $(VIEWS_WORK)/layout.sig
+	@echo "GDS with fill"
+	python3 scripts/views_gds.py --def $(VIEWS_LAYOUT)/final.def --gds $< --out $@
+
+$(VIEWS)/lsa.v: $(VIEWS_LAYOUT)/final.v $(VIEWS_WORK)/layout.sig
+	cp $< $@
+
+# abstract, netlist with supplies and parasitics
+$(VIEWS_WORK)/layout.stamp: $(VIEWS_LAYOUT)/final.def flow/views_layout.tcl flow/views_setup.tcl $(LAYOUT_SETUP) \
+    $(VIEWS_WORK)/layout.sig
+	@echo "abstract, netlist with supplies and parasitics"
+	$(call run_views,flow/views_layout.tcl,views_layout)
+	@touch $@
+
+$(VIEWS_WORK)/lsa_abstract.lef $(VIEWS)/lsa_pg.v $(VIEW_SPEFS): $(VIEWS_WORK)/layout.stamp ;
+
+$(VIEWS)/lsa.lef: $(VIEWS_WORK)/lsa_abstract.lef $(VIEWS_LAYOUT)/final.def scripts/views_lef.py \
+    scripts/feed_points.py flow/config.tcl
+	@echo "abstract with the supply pins under the bumps"
+	python3 scripts/views_lef.py --abstract $< --def $(VIEWS_LAYOUT)/final.def --config flow/config.tcl --out $@
+
+# slack of the final layout by mode and corner, and each mode's constraints
+$(VIEWS_WORK)/timing.stamp: $(VIEWS_LAYOUT)/final.def $(VIEW_SPEFS) flow/views_timing.tcl flow/views_setup.tcl \
+    $(LAYOUT_SETUP)
+	@echo "slack by mode and corner, and the constraints of each mode"
+	$(call run_views,flow/views_timing.tcl,views_timing)
+	@grep -h '^#\|^mode\|worst' $(VIEWS_WORK)/lsa_slack.rpt
+	@touch $@
+
+$(VIEWS_WORK)/lsa_slack.rpt $(VIEWS_WORK)/lsa_model.sdc $(VIEW_SDCS): $(VIEWS_WORK)/timing.stamp ;
+
+# timing models, one corner a session
+$(VIEWS)/lsa_%.lib: $(VIEWS)/lsa.v $(VIEWS)/lsa_%.spef $(VIEWS_WORK)/lsa_model.sdc flow/views_model.tcl \
+    flow/views_setup.tcl
+	@echo "timing model at the $* corner"
+	LSA_CORNER=$* $(call run_views,flow/views_model.tcl,views_model_$*)
+
+# The views read back as integration reads them: the abstract and models place the block in a
+# small top, and the netlist, parasitics and constraints give the final layout's slack of every
+# mode and corner within 1 ps.
+views-check: views
+	python3 scripts/views_top.py --netlist $(VIEWS)/lsa.v --out $(VIEWS_WORK)/lsa_top.v
+	@echo "abstract and models in a small top"
+	LSA_TOP=$(VIEWS_WORK)/lsa_top.v $(call run_views,flow/check_views_macro.tcl,check_macro)
+	@grep -h 'FLW-\|pins as the abstract\|clock-to-output' $(VIEWS_WORK)/check_macro.log
+	@cat $(VIEWS_WORK)/check_macro.rpt
+	@$(foreach corner,$(CORNERS),echo "netlist, parasitics and constraints at the $(corner) corner" && \
+	    LSA_CORNER=$(corner) LSA_CHECK=check_$(corner) $(call run_views,flow/check_views.tcl,check_$(corner)) && \
+	    grep -h 'drivers without parasitics' $(VIEWS_WORK)/check_$(corner).log &&) true
+	python3 scripts/compare_views_slack.py --reference $(VIEWS_WORK)/lsa_slack.rpt \
+	    --read-back $(foreach corner,$(CORNERS),$(VIEWS_WORK)/check_$(corner).rpt) --flow-report $(FLOW_REPORT) \
+	    --out $(VIEWS_WORK)/views_check.rpt
+
+# The read-back must fail on copies of the views with one pin taken out of the abstract, with
+# the clock nets taken out of the parasitics, and with the clock uncertainty taken out of the
+# functional constraints.
+views-check-bad: views
+	@echo "read-back of an abstract without haddr[6], which must fail"
+	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_lef --file lsa.lef --drop-pin 'haddr[6]'
+	python3 scripts/views_top.py --netlist $(VIEWS)/lsa.v --out $(VIEWS_WORK)/lsa_top.v
+	! LSA_TOP=$(VIEWS_WORK)/lsa_top.v $(call run_views,flow/check_views_macro.tcl,check_macro_bad_lef,$(VIEWS_WORK)/bad_lef)
+	@grep -h 'FLW-0072' $(VIEWS_WORK)/check_macro_bad_lef.log
+	@echo "read-back of parasitics without the clock nets, which must fail"
+	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_spef --file lsa_slow.spef --drop-nets 'clknet_*'
+	! LSA_CORNER=slow LSA_CHECK=check_bad_spef $(call run_views,flow/check_views.tcl,check_bad_spef,$(VIEWS_WORK)/bad_spef)
+	@grep -h 'FLW-0065' $(VIEWS_WORK)/check_bad_spef.log
+	@echo "read-back of functional constraints without clock uncertainty, which must fail"
+	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_sdc --file lsa_func.sdc \
+	    --drop-command set_clock_uncertainty
+	LSA_CORNER=slow LSA_CHECK=check_bad_sdc $(call run_views,flow/check_views.tcl,check_bad_sdc,$(VIEWS_WORK)/bad_sdc)
+	! python3 scripts/compare_views_slack.py --reference $(VIEWS_WORK)/lsa_slack.rpt \
+	    --read-back $(VIEWS_WORK)/check_bad_sdc.rpt --corners slow > $(VIEWS_WORK)/check_bad_sdc.txt
+	@grep -h 'FAIL func slow' $(VIEWS_WORK)/check_bad_sdc.txt | head -3
+	@echo "pass: the read-back failed on each spoilt view"
+
+	$(MAKE) views
+	$(MAKE) views-check views-check-bad
