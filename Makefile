@@ -83,13 +83,15 @@ $(BUILD)/place_global.def: $(BUILD)/scan.def $(BUILD)/place_global.sig
 	@cat $(BUILD)/place_global_wns.rpt
 	python3 scripts/paths_by_unit.py $(BUILD)/place_global_paths.rpt
 
-# scan chains stitched by location, and their description
+# Scan chains stitched by location, and their description in the build folder. The committed
+# description comes from the final layout (make scan-chains-doc), and the scan shift runs check
+# the final netlist against it.
 $(BUILD)/stitch.def: $(BUILD)/place_global.def $(BUILD)/stitch.sig
 	@echo "scan chain stitching"
 	$(call run_layout,flow/scan_stitch.tcl,stitch)
 	@grep -h 'chain .*flops\|stitching wire' $(BUILD)/stitch.log
 	python3 scripts/check_floorplan.py --def $@ --config flow/config.tcl --netlist $(BUILD)/synth.v
-	python3 scripts/scan_chains.py $@ -o doc/scan_chains.txt
+	python3 scripts/scan_chains.py $@ -o $(BUILD)/scan_chains.txt
 
 $(BUILD)/stitch.v: $(BUILD)/stitch.def ;
 
