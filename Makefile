@@ -406,3 +406,27 @@ views-check-bad: views
 
 	$(MAKE) views
 	$(MAKE) views-check views-check-bad
+
+# SIGNOFF_ARGS passes options to the command, such as -j 6 --record.
+SIGNOFF_ARGS ?=
+
+signoff: final final-checks
+	signoff run signoff/lsa.toml $(SIGNOFF_ARGS)
+
+# small picture of the placed cells by unit, for the runs record
+.PHONY: placement-picture
+placement-picture: $(BUILD)/place_detail.def
+	$(PYTHON_EXE) scripts/placement_image.py --def $< --out runs/place_detail.png
+
+# Hand-off descriptions of the final layout. Each names the script and the layout that made it.
+# SCAN_LAYOUT and PIN_LAYOUT pick a saved copy of the layout, or the LEF abstract for the pins.
+.PHONY: scan-chains-doc pin-table
+
+SCAN_LAYOUT ?= $(BUILD)/final.def
+PIN_LAYOUT ?= $(BUILD)/final.def
+
+scan-chains-doc: $(SCAN_LAYOUT)
+	python3 scripts/scan_chains.py $< -o doc/scan_chains.txt
+
+pin-table: $(PIN_LAYOUT)
+	python3 scripts/pin_table.py $< --into doc/integration.rst
