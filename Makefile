@@ -428,5 +428,5 @@ PIN_LAYOUT ?= $(BUILD)/final.def
 scan-chains-doc: $(SCAN_LAYOUT)
 	python3 scripts/scan_chains.py $< -o doc/scan_chains.txt
 
-pin-table: $(PIN_LAYOUT)
-	python3 scripts/pin_table.py $< --into doc/integration.rst
+pin-table:
+	python3 scripts/pin_table.py $(PIN_LAYOUT) --into doc/integration.rst

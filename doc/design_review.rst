@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work, by readers who had only the requirements and the plan. A second reading of the
 plan added cases 21 to 25. Each row gives the failing case, its severity, the fix now in the specification, and the bench run
-(``+test=NAME``) or sign-off run that covers it. A row whose cover has not run yet says so. The whole sign-off run is recorded in the runs folder.
+(``+test=NAME``) or sign-off run that covers it. A row whose cover has not run yet says so. The figures of the whole sign-off run,
+with the run and commit behind each, are in the Integration notes, section Measured figures.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +57,7 @@ plan added cases 21 to 25. Each row gives the failing case, its severity, the fi
      - Bump feed points on the wrong rail, or pads with no strap of their own rail.
      - M9 straps alternate at a pitch well under the 16 um pad. Feed points are the own rail's strap points under each pad.
      - ``make feed-points-case`` (the feed-point script refuses a pad over no strap of its own rail). Whole sign-off run:
-       static drop 2.16% on VDD and 1.88% on VSS at 130.7 mW, against 2.4%.
+       static drop of each rail against 2.4%.
    * - R9
      - serious
      - The 9 ns TAP budget kept in the scan modes makes ``tdo`` miss by 4 ns.
@@ -67,8 +68,7 @@ plan added cases 21 to 25. Each row gives the failing case, its severity, the fi
      - serious
      - A 360 ps output budget from register to pin leaves no room for insertion delay.
      - Budgets count from the mean clock arrival, and port registers stay within 30 ps of it.
-     - Constraints use the mean arrival. Sign-off clocks check on the routed layout: port registers within 17.4 ps of the
-       mean arrival (routing record).
+     - Constraints use the mean arrival. Whole sign-off run: port registers against the mean arrival, limit 30 ps.
    * - R11
      - minor
      - ``rst_n`` during BIST leaves no record of the abort, and a start level restarts BIST.
@@ -94,7 +94,7 @@ plan added cases 21 to 25. Each row gives the failing case, its severity, the fi
      - A 40 ps early macro clock does not cover 50 ps of hold plus uncertainty at the fast corner.
      - Offset sized at the fast corner with room for hold cells in the pair channels.
      - Physical design, section Clocks: SRAM clock offsets of 17 to 49 ps at the fast corner. Whole sign-off run: hold
-       +4.2 ps at the fast corner.
+       at the fast corner.
    * - R16
      - minor
      - At 50,000 instances the middle channel is about 18 um before halos.
@@ -127,3 +127,21 @@ plan added cases 21 to 25. Each row gives the failing case, its severity, the fi
        so a lane loses every marker.
      - The specification allows 255 markers in flight.
      - ``hazards``
+
+Changes since the review
+------------------------
+
+One change since the review alters the architecture. The skew unit now keeps two reference
+registers in each slot, and a new reference latency can wait at the head of the unit's input queue
+while a drain goes on (e0c1249, made after the testbench run ``skew_hold`` failed). The plan had one
+reference a slot, and nothing in its skew path waited. The change has not been reviewed, and it
+needs a row of its own in the table above.
+
+The other changes keep the reviewed plan. The lane count of 12 lies within the range that the plan
+allows, the shorter paths of the first placement keep the nine-cycle receive path, and the
+requirement that ``trst_n`` be low at power-up follows from the TAP's asynchronous reset (R3). The
+physical-design changes (the spacing of back-to-back SRAMs, the clock trees with their SRAM clock
+branches, and the eight-row via stacks of the power grid) keep the floorplan, clock and power plans
+as they were reviewed. So does the rebuild of the layout at 75615a5, in which synthesis keeps the
+RTL reader's register names, the core stays at the 5459 sites by 728 rows of the frozen netlist,
+and the lockup latch exceptions are written from the latch cells.

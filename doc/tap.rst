@@ -11,57 +11,132 @@ Instructions
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 12 60
+   :widths: 15 18 16 9 42
 
    * - Instruction
      - Code
-     - Register length
+     - Register
+     - Length
      - What it does
    * - IDCODE
      - 0010
+     - identification
      - 32
-     - Reads the identification code 0x14C53001 (version 1, part 0x4C53). The manufacturer
-       field is 0 until chip integration sets it.
+     - Reads the identification code 0x14C53001, which Capture-DR loads.
    * - MBIST_CTRL
      - 1000
+     - BIST control
      - 2
      - Starts or stops the memory BIST at Update-DR. Bit 0 starts, bit 1 stops, and a stop wins
        over a start. Capture-DR loads 00.
    * - MBIST_STATUS
      - 1001
+     - BIST status
      - 17
-     - Reads the BIST state: busy (bit 0), done (bit 1), aborted (bit 2) and one fail bit for each
-       macro (bits 16 to 3). Writes are ignored.
+     - Reads the BIST state, which Capture-DR loads (see below). Writes are ignored.
    * - BYPASS
      - 1111 and every other code
+     - bypass
      - 1
-     - Passes ``tdi`` to ``tdo`` through one register.
+     - Passes ``tdi`` to ``tdo`` through one register, which Capture-DR loads with 0.
 
-Test-Logic-Reset selects IDCODE, and Capture-IR loads 0001. Registers shift least significant bit
-first, from ``tdi`` to ``tdo``, and ``tdo`` changes on the falling edge of ``tck``.
+The instruction register is 4 bits long. Capture-IR loads 0001, and Test-Logic-Reset selects
+IDCODE. Registers shift least significant bit first, from ``tdi`` to ``tdo``, and ``tdo``
+changes on the falling edge of ``tck``. The TAP has no boundary-scan register, so it has no
+EXTEST, SAMPLE or PRELOAD instruction.
 
-Running the memory BIST
------------------------
-
-1. Select MBIST_CTRL and shift in start 1 and stop 0, so that Update-DR starts the BIST. A
-   start while a BIST or a memory clear is running is ignored.
-2. Select MBIST_STATUS and read it until done is 1. The march takes about 5,200 ``clk`` cycles.
-3. Read the fail bits. A macro passed when its bit is 0.
-
-The fail bits read 1 whenever done is 0, so that a status read after a reset or during a run
-never shows a pass. The macros are numbered as follows:
+The identification code has these fields:
 
 .. list-table::
    :header-rows: 1
 
-   * - Fail bit
-     - Macro
-   * - 0 to 7
-     - match banks 0 to 7
-   * - 8 to 11
-     - latency histograms 0 to 3
-   * - 12 and 13
-     - skew histograms 0 and 1
+   * - Bits
+     - Field
+     - Value
+   * - [31:28]
+     - version
+     - 1
+   * - [27:12]
+     - part number
+     - 0x4C53
+   * - [11:1]
+     - manufacturer
+     - 0
+   * - [0]
+     - fixed
+     - 1
+
+The code is a constant of the frozen RTL. Every copy of the block on the chip reads the same
+value, and the manufacturer field stays 0 unless the RTL is changed.
+
+The codes, the identification code and the reset instruction agree with the TAP's RTL. The
+lengths are those of the Interface specification. The testbench run ``rst_tap`` reads IDCODE
+after a TAP reset and with the code 0010, and shifts through BYPASS with the codes 1111 and
+0101, and the netlist BIST simulation shifts MBIST_CTRL and MBIST_STATUS on the final netlist.
+
+BIST status
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - busy
+     - A BIST run is in progress.
+   * - 1
+     - done
+     - The last BIST run completed.
+   * - 2
+     - aborted
+     - The last BIST run was stopped by MBIST_CTRL or by ``rst_n``.
+   * - 3 to 10
+     - fail of match banks 0 to 7
+     - 1 when the macro failed, or whenever done is 0
+   * - 11 to 14
+     - fail of latency histograms 0 to 3
+     - as above
+   * - 15 and 16
+     - fail of skew histograms 0 and 1
+     - as above
+
+Macro ``m`` (0 to 13) therefore has its fail bit at status bit ``m + 3``. The fail bits read 1
+whenever done is 0, so that a status read after a reset or during a run never shows a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status read
+     - State
+   * - 0x1FFF8
+     - after ``trst_n``, or after ``rst_n`` with no BIST running
+   * - 0x1FFF9
+     - BIST running
+   * - 0x1FFFC
+     - the last run was aborted
+   * - 0x00002
+     - done, all 14 macros passed
+
+Running the memory BIST
+-----------------------
+
+The BIST runs on ``clk``. Its mode is timed at the functional period, so you can run it at full
+speed.
+
+1. Make sure that ``trst_n`` has been low once since power-up, and that ``rst_n`` has been
+   released and its memory clear of 256 ``clk`` cycles has ended (STATUS.READY is 1). The
+   Integration notes, section Measured figures, give the time to READY measured on the final
+   netlist. A start during a clear or a running BIST is ignored.
+2. Select MBIST_CTRL and shift in start 1 and stop 0 (the two bits 01), so that Update-DR
+   starts the BIST.
+3. Select MBIST_STATUS and read it until done is 1. The march takes about 5,200 ``clk``
+   cycles.
+4. Read the fail bits. A macro passed when its bit is 0, so a passing run reads 0x00002.
+
+While the BIST runs, the lanes take no markers and histogram reads end with ERROR. When it ends,
+every macro is cleared as after ``rst_n``, and STATUS.READY rises again.
 
 To abort a run, shift stop 1 into MBIST_CTRL. The status then shows aborted, as it does after
 ``rst_n`` during a run.

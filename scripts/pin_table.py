@@ -103,6 +103,10 @@ def read_lef(path, macro):
         if word == "SIZE":
             size = (float(words[index + 1]), float(words[index + 3]))
             index += 4
+        elif word == "ORIGIN":
+            if float(words[index + 1]) != 0 or float(words[index + 2]) != 0:
+                raise LayoutError(f"MACRO {macro} in {path} has its origin off (0, 0)")
+            index += 3
         elif word == "PIN":
             pin, index = parse_lef_pin(words, index + 1)
             pins.append(pin)
@@ -198,18 +202,30 @@ def group_ports(pins, edge):
     return [row for _, row in sorted(rows)]
 
 
+def centre_list(centres):
+    """Centres as a range with its pitch when evenly spaced, else one by one."""
+    steps = {round(second - first, 3) for first, second in zip(centres, centres[1:])}
+    if len(centres) > 2 and len(steps) == 1:
+        return f"{centres[0]:.2f} to {centres[-1]:.2f}, pitch {steps.pop():.2f}"
+    return ", ".join(f"{centre:.2f}" for centre in centres)
+
+
 def supply_rows(pins):
-    rows = []
+    """Rows of upright supply shapes, one for each net, layer and span in y."""
+    groups = {}
     for pin in pins:
-        for layer in sorted({shape[0] for shape in pin["shapes"]}):
-            shapes = sorted(shape for shape in pin["shapes"] if shape[0] == layer)
-            widths = {round(shape[3] - shape[1], 3) for shape in shapes}
-            centres = [(shape[1] + shape[3]) / 2 for shape in shapes]
-            steps = {round(second - first, 3) for first, second in zip(centres, centres[1:])}
-            rows.append([pin["name"], layer, str(len(shapes)), ", ".join(f"{width:.2f}" for width in sorted(widths)),
-                         f"{centres[0]:.2f} to {centres[-1]:.2f}",
-                         ", ".join(f"{step:.2f}" for step in sorted(steps)) or "-",
-                         f"{min(shape[2] for shape in shapes):.2f} to {max(shape[4] for shape in shapes):.2f}"])
+        for layer, left, bottom, right, top in pin["shapes"]:
+            if right - left > top - bottom:
+                raise LayoutError(f"{pin['name']} has a shape across the block on {layer}, "
+                                  "which this script does not read")
+            key = (pin["name"], layer, round(bottom, 3), round(top, 3))
+            groups.setdefault(key, []).append((left, right))
+    rows = []
+    for (name, layer, bottom, top), shapes in sorted(groups.items()):
+        widths = sorted({round(right - left, 3) for left, right in shapes})
+        centres = sorted((left + right) / 2 for left, right in shapes)
+        rows.append([name, layer, f"{bottom:.2f} to {top:.2f}", str(len(shapes)),
+                     ", ".join(f"{width:.2f}" for width in widths), centre_list(centres)])
     return rows
 
 
@@ -280,8 +296,8 @@ def tables(path, width, height, pins):
                 lines += list_table(f"Lane slots on the {edge} edge", ["Lane", "Receive pins", "Transmit pins", "Pins"],
                                     lanes)
     if supplies:
-        lines += list_table("Supply pins over the block", ["Net", "Layer", "Straps", "Width", "Centres (x)", "Pitch",
-                                                          "Extent (y)"], supply_rows(supplies))
+        lines += list_table("Supply pins over the block", ["Net", "Layer", "Extent (y)", "Shapes", "Width",
+                                                          "Centres (x)"], supply_rows(supplies))
     return lines + [END]
 
 
