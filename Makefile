@@ -243,6 +243,34 @@ bist-sim-stuck-bit:
 
 gate-checks: reset-x reset-x-lost-reset bist-sim bist-sim-stuck-bit
 
+# The time base wraps by itself only after 2**27 clk cycles, which is far beyond the bench's time
+# budget, so that run of the testbench stands on its own. WRAP_NETLIST runs it on a netlist instead
+# of the RTL. bench-wrap-bad gives it expected results that take the sync at the wrap for a jump,
+# which it must fail.
+WRAP_BUILD ?= build/bench_wrap
+WRAP_NETLIST ?=
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: bench-wrap bench-wrap-bad
+
+# the bench's sources for $(1): the RTL with the bench's models, or the netlist with the cell models
+define wrap_sources
+	$(if $(WRAP_NETLIST),python3 scripts/gate_sim.py prepare --netlist $(WRAP_NETLIST) --out $(1) && \
+	    echo $(CURDIR)/tb/lsa_tb.sv >> $(1)/files.f,python3 tb/run_bench.py --build $(1) --file-list $(1)/files.f)
+endef
+
+bench-wrap:
+	$(call wrap_sources,$(WRAP_BUILD)/tbase_wrap)
+	$(call run_bench_alone,$(WRAP_BUILD)/tbase_wrap,tbase_wrap)
+	python3 scripts/gate_sim.py judge --run $(WRAP_BUILD)/tbase_wrap --verdict BENCH
+
+bench-wrap-bad:
+	$(call wrap_sources,$(WRAP_BUILD)/wrap_sync_as_jump)
+	$(call run_bench_alone,$(WRAP_BUILD)/wrap_sync_as_jump,tbase_wrap,+script=tests/cases/wrap_sync_as_jump.txt)
+	! python3 scripts/gate_sim.py judge --run $(WRAP_BUILD)/wrap_sync_as_jump --verdict BENCH
+	grep -m 3 'BENCH ERROR.*unexpected latency' $(WRAP_BUILD)/wrap_sync_as_jump/sim.log
+	@echo "pass: the bench failed on the results of a jump at the wrap"
+
 # Scan shift through every chain of a netlist, as doc/scan_chains.txt describes them, and the same
 # on a copy with one chain cut, which the run must catch. SCAN_NETLIST picks the netlist, such as
 # the routed one.
@@ -281,30 +309,6 @@ lockup-paths-cut: $(BUILD)/final.def
 	@grep -h 'lockup step\|FLW-002' $(BUILD)/lockup_paths_cut.log
 	@echo "pass: the cut latches were caught"
 
-clean:
-	rm -rf $(BUILD)
-
-# The whole sign-off: the layout to GDS, the project's own checks on the final netlist and
-# layout, then the sign-off command on every check.
-.PHONY: signoff final-checks
-
-final-checks: $(BUILD)/final.def
-	$(MAKE) reset-x reset-x-lost-reset bist-sim bist-sim-stuck-bit GATE_NETLIST=$(BUILD)/final.v
-	$(MAKE) scan-sim scan-sim-cut SCAN_NETLIST=$(BUILD)/final.v
-	python3 scripts/check_vt.py $(BUILD)/final.def
-	$(MAKE) scan-wire test-scan-checks feed-points-case
-	$(MAKE) lockup-paths lockup-paths-cut
-
-# SIGNOFF_ARGS passes options to the command, such as -j 6 --record.
-SIGNOFF_ARGS ?=
-
-signoff: final final-checks
-	signoff run signoff/lsa.toml $(SIGNOFF_ARGS)
-
-# small picture of the placed cells by unit, for the runs record
-.PHONY: placement-picture
-placement-picture: $(BUILD)/place_detail.def
-	$(PYTHON_EXE) scripts/placement_image.py --def $< --out runs/place_detail.png
 # Hand-off views of the final layout. VIEWS_LAYOUT names the layout folder, such as a saved copy
 # of build/lsa, whose final.def, final.gds and final.v the views are built from.
 VIEWS_LAYOUT ?= $(BUILD)
@@ -404,6 +408,19 @@ views-check-bad: views
 	@grep -h 'FAIL func slow' $(VIEWS_WORK)/check_bad_sdc.txt | head -3
 	@echo "pass: the read-back failed on each spoilt view"
 
+clean:
+	rm -rf $(BUILD)
+
+# The whole sign-off: the layout to GDS, the project's own checks on the final netlist and
+# layout, then the sign-off command on every check.
+.PHONY: signoff final-checks
+
+final-checks: $(BUILD)/final.def
+	$(MAKE) reset-x reset-x-lost-reset bist-sim bist-sim-stuck-bit GATE_NETLIST=$(BUILD)/final.v
+	$(MAKE) scan-sim scan-sim-cut SCAN_NETLIST=$(BUILD)/final.v
+	python3 scripts/check_vt.py $(BUILD)/final.def
+	$(MAKE) scan-wire test-scan-checks feed-points-case
+	$(MAKE) lockup-paths lockup-paths-cut
 	$(MAKE) views
 	$(MAKE) views-check views-check-bad
 

@@ -1024,6 +1024,44 @@ def three_references(s, base):
     s.model.order_margin = ORDER_MARGIN
 
 
+def references_at_rate(s, base):
+    """References of base, base + 8 and base + 16 on lane 11 at the specified rate, 32 cycles apart, while
+    lanes 0 to 10 receive in the cycle before each one, every lane once every 32 cycles.
+
+    Lanes 0 to 3 owe skews against the first reference, lanes 4 to 7 against the second and lanes 8 to 10
+    against the third. Their other receives carry base + 1 and base + 2, whose references came earlier, so
+    they give skews at once, ahead of the drain. Loopbacks fall by 10 cycles from one burst to the next, so
+    each lane's transmits stay 42 cycles apart and a skew taken against another of the three references
+    moves by 10 or 20 cycles.
+    """
+    reference = 11
+    near, far = base + 1, base + 2
+    start = 400
+    plan = {lane: (base, near, far) for lane in range(4)}
+    plan.update({lane: (near, base + 8, far) for lane in range(4, 8)})
+    plan.update({lane: (near, far, base + 16) for lane in range(8, 11)})
+    lane_offset = [0, 1, -1, 2, -2, 3, -3, 1, -1, 2, -2]
+    receives = [(start + 32 * burst + 1, reference, seq, 200 - 10 * burst)
+                for burst, seq in zip(range(-2, 3), (near, far, base, base + 8, base + 16))]
+    for lane, seqs in plan.items():
+        receives += [(start + 32 * burst, lane, seq, 200 - 10 * burst + lane_offset[lane])
+                     for burst, seq in enumerate(seqs)]
+
+    # Each burst has left the receive merge within 12 cycles, so a slot restarted 31 cycles after
+    # the last latency of the burst before is certain to see them in that order.
+    s.model.order_margin = 20
+    trace = Trace(start + 500)
+    rng = random.Random(21)
+    for cycle, lane, seq, loopback in receives:
+        trace.tx(cycle - loopback, lane, seq, rng.randrange(32))
+        trace.rx(cycle, lane, seq, 0, 13)
+    s.play(trace)
+    s.results("exact", 800)
+    s.check_counters()
+    s.check_histograms()
+    s.model.order_margin = ORDER_MARGIN
+
+
 def skew_hold():
     s = Script("skew_hold")
     s.wait_ready()
@@ -1038,10 +1076,89 @@ def skew_hold():
     three_references(s, 0x360)
     for bin_index in range(64):
         s.read(skew_hist_addr(10, bin_index))
+    s.say("three references of one slot at the specified rate, with every lane receiving beside them")
+    references_at_rate(s, 0x380)
+    for bin_index in range(64):
+        s.read(skew_hist_addr(2, bin_index))
     return s
 
 
-RUNS = [workload, latency, loopback32, rst_clk, rst_ahb, rst_tap, bist, hazards, wraps, regs, skew, skew_hold]
+TBASE_PERIOD = 1 << 27
+
+# lane: (cycle offset, loopback) of the markers around the wrap. Lanes 0 to 3 transmit in the cycles
+# where T is 0, 2**27 - 1, 2**27 - 2 (with the sync) and 1, and receive in those cycles too.
+WRAP_STREAMS = [(0, 64), (-1, 64), (-2, 64), (1, 64), (2, 33), (5, 90), (-5, 120), (3, 150), (-3, 45), (7, 100),
+                (-7, 165), (9, 175)]
+
+
+def tbase_wrap(sync_early=0):
+    """The time base's own wrap after 2**27 cycles, which lies far outside the other runs.
+
+    A jump places the time base at the start of one long block, so that the model knows T in every
+    cycle of it. With sync_early the expected results are those of a sync that many cycles before
+    the wrap, which is a jump, while the bench still drives the sync in the cycle before the wrap.
+    """
+    start = 200
+    wrap = start + 2 + TBASE_PERIOD
+    length = wrap + 4400
+    # The bench rounds each half period to the picosecond, so a cycle takes 0.942 ns.
+    s = Script("tbase_wrap", watchdog_ns=int((length + 60000) * 0.95))
+    rng = random.Random(13)
+    half = 1 << 26
+    s.wait_ready()
+    s.write(TIMEOUT, half - 1)
+    s.write(REF_LANE, 7)
+    s.write(LAT_BASE, 4096 * 32)
+    s.write(BIN_SHIFT, (15 << 8) | 12)
+    s.say("a jump, 2**27 cycles of count, and a sync where the count wraps to zero by itself")
+    trace = Trace(length)
+
+    def cycle_of(tbase):
+        return start + 2 + tbase
+
+    # place the time base, with traffic soon after
+    trace.sync(start)
+    for lane in range(NUM_LANES):
+        stream(trace, lane, 1300 + lane, 4, 50 + 4 * lane, seq0=0x5000, phase0=rng.randrange(128),
+               drift=DRIFTS[lane], rng=rng)
+
+    # the sync in the cycle where the count would reach zero anyway
+    trace.sync(wrap - 2 - sync_early)
+
+    # marker pairs on every lane across the wrap, with the reference lane receiving late
+    for lane, (offset, loopback) in enumerate(WRAP_STREAMS):
+        stream(trace, lane, wrap - 320 + offset, 20, loopback, seq0=0x6000, phase0=rng.randrange(128),
+               drift=DRIFTS[lane], rng=rng)
+
+    # Entries that the sweeper judges by age mod 2**27 with TIMEOUT at 2**26 - 1: one expires before
+    # the wrap, one exactly at it, one 500 cycles after it, and two are still young when received.
+    sweeps = [(2, 0x7140, cycle_of(half - 3000), wrap + 3000),
+              (10, 0x7544, cycle_of(half), wrap + 3500),
+              (6, 0x7241, cycle_of(half + 500), wrap + 2500),
+              (9, 0x7342, cycle_of(half + 4000), wrap + 2000),
+              (1, 0x7443, wrap - 1000, wrap + 1000)]
+    for lane, seq, sent, received in sweeps:
+        trace.tx(sent, lane, seq, rng.randrange(32))
+        trace.rx(received, lane, seq, rng.randrange(32), rng.randrange(128))
+
+    # a real jump after the wrap, with one pair across it and pairs after it
+    jump = wrap + 4000
+    trace.sync(jump - 2)
+    trace.tx(jump - 50, 8, 0x7645, 3)
+    trace.rx(jump + 50, 8, 0x7645, 4, 20)
+    trace.tx(jump + 100, 8, 0x7646, 5)
+    trace.rx(jump + 200, 8, 0x7646, 6, 21)
+    trace.tx(jump + 2, 3, 0x7647, 7)
+    trace.rx(jump + 100, 3, 0x7647, 8, 22)
+    s.play(trace)
+    s.results("exact", 3000)
+    s.check_counters()
+    s.check_histograms()
+    return s
+
+
+RUNS = [workload, latency, loopback32, rst_clk, rst_ahb, rst_tap, bist, hazards, wraps, regs, skew, skew_hold,
+        tbase_wrap]
 
 
 def bad_cases():
@@ -1105,9 +1222,26 @@ def bad_cases():
     return cases
 
 
+def wrap_cases():
+    """Bad inputs for the wrap run, which make runs on its own (make bench-wrap-bad)."""
+    script = tbase_wrap(sync_early=1)
+    wrap = 200 + 2 + TBASE_PERIOD
+    first = script.lines.index(next(line for line in script.lines if line.startswith("play "))) + 1
+    last = script.lines.index("end", first)
+    events = [f"s {wrap - 2}" if line == f"s {wrap - 3}" else line for line in script.lines[first:last]]
+    if events == script.lines[first:last]:
+        sys.exit("wrap case: the sync to move was not found")
+
+    # keep the block in cycle order, as the bench plays it
+    events.sort(key=lambda line: (int(line.split()[1]), line.split()[0]))
+    script.lines[first:last] = events
+    fault = "the results expected are those of a jump one cycle before the wrap, while the sync is driven at it"
+    return {"wrap_sync_as_jump": ("tbase_wrap", fault, script)}
+
+
 def write_cases(folder):
     folder.mkdir(parents=True, exist_ok=True)
-    for name, (test, fault, script) in bad_cases().items():
+    for name, (test, fault, script) in {**bad_cases(), **wrap_cases()}.items():
         script.lines.insert(1, f"# bad input for the bench: {fault}; run with +test={test} +script=<this file>")
         path = folder / f"{name}.txt"
         path.write_text("\n".join(script.lines) + "\n")

@@ -176,6 +176,7 @@ class LsaModel:
         self.skew_lost = 0
         self.epoch = 0
         self.epoch_start = self.clock
+        self.tbase_placed = False
         self.jumps = []
         self.skews = []
         self.running = True
@@ -283,6 +284,8 @@ class LsaModel:
     def play(self, trace):
         trace.check()
         self.block += 1
+        # The cycles between blocks are not counted, so the time base is placed again only by a jump.
+        self.tbase_placed = False
         results = []
         events = sorted(trace.markers, key=lambda item: (item.cycle, item.direction != "rx", item.lane))
         syncs = sorted(trace.syncs)
@@ -320,12 +323,20 @@ class LsaModel:
         return results
 
     def jump(self, cycle):
-        """Start a new epoch; the sweeper retires every older entry soon after."""
+        """Start a new epoch; the sweeper retires every older entry soon after.
+
+        A sync that loads zero where the count reaches zero anyway is no jump. The model can only
+        tell where a jump earlier in the same block has placed the time base; any other sync is
+        taken as a jump, which holds while runs stay far shorter than 2**27 cycles.
+        """
+        if self.tbase_placed and self.time_base(cycle) == 0:
+            return []
         if self.jumps and cycle - self.jumps[-1] < 1024:
             raise ModelError(f"time-base jumps closer than 1,024 cycles at {cycle}")
         self.jumps.append(cycle)
         self.epoch += 1
         self.epoch_start = cycle
+        self.tbase_placed = True
         results = []
         for bucket, entries in self.table.items():
             results += [self.drop(entry) for entry in entries]

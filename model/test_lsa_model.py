@@ -7,8 +7,8 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from lsa_model import (  # noqa: E402
-    BIN_SHIFT, CTRL, FAIL, ID, LANE_ENABLE, LAT_BASE, LAT_LIMIT, REF_LANE, REORDER, SKEW_LOST, LsaModel, ModelError,
-    Trace)
+    BIN_SHIFT, CTRL, FAIL, ID, LANE_ENABLE, LAT_BASE, LAT_LIMIT, REF_LANE, REORDER, SKEW_LOST, TIMEOUT, LsaModel,
+    ModelError, Trace)
 
 
 @contextlib.contextmanager
@@ -280,6 +280,43 @@ def test_old_epoch_entry_goes_before_an_older_looking_one():
     results = model.play(trace)
     assert drops(results) == [(10, 50)]
     assert [seq for _, seq, _ in latencies(results)] == [178, 306]
+
+
+def test_sync_where_the_count_wraps_is_no_jump():
+    period = 1 << 27
+    outcomes = []
+    for early in (0, 1):
+        model = LsaModel()
+        trace = Trace(period + 600)
+        trace.sync(100)
+        # T is 0 from cycle 102 on and reaches 0 again by itself in cycle 102 + 2**27
+        trace.sync(100 + period - early)
+        trace.tx(95 + period, 0, 1, 3)
+        trace.rx(170 + period, 0, 1, 5, 0)
+        results = model.play(trace)
+        outcomes.append((latencies(results), drops(results), model.epoch, model.lanes[0].orphan))
+    assert outcomes[0] == ([(0, 1, 75 * 4096 + 2 * 128)], [], 1, 0)
+    # one cycle earlier the sync is a jump, which retires the entry and leaves the receive an orphan
+    assert outcomes[1] == ([], [(0, 1)], 2, 1)
+
+
+def test_sweeper_age_is_taken_across_the_wrap():
+    period = 1 << 27
+    half = 1 << 26
+    model = LsaModel()
+    model.write(TIMEOUT, half - 1)
+    trace = Trace(period + 5000)
+    trace.sync(0)
+    # the first entry reaches TIMEOUT 500 cycles after the wrap, the second is still young at its receive
+    trace.tx(2 + half + 500, 6, 1, 0)
+    trace.rx(2 + period + 2500, 6, 1, 0, 0)
+    trace.tx(2 + half + 4000, 9, 2, 0)
+    trace.rx(2 + period + 2000, 9, 2, 0, 0)
+    results = model.play(trace)
+    assert drops(results) == [(6, 1)]
+    # a loopback that long is beyond the 32-bit latency, which keeps it mod 2**32
+    assert latencies(results) == [(9, 2, (half - 2000) * 4096 % (1 << 32))]
+    assert model.lanes[6].orphan == 1
 
 
 if __name__ == "__main__":

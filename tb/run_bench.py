@@ -47,11 +47,15 @@ def make_models():
     return [models / "fakeram_256x128.v", models / "ICGx1_ASAP7_75t_R.v"]
 
 
-def build(design, threads):
-    bench = design["bench"]
+def bench_sources(design):
     sources = [ROOT / name for name in design["files"]]
     sources += make_models() + [ROOT / "views" / "fakeram7_64x256.v"]
-    sources += [ROOT / name for name in bench["files"]]
+    return sources + [ROOT / name for name in design["bench"]["files"]]
+
+
+def build(design, threads):
+    bench = design["bench"]
+    sources = bench_sources(design)
     includes = [f"-I{ROOT / folder}" for folder in bench.get("inc", [])]
     command = ["verilator", "--binary", "--timing", "-j", str(threads),
                "--timescale", bench.get("timescale", "1ns/1ps"), "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -91,12 +95,18 @@ def main():
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("--threads", type=int, default=4, help="compile threads")
     parser.add_argument("--build", help="build folder (default: build/tb)")
+    parser.add_argument("--file-list", help="write the bench's source list, models included, to this file and stop")
     arguments = parser.parse_args()
     global BUILD
     if arguments.build:
         BUILD = (ROOT / arguments.build).resolve()
 
     design = json.loads((ROOT / "design.json").read_text())
+    if arguments.file_list:
+        sources = bench_sources(design)
+        pathlib.Path(arguments.file_list).write_text("".join(f"{source}\n" for source in sources))
+        print(f"wrote {arguments.file_list}: {len(sources)} files")
+        return
     period_ns = design["clocks"][0]["period_ns"]
     BUILD.mkdir(parents=True, exist_ok=True)
     binary = BUILD / "obj" / "lsa_tb" if arguments.no_build else build(design, arguments.threads)
