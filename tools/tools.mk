@@ -73,3 +73,18 @@ define run_gate_sim
 	    --threads $(GATE_THREADS) > $(1)/sim.log 2>&1; echo $$? > $(1)/status
 	@tail -30 $(1)/sim.log
 endef
+
+# One bench run on its own, in four states: $(1) the run folder, which holds files.f, $(2) the test,
+# $(3) more plusargs. Its time in seconds goes to $(1)/seconds, and its exit status to $(1)/status
+# for the judge step. A netlist runs some 700 times slower than the RTL, so give it a longer limit.
+BENCH_ALONE_THREADS ?= 2
+BENCH_ALONE_LIMIT ?= 7200
+
+define run_bench_alone
+	@echo "bench run $(2) alone, in $(1)"
+	start=$$(date +%s); timeout $(BENCH_ALONE_LIMIT) poppy sim -f $(1)/files.f -I tb --top lsa_tb --timescale 1ns/1ps -nospecify \
+	    --threads $(BENCH_ALONE_THREADS) +test=$(2) $(3) +period_ns=$(BENCH_PERIOD) > $(1)/sim.log 2>&1; \
+	    echo $$? > $(1)/status; echo $$(( $$(date +%s) - start )) > $(1)/seconds
+	@tail -4 $(1)/sim.log
+	@echo "run time $$(cat $(1)/seconds) s"
+endef
