@@ -46,7 +46,7 @@ EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
 
 define run_equivalence
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --names slang --remove-port scan_out \
 	    -o $(EQ_DIR)/in/ref.v $(DESIGN_FILES) \
 	    > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	python3 scripts/remove_port.py scan_out $(1) $(EQ_DIR)/in/netlist.v
