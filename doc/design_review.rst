@@ -36,7 +36,8 @@ with the run and commit behind each, are in the Integration notes, section Measu
      - serious
      - ``tbase_sync`` with entries outstanding gives latencies near 2**32 and wrong ages.
      - Epoch tag on entries and skew slots. A cross-epoch pair is a drop and an orphan, never a latency.
-     - ``wraps``. A sync on the natural wrap needs 2**27 cycles and is not in the bench.
+     - ``wraps``. A sync on the natural wrap needs 2**27 cycles: ``tbase_wrap`` (``make bench-wrap``), on
+       the RTL only.
    * - R5
      - serious
      - BIST takes the macros while the sweeper, readout and queued events still use them.
@@ -127,6 +128,22 @@ with the run and commit behind each, are in the Integration notes, section Measu
        so a lane loses every marker.
      - The specification allows 255 markers in flight.
      - ``hazards``
+   * - 26
+     - serious
+     - A reference latency that restarts a skew slot while lanes still owe skews against the earlier
+       reference overwrites it, so those lanes are binned against the new one.
+     - Two reference registers in each slot, and each pending lane names the one it owes against
+       (e0c1249, review of the change below).
+     - ``skew_hold``
+   * - 27
+     - minor
+     - Three reference latencies of one slot within one drain: the third waits at the head of the
+       input queue, and a full queue ends the wait, so lanes owing against the oldest reference are
+       binned against the newest.
+     - The specification states the case and shows from the marker rate that the drain ends first
+       (section Skew table). Outside the rate the skew may be wrong.
+     - Not covered at the specified rate. ``skew_hold`` brings three references of one slot 32 cycles
+       apart with every lane receiving, and no reference waits.
 
 Changes since the review
 ------------------------
@@ -134,8 +151,16 @@ Changes since the review
 One change since the review alters the architecture. The skew unit now keeps two reference
 registers in each slot, and a new reference latency can wait at the head of the unit's input queue
 while a drain goes on (e0c1249, made after the testbench run ``skew_hold`` failed). The plan had one
-reference a slot, and nothing in its skew path waited. The change has not been reviewed, and it
-needs a row of its own in the table above.
+reference a slot, and nothing in its skew path waited.
+
+That change was reviewed on its own, after it was made, against the Interface specification
+(section Skew) and the specification (section Skew table), and gave rows 26 and 27 above. Row 26 is
+the failure that led to the change. Row 27 is the case that the change leaves open: the interface
+says that a second reference serves only the lanes that arrive after it, and a hold ended by a full
+queue breaks that rule. It needs three references of one slot within one drain, which the marker
+rate rules out by the specification's estimate, and which no bench run reaches at that rate. The
+review found no case in which the waiting reference stalls the result stream, since a full queue
+takes it.
 
 The other changes keep the reviewed plan. The lane count of 12 lies within the range that the plan
 allows, the shorter paths of the first placement keep the nine-cycle receive path, and the

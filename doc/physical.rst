@@ -28,9 +28,10 @@ Outline
 -------
 
 The core is 1.5 times as wide as it is tall and starts at 53% utilization, counted as the area
-of the synthesized cells and the macros over the core area. The floorplan script measures both
-areas on the netlist and derives the core from them, so the outline follows the RTL until it is
-frozen.
+of the synthesized cells and the macros over the core area. The outline was derived from the
+netlist frozen at b43248e and is now fixed: ``flow/config.tcl`` gives the core as 5459 sites by
+728 rows, and the floorplan script reports the starting utilization that the present netlist
+gives in it. The specification's limits hold the die area to this outline.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +54,8 @@ frozen.
      - 296.95 x 198.72 um, 59,009 um2
 
 The figures are those of the netlist frozen at b43248e (71,538 cells at 12 lanes), and the
-layout is built at this outline. At 16 lanes the core was 299.00 x 199.26 um.
+layout is built at this outline. Synthesis with the RTL's register names (75615a5) gives
+10,696 um2 of cells, 52.9% in the same core. At 16 lanes the core was 299.00 x 199.26 um.
 
 Macros
 ------
@@ -329,7 +331,8 @@ corner of its macro, furthest from every tap.
 
 ``scan_en`` reaches the 18,867 scan enables and clock-gate test enables through a buffer tree that
 design repair builds, with ``scan_en`` freed from its case analysis for that repair alone. It
-holds 1,655 buffers in up to 30 levels with a fanout of 22 at most. The depth comes from the
+holds 699 buffers and 683 inverters in up to 16 levels with a fanout of 24 at most, counted on
+the final netlist of 75615a5. The depth comes from the
 repeaters on its run from the south-east corner across the die, and it costs nothing at the
 100 MHz of scan shift.
 
@@ -391,7 +394,7 @@ of a chain.
 (``flow/scan_stitch.tcl``). The die is cut into 24 stripes of equal flop count from west to east.
 Each chain starts at its ``scan_in`` pin on the south edge, runs north and south through its stripe
 in lanes about 8 um wide and ends at its ``scan_out`` pin, after which 2-opt and moves of short runs
-shorten it. At 18,383 scan flops every chain holds 765 or 766 flops.
+shorten it. At 18,743 scan flops every chain holds 780 or 781 flops.
 
 Almost every flop runs on ``clk``. The ``hclk`` flops of the AHB slave join the chain whose stripe
 holds their centre, and so do the ``tck`` flops of the TAP. Each such group sits between two

@@ -90,6 +90,25 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - 0
      - router 0; deck 0 in 120 windows
      - 13,575 um2 of cells, 58.3%
+   * - Rebuild with the RTL's register names and the latch-cell exceptions (Register names and
+       lockup latch exceptions record)
+     - 75615a5
+     - routed, repaired, GDS
+     - 0.0 ps in the flow, +41.2 ps on flops
+     - 0
+     - +5.5 ps in the flow, fast corner
+     - 0
+     - router 0
+     - 13,409 um2 of cells, 58.0%
+   * - ``make signoff`` from a clean checkout beside the locked limits (Whole sign-off run record)
+     - 9da4f3b
+     - every check, ``SIGNOFF PASS``
+     - 0.0 ps at the tdo lockup latch, +47.8 ps on flops
+     - 0
+     - +5.4 ps, fast corner
+     - 0
+     - router 0; deck 0 in 120 windows
+     - 13,409 um2 of cells, 58.0%
 
 Rebuild with two skew references
 --------------------------------

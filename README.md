@@ -14,68 +14,75 @@ registers, TAP and BIST in the east strip. `runs/place_detail.png` shows the pla
 
 ## Status
 
-The RTL is frozen at commit b43248e. `make signoff` ran from a clean checkout of 13c850f: it rebuilt the layout to GDS, ran
-the project's own checks on the final netlist and layout, and ran every sign-off check in all four modes (`func`, `mbist`,
-`scan_shift`, `scan_capture`) at the slow, typical and fast corners. The verdict was `SIGNOFF OPEN`: 26 checks passed, and the
-one that failed is on the pending list as a fault of the sign-off command. The design is not signed off, since only
-`SIGNOFF PASS` counts.
+The RTL is frozen at commit b43248e. `make signoff` ran from a clean checkout of 9da4f3b, cloned beside the locked limits,
+with an empty build folder and a new home folder: it rebuilt the layout to GDS, ran the project's own checks on the final
+netlist and layout, and ran every sign-off check in all four modes (`func`, `mbist`, `scan_shift`, `scan_capture`) at the
+slow, typical and fast corners. The verdict was `SIGNOFF PASS`: 28 checks passed, six had nothing to judge
+(frozen, antenna, rebuilt, levels, faults, record), and the pending list is empty. The design is signed off at these figures.
 
-Closed: the specification, interface and design review; the reference model and the self-checking testbench (12 runs, all
-passing); constraints by mode; the flow from synthesis through scan stitching, clock trees, routing, the routed-layout repair
-stage and the GDS; the power grid, its supply feed points and the static drop; the kit's DRC deck on the sampled windows;
-the project's own checks on the final netlist.
+Closed: the specification, interface and design review, with a review of the one change that altered the architecture; the
+reference model and the self-checking testbench (12 runs in the bench list and `tbase_wrap` on its own, all passing);
+constraints by mode, with the lockup latch exceptions written from the latch cells; the flow from synthesis through scan
+stitching, clock trees, routing, the routed-layout repair stage and the GDS, with every register paired by name with the RTL;
+the power grid, its supply feed points and the static drop; the kit's DRC deck on the sampled windows; the project's own
+checks on the final netlist; the hand-off views (`make views`) and their read-back; the integration notes.
 
 Open:
 
-- The sign-off command's exceptions check reports that the four exceptions through the scan lockup latches match no path,
-  while its own slack check fails at exactly those paths when they are taken out. The item stays open as a fault of the
-  command, and `make lockup-paths` stands in for it: it finds the flops behind each lockup step in `func` and `mbist`, and
-  fails on a copy with the latch outputs cut. Written from the latch cells instead, the exceptions passed that check and
-  the slack check in a trial on the same layout (Via stacks of the power grid record). That form still needs the other
-  constraint checks and a whole run before it replaces the present one.
 - The DRC deck runs on 120 of the die's 600 windows, so the rest of the die has not been checked by it.
-- In the clean checkout the lock comparison had no locked limits beside it and did not apply; it passed in a run of its own
-  in the working tree.
+- The views check of `make signoff` ran in the working tree on a layout identical to the clean checkout's (same MD5), not in
+  the clean checkout itself, whose Makefile at 9da4f3b left the view steps out of `make final-checks` (fixed in 7f3eda1).
+- Release 1.0 is not yet named: the sign-off command's release run has not been made.
+- The testbench commit 7f3eda1, which adds three references of one slot to `skew_hold`, came after 9da4f3b, so the whole run
+  judged the earlier `skew_hold`. The new one passed the sign-off command's bench check on the RTL and its gatesim check on
+  the netlists of the layout of 13c850f (24 of 24), each in a run of its own.
 - Known weaknesses: one mutant survives (the AHB read data loaded while no read answer is due, which the interface leaves
-  free); the time-base sync on the natural wrap of 2**27 cycles is not in the testbench; the skew unit's reference hold ends
-  by the drain in the testbench only at a marker rate above the specified one, and the case where a full queue ends it is
-  estimated from the rates, not tested.
+  free). The natural wrap of the time base comes only after 2**27 cycles, so the testbench run `tbase_wrap` stands on its own
+  as `make bench-wrap`: it passes on the RTL in 162 s, the sign-off command does not run it, and it has not been run on the
+  netlists, where it would take about 10 hours each. The skew unit's reference hold ended by a full queue is still untested:
+  at the specified marker rate no reference is ever held (`+test=skew_hold` brings three references of one slot 32 cycles
+  apart with every lane receiving beside them), so the case is reached only above the rate, where the interface's rule that
+  a second reference serves only later lanes can break (design review, case 27).
 
-`signoff/pending` lists every open sign-off item with its figure and reason.
+`signoff/pending` lists every open sign-off item with its figure and reason; it is empty.
 
 ## Outline
 
-The frozen netlist has 10,736 um2 of standard cells and 19,966 um2 of macros. At 53% starting utilization and 1.5:1 that
-gives a core of 294.79 x 196.56 um (57,943 um2 on the site and row grids) and, with a 1.08 um margin, a die of
-296.95 x 198.72 um, 59,009 um2. The floorplan is built at this outline; the physical design document derives it.
+The frozen netlist of b43248e has 10,736 um2 of standard cells and 19,966 um2 of macros. At 53% starting utilization and
+1.5:1 that gave a core of 5459 sites by 728 rows, 294.79 x 196.56 um (57,943 um2), and, with a 1.08 um margin, a die of
+296.95 x 198.72 um, 59,009 um2. The outline is now fixed at these figures (`flow/config.tcl`), and the specification's
+limits hold the die area to it. Synthesis with the RTL's register names gives 10,696 um2 of cells, 52.9% in that core.
 
 ## Targets
 
 Each figure names the run that made it. The whole sign-off run is recorded in the Whole sign-off run record under `runs/`,
-with its figures in `runs/signoff.csv`, and the grid's via stacks in the Via stacks of the power grid record. Figures that
-touch the SRAMs rest on their typical-only timing views and are estimates.
+with its figures in `runs/signoff.csv`, and the rebuild behind it in the Register names and lockup latch exceptions record.
+Figures that touch the SRAMs rest on their typical-only timing views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk setup, slow corner, 5% OCV, 28 ps uncertainty | slack >= 0 at 0.941 ns | 0.0 ps at a borrowing lockup latch; +18.2 ps on flops | whole sign-off run, 13c850f |
-| hold in every mode | slack >= 0 | +6.9 ps at the fast corner | whole sign-off run, 13c850f |
-| setup and hold in `mbist`, `scan_shift`, `scan_capture` | slack >= 0 | pass at every corner | whole sign-off run, 13c850f |
-| port registers against the mean clock arrival | within 30 ps | 11.3 ps | whole sign-off run, 13c850f |
-| static drop per rail at the workload's power | 2.4% | 2.16% VDD, 1.88% VSS at 130.7 mW | whole sign-off run, 13c850f |
-| router DRC, opens, shorts | 0 | 0 | whole sign-off run, 13c850f |
-| deck DRC, beyond a stock block's rules | 0 | 0 in 120 of 600 windows | whole sign-off run, 13c850f |
-| LVS | clean | pass (SRAMs as black boxes) | whole sign-off run, 13c850f |
-| markers every 32 cycles on every lane, both directions | 32 cycles, 0 lost | 32 cycles, 0 lost | bench `+test=workload`, whole sign-off run, 13c850f |
-| receive marker to east result port | 10 cycles | 9 cycles | bench `+test=latency`, whole sign-off run, 13c850f |
-| coverage of lines and branches | 90% | 98.9%, 98.5% | whole sign-off run, 13c850f |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | whole sign-off run, 13c850f |
-| placed trial layout (before the clock tree) | WNS >= -47 ps | 0.0 ps, TNS 0 | rebuild in the table of runs, b671630 |
-| SLVT share of cells | at most 32% | 4.0% | own check on the final layout, 13c850f |
-| starting utilization, aspect | 53%, 1.5:1 | 53.0%, 1.500 (58.3% after routing) | floorplan check, 13c850f |
-| scan chains | 24, lengths within 10 flops | 24 of 780 to 781 flops | own check on the final layout, 13c850f |
-| stitching wire | under 5% of routed wire | 4.04% | own check on the final layout, 13c850f |
-| scan shift, reset from unknown, BIST from the TAP on the final netlist | pass | pass, 14 of 14 macros | own checks, 13c850f |
-| cells | about 50,000 planned | 71,524 after synthesis at 12 lanes, 87,782 placed | whole sign-off run, 13c850f |
+| clk setup, slow corner, 5% OCV, 28 ps uncertainty | slack >= 0 at 0.941 ns | 0.0 ps at a borrowing lockup latch; +47.8 ps on flops | whole sign-off run, 9da4f3b |
+| hold in every mode | slack >= 0 | +17.0, +10.6, +5.4 ps at the slow, typical and fast corners | whole sign-off run, 9da4f3b |
+| setup and hold in `mbist`, `scan_shift`, `scan_capture` | slack >= 0 | pass at every corner | whole sign-off run, 9da4f3b |
+| port registers against the mean clock arrival | within 30 ps | 13.7 ps (15.7 ps in the scan modes) | whole sign-off run, 9da4f3b |
+| static drop per rail at the workload's power | 2.4% | 2.14% VDD, 1.84% VSS at 129.7 mW | whole sign-off run, 9da4f3b |
+| die area, outline fixed at RTL freeze | 58,950 to 59,070 um2 | 59,009 um2 | whole sign-off run, 9da4f3b |
+| router DRC, opens, shorts | 0 | 0 | whole sign-off run, 9da4f3b |
+| deck DRC, beyond a stock block's rules | 0 | 0 in 120 of 600 windows | whole sign-off run, 9da4f3b |
+| LVS | clean | pass (SRAMs as black boxes) | whole sign-off run, 9da4f3b |
+| markers every 32 cycles on every lane, both directions | 32 cycles, 0 lost | 32 cycles, 0 lost | bench `+test=workload`, whole sign-off run, 9da4f3b |
+| receive marker to east result port | 10 cycles | 9 cycles | bench `+test=latency`, whole sign-off run, 9da4f3b |
+| coverage of lines and branches | 90% | 98.9%, 98.5% | whole sign-off run, 9da4f3b |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | whole sign-off run, 9da4f3b |
+| registers proved against the RTL | all | 18,753 of 18,753, no `[[retimed]]` entry | whole sign-off run, 9da4f3b |
+| placed trial layout (before the clock tree) | WNS >= -47 ps | 0.0 ps, TNS 0 | flow's detailed placement, 75615a5 |
+| SLVT share of cells | at most 32% | 4.8% | own check on the final layout, 9da4f3b |
+| starting utilization, aspect | 53%, 1.5:1 | 52.9% in the fixed core, 1.500 (58.0% after routing) | floorplan, 75615a5; whole sign-off run, 9da4f3b |
+| scan chains | 24, lengths within 10 flops | 24 of 780 to 781 flops | own check on the final layout, 9da4f3b |
+| stitching wire | under 5% of routed wire | 3.99% | own check on the final layout, 9da4f3b |
+| scan shift, reset from unknown, BIST from the TAP on the final netlist | pass | pass, 14 of 14 macros | own checks, 9da4f3b |
+| hand-off views read back | within 1 ps | 102 of 102 slacks, largest difference 0.000 ps | `make views-check` in the working tree, on the layout of 9da4f3b |
+| cells | about 50,000 planned | 71,071 after synthesis at 12 lanes, 86,200 placed | whole sign-off run, 9da4f3b |
 
 ## Building and testing
 
@@ -90,10 +97,15 @@ equivalence of the placed netlist with the RTL, and the early sign-off of the pl
 | `make synth`, `make floorplan`, `make place`, `make stitch`, `make place-detail` | the flow up to detailed placement, stage by stage, in `build/lsa` |
 | `make cts`, `make route`, `make eco`, `make gds`, `make final` | clock trees, routing, repair of the routed layout, GDS, picture and feed points |
 | `make signoff` | the whole flow to GDS, the project's own checks on the final netlist, then the sign-off command (`SIGNOFF_ARGS="-j 6 --record"` passes options to it) |
-| `make final-checks` | the project's own checks alone: reset and BIST netlist simulations, scan shift through all 24 chains, SLVT share, chain and stitching-wire checks, and the lockup latch paths, each with its bad input |
+| `make final-checks` | the project's own checks alone: reset and BIST netlist simulations, scan shift through all 24 chains, SLVT share, chain and stitching-wire checks, the lockup latch paths, and the views with their read-back, each with its bad input |
+| `make views` | the hand-off views from the final layout into `build/views`: GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist with and without supply pins, SPEF by corner, SDC by mode |
+| `make views-check`, `make views-check-bad` | reads the views back in a small top and in timing sessions, and the same on spoilt views, which must fail |
+| `make scan-chains-doc`, `make pin-table` | rewrite `doc/scan_chains.txt` from the final layout and the pin tables of the integration notes from the LEF abstract (`PIN_LAYOUT=build/views/lsa.lef`) |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make early` | sign-off of constraints and taps on the placed layout |
-| `python3 tb/run_bench.py` | every testbench run, locally |
+| `python3 tb/run_bench.py` | every run of the bench list, locally |
+| `make bench-wrap` | the testbench run `tbase_wrap` on its own, outside `make ci`: the time base's natural wrap after 2**27 cycles, a sync in the cycle where it wraps, marker pairs and sweeper visits across it (about 3 minutes on the RTL; `WRAP_NETLIST=` runs it on a netlist instead) |
+| `make bench-wrap-bad` | the same run on expected results that take the sync at the wrap for a jump, which must fail |
 | `python3 model/gen_vectors.py` | rewrites the testbench vectors from the reference model |
 
 Make `build/` a link to a folder with room (the flow needs about 2 GB, the sign-off run more). Runs pin their thread count
@@ -118,6 +130,6 @@ Verilator, Yosys, OpenROAD and KLayout, and the team's synthesis, place-and-rout
 | `tools/` | tool commands |
 | `scripts/` | the project's own checks and pictures |
 | `signoff/` | sign-off configuration, locked limits, supply feed points and the pending list |
-| `doc/` | specification, interface, physical design, TAP guide, design review and scan chain description |
+| `doc/` | specification, interface, physical design, integration notes, TAP guide, design review and scan chain description |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | bad inputs that the project's checks must fail on, and their tests |
