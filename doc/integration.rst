@@ -16,9 +16,10 @@ block has no way to measure the other four.
 Views
 -----
 
-``make views`` builds the hand-off views from the final layout into ``build/views``. The views of
-this release were built by ``make final-checks`` from the final layout of 75615a5, the layout
-that the pin tables and the scan chains below describe (see `Measured figures`_ for the run).
+``make views`` builds the hand-off views from the final layout into ``build/views``. The views
+were built by ``make final-checks`` from a final layout identical to that of the whole sign-off
+run of 9da4f3b (final DEF SHA-256 c7c473b0455d9530), which the pin tables and the scan chains
+below describe (see `Measured figures`_ for the runs).
 
 .. list-table::
    :header-rows: 1
@@ -775,8 +776,8 @@ Every functional flop is on one of 24 chains. Each chain runs from ``scan_in[n]`
 parts of the edge that no SRAM covers. Every chain starts and ends on a ``clk`` flop, so the
 scan ports count from ``clk`` in every mode. The Scan chains of lsa description lists every
 cell of every chain in order. ``make scan-chains-doc`` writes it from the final layout and names
-the layout and its checksum. The description of this release, and the table below, are of the
-final layout of 75615a5.
+the layout and its checksum. The description and the table below are of the final layout of the
+whole sign-off run of 9da4f3b.
 
 .. list-table::
    :header-rows: 1
@@ -848,19 +849,19 @@ Measured figures
 This table holds every measured figure of these notes, and it is the one place to update when a
 new run replaces them. Figures that touch the SRAMs are estimates.
 
-Rows marked ``whole sign-off run, 13c850f`` are from ``make signoff`` from a clean checkout of
-13c850f, with the RTL frozen at b43248e and the verdict ``SIGNOFF OPEN`` (the Whole sign-off run
-record in the runs folder). That run's layout came before the rebuild of 75615a5, in which
-synthesis keeps the RTL reader's register names, the outline is fixed at 5459 sites by 728 rows
-and the lockup latch exceptions are written from the latch cells. Its instance names can
-therefore differ from those of the views, and its lockup latches were on chains 14 and 18. The
-next whole sign-off run from a clean checkout gives these figures for the layout of the views,
-and its figures replace every such row.
+Rows marked ``whole sign-off run, 9da4f3b`` are from
+``make signoff NPROC=8 SIGNOFF_ARGS="-j 6 --record"`` from a clean checkout of 9da4f3b beside the
+locked limits, with the RTL frozen at b43248e, an empty build folder and a new home folder (the
+Whole sign-off run record in the runs folder). The run took 128 minutes and ended
+``SIGNOFF PASS``. Its figures are taken from the sign-off command's report and timing reports,
+and from the run's log, which also holds the project's own checks on the final netlist and
+layout.
 
-Rows marked ``views check, 491553f`` are from ``make final-checks`` on the final layout of
-75615a5, with the view scripts of 491553f. The project's other checks in that run (reset and BIST
-netlist simulations, scan shift, chain and stitching-wire checks, lockup latch paths) passed on
-that layout too.
+Rows marked ``views check, 9da4f3b layout`` are from ``make final-checks`` in the working tree,
+on a final DEF identical (by MD5) to that of the run, with the view scripts of 491553f. The same
+``make final-checks`` repeated the project's own checks on that layout, with the results of the
+run. The views check times the layout in the flow's own timing sessions, so its slacks differ
+slightly from those of the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -870,108 +871,173 @@ that layout too.
      - Value
      - Run, commit
    * - Sign-off verdict
-     - ``SIGNOFF OPEN``: 26 checks passed, and the exceptions check found 4 of its 25
-       exceptions matching no path (see `Open items`_)
-     - whole sign-off run, 13c850f
-   * - ``clk`` insertion delay (mean arrival at the port registers), SS, TT, FF
-     - 329.6, 248.9, 203.6 ps
-     - whole sign-off run, 13c850f
-   * - ``hclk`` insertion delay, SS, TT, FF
-     - 114.7, 86.4, 70.5 ps
-     - whole sign-off run, 13c850f
-   * - ``tck`` insertion delay, SS, TT, FF
-     - 110.8, 84.5, 69.6 ps
-     - whole sign-off run, 13c850f
-   * - ``clk`` port registers, largest offset from the mean, SS, TT, FF (722 registers in
-       ``func`` and ``mbist``, limit 30 ps)
-     - 10.8, 8.5, 8.2 ps (11.3 ps at SS in the scan modes)
-     - whole sign-off run, 13c850f
-   * - ``hclk`` and ``tck`` port registers, largest offset from the mean
-     - 0.7 ps and 2.3 ps at most
-     - whole sign-off run, 13c850f
-   * - Clock slew at the clock pins, TT (limit 60 ps)
-     - 34.5 ps
-     - whole sign-off run, 13c850f
+     - ``SIGNOFF PASS``: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record
+       had nothing to judge. The pending list was empty
+     - whole sign-off run, 9da4f3b
    * - Worst setup slack, every mode and corner
-     - 0.0 ps at the lockup latch after ``tdo_q``, which borrows, and +18.2 ps on flops at SS
-     - whole sign-off run, 13c850f
+     - 0.0 ps at the lockup latch ``scan_lockup_15_2`` after ``tdo_q``, which borrows 111.4 ps
+       at SS
+     - whole sign-off run, 9da4f3b
+   * - Worst setup slack on flops, SS (``clk`` in ``func`` and ``mbist``)
+     - +47.8 ps, from ``g_bank[5].u_bank.s3[1]`` to ``g_bank[5].u_bank.s3_expired[1]``
+     - whole sign-off run, 9da4f3b
    * - Worst hold slack, every mode, SS, TT, FF
-     - +19.7, +9.5, +6.9 ps, at the AHB address register behind ``haddr[6]``
-     - whole sign-off run, 13c850f
-   * - Result and fail flag outputs against 510 ps, setup slack, SS, TT, FF
-     - +121.3, +211.3, +262.9 ps at ``fail_flag[9]``
-     - whole sign-off run, 13c850f
-   * - Worst output hold slack, FF
-     - +50.8 ps at ``scan_out[19]``
-     - whole sign-off run, 13c850f
+     - +17.0, +10.6, +5.4 ps, from ``u_rst_sync.sync_q`` to the scan input of
+       ``g_bank[3].u_bank.txq_mem[3][34]``
+     - whole sign-off run, 9da4f3b
+   * - Worst output setup slack, ``func`` and ``mbist``, SS, TT, FF (budget 510 ps)
+     - +135.1, +222.2, +270.3 ps at ``res_valid``
+     - whole sign-off run, 9da4f3b
+   * - Worst output hold slack, SS, TT, FF
+     - +118.3 and +82.2 ps at ``res_seq[2]``, +54.8 ps at ``scan_out[0]``
+     - whole sign-off run, 9da4f3b
    * - ``trst_n`` recovery at SS and removal at FF, ``func``
-     - +10.77 ns and +42.8 ps
-     - whole sign-off run, 13c850f
+     - +10.70 ns and +52.3 ps
+     - whole sign-off run, 9da4f3b
    * - Input ports against their budgets
-     - not reported apart from the worst setup slack above, which covers them
-     - whole sign-off run, 13c850f
+     - not reported apart from the worst setup slack above, which covers them. The worst ``hclk``
+       path of ``func`` at SS starts at ``haddr[1]``, with +858.6 ps
+     - whole sign-off run, 9da4f3b
+   * - ``clk`` insertion delay (mean arrival at the port registers), SS, TT, FF, every mode
+     - 318.4, 239.9, 195.3 ps
+     - whole sign-off run, 9da4f3b
+   * - ``hclk`` insertion delay, SS, TT, FF, every mode
+     - 105.6, 80.1, 65.6 ps
+     - whole sign-off run, 9da4f3b
+   * - ``tck`` insertion delay, SS, TT, FF, every mode
+     - 126.1, 95.0, 77.6 ps
+     - whole sign-off run, 9da4f3b
+   * - ``clk`` port registers, largest offset from the mean, SS, TT, FF, ``func`` and ``mbist``
+       (721 registers, limit 30 ps)
+     - 13.7, 10.6, 11.7 ps
+     - whole sign-off run, 9da4f3b
+   * - ``clk`` port registers, largest offset from the mean, SS, TT, FF, ``scan_shift`` and
+       ``scan_capture`` (2,965 registers, the sign-off command's limit 500 ps)
+     - 15.7, 11.4, 12.6 ps
+     - whole sign-off run, 9da4f3b
+   * - ``hclk`` port registers, largest offset from the mean, SS, TT, FF, every mode (89
+       registers)
+     - 0.6, 0.7, 0.8 ps
+     - whole sign-off run, 9da4f3b
+   * - ``tck`` port registers, largest offset from the mean, SS, TT, FF, every mode (16
+       registers)
+     - 2.8, 1.6, 3.2 ps
+     - whole sign-off run, 9da4f3b
+   * - Clock slew at the clock pins, TT (limit 60 ps)
+     - 37.4 ps at most, on 18,758 pins
+     - whole sign-off run, 9da4f3b
+   * - Clock skew, as the clocks check records it
+     - 25.6 ps
+     - whole sign-off run, 9da4f3b
    * - Power on the all-lanes workload, TT
-     - 130.7 mW, of which 100.0 mW in the SRAMs (estimate)
-     - whole sign-off run, 13c850f
+     - 129.7 mW, of which 100.0 mW in the SRAMs (estimate)
+     - whole sign-off run, 9da4f3b
    * - Static drop at the workload's power (limit 2.4%)
-     - VDD 2.16% (15.1 mV) at (179.39, 1.89) um, VSS 1.88% (13.1 mV) at (133.54, 46.98) um
-     - whole sign-off run, 13c850f
+     - VDD 2.14% (15.0 mV) at (179.388, 1.890) um, VSS 1.84% (12.9 mV) at (214.265, 24.792) um
+     - whole sign-off run, 9da4f3b
    * - Left for the chip's grid at the workload's power, derived from the drop
-     - VDD 0.24% (1.7 mV), VSS 0.52% (3.7 mV)
-     - whole sign-off run, 13c850f
+     - VDD 0.26% (1.8 mV), VSS 0.56% (3.9 mV)
+     - whole sign-off run, 9da4f3b
    * - Left for the chip's grid at 1.25 times the workload's power, derived from the drop
-     - VDD 0.31% (2.1 mV), VSS 0.65% (4.6 mV)
-     - whole sign-off run, 13c850f
+     - VDD 0.32% (2.3 mV), which is 11% of the 3% limit, and VSS 0.70% (4.9 mV), which is 23%
+       of it
+     - whole sign-off run, 9da4f3b
+   * - Placement
+     - 86,200 placed cells, 58.0% utilization, 13,409 um2 of standard cells and 19,966 um2 of
+       SRAMs in a die of 59,009 um2 (goal 58,950 to 59,070 um2), every cell within 12.42 um of a
+       tap (limit 30 um)
+     - whole sign-off run, 9da4f3b
+   * - SLVT share of the final layout's cells (limit 32%)
+     - 4.8%
+     - whole sign-off run, 9da4f3b
+   * - Routed signal wire
+     - 685,542 um and 887,893 vias on M2 to M7 (M2 98,663, M3 190,050, M4 138,171, M5 131,922,
+       M6 92,045, M7 34,691 um)
+     - whole sign-off run, 9da4f3b
    * - Router DRC, opens, shorts
-     - 0, 0, 0
-     - whole sign-off run, 13c850f
+     - 0, 0 of 89,798 signal nets, 0
+     - whole sign-off run, 9da4f3b
    * - Deck DRC beyond a stock block's rules
-     - 0 in 120 of the 600 windows
-     - whole sign-off run, 13c850f
+     - 0 in 120 of the 600 windows. The 56,222 markers of the 14 rules that stock blocks break
+       too are not judged
+     - whole sign-off run, 9da4f3b
    * - LVS
-     - pass, with the SRAMs as black boxes
-     - whole sign-off run, 13c850f
-   * - Scan shift through all 24 chains of the final netlist
-     - 24 of 24 pass, and a cut chain is caught
-     - whole sign-off run, 13c850f
-   * - Stitching wire
-     - 4.04% of the routed wire (limit 5%)
-     - whole sign-off run, 13c850f
-   * - ``scan_en`` tree, counted on the final DEF
-     - 647 buffers and 826 inverters in 30 levels, at most 24 loads a net, 18,867 enables
-       (18,743 scan flops and 124 clock gates)
-     - whole sign-off run, 13c850f
+     - pass, with the SRAMs as black boxes: no short, 0 of 89,800 nets open, every one of the
+       837 ports labelled on its pin
+     - whole sign-off run, 9da4f3b
+   * - Testbench on the RTL
+     - 12 of 12 runs pass
+     - whole sign-off run, 9da4f3b
+   * - Bench goals
+     - one marker every 32 cycles on every lane in each direction (limit 32), 0 lost (limit 0),
+       9 cycles from receive to result (limit 10)
+     - whole sign-off run, 9da4f3b
+   * - Coverage of the RTL (limit 90%)
+     - lines 98.9% (1,167 of 1,180), branches 98.5% (523 of 531)
+     - whole sign-off run, 9da4f3b
+   * - Mutants caught
+     - 30 of 30 (limit 85%), with one more proved equivalent, and 19 of 20 in the control logic
+       (limit 70%). The survivor is ``u_ahb.answer`` stuck at 1 as the condition that loads
+       ``hrdata``
+     - whole sign-off run, 9da4f3b
+   * - Testbench on the netlists
+     - all 12 runs pass on the synthesized and on the final netlist, each from four start states
+       (three seeds and all ones)
+     - whole sign-off run, 9da4f3b
+   * - Equivalence, with ``scan_en`` and ``scan_mode`` at 0
+     - the final netlist proved equal to the RTL and to the synthesized netlist, in 18,753 of
+       18,753 registers, 101 of 101 outputs and 2,198 of 2,198 SRAM inputs. The ``scan_out``
+       ports are not compared
+     - whole sign-off run, 9da4f3b
+   * - Reset from an unknown state, final netlist
+     - no unknown on ``res_valid``, ``fail_flag``, ``hreadyout``, ``hresp`` or ``tdo`` after reset,
+       and a lost reset is caught
+     - whole sign-off run, 9da4f3b
    * - STATUS.READY after the release of ``rst_n``, final netlist
      - 292 ``clk`` cycles
-     - whole sign-off run, 13c850f
+     - whole sign-off run, 9da4f3b
    * - Memory BIST of the final netlist from the TAP
      - 14 of 14 SRAMs pass, done read 5,817 ``clk`` cycles after the start, READY again 5,839
-       cycles after it
-     - whole sign-off run, 13c850f
+       cycles after it. A stuck bit in macro 9 is caught
+     - whole sign-off run, 9da4f3b
+   * - Scan shift through all 24 chains of the final netlist
+     - 24 of 24 pass, and a cut chain is caught
+     - whole sign-off run, 9da4f3b
+   * - Stitching wire
+     - 3.99% of the routed wire, 27,377 um (limit 5%)
+     - whole sign-off run, 9da4f3b
+   * - Lockup latch steps in ``func`` and ``mbist``
+     - two excepted steps from ``clk`` to ``hclk`` and ``tck``, and two back, each from a lockup
+       latch to a scan input. Cut latch outputs are caught
+     - whole sign-off run, 9da4f3b
+   * - ``scan_en`` tree, counted by the flow after the clock trees
+     - 1,362 buffers and inverters in 17 levels, at most 24 loads a net, 18,867 enables, of
+       which 18,743 on scan flops and the rest on clock gates
+     - whole sign-off run, 9da4f3b
    * - GDS against the final DEF
      - the same 146,169 fill and tap cells of 22 kinds
-     - views check, 491553f
+     - views check, 9da4f3b layout
    * - Signal pins of the views
      - the same 835 in the abstract, the three timing models and the netlist, every one on
        the edge of the block placed in a small top, and ``VDD`` and ``VSS`` on M9
-     - views check, 491553f
+     - views check, 9da4f3b layout
    * - Slack read back from the netlist, SPEF and SDC files, against the final layout
      - all 102 worst slacks (setup and hold of every path group, four modes, three corners)
        agree, with a largest difference of 0.000 ps, and so do the 8 of the flow's final report,
        within 1 ps. The 88 drivers without parasitics have no load
-     - views check, 491553f
+     - views check, 9da4f3b layout
    * - Worst slack that the views give, every mode
      - setup 0.0 ps at the lockup latch after ``tdo_q`` (+41.2 ps in the ``clk`` group of
        ``func`` and ``mbist`` at SS), hold +17.0, +10.5, +5.5 ps at SS, TT, FF
-     - views check, 491553f
+     - views check, 9da4f3b layout
    * - ``res_valid`` clock-to-output through the timing models, from the ``clk`` pin, SS, TT, FF
      - 554.3, 398.0, 309.3 ps
-     - views check, 491553f
+     - views check, 9da4f3b layout
    * - Read-back of spoilt views
      - fails on all three: the abstract without ``haddr[6]`` (pins differ from the models'),
        the slow SPEF without its 1,316 clock nets (loaded drivers without parasitics), and the
        ``func`` SDC without its 6 clock uncertainty lines (hold 8.0 ps above the layout's at SS)
-     - views check, 491553f
+     - views check, 9da4f3b layout
    * - Delay of the ``scan_en`` tree, scan-mode alignment of the three clocks at the pins
      - not measured
      - none
@@ -979,18 +1045,14 @@ that layout too.
 Open items
 ----------
 
-The block is not signed off, since only ``SIGNOFF PASS`` counts. These items are open in this
-release:
+The whole sign-off run of 9da4f3b ended ``SIGNOFF PASS``, so the block is signed off at the
+figures above. These items are open:
 
-* The views, the pin tables and the scan chains are of the rebuilt layout of 75615a5, while the
-  sign-off figures above are of the layout before it. The next whole sign-off run from a clean
-  checkout gives the sign-off figures of the views' layout.
-* In the whole run of 13c850f, the sign-off command's exceptions check reported that the four
-  exceptions through the scan lockup latches match no path, while its own slack check fails at
-  exactly those paths without them. The exceptions are now written from the latch cells
-  (598347a). In a trial on the layout of 13c850f that form passed the command's exceptions and
-  slack checks, and no whole run has checked it yet. ``make lockup-paths`` checks the excepted
-  paths meanwhile.
+* Release 1.0 is not yet named, and the verdict of the sign-off command's release run
+  (``--release``) is pending.
+* The views check ran in the working tree on a layout identical to that of the whole run, and not
+  in the run's clean checkout, because the Makefile of 9da4f3b left the view steps out of
+  ``make final-checks``. 7f3eda1 puts them back.
 * The DRC deck ran on 120 of the die's 600 windows, so the rest of the die has not been checked
   by it. The kit has no antenna rules, and LVS traced the metal to the cell pins with no device
   extraction, since ASAP7 has no LVS deck.
@@ -1003,9 +1065,14 @@ release:
   ``hclk`` and ``tck`` at the pins in the scan modes beyond the clock uncertainty.
 * Each copy serves 12 of its group's 16 lanes, and all copies read the same identification
   code with the manufacturer field 0.
-* The skew unit's second reference register, added after the design review, has no review row
-  of its own yet (Design review page). The testbench covers its held case only above the
-  specified marker rate, and the case where a full queue ends it is estimated from the rates.
+* The skew unit's second reference register, added after the design review, was reviewed on its
+  own and has rows 26 and 27 on the Design review page. The testbench run ``skew_hold`` covers
+  row 26. The case of row 27, a held reference that a full queue ends, is not reached at the
+  specified marker rate, so it is untested. The three references of one slot that ``skew_hold``
+  now brings at that rate came in 7f3eda1, after 9da4f3b, so the whole run judged the earlier
+  ``skew_hold``.
 * One mutant survives (the AHB read data loaded while no read answer is due, which the Interface
-  specification leaves free), and the time-base sync on the natural wrap of 2**27 cycles is not
-  in the testbench.
+  specification leaves free).
+* The time-base sync on the natural wrap of 2**27 cycles is tested by the testbench run
+  ``tbase_wrap`` (``make bench-wrap``) on the RTL only, where it passes in 162 s. It is not in the
+  sign-off command's bench, and it has not been run on the netlists.
