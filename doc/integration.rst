@@ -1046,10 +1046,10 @@ Open items
 ----------
 
 The whole sign-off run of 9da4f3b ended ``SIGNOFF PASS``, so the block is signed off at the
-figures above. These items are open:
+figures above. Release 1.0 is commit f70898a, whose flow inputs are those of 9da4f3b: the
+sign-off command's release run (``--release``) on that layout with the files of f70898a also
+ended ``SIGNOFF PASS`` (29 checks passed). These items are open:
 
-* Release 1.0 is not yet named, and the verdict of the sign-off command's release run
-  (``--release``) is pending.
 * The views check ran in the working tree on a layout identical to that of the whole run, and not
   in the run's clean checkout, because the Makefile of 9da4f3b left the view steps out of
   ``make final-checks``. 7f3eda1 puts them back.

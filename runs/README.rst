@@ -109,6 +109,15 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - 0
      - router 0; deck 0 in 120 windows
      - 13,409 um2 of cells, 58.0%
+   * - Release run, ``--release``, on that layout (Whole sign-off run record)
+     - f70898a
+     - every check and the record, ``SIGNOFF PASS``
+     - as above
+     - 0
+     - as above
+     - 0
+     - as above
+     - as above
 
 Rebuild with two skew references
 --------------------------------

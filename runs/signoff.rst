@@ -160,6 +160,25 @@ identical layout, built them and read them back: all 102 setup and hold slacks b
 and path group agree within 1 ps (largest difference 0.000 ps), and the three spoilt views are
 caught. 7f3eda1 puts the steps back.
 
+Release run
+-----------
+
+The sign-off command's release run (``signoff run signoff/lsa.toml --release -j 6``) then ran in
+the same clone, brought to f70898a, on the layout that the whole run had built. The commits
+between 9da4f3b and f70898a change no input of the flow (testbench vectors, the reference model,
+documents, the equivalence recipe and the figures in ``signoff.csv``), so that layout is the one
+that f70898a builds. It took 114 minutes::
+
+    PASS  bench        17 of 17 items passed, 1328 s
+    PASS  gatesim      24 of 24 items passed, 2201 s
+    PASS  exceptions   3 of 3 items passed, 6794 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It judged the new ``skew_hold`` of 7f3eda1 on the RTL and on both netlists, and compared every
+main figure with ``signoff.csv``. Its figures equal those of the whole run. Release 1.0 is
+f70898a.
+
 Not checked
 -----------
 

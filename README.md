@@ -14,11 +14,14 @@ registers, TAP and BIST in the east strip. `runs/place_detail.png` shows the pla
 
 ## Status
 
-The RTL is frozen at commit b43248e. `make signoff` ran from a clean checkout of 9da4f3b, cloned beside the locked limits,
+Release 1.0 is commit f70898a. The RTL is frozen at commit b43248e. `make signoff` ran from a clean checkout of 9da4f3b, cloned beside the locked limits,
 with an empty build folder and a new home folder: it rebuilt the layout to GDS, ran the project's own checks on the final
 netlist and layout, and ran every sign-off check in all four modes (`func`, `mbist`, `scan_shift`, `scan_capture`) at the
 slow, typical and fast corners. The verdict was `SIGNOFF PASS`: 28 checks passed, six had nothing to judge
 (frozen, antenna, rebuilt, levels, faults, record), and the pending list is empty. The design is signed off at these figures.
+The release run of the sign-off command (`--release`) then judged the files of f70898a, whose flow inputs are those of
+9da4f3b, on that layout: `SIGNOFF PASS lsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with its
+figures within 2% of `runs/signoff.csv` (record, 20 of 20). Later commits change only documents and records.
 
 Closed: the specification, interface and design review, with a review of the one change that altered the architecture; the
 reference model and the self-checking testbench (12 runs in the bench list and `tbase_wrap` on its own, all passing);
@@ -32,10 +35,9 @@ Open:
 - The DRC deck runs on 120 of the die's 600 windows, so the rest of the die has not been checked by it.
 - The views check of `make signoff` ran in the working tree on a layout identical to the clean checkout's (same MD5), not in
   the clean checkout itself, whose Makefile at 9da4f3b left the view steps out of `make final-checks` (fixed in 7f3eda1).
-- Release 1.0 is not yet named: the sign-off command's release run has not been made.
 - The testbench commit 7f3eda1, which adds three references of one slot to `skew_hold`, came after 9da4f3b, so the whole run
-  judged the earlier `skew_hold`. The new one passed the sign-off command's bench check on the RTL and its gatesim check on
-  the netlists of the layout of 13c850f (24 of 24), each in a run of its own.
+  judged the earlier `skew_hold`. The release run judged the new one: bench 17 of 17, gatesim 24 of 24 on the netlists of
+  that layout, coverage and mutants as before.
 - Known weaknesses: one mutant survives (the AHB read data loaded while no read answer is due, which the interface leaves
   free). The natural wrap of the time base comes only after 2**27 cycles, so the testbench run `tbase_wrap` stands on its own
   as `make bench-wrap`: it passes on the RTL in 162 s, the sign-off command does not run it, and it has not been run on the
