@@ -1050,9 +1050,9 @@ figures above. Release 1.0 is commit f70898a, whose flow inputs are those of 9da
 sign-off command's release run (``--release``) on that layout with the files of f70898a also
 ended ``SIGNOFF PASS`` (29 checks passed). These items are open:
 
-* The views check ran in the working tree on a layout identical to that of the whole run, and not
-  in the run's clean checkout, because the Makefile of 9da4f3b left the view steps out of
-  ``make final-checks``. 7f3eda1 puts them back.
+* The whole run did not build the views, because the Makefile of 9da4f3b left the view steps out
+  of ``make final-checks`` (7f3eda1 puts them back). They were built and read back afterwards in
+  the same clean checkout, on the layout that its ``make signoff`` built, with the results above.
 * The DRC deck ran on 120 of the die's 600 windows, so the rest of the die has not been checked
   by it. The kit has no antenna rules, and LVS traced the metal to the cell pins with no device
   extraction, since ASAP7 has no LVS deck.

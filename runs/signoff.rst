@@ -158,7 +158,13 @@ The Makefile of 9da4f3b left the view steps out of ``make final-checks``, so thi
 build or read back the hand-off views. ``make final-checks`` in the working tree, on the
 identical layout, built them and read them back: all 102 setup and hold slacks by mode, corner
 and path group agree within 1 ps (largest difference 0.000 ps), and the three spoilt views are
-caught. 7f3eda1 puts the steps back.
+caught. 7f3eda1 puts the steps back. After the release run, ``make views views-check
+views-check-bad`` ran in the clean clone itself, brought to 13e7691, on the layout its ``make
+signoff`` had built, with the same results (4 minutes)::
+
+    compared 102 slacks of the views with the final layout, largest difference 0.000 ps, 8 with the flow's final report
+    pass: every slack read back within 1.0 ps
+    pass: the read-back failed on each spoilt view
 
 Release run
 -----------

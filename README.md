@@ -33,8 +33,11 @@ checks on the final netlist; the hand-off views (`make views`) and their read-ba
 Open:
 
 - The DRC deck runs on 120 of the die's 600 windows, so the rest of the die has not been checked by it.
-- The views check of `make signoff` ran in the working tree on a layout identical to the clean checkout's (same MD5), not in
-  the clean checkout itself, whose Makefile at 9da4f3b left the view steps out of `make final-checks` (fixed in 7f3eda1).
+- The Makefile at 9da4f3b left the view steps out of `make final-checks` (fixed in 7f3eda1), so the whole run did not build
+  the views. `make views views-check views-check-bad` then ran in the same clean checkout, brought to 13e7691, on the layout
+  that its `make signoff` had built: all six views built in 4 minutes, 102 of 102 slacks read back within 1 ps (largest
+  difference 0.000 ps), and the three spoilt views were caught. No single `make signoff` from a clean checkout has yet run
+  every step.
 - The testbench commit 7f3eda1, which adds three references of one slot to `skew_hold`, came after 9da4f3b, so the whole run
   judged the earlier `skew_hold`. The release run judged the new one: bench 17 of 17, gatesim 24 of 24 on the netlists of
   that layout, coverage and mutants as before.
