@@ -13,6 +13,11 @@ set_input_delay {*}$at_clk -min 0 $clk_inputs
 set_output_delay {*}$at_clk -max 2000 $clk_outputs
 set_output_delay {*}$at_clk -min 0 $clk_outputs
 
+# The tester changes scan_en within its budget after a clk edge, ahead of the capture pulse and
+# after it. Its buffer tree must settle within the cycle, at every scan enable and clock gate.
+set_input_delay {*}$at_clk -max 2000 [get_ports scan_en]
+set_input_delay {*}$at_clk -min 0 [get_ports scan_en]
+
 # hclk ports
 set ahb_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata*}]

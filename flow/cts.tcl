@@ -207,13 +207,10 @@ foreach round {1 2 3 4} {
     estimate_parasitics -placement
 }
 
-# The constraints hold scan_en at a constant, so design repair would leave its buffer tree as it
-# stands. Free it in both modes for that repair alone. The constraints are read again below.
-foreach mode [list $layout_mode scan_capture] {
-    set_mode $mode
-    unset_case_analysis [get_ports scan_en]
-}
+# The layout mode holds scan_en at a constant, so design repair would leave its buffer tree as it
+# stands. Free it there for that repair alone. The constraints are read again below.
 set_mode $layout_mode
+unset_case_analysis [get_ports scan_en]
 repair_design
 
 # Port budgets count from the mean arrival, which exists only now.

@@ -102,17 +102,11 @@ if {$misses} {
     upsize_clock_drivers
 
     # Repair slew and load with the scan enable free, so that its buffer tree is repaired too.
-    foreach mode [list $layout_mode scan_capture] {
-        set_mode $mode
-        unset_case_analysis [get_ports scan_en]
-    }
+    # Scan capture leaves it free anyway.
     set_mode $layout_mode
+    unset_case_analysis [get_ports scan_en]
     repair_design
-    foreach mode [list $layout_mode scan_capture] {
-        set_mode $mode
-        set_case_analysis 0 [get_ports scan_en]
-    }
-    set_mode $layout_mode
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup
     repair_timing -hold -hold_margin 2
     detailed_placement

@@ -16,17 +16,11 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 
 # Repair slew and load with the scan enable free, so that its buffer tree is repaired too.
-foreach mode [list $layout_mode scan_capture] {
-    set_mode $mode
-    unset_case_analysis [get_ports scan_en]
-}
+# Scan capture leaves it free anyway.
 set_mode $layout_mode
+unset_case_analysis [get_ports scan_en]
 repair_design
-foreach mode [list $layout_mode scan_capture] {
-    set_mode $mode
-    set_case_analysis 0 [get_ports scan_en]
-}
-set_mode $layout_mode
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -105,8 +105,8 @@ reason = "trst_n reaches the clk domain only through a synchronizer that aborts 
 scheme = "synchroniser"
 from = ["trst_n"]
 to = ["u_mbist.u_trst_sync.sync_meta"]
-modes = ["scan_capture"]
-reason = "the tester times trst_n against tck in scan capture, and it still reaches clk only through its synchronizer"
+modes = ["scan_shift", "scan_capture"]
+reason = "the tester times trst_n against tck in the scan modes, and it still reaches clk only through its synchronizer"
 
 [[crossing]]
 scheme = "qualified"
