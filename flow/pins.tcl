@@ -17,7 +17,10 @@ proc place_side {names side layers from to} {
             south { set location [list $along [expr {[$die yMin] / double($dbu)}]] }
             north { set location [list $along [expr {[$die yMax] / double($dbu)}]] }
         }
-        set width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / $dbu}]
+        # A pin two tracks wider than a wire has a track of the chip through it with room for a
+        # wire, whatever the orientation and offset of the copy. The kit allows that width.
+        set routing [[ord::get_db_tech] findLayer $layer]
+        set width [expr {double([$routing getWidth] + 2 * [$routing getPitch]) / $dbu}]
         set size [expr {$side in {west east} ? [list 0.2 $width] : [list $width 0.2]}]
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
             -force_to_die_boundary -placed_status
