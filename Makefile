@@ -317,15 +317,17 @@ VIEWS_WORK := $(VIEWS)/work
 VIEWS_THREADS ?= 4
 CORNERS := slow typical fast
 VIEW_SPEFS := $(foreach corner,$(CORNERS),$(VIEWS)/lsa_$(corner).spef)
-VIEW_LIBS := $(foreach corner,$(CORNERS),$(VIEWS)/lsa_$(corner).lib)
+VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/lsa_$(mode)_$(corner).lib))
 VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS)/lsa_$(mode).sdc)
+VIEW_SCAN_ENABLE := $(foreach corner,$(CORNERS),$(VIEWS_WORK)/scan_enable_$(corner).rpt)
 
 # the final report of the layout repair, from after the repair where it ran
 FLOW_REPORT = $(firstword $(wildcard $(VIEWS_LAYOUT)/eco_after_wns.rpt) $(VIEWS_LAYOUT)/eco_before_wns.rpt)
 
 .PHONY: views views-check views-check-bad
 
-views: $(VIEWS)/lsa.gds $(VIEWS)/lsa.lef $(VIEWS)/lsa.v $(VIEWS)/lsa_pg.v $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS)
+views: $(VIEWS)/lsa.gds $(VIEWS)/lsa.lef $(VIEWS)/lsa.v $(VIEWS)/lsa_pg.v $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS) \
+    $(VIEW_SCAN_ENABLE)
 
 # The layout folder is kept in a signature, so that views of another folder are rebuilt.
 $(VIEWS_WORK)/layout.sig: FORCE
@@ -362,37 +364,89 @@ $(VIEWS_WORK)/timing.stamp: $(VIEWS_LAYOUT)/final.def $(VIEW_SPEFS) flow/views_t
 	@grep -h '^#\|^mode\|worst' $(VIEWS_WORK)/lsa_slack.rpt
 	@touch $@
 
-$(VIEWS_WORK)/lsa_slack.rpt $(VIEWS_WORK)/lsa_model.sdc $(VIEW_SDCS): $(VIEWS_WORK)/timing.stamp ;
+MODEL_SDCS := $(foreach mode,$(MODES),$(VIEWS_WORK)/lsa_model_$(mode).sdc)
 
-# timing models, one corner a session
-$(VIEWS)/lsa_%.lib: $(VIEWS)/lsa.v $(VIEWS)/lsa_%.spef $(VIEWS_WORK)/lsa_model.sdc flow/views_model.tcl \
-    flow/views_setup.tcl
-	@echo "timing model at the $* corner"
-	LSA_CORNER=$* $(call run_views,flow/views_model.tcl,views_model_$*)
+$(VIEWS_WORK)/lsa_slack.rpt $(MODEL_SDCS) $(VIEW_SDCS): $(VIEWS_WORK)/timing.stamp ;
 
-# The views read back as integration reads them: the abstract and models place the block in a
-# small top, and the netlist, parasitics and constraints give the final layout's slack of every
-# mode and corner within 1 ps.
-views-check: views
-	python3 scripts/views_top.py --netlist $(VIEWS)/lsa.v --out $(VIEWS_WORK)/lsa_top.v
-	@echo "abstract and models in a small top"
+# A model's stem is its mode and corner, such as scan_shift_fast. Each takes its supply voltage
+# from the kit's sequential RVT library of its corner.
+model_corner = $(lastword $(subst _, ,$(1)))
+model_mode = $(patsubst %_$(call model_corner,$(1)),%,$(1))
+corner_library = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(strip \
+    $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF)))_nldm_220123.lib
+
+# timing models, one mode and corner a session
+$(VIEWS)/lsa_%.lib: $(VIEWS)/lsa.v $(VIEW_SPEFS) $(VIEWS_WORK)/timing.stamp flow/views_model.tcl flow/views_setup.tcl \
+    scripts/views_liberty.py
+	@echo "timing model of $(call model_mode,$*) at the $(call model_corner,$*) corner"
+	LSA_MODE=$(call model_mode,$*) LSA_CORNER=$(call model_corner,$*) $(call run_views,flow/views_model.tcl,views_model_$*)
+	python3 scripts/views_liberty.py finish --model $(VIEWS_WORK)/lsa_$*_written.lib \
+	    --cell-library $(call corner_library,$(call model_corner,$*)) --asynchronous rst_n trst_n:tck --out $@
+
+# delay of the scan_en tree and the slack of its change, one corner a session
+$(VIEWS_WORK)/scan_enable_%.rpt: $(VIEWS)/lsa.v $(VIEWS)/lsa_%.spef $(VIEWS)/lsa_scan_capture.sdc \
+    flow/views_scan_enable.tcl flow/views_setup.tcl
+	@echo "scan_en tree at the $* corner"
+	LSA_CORNER=$* $(call run_views,flow/views_scan_enable.tcl,views_scan_enable_$*)
+	@cat $@
+
+# The views read back as integration reads them. The abstract and the functional models place the
+# block in a small top. Every model must hold the pins and supplies of the abstract and the
+# netlists, and a check or an arc for every port budget of its mode. The netlist, parasitics and
+# constraints must give the final layout's slack of every mode and corner within 1 ps, and the
+# models in the small top the flat boundary slack within the bound of scripts/compare_views_slack.py.
+# Every supply pin of the netlist with supplies must be on its rail. Four copies of the abstract,
+# one in each orientation and placed by the placement rule under a bump grid, must have every
+# bump over supply pins of its own rail and a routing track through every signal pin.
+VIEW_CHECKS := $(foreach corner,$(CORNERS),$(VIEWS_WORK)/check_$(corner).rpt)
+MODEL_CHECKS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS_WORK)/model_$(mode)_$(corner).rpt))
+
+$(VIEWS_WORK)/lsa_top.v: $(VIEWS)/lsa.v scripts/views_top.py
+	python3 scripts/views_top.py --netlist $< --out $@
+
+# netlist, parasitics and constraints at one corner, with the boundary slack and the budgets of the top
+$(VIEWS_WORK)/check_%.rpt: $(VIEWS)/lsa.v $(VIEWS)/lsa_%.spef $(VIEW_SDCS) flow/check_views.tcl \
+    flow/check_views_model_paths.tcl flow/views_setup.tcl
+	@echo "netlist, parasitics and constraints at the $* corner"
+	LSA_CORNER=$* LSA_CHECK=check_$* $(call run_views,flow/check_views.tcl,check_$*)
+	@grep -h 'drivers without parasitics' $(VIEWS_WORK)/check_$*.log
+
+# boundary slack through one model in the small top
+$(VIEWS_WORK)/model_%.rpt: $(VIEWS)/lsa_%.lib $(VIEWS_WORK)/lsa_top.v $(VIEW_CHECKS) flow/check_views_model.tcl \
+    flow/check_views_model_paths.tcl flow/views_setup.tcl
+	@echo "model of $(call model_mode,$*) at the $(call model_corner,$*) corner in the small top"
+	LSA_MODE=$(call model_mode,$*) LSA_CORNER=$(call model_corner,$*) LSA_TOP=$(VIEWS_WORK)/lsa_top.v \
+	    $(call run_views,flow/check_views_model.tcl,model_$*)
+
+# pins, supplies and budgets of the models
+MODEL_READ_BACK = python3 scripts/views_liberty.py check --modes $(MODES) --netlist $(VIEWS)/lsa.v \
+    --pg-netlist $(VIEWS)/lsa_pg.v --constraints $(VIEWS)
+
+views-check: views $(VIEWS_WORK)/lsa_top.v $(VIEW_CHECKS) $(MODEL_CHECKS)
+	@echo "abstract and functional models in a small top"
 	LSA_TOP=$(VIEWS_WORK)/lsa_top.v $(call run_views,flow/check_views_macro.tcl,check_macro)
 	@grep -h 'FLW-\|pins as the abstract\|clock-to-output' $(VIEWS_WORK)/check_macro.log
 	@cat $(VIEWS_WORK)/check_macro.rpt
-	@$(foreach corner,$(CORNERS),echo "netlist, parasitics and constraints at the $(corner) corner" && \
-	    LSA_CORNER=$(corner) LSA_CHECK=check_$(corner) $(call run_views,flow/check_views.tcl,check_$(corner)) && \
-	    grep -h 'drivers without parasitics' $(VIEWS_WORK)/check_$(corner).log &&) true
-	python3 scripts/compare_views_slack.py --reference $(VIEWS_WORK)/lsa_slack.rpt \
-	    --read-back $(foreach corner,$(CORNERS),$(VIEWS_WORK)/check_$(corner).rpt) --flow-report $(FLOW_REPORT) \
+	@echo "models against the abstract, the netlists and the port budgets"
+	$(MODEL_READ_BACK) --lef $(VIEWS)/lsa.lef --models $(VIEW_LIBS)
+	python3 scripts/compare_views_slack.py --reference $(VIEWS_WORK)/lsa_slack.rpt --read-back $(VIEW_CHECKS) \
+	    --flow-report $(FLOW_REPORT) --boundary $(VIEW_CHECKS:.rpt=_boundary.rpt) --models $(MODEL_CHECKS) \
 	    --out $(VIEWS_WORK)/views_check.rpt
+	@echo "netlist with supply pins"
+	$(call run_views,flow/check_views_pg.tcl,check_pg)
+	@grep -h 'supply pins' $(VIEWS_WORK)/check_pg.log
+	@echo "four copies of the abstract under the chip's bumps and tracks"
+	$(call run_views,flow/check_views_orient.tcl,check_orient)
+	@grep -h '^chip bumps\|^u_\|^pass' $(VIEWS_WORK)/check_orient.log
 
 # The read-back must fail on copies of the views with one pin taken out of the abstract, with
-# the clock nets taken out of the parasitics, and with the clock uncertainty taken out of the
-# functional constraints.
-views-check-bad: views
+# the clock nets taken out of the parasitics, with the clock uncertainty taken out of the
+# functional constraints, with one check and one arc taken out of a model, with a model without
+# its ground pin, with a netlist that leaves one supply pin open, with copies placed off the
+# placement rule, and with one pin of the abstract narrowed to a wire.
+views-check-bad: views $(VIEWS_WORK)/lsa_top.v
 	@echo "read-back of an abstract without haddr[6], which must fail"
 	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_lef --file lsa.lef --drop-pin 'haddr[6]'
-	python3 scripts/views_top.py --netlist $(VIEWS)/lsa.v --out $(VIEWS_WORK)/lsa_top.v
 	! LSA_TOP=$(VIEWS_WORK)/lsa_top.v $(call run_views,flow/check_views_macro.tcl,check_macro_bad_lef,$(VIEWS_WORK)/bad_lef)
 	@grep -h 'FLW-0072' $(VIEWS_WORK)/check_macro_bad_lef.log
 	@echo "read-back of parasitics without the clock nets, which must fail"
@@ -406,6 +460,38 @@ views-check-bad: views
 	! python3 scripts/compare_views_slack.py --reference $(VIEWS_WORK)/lsa_slack.rpt \
 	    --read-back $(VIEWS_WORK)/check_bad_sdc.rpt --corners slow > $(VIEWS_WORK)/check_bad_sdc.txt
 	@grep -h 'FAIL func slow' $(VIEWS_WORK)/check_bad_sdc.txt | head -3
+	@echo "read-back of a model without the setup check of haddr[0], which must fail"
+	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_check --file lsa_func_slow.lib \
+	    --drop-timing 'haddr[0]:setup_rising'
+	! $(MODEL_READ_BACK) --lef $(VIEWS)/lsa.lef --models $(VIEWS_WORK)/bad_check/lsa_func_slow.lib \
+	    > $(VIEWS_WORK)/bad_check.txt
+	@grep -h 'FAIL' $(VIEWS_WORK)/bad_check.txt
+	@echo "read-back of a model without the clock-to-output arcs of hrdata[0], which must fail"
+	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_arc --file lsa_mbist_fast.lib \
+	    --drop-timing 'hrdata[0]:rising_edge'
+	! $(MODEL_READ_BACK) --lef $(VIEWS)/lsa.lef --models $(VIEWS_WORK)/bad_arc/lsa_mbist_fast.lib \
+	    > $(VIEWS_WORK)/bad_arc.txt
+	@grep -h 'FAIL' $(VIEWS_WORK)/bad_arc.txt
+	@echo "read-back of a model without the pg_pin VSS, which must fail"
+	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_pg_pin --file lsa_scan_shift_typical.lib \
+	    --drop-pg-pin VSS
+	! $(MODEL_READ_BACK) --lef $(VIEWS)/lsa.lef --models $(VIEWS_WORK)/bad_pg_pin/lsa_scan_shift_typical.lib \
+	    > $(VIEWS_WORK)/bad_pg_pin.txt
+	@grep -h 'FAIL' $(VIEWS_WORK)/bad_pg_pin.txt
+	@echo "read-back of a netlist with one supply pin left open, which must fail"
+	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_pg --file lsa_pg.v --open-supply VDD
+	! $(call run_views,flow/check_views_pg.tcl,check_pg_bad,$(VIEWS_WORK)/bad_pg)
+	@grep -h 'FLW-0142' $(VIEWS_WORK)/check_pg_bad.log
+	@echo "copy FN 50 um off the placement rule, which must fail"
+	! LSA_OFF_RULE=FN $(call run_views,flow/check_views_orient.tcl,check_orient_bad_parity)
+	@grep -h 'FLW-0131' $(VIEWS_WORK)/check_orient_bad_parity.log
+	@echo "copy S at the offset of orientation N, which must fail"
+	! LSA_OFF_RULE=S LSA_OFF_RULE_AS=N $(call run_views,flow/check_views_orient.tcl,check_orient_bad_offset)
+	@grep -h 'FLW-0131' $(VIEWS_WORK)/check_orient_bad_offset.log
+	@echo "abstract with tck narrowed to a wire, which must fail"
+	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_track --file lsa.lef --narrow-pin 'tck:0.032'
+	! $(call run_views,flow/check_views_orient.tcl,check_orient_bad_track,$(VIEWS_WORK)/bad_track)
+	@grep -h 'FLW-0131' $(VIEWS_WORK)/check_orient_bad_track.log
 	@echo "pass: the read-back failed on each spoilt view"
 
 clean:
@@ -429,6 +515,22 @@ SIGNOFF_ARGS ?=
 
 signoff: final final-checks
 	signoff run signoff/lsa.toml $(SIGNOFF_ARGS)
+	$(MAKE) handoff-check handoff-check-bad
+
+# The hand-off GDS must be the file whose checksum the sign-off run recorded for its DRC and LVS.
+SIGNOFF_REPORT ?= build/signoff/lsa/report.json
+.PHONY: handoff-check handoff-check-bad
+
+handoff-check:
+	python3 scripts/check_handoff.py --report $(SIGNOFF_REPORT) --gds $(VIEWS)/lsa.gds --layout-gds $(BUILD)/final.gds
+
+handoff-check-bad:
+	@echo "hand-off check of the GDS with one byte added, which must fail"
+	cp $(VIEWS)/lsa.gds $(VIEWS_WORK)/bad.gds
+	printf '\0' >> $(VIEWS_WORK)/bad.gds
+	! python3 scripts/check_handoff.py --report $(SIGNOFF_REPORT) --gds $(VIEWS_WORK)/bad.gds --layout-gds $(BUILD)/final.gds
+	rm $(VIEWS_WORK)/bad.gds
+	@echo "pass: the hand-off check failed on a changed GDS"
 
 # small picture of the placed cells by unit, for the runs record
 .PHONY: placement-picture

@@ -74,3 +74,63 @@ foreach mode $modes {
 }
 close $report
 utl::report "wrote $build/$name.rpt"
+
+source flow/check_views_model_paths.tcl
+
+# Boundary slack of each mode, and the same budgets against the clock ports for the models in
+# a small top. There an input's budget starts from the arrival of its reference register at this
+# corner, and an output's budget ends there, so the arrival is added to an input delay and taken
+# from an output delay. Each takes the arrival that the flat timing takes: the late one for an
+# input's maximum and an output's minimum, the early one otherwise. Uncertainty, loads and
+# drivers are those of the mode. The models hold the derates in their input checks, but not in
+# their clock-to-output arcs, so the top derates cell delays alone, as the mode does, and never
+# the checks.
+set boundary [open $build/${name}_boundary.rpt w]
+puts $boundary "# Boundary slack of the netlist at corner $corner, in ps"
+puts $boundary [format "%-14s %-8s %-6s %-12s %10s" mode corner check group slack]
+foreach mode $modes {
+    set_mode $mode
+    set budgets [read_budgets $views/lsa_$mode.sdc]
+    set inputs {}
+    set outputs {}
+    set arrivals {}
+    set delays {}
+    foreach budget $budgets {
+        lassign $budget direction port side clock reference delay
+        if {$port ni {rst_n trst_n}} {
+            lappend [expr {$direction eq "input" ? "inputs" : "outputs"}] $port
+        }
+        if {![dict exists $arrivals $reference]} {
+            dict set arrivals $reference [clock_arrival $mode $clock $reference]
+        }
+        lassign [dict get $arrivals $reference] early late
+        foreach limit [expr {$side eq "both" ? {max min} : $side}] {
+            set reference_late [expr {($direction eq "input") == ($limit eq "max")}]
+            set arrival [expr {$reference_late ? $late : $early}]
+            set shifted [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]
+            lappend delays [format "set_%s_delay %.4f -clock \[get_clocks {%s}\] -%s -add_delay \[get_ports {%s}\]" \
+                $direction $shifted $clock $limit $port]
+        }
+    }
+    set top [open $build/${name}_top_$mode.sdc w]
+    puts $top "# Port budgets of lsa in mode $mode at corner $corner against the clock ports"
+    set file [open $views/lsa_$mode.sdc]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^(create_clock|set_propagated_clock|set_clock_uncertainty|set_load|set_driving_cell) } $line]} {
+            puts $top $line
+        } elseif {[regexp {^set_timing_derate (-early|-late) ([0-9.]+)$} $line -> side factor]} {
+            puts $top "set_timing_derate -cell_delay $side $factor"
+        }
+    }
+    close $file
+    puts $top [join $delays \n]
+    close $top
+    dict for {reference times} $arrivals {
+        utl::report "$mode: reference $reference at [lindex $times 0] to [lindex $times 1] ps"
+    }
+
+    # worst slack of each boundary group
+    write_boundary_rows $boundary $mode $mode $corner $inputs $outputs
+}
+close $boundary
+utl::report "wrote $build/${name}_boundary.rpt and the budgets of the top"

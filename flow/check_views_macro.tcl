@@ -14,11 +14,11 @@ if {$master eq "NULL"} {
     utl::error FLW 70 "$views/lsa.lef has no macro lsa"
 }
 
-# read the kit and the block's model at every corner
+# read the kit and the block's functional model at every corner
 define_corners {*}$corners
 foreach corner $corners {
     read_cell_libraries $corner -corner $corner
-    read_liberty -corner $corner $views/lsa_$corner.lib
+    read_liberty -corner $corner $views/lsa_func_$corner.lib
 }
 
 # sort the abstract's pins into signals and supplies
@@ -61,7 +61,7 @@ proc compare_pins {what names} {
 }
 
 foreach corner $corners {
-    set pins [lmap pin [get_lib_pins lsa_$corner/lsa/*] {get_name $pin}]
+    set pins [lmap pin [get_lib_pins lsa_func_$corner/lsa/*] {get_name $pin}]
     compare_pins "the $corner model" [lsort -unique $pins]
 }
 

@@ -77,14 +77,16 @@ foreach mode $modes {
     close $sdc
 }
 
-# The timing models take the functional constraints without the driving cells, which would
+# The timing models take each mode's constraints without the driving cells, which would
 # count the clock port's driver into every arc.
-set sdc [open $views/lsa_func.sdc]
-set model [open $build/lsa_model.sdc w]
-while {[gets $sdc line] >= 0} {
-    if {![string match {set_driving_cell *} $line]} {
-        puts $model $line
+foreach mode $modes {
+    set sdc [open $views/lsa_$mode.sdc]
+    set model [open $build/lsa_model_$mode.sdc w]
+    while {[gets $sdc line] >= 0} {
+        if {![string match {set_driving_cell *} $line]} {
+            puts $model $line
+        }
     }
+    close $sdc
+    close $model
 }
-close $sdc
-close $model

@@ -9,6 +9,12 @@ import check_floorplan
 
 CORNERS = ["slow", "typical", "fast"]
 MODES = ["func", "mbist", "scan_shift", "scan_capture"]
+# A model may read a boundary slack lower than the flat timing by the clock reconvergence credit
+# of the tree that the reference register shares with the launching register of an output,
+# which a model cannot give (13.0 ps measured, at the slow corner). It may read higher only by
+# the error of its tables and of the lumped load that a port driver sees in the top (1.7 ps).
+MODEL_PESSIMISM = 15.0
+MODEL_OPTIMISM = 2.0
 
 
 def read_rows(path):
@@ -45,6 +51,33 @@ def read_flow_report(path, layout_mode):
     return rows
 
 
+def compare_models(flat, model, corners, pessimism, optimism, failures):
+    """Compare the boundary slack through the models with the flat timing, and print the table."""
+    print(f"{'mode':14} {'corner':8} {'check':6} {'group':12} {'flat':>10} {'model':>10} {'difference':>10}")
+    largest = 0.0
+    for mode in MODES:
+        for corner in corners:
+            keys = sorted(key for key in flat if key[:2] == (mode, corner))
+            model_keys = sorted(key for key in model if key[:2] == (mode, corner))
+            groups = {key[2:] for key in keys}
+            needed = {(check, f"{kind}_{clock}") for check in ("setup", "hold")
+                      for kind in ("in_reg", "reg_out") for clock in ("clk", "hclk", "tck")}
+            failures.check(needed <= groups, f"{mode} at {corner}: the flat timing has no path in "
+                           f"{sorted(needed - groups)}")
+            failures.check(model_keys == keys, f"{mode} at {corner}: the model gives the groups "
+                           f"{[key[2:] for key in model_keys]}, the flat timing {[key[2:] for key in keys]}")
+            for key in keys:
+                if key not in model:
+                    continue
+                difference = model[key] - flat[key]
+                largest = max(largest, abs(difference))
+                print(f"{key[0]:14} {key[1]:8} {key[2]:6} {key[3]:12} {flat[key]:10.3f} {model[key]:10.3f} {difference:10.3f}")
+                failures.check(-pessimism <= difference <= optimism, f"{' '.join(key)}: {model[key]:.3f} ps through "
+                               f"the model, {flat[key]:.3f} ps flat")
+    print(f"largest difference between the models and the flat timing {largest:.3f} ps; the bound is "
+          f"{pessimism} ps below the flat slack and {optimism} ps above it")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the slack of the views with that of the final layout.")
     parser.add_argument("--reference", required=True, help="slack of the final layout by mode and corner")
@@ -54,6 +87,12 @@ def main():
     parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS, help="corners to compare")
     parser.add_argument("--tolerance", type=float, default=1.0, help="largest difference in ps")
     parser.add_argument("--out", help="file for every slack compared")
+    parser.add_argument("--boundary", nargs="+", help="boundary slack of the flat timing, a file a corner")
+    parser.add_argument("--models", nargs="+", help="boundary slack through the models, a file a mode and corner")
+    parser.add_argument("--model-pessimism", type=float, default=MODEL_PESSIMISM,
+                        help="largest amount in ps by which a model may read less slack than the flat timing")
+    parser.add_argument("--model-optimism", type=float, default=MODEL_OPTIMISM,
+                        help="largest amount in ps by which a model may read more slack than the flat timing")
     args = parser.parse_args()
 
     reference = read_rows(args.reference)
@@ -97,6 +136,17 @@ def main():
             failures.check(ours is not None and abs(ours - slack) <= args.tolerance,
                            f"{mode} {corner} {check}: the flow's final stage reports {slack:.1f} ps, "
                            f"the final layout {ours} ps")
+
+    # boundary paths through the models
+    if args.boundary or args.models:
+        failures.check(args.boundary and args.models, "the models need both --boundary and --models")
+        flat_rows = {}
+        model_rows = {}
+        for path in args.boundary or []:
+            flat_rows.update(read_rows(path))
+        for path in args.models or []:
+            model_rows.update(read_rows(path))
+        compare_models(flat_rows, model_rows, args.corners, args.model_pessimism, args.model_optimism, failures)
 
     # table of the worst slack
     print(f"{'mode':14} {'corner':8} {'setup':>9} {'read-back':>10} {'flow':>7}   {'hold':>9} {'read-back':>10} {'flow':>7}")

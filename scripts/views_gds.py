@@ -2,6 +2,7 @@
 """GDS of the block for integration"""
 
 import argparse
+import hashlib
 import re
 import shutil
 import sys
@@ -14,6 +15,15 @@ import check_floorplan
 # fill of the rows, as routing places it, and the taps
 FILL = re.compile(r"^(DECAPx\d+|FILLER|FILLERxp5)_ASAP7_75t_")
 TAP = re.compile(r"^TAPCELL_ASAP7_75t_")
+
+
+def sha256(path):
+    """SHA-256 of a file, as hex."""
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
 def main():
@@ -65,7 +75,12 @@ def main():
     # The kit gives no metal density rules to fill by, so the merged GDS with its row fill is
     # handed off as it is.
     shutil.copyfile(args.gds, args.out)
-    print(f"wrote {args.out}, a copy of {args.gds}")
+    source, copy = sha256(args.gds), sha256(args.out)
+    if source != copy:
+        sys.exit(f"error: {args.out} differs from {args.gds} after the copy")
+    with open(args.out + ".sha256", "w") as digest:
+        digest.write(f"{copy}  {args.gds}\n")
+    print(f"wrote {args.out}, a copy of {args.gds} with the same SHA-256 {copy}")
 
 
 if __name__ == "__main__":
