@@ -4,16 +4,16 @@ lsa,bench_marker_interval_cycles,32
 lsa,bench_rx_to_result_cycles,9
 lsa,bench_traffic_end_ns,7809
 lsa,bench_traffic_start_ns,386
-lsa,cell_area_um2,13409.4
+lsa,cell_area_um2,13419.5
 lsa,core_area_um2,57943.1
 lsa,die_area_um2,59009.1
 lsa,excepted_endpoints,448
-lsa,exceptions,25
-lsa,hold_slack_ns,0.00542
+lsa,exceptions,23
+lsa,hold_slack_ns,0.005413
 lsa,max_delays_ns,10.882
 lsa,period_ns,0.941
-lsa,power_mw,129.735
+lsa,power_mw,129.729
 lsa,setup_slack_ns,0
 lsa,synth_cells,71071
-lsa,timed_endpoints,159541
-lsa,wire_length_um,685542
+lsa,timed_endpoints,197275
+lsa,wire_length_um,685728
