@@ -58,7 +58,8 @@ with the run and commit behind each, are in the Integration notes, section Measu
      - Bump feed points on the wrong rail, or pads with no strap of their own rail.
      - M9 straps alternate at a pitch well under the 16 um pad. Feed points are the own rail's strap points under each pad.
      - ``make feed-points-case`` (the feed-point script refuses a pad over no strap of its own rail). Whole sign-off run:
-       static drop of each rail against 2.4%.
+       static drop of each rail against 2.4%, and ``make views-check``: four copies, one in each orientation, placed by
+       the placement rule, with every pad over supply pins of its own rail alone.
    * - R9
      - serious
      - The 9 ns TAP budget kept in the scan modes makes ``tdo`` miss by 4 ns.
@@ -169,4 +170,7 @@ physical-design changes (the spacing of back-to-back SRAMs, the clock trees with
 branches, and the eight-row via stacks of the power grid) keep the floorplan, clock and power plans
 as they were reviewed. So does the rebuild of the layout at 75615a5, in which synthesis keeps the
 RTL reader's register names, the core stays at the 5459 sites by 728 rows of the frozen netlist,
-and the lockup latch exceptions are written from the latch cells.
+and the lockup latch exceptions are written from the latch cells. So does the layout of release 1.0.1,
+in which the scan modes time the change of ``scan_en`` (its tree gained hold buffers) and every
+signal pin is two tracks wider, so that the copies of the chip can be placed in every orientation
+by the placement rule of the Integration notes, section Supply.

@@ -175,7 +175,11 @@ Pins
 
 Signal pins use M4 and M6 on the west and east edges and M5 and M7 on the north and south edges,
 alternating between the two layers of an edge, so that neither layer carries more than half the
-pins. No signal pin is above M7.
+pins. No signal pin is above M7. Each pin reaches 0.2 um into the die and is a wire and two
+pitches wide along the edge (0.12 um on M4 and M5, 0.16 um on M6 and M7, widths of the kit's width
+tables). A pin one wire wide would meet the chip's tracks only at some offsets of the copy, and in
+no mirrored copy at all, because the track offsets of M5 and M7 (and of M4 and M6) would need
+different shifts. At the wider width a track runs through every pin with room for a wire.
 
 .. list-table::
    :header-rows: 1
@@ -330,11 +334,13 @@ leave room for. The smallest offset is that of skew histogram 0, whose pin sits 
 corner of its macro, furthest from every tap.
 
 ``scan_en`` reaches the 18,867 scan enables and clock-gate test enables through a buffer tree that
-design repair builds, with ``scan_en`` freed from its case analysis for that repair alone. It
-holds 699 buffers and 683 inverters in up to 16 levels with a fanout of 24 at most, counted on
-the final netlist of 75615a5. The depth comes from the
-repeaters on its run from the south-east corner across the die, and it costs nothing at the
-100 MHz of scan shift.
+design repair builds, with ``scan_en`` freed from the case analysis of the functional mode for
+that repair alone. The scan modes leave it free with the tester's budget, so the repairs of the
+scan capture scenes also fix hold from it, at the scan flops next to its pin whose clock arrives
+late. The tree holds 1,386 buffers and inverters in up to 21 levels with a fanout of 24 at most,
+counted by the flow after the clock trees of the layout of 633d2c5. The depth comes from the
+repeaters on its run from the south-east corner across the die and from the hold cells, and it
+costs nothing at the 100 MHz of scan shift.
 
 Routing
 -------

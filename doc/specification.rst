@@ -306,7 +306,7 @@ Modes
 
    * - Mode
      - Clocks
-     - Held by case analysis
+     - Held by case analysis, or free
    * - ``func``
      - clk 0.941, hclk 2.5, tck 20 ns
      - ``scan_mode`` 0, ``scan_en`` 0, BIST select 0
@@ -315,13 +315,14 @@ Modes
      - ``scan_mode`` 0, ``scan_en`` 0. The BIST select is left free, so its switch to the macros is timed at speed.
    * - ``scan_shift``
      - all three at 10 ns
-     - ``scan_mode`` 1, ``scan_en`` 1
+     - ``scan_mode`` 1. ``scan_en`` is free, with the tester's budget, so that its change is timed.
    * - ``scan_capture``
      - all three at 10 ns
-     - ``scan_mode`` 1, ``scan_en`` 0
+     - as ``scan_shift``
 
-In the scan modes the three clocks come from one tester clock and are timed together. Clock gates are ICG cells whose test enable
-is ``scan_en``.
+In the scan modes the three clocks come from one tester clock and are timed together. ``scan_en`` is 1 while the chains shift and
+0 for the capture pulse. Both scan modes time its change against every clock edge, so each times the scan flops' data and scan
+inputs alike. Clock gates are ICG cells whose test enable is ``scan_en``.
 
 Run state
 ~~~~~~~~~
