@@ -17,9 +17,8 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the final layout into ``build/views``. The views
-were built by ``make final-checks`` from a final layout identical to that of the whole sign-off
-run of 9da4f3b (final DEF SHA-256 c7c473b0455d9530), which the pin tables and the scan chains
-below describe (see `Measured figures`_ for the runs).
+were built by ``make signoff`` in the clean checkout of the run named in `Measured figures`_,
+from the final layout that the pin tables and the scan chains below describe.
 
 .. list-table::
    :header-rows: 1
@@ -30,16 +29,19 @@ below describe (see `Measured figures`_ for the runs).
    * - ``lsa.gds``
      - The final layout merged with the layouts of the standard cells, taps and row fill (decap
        and filler cells). ``scripts/views_gds.py`` checks that it holds every fill and tap cell
-       that the final DEF places before it is copied. It has no metal fill, because the kit gives
-       no density rules to fill by. The SRAMs have no layout in the kit, so they are empty cells
-       that you must take as black boxes.
+       that the final DEF places, copies it, and writes its SHA-256 into ``lsa.gds.sha256``. It is
+       the file that sign-off's DRC and LVS read: after the sign-off run, ``make handoff-check``
+       compares its checksum with the one that the run recorded for its GDS. It has no metal
+       fill, because the kit gives no density rules to fill by. The SRAMs have no layout in the
+       kit, so they are empty cells that you must take as black boxes.
    * - ``lsa.lef``
      - The abstract, a block of 296.946 x 198.720 um with its origin at the lower-left corner.
        It holds the 835 signal pins on the four edges, the supply pins ``VDD`` and ``VSS``, and
        the obstructions. M1 to M8 are blocked over the whole die. On M9 the straps are blocked
        where they run outside the supply pins, and the space between the straps is free. The
        supply pins are the pieces of the M9 straps that lie under the bumps of their own rail
-       (see `Supply`_).
+       (see `Supply`_). Each signal pin is a wire and two tracks wide, so that a routing track
+       runs through it in every orientation of the copy (see `Placing the four copies`_).
    * - ``lsa.v``
      - The final netlist without supply pins. It holds the 14 SRAM instances and no tap or fill
        cell.
@@ -55,11 +57,16 @@ below describe (see `Measured figures`_ for the runs).
        clock pin of the register that stands for the mean clock arrival (``-reference_pin``).
        The driving cells name no library, so they take the cells of whichever corner a session
        reads. The files source nothing.
-   * - ``lsa_slow.lib``, ``lsa_typical.lib``, ``lsa_fast.lib``
-     - Timing models of the block as one cell, one corner a file, written from the netlist, the
-       parasitics and the ``func`` constraints without their driving cells. Each holds setup and
-       hold checks at the inputs, clock-to-output arcs at the outputs and the insertion delay of
-       each clock. They hold no power.
+   * - ``lsa_MODE_CORNER.lib``, for ``func``, ``mbist``, ``scan_shift`` and ``scan_capture`` at
+       ``slow``, ``typical`` and ``fast`` (12 files, such as ``lsa_func_slow.lib``)
+     - Timing models of the block as one cell, one mode and corner a file. Each is written in a
+       session that reads only that corner's cell libraries, from the netlist, the parasitics and
+       the mode's constraints without their driving cells. Each holds setup and hold checks at
+       the inputs, clock-to-output arcs (early and late) at the outputs, and the insertion delay
+       of each clock. Each also holds the supply pins ``VDD`` and ``VSS`` (``pg_pin``, at the
+       corner's voltage in ``voltage_map``), and every signal pin names them as its related
+       power and ground pins. ``rst_n`` has no check, and ``trst_n`` has only its recovery and
+       removal against ``tck`` (see `Resets`_). The models hold no power.
 
 .. list-table:: Corners
    :header-rows: 1
@@ -83,38 +90,73 @@ Note these limits of the views:
   under the 10% SRAM derate of the constraints. Every figure that touches an SRAM, in the timing
   models too, is therefore an estimate (see `SRAM views`_).
 * The corners differ only in the cells, since the three SPEF files are one extraction.
-* The timing models are of ``func`` alone. Time ``mbist`` and the scan modes from the netlist,
-  the parasitics and the constraints of those modes.
-* The model writer leaves out every path exception with ``-through`` or ``-to``, and every
-  exception of the constraints has a ``-to`` (the bounds of the crossings and of the lockup latch
-  steps). The models therefore give ``rst_n`` and ``trst_n`` setup and hold checks against
-  ``clk`` at their synchronizers, where the constraints give a bound instead. Treat both as the
-  asynchronous inputs that `Resets`_ describes.
-* ``scan_en`` and ``scan_mode``, which the constraints hold constant, and the AHB inputs that the
-  block does not read (``hburst``, ``hprot`` and ``htrans[0]``) have no arcs in the models.
-* The models have no ``pg_pin``. A flow that needs supply pins on the cell takes them from the
-  abstract.
+* The checks at the inputs of the models already hold the 5% derates of the constraints, but the
+  clock-to-output arcs do not. Time the models with the same derates on cell delays as the
+  block's constraints (``set_timing_derate -cell_delay``), and never derate cell checks, or the
+  inputs are derated twice. Clock uncertainty is in no model, so give it at the top.
+* Port budgets count from the mean clock arrival at the block's registers (see `Port budgets`_),
+  and a model has no registers to refer to. In a top, give each budget against the clock pin
+  with the insertion delay added: the late one for an input's maximum and an output's minimum,
+  the early one otherwise. An output delay is reduced by that amount, and an input delay
+  increased.
+* A model cannot give the clock reconvergence credit of the tree that the launching register
+  shares with the reference register, so an output path reads up to 15 ps less slack through a
+  model than in the flat timing. Inputs read the same within 2 ps.
+* The model writer leaves out every path exception with ``-through`` or ``-to``. It therefore
+  gives ``rst_n`` and ``trst_n`` setup and hold against ``clk`` at their synchronizers, where the
+  constraints give a bound. Those checks are taken out of every model. The checks of ``trst_n``
+  against ``tck`` come from the asynchronous reset of the TAP registers, and they are kept as
+  recovery and removal. Treat both resets as the asynchronous inputs that `Resets`_ describes.
+* ``scan_mode``, and ``scan_en`` in ``func`` and ``mbist``, are held constant by the constraints
+  and have no arcs. In the scan modes ``scan_en`` has its checks against all three clocks. The
+  AHB inputs that the block does not read (``hburst``, ``hprot`` and ``htrans[0]``) have no arcs
+  in any model.
 
 ``make views-check`` reads the views back as integration reads them. First, one session reads
-the abstract and the models of all three corners, and places the block as the macro ``u_lsa`` in
-a small top that brings every port out (``scripts/views_top.py``). It stops if the abstract, a
-model and the netlist do not hold the same signal pins, if the supply pins are not ``VDD`` and
-``VSS`` on M9, if the placed block differs from the abstract's outline or has a signal pin off
-its edge, or if a sample port of each interface has no setup or hold check at some corner. The
-clock-to-output of ``res_valid`` must also grow from the fast corner to the slow one. Then one
-session for each corner reads ``lsa.v``, that corner's SPEF and the four SDC files. Each
+the abstract and the ``func`` models of all three corners, and places the block as the macro
+``u_lsa`` in a small top that brings every port out (``scripts/views_top.py``). It stops if the
+abstract, a model and the netlist do not hold the same signal pins, if the supply pins are not
+``VDD`` and ``VSS`` on M9, if the placed block differs from the abstract's outline or has a signal
+pin off its edge, or if a sample port of each interface has no setup or hold check at some
+corner. The clock-to-output of ``res_valid`` must also grow from the fast corner to the slow one.
+
+Every one of the 12 models must then have the signal pins of the abstract and of ``lsa.v``, the
+supply pins of the abstract and of the ports of ``lsa_pg.v``, a ``pg_pin`` of the right type for
+each supply, and ``VDD`` and ``VSS`` as the related pins of every signal pin. Every port with a
+budget in the mode's constraints, ``rst_n`` and ``trst_n`` apart, must have its setup and hold
+check or its early and late clock-to-output arc against the budget's clock. Only inputs that the
+netlist does not read are exempt.
+
+One session for each corner reads ``lsa.v``, that corner's SPEF and the four SDC files. Each
 constraint file must read without a warning, and every driver with a load must have parasitics.
 The worst setup and hold slack of every path group in every mode must agree within 1 ps with a
 session on the final layout that reads the original constraints and the same parasitics, and with
-the flow's own final report for the scenes that it has. ``make views-check-bad`` passes only when
-these steps fail on three spoilt copies of the views: an abstract without ``haddr[6]``, slow
-parasitics without the clock nets, and ``func`` constraints without clock uncertainty. The
-results are in `Measured figures`_.
+the flow's own final report for the scenes that it has. The same session writes the worst slack
+of each boundary path group (inputs to registers and registers to outputs, for each clock, and
+the release of ``trst_n``), and each mode's budgets against the clock pins. A session for each
+mode and corner then times the model in the small top with those budgets. Each group must have
+paths in both, and the model's slack may lie at most 15 ps below the flat slack and 2 ps above
+it. The block has no path from an input to an output.
 
-The views are checked no further. The GDS is checked only for its fill and tap cells, when
-``make views`` copies it, ``lsa_pg.v`` is not read back, and the models are compared with the
-flat timing only in the order of the corners. DRC and LVS of the GDS are sign-off checks (see
-`Measured figures`_).
+Two more sessions read the rest. One reads ``lsa_pg.v`` with the kit's LEF and requires every
+supply pin of every cell on ``VDD`` or ``VSS`` by its type, and the same cells as ``lsa.v``. The
+other places four copies of the abstract in a small top, one in each orientation, by the
+placement rule under a bump grid (see `Supply`_). For every bump whose 16 um pad lies over a
+copy, the pad must cover supply pins of the bump's own rail and touch none of the other, and
+every supply pin must lie under a pad of its own rail. Every signal pin of every copy must have
+a routing track of its layer through it with room for a wire. The pins are taken from the placed
+copies, so the database does the mirroring.
+
+``make views-check-bad`` passes only when these steps fail on spoilt copies of the views: an
+abstract without ``haddr[6]``, slow parasitics without the clock nets, ``func`` constraints
+without clock uncertainty, a model without the setup check of ``haddr[0]``, a model without the
+clock-to-output arcs of ``hrdata[0]``, a model without its ``VSS`` supply pin, a netlist with
+the ``VDD`` pin of one cell left open, an abstract with ``tck`` narrowed to a wire, the FN copy
+placed 50 um off the rule (its rails swapped), and the S copy at the offset of orientation N.
+The results are in `Measured figures`_.
+
+The views are checked no further. DRC and LVS of the GDS are sign-off checks (see `Measured
+figures`_).
 
 Pins
 ----
@@ -130,7 +172,7 @@ The supply table gives the abstract's supply pins, which are not the whole strap
 
 .. pin table begin
 
-Generated by ``scripts/pin_table.py`` from ``build/views/lsa.lef`` (SHA-256 504630b6527d0668), a
+Generated by ``scripts/pin_table.py`` from ``build/views/lsa.lef`` (SHA-256 ef3a52429808c675), a
 block of 296.946 x 198.720 um. Do not edit the tables by hand. Positions are pin centres in um from
 the block's lower-left corner, y on the west and east edges and x on the north and south edges.
 
@@ -575,8 +617,15 @@ south-west corner, while the lane order stays. FS maps y to 198.720 - y, so lane
 north end and each lane's receive pins lie above its transmit pins. S does both. FN and S also
 move the M9 straps, so that VDD lies at x = 2.866 + 8k um and VSS at 6.866 + 8k um, where the
 block as built has VDD at 6.08 + 8k and VSS at 2.08 + 8k. Timing and the other views are the same
-in every orientation, but the abstract's supply pins and the supply feed points are not (see
-`Supply`_).
+in every orientation. So are the abstract's supply pins and the supply feed points, as long as
+you place each copy by the placement rule in `Supply`_.
+
+The kit's track offsets on M4 to M7 cannot all be met by one offset of a mirrored copy, and the
+placement rule fixes the copy's offset to the bump grid anyway. Each signal pin is therefore a
+wire and two tracks wide (0.12 um on M4 and M5, 0.16 um on M6 and M7), so that a track of your
+grid runs through it with room for a wire whatever the orientation and offset. Place every copy
+exactly at its location (``place_macro -exact`` in OpenROAD), since snapping it to the tracks
+would move it off the bump grid.
 
 Do not turn a copy by 90 or 270 degrees. Its rows, and with them its fins and gates, would run
 across those of the chip, and its edge pins would sit on layers of the wrong direction.
@@ -678,7 +727,8 @@ functional modes are the specification's limits, and the sign-off configuration 
      - in 2 ns, out 2 ns
      - the tester's budget
 
-``scan_en`` and ``scan_mode`` are held constant in every mode and have no budget (see `Scan`_).
+``scan_mode`` is held constant in every mode and has no budget. ``scan_en`` is held at 0 in
+``func`` and ``mbist`` and has the tester's budget in the scan modes (see `Scan`_).
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driving every input and 3 fF on every output, with a
 slew limit of 200 ps on data and 75 ps on clocks. If the chip gives a port a weaker driver or a
 heavier load, time that port again with the block's views. The constraints of each mode are in
@@ -752,10 +802,68 @@ what the block leaves for the chip's grid, from its supply to the feed points un
 2.4% less the block's drop at the workload's power, or 3% less 1.25 times that drop at 1.25 times
 the power. The chip's grid carries the current of all four copies.
 
-The abstract's supply pins, the feed points and the drop hold for a copy in orientation N whose
-bumps lie as assumed above. For any other offset or orientation, derive the supply pins and the
-feed points again from that copy's straps and bumps, and repeat the drop analysis. Neither has
-been done. The drop rests on the estimated SRAM power, so it is an estimate too.
+Placement rule
+~~~~~~~~~~~~~~
+
+The abstract's supply pins, the feed points and the drop assume bumps at (25 + 50i, 25 + 50j) um
+in the block's own frame, with VDD where i + j is even. Mirroring maps a 50 um checkerboard onto
+itself, so a copy in any of the four orientations sees exactly these bumps when its offset to the
+chip's bump grid is right modulo 50 um and one of its bumps has the right rail. Such a copy needs
+no supply pins, feed points or drop analysis of its own. Its drop is that of the block as built,
+because the mirrored grid and feed points keep every resistance and current.
+
+The chip's bumps lie at (Gx + 50m, Gy + 50n) um with VDD where m + n is even. (X, Y) is the copy's
+DEF location, which is the lower-left corner of its placed outline. The block's own origin lands
+on the corner given in the table. That corner must lie 25 um beyond a bump column and row modulo
+50 um, and the chip's bump over the block's own first bump, 25 um inside that corner in x and y,
+must be a VDD bump. For the block of 296.946 x 198.720 um, the conditions are these, in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Block origin lands on
+     - (X - Gx) mod 50
+     - (Y - Gy) mod 50
+     - ((X - Gx) + (Y - Gy)) mod 100
+   * - N
+     - lower-left corner (X, Y)
+     - 25
+     - 25
+     - 50
+   * - FN
+     - lower-right corner (X + 296.946, Y)
+     - 28.054
+     - 25
+     - 3.054
+   * - FS
+     - upper-left corner (X, Y + 198.720)
+     - 25
+     - 26.28
+     - 1.28
+   * - S
+     - upper-right corner (X + 296.946, Y + 198.720)
+     - 28.054
+     - 26.28
+     - 54.334
+
+The offset 28.054 um is 25 - 296.946 modulo 50, and 26.28 um is 25 - 198.720 modulo 50. The last
+column sets the rails. A copy that meets the first two conditions but not the last has VDD and
+VSS swapped under every pad, and you fix it by moving the copy 50 um along x or y. A move of
+100 um keeps the rails.
+
+For example, take a bump grid from (Gx, Gy) = (13, 38) um and an FN copy that you want near
+(450, 50) um. X - 13 must be 28.054 modulo 50, so X is 441.054 or 491.054, and Y - 38 must be 25
+modulo 50, so Y is 63. At X = 441.054 the sum 428.054 + 25 is 53.054 modulo 100, which swaps the
+rails, so you place the copy at (491.054, 63.000) um, where the sum is 3.054 modulo 100. The
+block's origin then lands on (788.000, 63.000) um, and the block's first bump lies at
+(763, 88) um, which is bump (15, 1) of the chip and carries VDD.
+
+Place every copy exactly at its location. The read-back accepts no offset in y and less than
+0.3 um in x, and a placer that snaps the copy to the routing tracks can move it further than
+that. ``make views-check`` places four copies by this rule under a bump grid from (13, 38) um
+(see `Views`_). The drop of a mirrored copy was not analysed on its own, and like that of the
+block as built it rests on the estimated SRAM power, so it is an estimate too.
 
 SRAM views
 ----------
@@ -777,7 +885,7 @@ parts of the edge that no SRAM covers. Every chain starts and ends on a ``clk`` 
 scan ports count from ``clk`` in every mode. The Scan chains of lsa description lists every
 cell of every chain in order. ``make scan-chains-doc`` writes it from the final layout and names
 the layout and its checksum. The description and the table below are of the final layout of the
-whole sign-off run of 9da4f3b.
+whole sign-off run of 633d2c5.
 
 .. list-table::
    :header-rows: 1
@@ -813,12 +921,53 @@ asynchronously from ``trst_n`` and are on no chain.
 
 Hold ``scan_mode`` at 1 in both scan modes and at 0 in functional use. ``scan_en`` is 1 while
 the chains shift and 0 for the capture pulse, and in the scan modes every clock runs at 10 ns
-from the tester. ``scan_en`` reaches the 18,743 scan enables and the clock gates' test enables
-through a buffer tree that starts at its pin in the south-east corner and crosses the die (its
-size is in `Measured figures`_). Sign-off holds ``scan_en`` constant in each mode, so its change
-between shift and capture is not timed, and the run has no figure for the delay of its tree.
-Change it at least one tester cycle ahead of the capture edge, so that the tree has a whole
-cycle to settle.
+from the tester. ``scan_en`` reaches the 18,743 scan enables and the 124 clock gates' test
+enables through a buffer tree that starts at its pin in the south-east corner and crosses the
+die. The constraints of both scan modes leave ``scan_en`` free and give it the tester's budget
+against ``clk`` (2 ns late, 0 early, from the mean clock arrival), so its change is timed from
+the pin through the tree to every one of those pins, for setup and hold at every corner. Each
+scan flop then has both of its inputs timed at the tester's cycle in both modes.
+
+.. list-table:: Delay of the ``scan_en`` tree from its pin, in ps
+   :header-rows: 1
+
+   * - Corner
+     - Scan enables, earliest
+     - Scan enables, latest
+     - Clock gates, earliest
+     - Clock gates, latest
+     - Worst setup slack
+     - Worst hold slack
+   * - SS
+     - 167.3
+     - 1255.7
+     - 332.6
+     - 803.9
+     - 6591.0
+     - 115.3
+   * - TT
+     - 114.7
+     - 850.8
+     - 232.3
+     - 553.9
+     - 7035.7
+     - 64.3
+   * - FF
+     - 84.5
+     - 625.1
+     - 175.3
+     - 414.3
+     - 7282.9
+     - 35.3
+
+The figures come from ``make views`` (``flow/views_scan_enable.tcl`` on the hand-off netlist,
+parasitics and ``scan_capture`` constraints) in the run named in `Measured figures`_. Change
+``scan_en`` on the tester no earlier than the rising edge of the tester clock as it arrives at
+the block's registers (their mean ``clk`` arrival) and no later than 2 ns after that edge, and
+hold it through the next rising edge. The change then settles at every scan enable and clock
+gate with the setup slack above to spare, and never reaches one within its hold window of the
+edge that it follows. If the chip's tester timing at the block's pin cannot meet that window,
+time ``scan_en`` again with the block's views.
 
 TAP and memory BIST
 -------------------
@@ -849,19 +998,17 @@ Measured figures
 This table holds every measured figure of these notes, and it is the one place to update when a
 new run replaces them. Figures that touch the SRAMs are estimates.
 
-Rows marked ``whole sign-off run, 9da4f3b`` are from
-``make signoff NPROC=8 SIGNOFF_ARGS="-j 6 --record"`` from a clean checkout of 9da4f3b beside the
-locked limits, with the RTL frozen at b43248e, an empty build folder and a new home folder (the
-Whole sign-off run record in the runs folder). The run took 128 minutes and ended
+Rows marked ``whole sign-off run, 633d2c5`` are from
+``make signoff NPROC=8 SIGNOFF_ARGS="-j 6 --record"`` from a clean checkout of 633d2c5 beside
+the locked limits, with the RTL frozen at b43248e, an empty build folder and a new home folder
+(the Whole sign-off run record in the runs folder). The run took 127 minutes and ended
 ``SIGNOFF PASS``. Its figures are taken from the sign-off command's report and timing reports,
 and from the run's log, which also holds the project's own checks on the final netlist and
-layout.
-
-Rows marked ``views check, 9da4f3b layout`` are from ``make final-checks`` in the working tree,
-on a final DEF identical (by MD5) to that of the run, with the view scripts of 491553f. The same
-``make final-checks`` repeated the project's own checks on that layout, with the results of the
-run. The views check times the layout in the flow's own timing sessions, so its slacks differ
-slightly from those of the sign-off command.
+layout. Rows marked ``views in the whole run, 633d2c5`` are from the view build and read-back
+that the same ``make signoff`` ran before the sign-off command (``make views``,
+``make views-check``, ``make views-check-bad``) and the hand-off check that it ran after it. The
+views are timed in the flow's own timing sessions, so their slacks differ slightly from those
+of the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -873,204 +1020,274 @@ slightly from those of the sign-off command.
    * - Sign-off verdict
      - ``SIGNOFF PASS``: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record
        had nothing to judge. The pending list was empty
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - Worst setup slack, every mode and corner
-     - 0.0 ps at the lockup latch ``scan_lockup_15_2`` after ``tdo_q``, which borrows 111.4 ps
-       at SS
-     - whole sign-off run, 9da4f3b
+     - 0.0 ps at the lockup latch ``scan_lockup_15_2`` after ``tdo_q``, which borrows time
+     - whole sign-off run, 633d2c5
    * - Worst setup slack on flops, SS (``clk`` in ``func`` and ``mbist``)
-     - +47.8 ps, from ``g_bank[5].u_bank.s3[1]`` to ``g_bank[5].u_bank.s3_expired[1]``
-     - whole sign-off run, 9da4f3b
+     - +46.1 ps, from ``u_skew.queue_head[1]`` to ``u_skew.emit_reference[17]``
+     - whole sign-off run, 633d2c5
    * - Worst hold slack, every mode, SS, TT, FF
      - +17.0, +10.6, +5.4 ps, from ``u_rst_sync.sync_q`` to the scan input of
        ``g_bank[3].u_bank.txq_mem[3][34]``
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - Worst output setup slack, ``func`` and ``mbist``, SS, TT, FF (budget 510 ps)
-     - +135.1, +222.2, +270.3 ps at ``res_valid``
-     - whole sign-off run, 9da4f3b
+     - +141.3, +225.4, +272.9 ps at ``res_valid``
+     - whole sign-off run, 633d2c5
    * - Worst output hold slack, SS, TT, FF
-     - +118.3 and +82.2 ps at ``res_seq[2]``, +54.8 ps at ``scan_out[0]``
-     - whole sign-off run, 9da4f3b
+     - +119.6 and +81.9 ps at ``res_seq[1]``, +54.1 ps at ``scan_out[0]``
+     - whole sign-off run, 633d2c5
    * - ``trst_n`` recovery at SS and removal at FF, ``func``
-     - +10.70 ns and +52.3 ps
-     - whole sign-off run, 9da4f3b
+     - +10.69 ns and +56.2 ps
+     - whole sign-off run, 633d2c5
    * - Input ports against their budgets
      - not reported apart from the worst setup slack above, which covers them. The worst ``hclk``
-       path of ``func`` at SS starts at ``haddr[1]``, with +858.6 ps
-     - whole sign-off run, 9da4f3b
-   * - ``clk`` insertion delay (mean arrival at the port registers), SS, TT, FF, every mode
-     - 318.4, 239.9, 195.3 ps
-     - whole sign-off run, 9da4f3b
+       path of ``func`` at SS starts at ``haddr[1]``, with +857.1 ps
+     - whole sign-off run, 633d2c5
+   * - Setup slack of the change of ``scan_en``, scan modes, SS, TT, FF
+     - +6,619, +7,053, +7,294 ps. Its hold slack is no less than the worst hold of the scan modes above
+     - whole sign-off run, 633d2c5
+   * - ``scan_en`` tree from its pin, SS, TT, FF
+     - scan enables 167.3 to 1,255.7, 114.7 to 850.8, 84.5 to 625.1 ps, clock gates 332.6 to 803.9,
+       232.3 to 553.9, 175.3 to 414.3 ps (see `Scan`_). Worst hold from ``scan_en`` +115.3, +64.3,
+       +35.3 ps
+     - views in the whole run, 633d2c5
+   * - ``scan_en`` tree, counted by the flow after the clock trees
+     - 1,386 buffers and inverters in 21 levels, at most 24 loads a net, 18,867 enables, of
+       which 18,743 on scan flops and 124 on clock gates
+     - whole sign-off run, 633d2c5
+   * - ``clk`` insertion delay (mean arrival at the registers), SS, TT, FF, every mode
+     - 319.2, 240.7, 196.1 ps
+     - whole sign-off run, 633d2c5
    * - ``hclk`` insertion delay, SS, TT, FF, every mode
-     - 105.6, 80.1, 65.6 ps
-     - whole sign-off run, 9da4f3b
+     - 105.6, 80.2, 65.6 ps
+     - whole sign-off run, 633d2c5
    * - ``tck`` insertion delay, SS, TT, FF, every mode
-     - 126.1, 95.0, 77.6 ps
-     - whole sign-off run, 9da4f3b
+     - 126.2, 95.1, 77.7 ps
+     - whole sign-off run, 633d2c5
    * - ``clk`` port registers, largest offset from the mean, SS, TT, FF, ``func`` and ``mbist``
        (721 registers, limit 30 ps)
-     - 13.7, 10.6, 11.7 ps
-     - whole sign-off run, 9da4f3b
+     - 13.2, 10.5, 11.8 ps
+     - whole sign-off run, 633d2c5
    * - ``clk`` port registers, largest offset from the mean, SS, TT, FF, ``scan_shift`` and
-       ``scan_capture`` (2,965 registers, the sign-off command's limit 500 ps)
-     - 15.7, 11.4, 12.6 ps
-     - whole sign-off run, 9da4f3b
+       ``scan_capture`` (18,588 registers with ``scan_en``, the sign-off command's limit 500 ps)
+     - 14.3, 11.5, 12.7 ps
+     - whole sign-off run, 633d2c5
    * - ``hclk`` port registers, largest offset from the mean, SS, TT, FF, every mode (89
-       registers)
+       registers, 112 in the scan modes)
      - 0.6, 0.7, 0.8 ps
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - ``tck`` port registers, largest offset from the mean, SS, TT, FF, every mode (16
-       registers)
-     - 2.8, 1.6, 3.2 ps
-     - whole sign-off run, 9da4f3b
+       registers, 53 in the scan modes)
+     - 2.8, 1.7, 3.3 ps
+     - whole sign-off run, 633d2c5
    * - Clock slew at the clock pins, TT (limit 60 ps)
-     - 37.4 ps at most, on 18,758 pins
-     - whole sign-off run, 9da4f3b
+     - 41.9 ps at most, on 18,758 pins
+     - whole sign-off run, 633d2c5
    * - Clock skew, as the clocks check records it
-     - 25.6 ps
-     - whole sign-off run, 9da4f3b
+     - 24.1 ps
+     - whole sign-off run, 633d2c5
    * - Power on the all-lanes workload, TT
      - 129.7 mW, of which 100.0 mW in the SRAMs (estimate)
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - Static drop at the workload's power (limit 2.4%)
      - VDD 2.14% (15.0 mV) at (179.388, 1.890) um, VSS 1.84% (12.9 mV) at (214.265, 24.792) um
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - Left for the chip's grid at the workload's power, derived from the drop
      - VDD 0.26% (1.8 mV), VSS 0.56% (3.9 mV)
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - Left for the chip's grid at 1.25 times the workload's power, derived from the drop
      - VDD 0.32% (2.3 mV), which is 11% of the 3% limit, and VSS 0.70% (4.9 mV), which is 23%
        of it
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - Placement
-     - 86,200 placed cells, 58.0% utilization, 13,409 um2 of standard cells and 19,966 um2 of
+     - 86,276 placed cells, 58.0% utilization, 13,420 um2 of standard cells and 19,966 um2 of
        SRAMs in a die of 59,009 um2 (goal 58,950 to 59,070 um2), every cell within 12.42 um of a
        tap (limit 30 um)
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - SLVT share of the final layout's cells (limit 32%)
-     - 4.8%
-     - whole sign-off run, 9da4f3b
+     - 4.7%
+     - whole sign-off run, 633d2c5
    * - Routed signal wire
-     - 685,542 um and 887,893 vias on M2 to M7 (M2 98,663, M3 190,050, M4 138,171, M5 131,922,
-       M6 92,045, M7 34,691 um)
-     - whole sign-off run, 9da4f3b
+     - 685,728 um and 893,177 vias on M2 to M7 (M2 100,358, M3 189,729, M4 137,642, M5 130,370,
+       M6 90,915, M7 36,713 um)
+     - whole sign-off run, 633d2c5
    * - Router DRC, opens, shorts
-     - 0, 0 of 89,798 signal nets, 0
-     - whole sign-off run, 9da4f3b
+     - 0, 0 of 89,874 signal nets, 0
+     - whole sign-off run, 633d2c5
    * - Deck DRC beyond a stock block's rules
-     - 0 in 120 of the 600 windows. The 56,222 markers of the 14 rules that stock blocks break
+     - 0 in 120 of the 600 windows. The 56,189 markers of the 14 rules that stock blocks break
        too are not judged
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - LVS
-     - pass, with the SRAMs as black boxes: no short, 0 of 89,800 nets open, every one of the
+     - pass, with the SRAMs as black boxes: no short, 0 of 89,876 nets open, every one of the
        837 ports labelled on its pin
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - Testbench on the RTL
      - 12 of 12 runs pass
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - Bench goals
      - one marker every 32 cycles on every lane in each direction (limit 32), 0 lost (limit 0),
        9 cycles from receive to result (limit 10)
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - Coverage of the RTL (limit 90%)
      - lines 98.9% (1,167 of 1,180), branches 98.5% (523 of 531)
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - Mutants caught
      - 30 of 30 (limit 85%), with one more proved equivalent, and 19 of 20 in the control logic
        (limit 70%). The survivor is ``u_ahb.answer`` stuck at 1 as the condition that loads
        ``hrdata``
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - Testbench on the netlists
      - all 12 runs pass on the synthesized and on the final netlist, each from four start states
        (three seeds and all ones)
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - Equivalence, with ``scan_en`` and ``scan_mode`` at 0
      - the final netlist proved equal to the RTL and to the synthesized netlist, in 18,753 of
        18,753 registers, 101 of 101 outputs and 2,198 of 2,198 SRAM inputs. The ``scan_out``
        ports are not compared
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - Reset from an unknown state, final netlist
      - no unknown on ``res_valid``, ``fail_flag``, ``hreadyout``, ``hresp`` or ``tdo`` after reset,
        and a lost reset is caught
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - STATUS.READY after the release of ``rst_n``, final netlist
      - 292 ``clk`` cycles
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - Memory BIST of the final netlist from the TAP
      - 14 of 14 SRAMs pass, done read 5,817 ``clk`` cycles after the start, READY again 5,839
        cycles after it. A stuck bit in macro 9 is caught
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - Scan shift through all 24 chains of the final netlist
      - 24 of 24 pass, and a cut chain is caught
-     - whole sign-off run, 9da4f3b
+     - whole sign-off run, 633d2c5
    * - Stitching wire
-     - 3.99% of the routed wire, 27,377 um (limit 5%)
-     - whole sign-off run, 9da4f3b
+     - 3.99% of the routed wire, 27,378 um (limit 5%)
+     - whole sign-off run, 633d2c5
    * - Lockup latch steps in ``func`` and ``mbist``
      - two excepted steps from ``clk`` to ``hclk`` and ``tck``, and two back, each from a lockup
        latch to a scan input. Cut latch outputs are caught
-     - whole sign-off run, 9da4f3b
-   * - ``scan_en`` tree, counted by the flow after the clock trees
-     - 1,362 buffers and inverters in 17 levels, at most 24 loads a net, 18,867 enables, of
-       which 18,743 on scan flops and the rest on clock gates
-     - whole sign-off run, 9da4f3b
-   * - GDS against the final DEF
-     - the same 146,169 fill and tap cells of 22 kinds
-     - views check, 9da4f3b layout
-   * - Signal pins of the views
-     - the same 835 in the abstract, the three timing models and the netlist, every one on
-       the edge of the block placed in a small top, and ``VDD`` and ``VSS`` on M9
-     - views check, 9da4f3b layout
+     - whole sign-off run, 633d2c5
+   * - GDS of the views
+     - the same 146,202 fill and tap cells of 22 kinds as the final DEF, and the SHA-256
+       d20693055f3337d6 of the GDS that sign-off's DRC and LVS read (``make handoff-check``). A
+       GDS with one byte added is refused
+     - views in the whole run, 633d2c5
+   * - Signal and supply pins of the views
+     - the same 835 signal pins in the abstract, the 12 timing models and the netlist, every one on
+       the edge of the block placed in a small top, ``VDD`` and ``VSS`` on M9 and as ``pg_pin``
+       of every model, 820 port budgets with their checks or arcs in ``func`` and ``mbist`` and
+       821 in the scan modes
+     - views in the whole run, 633d2c5
+   * - Netlist with supply pins
+     - 86,290 cells, the same as ``lsa.v``, with all 172,580 supply pins on ``VDD`` or ``VSS`` by
+       their type
+     - views in the whole run, 633d2c5
    * - Slack read back from the netlist, SPEF and SDC files, against the final layout
      - all 102 worst slacks (setup and hold of every path group, four modes, three corners)
        agree, with a largest difference of 0.000 ps, and so do the 8 of the flow's final report,
-       within 1 ps. The 88 drivers without parasitics have no load
-     - views check, 9da4f3b layout
+       within 1 ps
+     - views in the whole run, 633d2c5
    * - Worst slack that the views give, every mode
-     - setup 0.0 ps at the lockup latch after ``tdo_q`` (+41.2 ps in the ``clk`` group of
+     - setup 0.0 ps at the lockup latch after ``tdo_q`` (+37.3 ps in the ``clk`` group of
        ``func`` and ``mbist`` at SS), hold +17.0, +10.5, +5.5 ps at SS, TT, FF
-     - views check, 9da4f3b layout
-   * - ``res_valid`` clock-to-output through the timing models, from the ``clk`` pin, SS, TT, FF
-     - 554.3, 398.0, 309.3 ps
-     - views check, 9da4f3b layout
+     - views in the whole run, 633d2c5
+   * - Boundary slack through the timing models against flat timing
+     - within 13.0 ps below and 1.2 ps above in every group of every mode and corner (bound 15 ps
+       below and 2 ps above), see the table below
+     - views in the whole run, 633d2c5
+   * - ``res_valid`` clock-to-output through the ``func`` models, from the ``clk`` pin, SS, TT, FF
+     - 548.8, 394.6, 306.9 ps
+     - views in the whole run, 633d2c5
+   * - Four copies under a bump grid from (13, 38) um, one in each orientation, by the placement
+       rule
+     - each under 24 pads (12 VDD, 12 VSS), with 24 of 24 supply pin pieces of each rail under a
+       pad of its own rail, and 835 of 835 signal pins with a track through them
+     - views in the whole run, 633d2c5
    * - Read-back of spoilt views
-     - fails on all three: the abstract without ``haddr[6]`` (pins differ from the models'),
-       the slow SPEF without its 1,316 clock nets (loaded drivers without parasitics), and the
-       ``func`` SDC without its 6 clock uncertainty lines (hold 8.0 ps above the layout's at SS)
-     - views check, 9da4f3b layout
-   * - Delay of the ``scan_en`` tree, scan-mode alignment of the three clocks at the pins
-     - not measured
-     - none
+     - fails on all ten: the abstract without ``haddr[6]``, the slow SPEF without its 1,316 clock
+       nets, the ``func`` SDC without clock uncertainty (hold 8.0 ps above the layout's at SS), a
+       model without the setup check of ``haddr[0]``, a model without the arcs of ``hrdata[0]``,
+       a model without its ``VSS`` ``pg_pin``, ``lsa_pg.v`` with the ``VDD`` pin of one cell open,
+       the FN copy 50 um off the rule, the S copy at the offset of N, and ``tck`` narrowed to a
+       wire
+     - views in the whole run, 633d2c5
+
+.. list-table:: Boundary slack in ps, flat timing / the model in the small top, worst group of each kind
+   :header-rows: 1
+
+   * - Modes
+     - Corner
+     - Setup, inputs
+     - Hold, inputs
+     - Setup, outputs
+     - Hold, outputs
+   * - ``func``, ``mbist``
+     - SS
+     - 144.0 / 144.7
+     - 31.8 / 32.5
+     - 103.6 / 90.6
+     - 74.8 / 62.0
+   * - ``func``, ``mbist``
+     - TT
+     - 246.6 / 247.1
+     - 17.3 / 17.6
+     - 197.9 / 188.4
+     - 51.9 / 42.7
+   * - ``func``, ``mbist``
+     - FF
+     - 304.8 / 305.3
+     - 8.2 / 8.3
+     - 251.8 / 244.1
+     - 33.0 / 25.6
+   * - ``scan_shift``, ``scan_capture``
+     - SS
+     - 2,083.7 / 2,084.1
+     - 31.8 / 32.5
+     - 2,878.5 / 2,872.5
+     - 74.8 / 62.0
+   * - ``scan_shift``, ``scan_capture``
+     - TT
+     - 2,352.3 / 2,352.6
+     - 17.3 / 17.6
+     - 2,909.2 / 2,904.7
+     - 51.9 / 42.7
+   * - ``scan_shift``, ``scan_capture``
+     - FF
+     - 2,500.9 / 2,501.1
+     - 8.2 / 8.3
+     - 2,925.2 / 2,921.5
+     - 33.0 / 25.6
+
+The two modes of each pair give the same figures, since their constraints differ only in the
+BIST select (``func`` and ``mbist``) or not at all (the scan modes). The block has no path from an
+input to an output. The table is from the views in the whole run of 633d2c5.
 
 Open items
 ----------
 
-The whole sign-off run of 9da4f3b ended ``SIGNOFF PASS``, so the block is signed off at the
-figures above. Release 1.0 is commit f70898a, whose flow inputs are those of 9da4f3b: the
-sign-off command's release run (``--release``) on that layout with the files of f70898a also
-ended ``SIGNOFF PASS`` (29 checks passed). These items are open:
+The whole sign-off run of 633d2c5 ended ``SIGNOFF PASS``, so the block is signed off at the
+figures above. Release 1.0.1 is commit 96abae8, which adds only that run's figures to 633d2c5:
+the sign-off command's release run (``--release``) on that layout with the files of 96abae8 also
+ended ``SIGNOFF PASS`` (29 checks passed, the record among them). These items are open:
 
-* The whole run did not build the views, because the Makefile of 9da4f3b left the view steps out
-  of ``make final-checks`` (7f3eda1 puts them back). They were built and read back afterwards in
-  the same clean checkout, on the layout that its ``make signoff`` built, with the results above.
 * The DRC deck ran on 120 of the die's 600 windows, so the rest of the die has not been checked
   by it. The kit has no antenna rules, and LVS traced the metal to the cell pins with no device
   extraction, since ASAP7 has no LVS deck.
 * The SRAMs have typical views and no layout (see `SRAM views`_).
-* The GDS of the views is checked only for its fill and tap cells, ``lsa_pg.v`` is not read
-  back, and the timing models cover ``func`` alone and leave out the exceptions (see `Views`_).
-* The abstract's supply pins, the feed points and the drop of copies in other orientations or
-  at other bump offsets have not been derived (see `Supply`_).
-* The delay of the ``scan_en`` tree is not timed, and neither is the alignment of ``clk``,
-  ``hclk`` and ``tck`` at the pins in the scan modes beyond the clock uncertainty.
+* The three SPEF files are one extraction, the timing models hold no power, and an output path
+  reads up to 15 ps less slack through a model than flat (see `Views`_).
+* The supply pins, the feed points and the drop hold for a copy in any orientation placed by the
+  placement rule. A copy placed off the rule needs them derived again, and the drop of a mirrored
+  copy was not analysed on its own (see `Supply`_).
+* The alignment of ``clk``, ``hclk`` and ``tck`` at the pins in the scan modes is not timed
+  beyond the clock uncertainty.
 * Each copy serves 12 of its group's 16 lanes, and all copies read the same identification
   code with the manufacturer field 0.
 * The skew unit's second reference register, added after the design review, was reviewed on its
   own and has rows 26 and 27 on the Design review page. The testbench run ``skew_hold`` covers
   row 26. The case of row 27, a held reference that a full queue ends, is not reached at the
-  specified marker rate, so it is untested. The three references of one slot that ``skew_hold``
-  now brings at that rate came in 7f3eda1, after 9da4f3b, so the whole run judged the earlier
-  ``skew_hold``.
+  specified marker rate, so it is untested.
 * One mutant survives (the AHB read data loaded while no read answer is due, which the Interface
   specification leaves free).
 * The time-base sync on the natural wrap of 2**27 cycles is tested by the testbench run
