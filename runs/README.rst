@@ -118,6 +118,34 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - 0
      - as above
      - as above
+   * - Scan enable timed and pins widened (Scan enable timing and pin widths record)
+     - b2671e3
+     - routed, repaired, GDS
+     - 0.0 ps in the flow, +37.3 ps on flops in the views
+     - 0
+     - +5.5 ps in the flow, fast corner; from ``scan_en`` +35.3 ps (-22.9 ps before)
+     - 0
+     - router 0
+     - 13,420 um2 of cells, 58.0%
+   * - ``make signoff`` from a clean checkout beside the locked limits, views included (Whole
+       sign-off run record)
+     - 633d2c5
+     - every check, the views and their read-back, ``SIGNOFF PASS``
+     - 0.0 ps at the tdo lockup latch, +46.1 ps on flops
+     - 0
+     - +5.4 ps, fast corner
+     - 0
+     - router 0; deck 0 in 120 windows
+     - 13,420 um2 of cells, 58.0%
+   * - Release run, ``--release``, on that layout (Whole sign-off run record)
+     - 96abae8
+     - every check and the record, ``SIGNOFF PASS``
+     - as above
+     - 0
+     - as above
+     - 0
+     - as above
+     - as above
 
 Rebuild with two skew references
 --------------------------------

@@ -14,33 +14,38 @@ registers, TAP and BIST in the east strip. `runs/place_detail.png` shows the pla
 
 ## Status
 
-Release 1.0 is commit f70898a. The RTL is frozen at commit b43248e. `make signoff` ran from a clean checkout of 9da4f3b, cloned beside the locked limits,
-with an empty build folder and a new home folder: it rebuilt the layout to GDS, ran the project's own checks on the final
-netlist and layout, and ran every sign-off check in all four modes (`func`, `mbist`, `scan_shift`, `scan_capture`) at the
-slow, typical and fast corners. The verdict was `SIGNOFF PASS`: 28 checks passed, six had nothing to judge
-(frozen, antenna, rebuilt, levels, faults, record), and the pending list is empty. The design is signed off at these figures.
-The release run of the sign-off command (`--release`) then judged the files of f70898a, whose flow inputs are those of
-9da4f3b, on that layout: `SIGNOFF PASS lsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with its
-figures within 2% of `runs/signoff.csv` (record, 20 of 20). Later commits change only documents and records.
+Release 1.0.1 is commit 96abae8. The RTL is frozen at commit b43248e. `make signoff` ran once from a clean checkout of
+633d2c5, cloned beside the locked limits, with an empty build folder and a new home folder, and ran every step in one go: it
+rebuilt the layout to GDS, ran the project's own checks on the final netlist and layout, built the hand-off views and read
+them back (spoilt views included), ran every sign-off check in all four modes (`func`, `mbist`, `scan_shift`,
+`scan_capture`) at the slow, typical and fast corners, and then showed that the views' GDS is the file that sign-off's DRC
+and LVS read. The verdict was `SIGNOFF PASS`: 28 checks passed, six had nothing to judge (frozen, antenna, rebuilt, levels,
+faults, record), every own script passed, and the pending list is empty. The design is signed off at these figures. 96abae8
+adds only the figures of that run (`runs/signoff.csv`), so its layout is that of 633d2c5. The release run of the sign-off command (`--release`) then
+judged the files of 96abae8 on that layout: `SIGNOFF PASS lsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`, with every main figure within 2% of `runs/signoff.csv` (record, 20 of 20), and the hand-off check passed again on its
+report. Later commits change only documents and records.
 
-Closed: the specification, interface and design review, with a review of the one change that altered the architecture; the
-reference model and the self-checking testbench (12 runs in the bench list and `tbase_wrap` on its own, all passing);
-constraints by mode, with the lockup latch exceptions written from the latch cells; the flow from synthesis through scan
-stitching, clock trees, routing, the routed-layout repair stage and the GDS, with every register paired by name with the RTL;
-the power grid, its supply feed points and the static drop; the kit's DRC deck on the sampled windows; the project's own
-checks on the final netlist; the hand-off views (`make views`) and their read-back; the integration notes.
+Release 1.0.1 changes the layout of release 1.0 (f70898a) in two places, each for a check of its hand-off views that failed
+on it (Scan enable timing and pin widths record under `runs/`). The scan modes now time the change of `scan_en` with the
+tester's budget, which showed hold misses of up to 25.6 ps next to its pin; the repairs now fix them. Every signal pin is
+two tracks wider, so that a routing track runs through it in every orientation of a copy, which no mirrored copy had.
+
+Closed: the specification, interface and design review; the reference model and the self-checking testbench (12 runs in
+the bench list and `tbase_wrap` on its own, all passing); constraints by mode, with `scan_en` timed in the scan modes and the
+lockup latch exceptions written from the latch cells; the flow from synthesis through scan stitching, clock trees, routing,
+the routed-layout repair stage and the GDS, with every register paired by name with the RTL; the power grid, its supply feed
+points and the static drop; the kit's DRC deck on the sampled windows; the project's own checks on the final netlist; the
+hand-off views (`make views`) for copies in N, FN, FS and S placed by the placement rule, with timing models of every mode
+and corner, and their read-back; the integration notes.
 
 Open:
 
 - The DRC deck runs on 120 of the die's 600 windows, so the rest of the die has not been checked by it.
-- The Makefile at 9da4f3b left the view steps out of `make final-checks` (fixed in 7f3eda1), so the whole run did not build
-  the views. `make views views-check views-check-bad` then ran in the same clean checkout, brought to 13e7691, on the layout
-  that its `make signoff` had built: all six views built in 4 minutes, 102 of 102 slacks read back within 1 ps (largest
-  difference 0.000 ps), and the three spoilt views were caught. No single `make signoff` from a clean checkout has yet run
-  every step.
-- The testbench commit 7f3eda1, which adds three references of one slot to `skew_hold`, came after 9da4f3b, so the whole run
-  judged the earlier `skew_hold`. The release run judged the new one: bench 17 of 17, gatesim 24 of 24 on the netlists of
-  that layout, coverage and mutants as before.
+- Views: the three SPEF files are one extraction, the models hold no power, and an output path reads up to 13.0 ps less
+  slack through a model than flat (bound 15 ps). The drop of a mirrored copy was not analysed on its own, and a copy placed
+  off the placement rule needs its supply pins and feed points derived again. The SRAMs have typical views only.
+- The alignment of `clk`, `hclk` and `tck` at the pins in the scan modes is not timed beyond the clock uncertainty.
 - Known weaknesses: one mutant survives (the AHB read data loaded while no read answer is due, which the interface leaves
   free). The natural wrap of the time base comes only after 2**27 cycles, so the testbench run `tbase_wrap` stands on its own
   as `make bench-wrap`: it passes on the RTL in 162 s, the sign-off command does not run it, and it has not been run on the
@@ -61,33 +66,37 @@ limits hold the die area to it. Synthesis with the RTL's register names gives 10
 ## Targets
 
 Each figure names the run that made it. The whole sign-off run is recorded in the Whole sign-off run record under `runs/`,
-with its figures in `runs/signoff.csv`, and the rebuild behind it in the Register names and lockup latch exceptions record.
+with its figures in `runs/signoff.csv`, and the layout change behind it in the Scan enable timing and pin widths record.
 Figures that touch the SRAMs rest on their typical-only timing views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk setup, slow corner, 5% OCV, 28 ps uncertainty | slack >= 0 at 0.941 ns | 0.0 ps at a borrowing lockup latch; +47.8 ps on flops | whole sign-off run, 9da4f3b |
-| hold in every mode | slack >= 0 | +17.0, +10.6, +5.4 ps at the slow, typical and fast corners | whole sign-off run, 9da4f3b |
-| setup and hold in `mbist`, `scan_shift`, `scan_capture` | slack >= 0 | pass at every corner | whole sign-off run, 9da4f3b |
-| port registers against the mean clock arrival | within 30 ps | 13.7 ps (15.7 ps in the scan modes) | whole sign-off run, 9da4f3b |
-| static drop per rail at the workload's power | 2.4% | 2.14% VDD, 1.84% VSS at 129.7 mW | whole sign-off run, 9da4f3b |
-| die area, outline fixed at RTL freeze | 58,950 to 59,070 um2 | 59,009 um2 | whole sign-off run, 9da4f3b |
-| router DRC, opens, shorts | 0 | 0 | whole sign-off run, 9da4f3b |
-| deck DRC, beyond a stock block's rules | 0 | 0 in 120 of 600 windows | whole sign-off run, 9da4f3b |
-| LVS | clean | pass (SRAMs as black boxes) | whole sign-off run, 9da4f3b |
-| markers every 32 cycles on every lane, both directions | 32 cycles, 0 lost | 32 cycles, 0 lost | bench `+test=workload`, whole sign-off run, 9da4f3b |
-| receive marker to east result port | 10 cycles | 9 cycles | bench `+test=latency`, whole sign-off run, 9da4f3b |
-| coverage of lines and branches | 90% | 98.9%, 98.5% | whole sign-off run, 9da4f3b |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | whole sign-off run, 9da4f3b |
-| registers proved against the RTL | all | 18,753 of 18,753, no `[[retimed]]` entry | whole sign-off run, 9da4f3b |
+| clk setup, slow corner, 5% OCV, 28 ps uncertainty | slack >= 0 at 0.941 ns | 0.0 ps at a borrowing lockup latch; +46.1 ps on flops | whole sign-off run, 633d2c5 |
+| hold in every mode | slack >= 0 | +17.0, +10.6, +5.4 ps at the slow, typical and fast corners | whole sign-off run, 633d2c5 |
+| setup and hold in `mbist`, `scan_shift`, `scan_capture` | slack >= 0 | pass at every corner | whole sign-off run, 633d2c5 |
+| change of `scan_en` against the 10 ns tester cycle and its 2 ns budget | slack >= 0 | setup +6,619 ps at the slow corner; hold +35.3 ps at the fast corner (views) | whole sign-off run, 633d2c5 |
+| port registers against the mean clock arrival | within 30 ps | 13.2 ps (14.3 ps in the scan modes, over 18,588 registers) | whole sign-off run, 633d2c5 |
+| static drop per rail at the workload's power | 2.4% | 2.14% VDD, 1.84% VSS at 129.7 mW | whole sign-off run, 633d2c5 |
+| die area, outline fixed at RTL freeze | 58,950 to 59,070 um2 | 59,009 um2 | whole sign-off run, 633d2c5 |
+| router DRC, opens, shorts | 0 | 0 | whole sign-off run, 633d2c5 |
+| deck DRC, beyond a stock block's rules | 0 | 0 in 120 of 600 windows | whole sign-off run, 633d2c5 |
+| LVS | clean | pass (SRAMs as black boxes) | whole sign-off run, 633d2c5 |
+| markers every 32 cycles on every lane, both directions | 32 cycles, 0 lost | 32 cycles, 0 lost | bench `+test=workload`, whole sign-off run, 633d2c5 |
+| receive marker to east result port | 10 cycles | 9 cycles | bench `+test=latency`, whole sign-off run, 633d2c5 |
+| coverage of lines and branches | 90% | 98.9%, 98.5% | whole sign-off run, 633d2c5 |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | whole sign-off run, 633d2c5 |
+| registers proved against the RTL | all | 18,753 of 18,753, no `[[retimed]]` entry | whole sign-off run, 633d2c5 |
 | placed trial layout (before the clock tree) | WNS >= -47 ps | 0.0 ps, TNS 0 | flow's detailed placement, 75615a5 |
-| SLVT share of cells | at most 32% | 4.8% | own check on the final layout, 9da4f3b |
-| starting utilization, aspect | 53%, 1.5:1 | 52.9% in the fixed core, 1.500 (58.0% after routing) | floorplan, 75615a5; whole sign-off run, 9da4f3b |
-| scan chains | 24, lengths within 10 flops | 24 of 780 to 781 flops | own check on the final layout, 9da4f3b |
-| stitching wire | under 5% of routed wire | 3.99% | own check on the final layout, 9da4f3b |
-| scan shift, reset from unknown, BIST from the TAP on the final netlist | pass | pass, 14 of 14 macros | own checks, 9da4f3b |
-| hand-off views read back | within 1 ps | 102 of 102 slacks, largest difference 0.000 ps | `make views-check` in the working tree, on the layout of 9da4f3b |
-| cells | about 50,000 planned | 71,071 after synthesis at 12 lanes, 86,200 placed | whole sign-off run, 9da4f3b |
+| SLVT share of cells | at most 32% | 4.7% | own check on the final layout, whole sign-off run, 633d2c5 |
+| starting utilization, aspect | 53%, 1.5:1 | 52.9% in the fixed core, 1.500 (58.0% after routing) | floorplan, 75615a5; whole sign-off run, 633d2c5 |
+| scan chains | 24, lengths within 10 flops | 24 of 780 to 781 flops | own check on the final layout, whole sign-off run, 633d2c5 |
+| stitching wire | under 5% of routed wire | 3.99% | own check on the final layout, whole sign-off run, 633d2c5 |
+| scan shift, reset from unknown, BIST from the TAP on the final netlist | pass | pass, 14 of 14 macros | own checks, whole sign-off run, 633d2c5 |
+| hand-off views read back | within 1 ps | 102 of 102 slacks, largest difference 0.000 ps | views in the whole sign-off run, 633d2c5 |
+| timing models of four modes at three corners, in a small top | within 15 ps below, 2 ps above flat | 13.0 ps below, 1.2 ps above at most | views in the whole sign-off run, 633d2c5 |
+| four copies in N, FN, FS, S by the placement rule | every pad over its own rail, every pin on a track | 24 of 24 pads, 835 of 835 pins in each | views in the whole sign-off run, 633d2c5 |
+| hand-off GDS is the signed-off GDS | same SHA-256 | d20693055f3337d6 in both | `make handoff-check`, whole sign-off run, 633d2c5 |
+| cells | about 50,000 planned | 71,071 after synthesis at 12 lanes, 86,276 placed | whole sign-off run, 633d2c5 |
 
 ## Building and testing
 
@@ -101,10 +110,11 @@ equivalence of the placed netlist with the RTL, and the early sign-off of the pl
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make stitch`, `make place-detail` | the flow up to detailed placement, stage by stage, in `build/lsa` |
 | `make cts`, `make route`, `make eco`, `make gds`, `make final` | clock trees, routing, repair of the routed layout, GDS, picture and feed points |
-| `make signoff` | the whole flow to GDS, the project's own checks on the final netlist, then the sign-off command (`SIGNOFF_ARGS="-j 6 --record"` passes options to it) |
+| `make signoff` | the whole flow to GDS, the project's own checks on the final netlist, the views and their read-back, the sign-off command (`SIGNOFF_ARGS="-j 6 --record"` passes options to it), then the hand-off check of the GDS |
 | `make final-checks` | the project's own checks alone: reset and BIST netlist simulations, scan shift through all 24 chains, SLVT share, chain and stitching-wire checks, the lockup latch paths, and the views with their read-back, each with its bad input |
-| `make views` | the hand-off views from the final layout into `build/views`: GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist with and without supply pins, SPEF by corner, SDC by mode |
-| `make views-check`, `make views-check-bad` | reads the views back in a small top and in timing sessions, and the same on spoilt views, which must fail |
+| `make views` | the hand-off views from the final layout into `build/views`: GDS, LEF abstract, Liberty of every mode at the slow, typical and fast corners, netlist with and without supply pins, SPEF by corner, SDC by mode, and the delay of the `scan_en` tree |
+| `make views-check`, `make views-check-bad` | reads the views back in small tops (the models, and four copies under a bump grid) and in timing sessions, and the same on spoilt views, which must fail |
+| `make handoff-check`, `make handoff-check-bad` | after a sign-off run, compares the views' GDS with the one the run read, and a changed copy, which must fail |
 | `make scan-chains-doc`, `make pin-table` | rewrite `doc/scan_chains.txt` from the final layout and the pin tables of the integration notes from the LEF abstract (`PIN_LAYOUT=build/views/lsa.lef`) |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make early` | sign-off of constraints and taps on the placed layout |
