@@ -1,17 +1,21 @@
 #!/usr/bin/env python3
-"""Job file of eqcheck for the placed netlist of lsa against its RTL."""
+"""Job file of eqcheck for the placed netlist of lsa or lsa16 against its RTL."""
 
 import sys
 
 
 def main():
-    job, libraries = sys.argv[1], sys.argv[2:]
+    top = "lsa"
+    arguments = sys.argv[1:]
+    if arguments[:1] == ["--top"]:
+        top, arguments = arguments[1], arguments[2:]
+    job, libraries = arguments[0], arguments[1:]
     lines = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
         "  - ['in/netlist.v', 'in/ref.v.boxes']",
-        "verilog_design1_top: 'lsa'",
-        "verilog_design2_top: 'lsa'",
+        f"verilog_design1_top: '{top}'",
+        f"verilog_design2_top: '{top}'",
         "liberty_files: [" + ", ".join(f"'{library}'" for library in libraries) + "]",
         "mode: replace",
         "golden_x: free",

@@ -37,7 +37,7 @@ set_keep_registers
 
 # read the RTL, with array bits named as slang names them, and the functional constraints,
 # which source the port-budget helper
-read_rtl -top lsa -arrays bits {*}$::env(LSA_FILES)
+read_rtl -top $::env(LSA_DESIGN) -arrays bits {*}$::env(LSA_FILES)
 read_sdc -read_dir /opt/signoff $::env(LSA_SDC)
 
 # build and report

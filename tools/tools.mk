@@ -4,11 +4,11 @@
 # outputs and stays free of tool names.
 
 PNR_HOOKS = tools/laypnr_hooks.tcl
-PNR_ENV = LSA_BUILD=$(BUILD) LSA_THREADS=$(NPROC) LSA_HOOKS=$(PNR_HOOKS)
+PNR_ENV = LSA_BUILD=$(BUILD) LSA_DESIGN=$(TOP) LSA_THREADS=$(NPROC) LSA_HOOKS=$(PNR_HOOKS)
 
 # synthesis to build/lsa/synth.v
 define run_synthesis
-	LSA_BUILD=$(BUILD) LSA_THREADS=$(NPROC) LSA_FILES="$(DESIGN_FILES)" LSA_SDC=$(MAIN_SDC) \
+	LSA_BUILD=$(BUILD) LSA_DESIGN=$(TOP) LSA_THREADS=$(NPROC) LSA_FILES="$(DESIGN_FILES)" LSA_SDC=$(MAIN_SDC) \
 	    LSA_REGISTERS=$(BUILD)/rtl_registers.txt \
 	    gatesyn tools/synth.tcl > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|FLOW-046' $(BUILD)/synth.log
@@ -52,14 +52,14 @@ define run_equivalence
 	python3 scripts/remove_port.py scan_out $(1) $(EQ_DIR)/in/netlist.v
 	$(if $(2),python3 scripts/swap_cell.py $(2) $(EQ_DIR)/in/netlist.v $(EQ_DIR)/in/netlist.v)
 	cp -r $(BUILD)/stages $(EQ_DIR)/in/stages
-	python3 tools/eqcheck_job.py $(EQ_DIR)/job.yaml $(EQ_LIBS)
+	python3 tools/eqcheck_job.py --top $(TOP) $(EQ_DIR)/job.yaml $(EQ_LIBS)
 	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -15 eqcheck.log; test $$status $(or $(3),-eq) 0
 endef
 
 # constraints and taps before routing
 define run_early
-	signoff run signoff/lsa.toml --early $(1)
+	signoff run signoff/$(DESIGN).toml --early $(1)
 endef
 
 # Netlist simulation from an unknown start, in four states, with the kit's cell models: $(1) the run
