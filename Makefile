@@ -1,15 +1,22 @@
 # Build of lsa
 
-TOP := lsa
+# DESIGN=lsa16 builds the 16-lane derivative, which holds the block as its instance u_lsa, with
+# its own settings, constraints and build folder.
+DESIGN ?= lsa
+TOP := $(DESIGN)
 NPROC ?= 8
-BUILD := build/lsa
-MAIN_SDC := constraints/lsa_func.sdc
+BUILD := build/$(DESIGN)
+MAIN_SDC := constraints/$(DESIGN)_func.sdc
+DESIGN_JSON := $(if $(filter lsa,$(DESIGN)),design.json,design_$(DESIGN).json)
+FLOW_CONFIG := $(if $(filter lsa,$(DESIGN)),flow/config.tcl,flow/config_$(DESIGN).tcl)
+FEEDS := signoff/$(DESIGN).feeds.toml
+HIER := $(if $(filter lsa,$(DESIGN)),,u_lsa.)
 
-# RTL files come from design.json, in its order
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# RTL files come from the design's description, in its order
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-LAYOUT_SETUP := flow/config.tcl flow/setup.tcl $(CONSTRAINTS)
+LAYOUT_SETUP := $(FLOW_CONFIG) flow/setup.tcl $(CONSTRAINTS)
 
 include tools/tools.mk
 
@@ -61,7 +68,7 @@ $(BUILD)/synth.stamp: $(BUILD)/synth.sig
 	$(run_synthesis)
 	@if cmp -s $(BUILD)/synth.v.new $(BUILD)/synth.v; then rm $(BUILD)/synth.v.new; \
 	    else mv $(BUILD)/synth.v.new $(BUILD)/synth.v; fi
-	python3 scripts/count_cells.py $(BUILD)/synth.v | tee $(BUILD)/cells_by_unit.rpt
+	python3 scripts/count_cells.py $(BUILD)/synth.v $(if $(HIER),--under $(HIER)) | tee $(BUILD)/cells_by_unit.rpt
 	python3 scripts/check_vt.py $(BUILD)/synth.v
 	@touch $@
 
@@ -81,7 +88,7 @@ $(BUILD)/place_global.def: $(BUILD)/scan.def $(BUILD)/place_global.sig
 	@echo "global placement"
 	$(call run_layout,flow/place.tcl,place_global)
 	@cat $(BUILD)/place_global_wns.rpt
-	python3 scripts/paths_by_unit.py $(BUILD)/place_global_paths.rpt
+	python3 scripts/paths_by_unit.py $(BUILD)/place_global_paths.rpt $(if $(HIER),--under $(HIER))
 
 # Scan chains stitched by location, and their description in the build folder. The committed
 # description comes from the final layout (make scan-chains-doc), and the scan shift runs check
@@ -90,7 +97,7 @@ $(BUILD)/stitch.def: $(BUILD)/place_global.def $(BUILD)/stitch.sig
 	@echo "scan chain stitching"
 	$(call run_layout,flow/scan_stitch.tcl,stitch)
 	@grep -h 'chain .*flops\|stitching wire' $(BUILD)/stitch.log
-	python3 scripts/check_floorplan.py --def $@ --config flow/config.tcl --netlist $(BUILD)/synth.v
+	python3 scripts/check_floorplan.py --def $@ --config $(FLOW_CONFIG) --netlist $(BUILD)/synth.v
 	python3 scripts/scan_chains.py $@ -o $(BUILD)/scan_chains.txt
 
 $(BUILD)/stitch.v: $(BUILD)/stitch.def ;
@@ -101,9 +108,9 @@ $(BUILD)/place_detail.def: $(BUILD)/stitch.def $(BUILD)/place_detail.sig
 	$(call run_layout,flow/place_detail.tcl,place_detail)
 	@cat $(BUILD)/place_detail_wns.rpt
 	$(call check_modes,place_detail)
-	python3 scripts/check_floorplan.py --def $@ --config flow/config.tcl --netlist $(BUILD)/synth.v --legal
+	python3 scripts/check_floorplan.py --def $@ --config $(FLOW_CONFIG) --netlist $(BUILD)/synth.v --legal
 	python3 scripts/check_vt.py $@
-	python3 scripts/paths_by_unit.py $(BUILD)/place_detail_paths.rpt
+	python3 scripts/paths_by_unit.py $(BUILD)/place_detail_paths.rpt $(if $(HIER),--under $(HIER))
 	$(call run_image,$@,$(BUILD)/place_detail.png)
 
 image: $(BUILD)/place_detail.def
@@ -121,7 +128,7 @@ cts: $(BUILD)/cts.def
 route: $(BUILD)/route.def
 eco: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
-final: $(BUILD)/final.gds $(BUILD)/final.png signoff/lsa.feeds.toml
+final: $(BUILD)/final.gds $(BUILD)/final.png $(FEEDS)
 
 $(BUILD)/cts.sig: $(LAYOUT_SETUP) flow/scenes.tcl flow/cts.tcl
 $(BUILD)/route.sig: $(LAYOUT_SETUP) flow/scenes.tcl flow/route.tcl
@@ -161,8 +168,8 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 $(BUILD)/final.png: $(BUILD)/final.gds scripts/layout_image.py
 	python3 scripts/layout_image.py --gds $< --out $@
 
-signoff/lsa.feeds.toml: $(BUILD)/final.def scripts/feed_points.py
-	python3 scripts/feed_points.py --def $< --out $@
+$(FEEDS): $(BUILD)/final.def scripts/feed_points.py
+	python3 scripts/feed_points.py --def $< --design $(DESIGN) --out $@
 
 # The feed points must not be written for a bump that covers no strap of its own rail.
 feed-points-case:
@@ -172,7 +179,7 @@ feed-points-case:
 
 # checks
 check-floorplan: $(BUILD)/place_global.def
-	python3 scripts/check_floorplan.py --def $< --config flow/config.tcl --netlist $(BUILD)/synth.v
+	python3 scripts/check_floorplan.py --def $< --config $(FLOW_CONFIG) --netlist $(BUILD)/synth.v
 
 # Every mode's constraints read cleanly on a placed layout and reach every endpoint.
 # $(1) is the stage.
@@ -275,6 +282,7 @@ bench-wrap-bad:
 # on a copy with one chain cut, which the run must catch. SCAN_NETLIST picks the netlist, such as
 # the routed one.
 SCAN_NETLIST ?= $(BUILD)/stitch.v
+SCAN_CHAINS_DOC := doc/scan_chains$(if $(filter lsa,$(DESIGN)),,_$(DESIGN)).txt
 SCAN_THREADS ?= 4
 
 .PHONY: scan-sim scan-sim-cut scan-wire test-scan-checks
@@ -288,7 +296,7 @@ scan-sim-cut: $(SCAN_NETLIST)
 
 # stitching wire against the routed wire, with the chain checks
 scan-wire: $(BUILD)/final.def
-	python3 scripts/check_floorplan.py --def $< --config flow/config.tcl --legal --routed
+	python3 scripts/check_floorplan.py --def $< --config $(FLOW_CONFIG) --legal --routed
 
 # the chain checks on good and bad layouts
 test-scan-checks:
@@ -354,7 +362,7 @@ $(VIEWS_WORK)/lsa_abstract.lef $(VIEWS)/lsa_pg.v $(VIEW_SPEFS): $(VIEWS_WORK)/la
 $(VIEWS)/lsa.lef: $(VIEWS_WORK)/lsa_abstract.lef $(VIEWS_LAYOUT)/final.def scripts/views_lef.py \
     scripts/feed_points.py flow/config.tcl
 	@echo "abstract with the supply pins under the bumps"
-	python3 scripts/views_lef.py --abstract $< --def $(VIEWS_LAYOUT)/final.def --config flow/config.tcl --out $@
+	python3 scripts/views_lef.py --abstract $< --def $(VIEWS_LAYOUT)/final.def --config $(FLOW_CONFIG) --out $@
 
 # slack of the final layout by mode and corner, and each mode's constraints
 $(VIEWS_WORK)/timing.stamp: $(VIEWS_LAYOUT)/final.def $(VIEW_SPEFS) flow/views_timing.tcl flow/views_setup.tcl \
@@ -501,24 +509,25 @@ clean:
 # layout, then the sign-off command on every check.
 .PHONY: signoff final-checks
 
+# The hand-off views are built for lsa alone so far.
 final-checks: $(BUILD)/final.def
 	$(MAKE) reset-x reset-x-lost-reset bist-sim bist-sim-stuck-bit GATE_NETLIST=$(BUILD)/final.v
 	$(MAKE) scan-sim scan-sim-cut SCAN_NETLIST=$(BUILD)/final.v
 	python3 scripts/check_vt.py $(BUILD)/final.def
 	$(MAKE) scan-wire test-scan-checks feed-points-case
 	$(MAKE) lockup-paths lockup-paths-cut
-	$(MAKE) views
-	$(MAKE) views-check views-check-bad
+	$(if $(filter lsa,$(DESIGN)),$(MAKE) views)
+	$(if $(filter lsa,$(DESIGN)),$(MAKE) views-check views-check-bad)
 
 # SIGNOFF_ARGS passes options to the command, such as -j 6 --record.
 SIGNOFF_ARGS ?=
 
 signoff: final final-checks
-	signoff run signoff/lsa.toml $(SIGNOFF_ARGS)
-	$(MAKE) handoff-check handoff-check-bad
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
+	$(if $(filter lsa,$(DESIGN)),$(MAKE) handoff-check handoff-check-bad)
 
 # The hand-off GDS must be the file whose checksum the sign-off run recorded for its DRC and LVS.
-SIGNOFF_REPORT ?= build/signoff/lsa/report.json
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 .PHONY: handoff-check handoff-check-bad
 
 handoff-check:
@@ -545,7 +554,7 @@ SCAN_LAYOUT ?= $(BUILD)/final.def
 PIN_LAYOUT ?= $(BUILD)/final.def
 
 scan-chains-doc: $(SCAN_LAYOUT)
-	python3 scripts/scan_chains.py $< -o doc/scan_chains.txt
+	python3 scripts/scan_chains.py $< -o $(SCAN_CHAINS_DOC)
 
 pin-table:
 	python3 scripts/pin_table.py $(PIN_LAYOUT) --into doc/integration.rst

@@ -1,5 +1,11 @@
 # Crossings and asynchronous inputs of lsa in functional modes
 
+# Instance path of the block's units: empty in lsa, and u_lsa. in lsa16, which holds the block
+# as its one instance u_lsa.
+if {![info exists lsa_hier]} {
+    set lsa_hier ""
+}
+
 # clk, hclk and tck are asynchronous. Each crossing below lands on the first stage of a
 # two-flop synchronizer or on a register that loads held data once that synchronizer has
 # seen the request. Its delay is bounded to one clk period, the shortest period involved,
@@ -8,33 +14,33 @@
 # rst_n into the clk reset synchronizer
 set_input_delay {*}$at_clk 0 [get_ports rst_n]
 # rst_n is asynchronous and only bounded, so that every flop of the synchronizer sees the same release edge or the next.
-set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n] -to [get_cells u_rst_sync.*]
+set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n] -to [get_cells ${lsa_hier}u_rst_sync.*]
 # rst_n release has no hold relation to clk.
-set_false_path -hold -from [get_ports rst_n] -to [get_cells u_rst_sync.*]
+set_false_path -hold -from [get_ports rst_n] -to [get_cells ${lsa_hier}u_rst_sync.*]
 
 # AHB request into clk, with the held address, data and direction
-set ahb_to_clk [get_cells {u_regs.u_req_sync.* u_regs.addr_q* u_regs.wdata_q* u_regs.write_q*}]
+set ahb_to_clk [get_cells "${lsa_hier}u_regs.u_req_sync.* ${lsa_hier}u_regs.addr_q* ${lsa_hier}u_regs.wdata_q* ${lsa_hier}u_regs.write_q*"]
 # The request crosses from hclk through a synchronizer, and the held fields are stable while it is high.
 set_max_delay -ignore_clock_latency 941 -from [get_clocks hclk] -to $ahb_to_clk
 # hclk and clk edges are unrelated, so the request and held fields have no hold check.
 set_false_path -hold -from [get_clocks hclk] -to $ahb_to_clk
 
 # handshake state and read data back into hclk
-set clk_to_ahb [get_cells {u_ahb.u_state_sync.* u_ahb.hrdata* u_ahb.hresp*}]
+set clk_to_ahb [get_cells "${lsa_hier}u_ahb.u_state_sync.* ${lsa_hier}u_ahb.hrdata* ${lsa_hier}u_ahb.hresp*"]
 # The Gray-coded state crosses through a synchronizer, and read data and error are stable once it shows ACK.
 set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to $clk_to_ahb
 # clk and hclk edges are unrelated, so the state and read data have no hold check.
 set_false_path -hold -from [get_clocks clk] -to $clk_to_ahb
 
 # BIST start and stop toggles from the TAP into clk
-set tap_to_clk [get_cells u_mbist.u_toggle_sync.*]
+set tap_to_clk [get_cells ${lsa_hier}u_mbist.u_toggle_sync.*]
 # The toggles cross from tck through a synchronizer.
 set_max_delay -ignore_clock_latency 941 -from [get_clocks tck] -to $tap_to_clk
 # tck and clk edges are unrelated, so the toggles have no hold check.
 set_false_path -hold -from [get_clocks tck] -to $tap_to_clk
 
 # trst_n into clk, where it stops a running BIST
-set trst_to_clk [get_cells u_mbist.u_trst_sync.*]
+set trst_to_clk [get_cells ${lsa_hier}u_mbist.u_trst_sync.*]
 # trst_n enters the clk domain through a synchronizer, so only its delay is bounded. The bound
 # adds one clk period to the 9 ns by which trst_n may follow tck outside the block.
 set_max_delay -ignore_clock_latency [expr {9000 + 941}] -from [get_ports trst_n] -to $trst_to_clk
@@ -42,7 +48,7 @@ set_max_delay -ignore_clock_latency [expr {9000 + 941}] -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n] -to $trst_to_clk
 
 # BIST status and fail bits into tck
-set clk_to_tap [get_cells {u_tap.u_status_sync.* u_tap.dr_shift_q*}]
+set clk_to_tap [get_cells "${lsa_hier}u_tap.u_status_sync.* ${lsa_hier}u_tap.dr_shift_q*"]
 # Busy, done and aborted cross through a synchronizer, and the fail bits are held stable once done is seen.
 set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to $clk_to_tap
 # clk and tck edges are unrelated, so the status and fail bits have no hold check.

@@ -13,7 +13,7 @@ if {[info exists ::env(LSA_CUT_LOCKUPS)]} {
     }
 }
 
-read_constraints constraints/lsa_$mode.sdc
+read_constraints constraints/${design_top}_$mode.sdc
 
 # The crossing constraints except each chain step that leaves a lockup latch for a flop of another
 # clock. Each direction must hold such a step, and every excepted path must start at a lockup latch

@@ -4,7 +4,7 @@ source flow/setup.tcl
 set stage [expr {[info exists ::env(LSA_STAGE)] ? $::env(LSA_STAGE) : "place_global"}]
 read_db $build/$stage.odb
 set mode $::env(LSA_MODE)
-read_constraints constraints/lsa_$mode.sdc
+read_constraints constraints/${design_top}_$mode.sdc
 check_constraints
 
 estimate_parasitics -placement

@@ -3,8 +3,8 @@
 source flow/setup.tcl
 
 read_verilog $build/synth.v
-link_design lsa
-read_constraints constraints/lsa_func.sdc
+link_design $design_top
+read_constraints constraints/${design_top}_func.sdc
 check_constraints
 
 # measure cell and macro area

@@ -36,8 +36,8 @@ foreach library [get_libs *] {
 
 # The layout mode times every functional path. Scan capture times clk, hclk and tck together,
 # as the tester clocks them, so the paths between them need hold repair there too.
-set layout_mode [string map {lsa_ {}} [file rootname [file tail $layout_sdc]]]
-set scan_sdc constraints/lsa_scan_capture.sdc
+set layout_mode [string map [list ${design_top}_ {}] [file rootname [file tail $layout_sdc]]]
+set scan_sdc constraints/${design_top}_scan_capture.sdc
 
 # Read the constraints of both modes, again once the tree exists.
 proc read_modes {} {

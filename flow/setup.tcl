@@ -1,6 +1,11 @@
 # Libraries and constraints for every layout stage
 
-source flow/config.tcl
+# The design is lsa, or the derivative that LSA_DESIGN names, with its own settings.
+set design_top lsa
+if {[info exists ::env(LSA_DESIGN)]} {
+    set design_top $::env(LSA_DESIGN)
+}
+source [expr {$design_top eq "lsa" ? "flow/config.tcl" : "flow/config_$design_top.tcl"}]
 if {[info exists ::env(LSA_HOOKS)]} {
     source $::env(LSA_HOOKS)
 }

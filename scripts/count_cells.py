@@ -18,14 +18,20 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 FLOP = re.compile(r"^(DFF|SDF)")
 KEYWORDS = {"module", "input", "output", "wire", "assign", "endmodule", "inout"}
 
+# instance path of the block inside a wrapper top, left out of unit names
+UNDER = ""
+
 
 def unit_of(name):
     """The path down to the first u_ level, with loop indices folded."""
     path = []
-    for part in name.lstrip("\\").split(".")[:-1]:
+    name = name.lstrip("\\")
+    if UNDER and name.startswith(UNDER):
+        name = name[len(UNDER):]
+    for part in name.split(".")[:-1]:
         path.append(re.sub(r"\[\d+\]", "[*]", part))
         if part.startswith("u_"):
-            return ".".join(path), ".".join(name.lstrip("\\").split(".")[:len(path)])
+            return ".".join(path), ".".join(name.split(".")[:len(path)])
     return None, None
 
 
@@ -57,7 +63,10 @@ def read_netlist(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
+    parser.add_argument("--under", default="", help="instance path of the block in a wrapper top, such as u_lsa.")
     args = parser.parse_args()
+    global UNDER
+    UNDER = args.under
 
     cells = read_netlist(args.netlist)
     driver = {}

@@ -7,8 +7,14 @@ import sys
 from collections import defaultdict
 
 
+# instance path of the block inside a wrapper top, left out of unit names
+UNDER = ""
+
+
 def unit_of(name):
     """The path down to the first u_ level, with loop indices folded; ports stand alone."""
+    if UNDER and name.startswith(UNDER):
+        name = name[len(UNDER):]
     path = []
     for part in name.split(".")[:-1]:
         path.append(re.sub(r"\[\d+\]", "[*]", part))
@@ -38,8 +44,11 @@ def read_paths(report):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="report_checks output in full format")
+    parser.add_argument("--under", default="", help="instance path of the block in a wrapper top, such as u_lsa.")
     parser.add_argument("--count", type=int, default=20, help="unit pairs to list")
     args = parser.parse_args()
+    global UNDER
+    UNDER = args.under
 
     paths = read_paths(args.report)
     if not paths:
