@@ -5,10 +5,10 @@ set core_utilization 0.53
 set core_aspect 1.5
 set core_margin 1.08
 
-# The core was sized at the first synthesis at 16 lanes from 11,932 um2 of cells and 19,966 um2
+# The core was sized at the first synthesis at 16 lanes from 12,185 um2 of cells and 19,966 um2
 # of macros at the starting utilization and aspect above, on the site and row grids.
-set core_sites 5564
-set core_rows 742
+set core_sites 5586
+set core_rows 745
 
 # macro columns
 set west_strip 60.0

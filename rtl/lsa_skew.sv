@@ -29,16 +29,23 @@ module lsa_skew #(
 );
 
     localparam int SLOTS = 8;
-    localparam int DEPTH = 4;
+
+    // Above 12 lanes the queue must hold every latency that arrives while a reference is held, so that no hold
+    // is ended by a full queue: the drain needs at most NUM_LANES + 1 cycles to free a register, and one latency
+    // can arrive in each. At 12 lanes no reference is held at the lanes' marker rate.
+    localparam int DEPTH = NUM_LANES > 12 ? NUM_LANES + 2 : 4;
+    localparam int POINTER = $clog2(DEPTH);
+    localparam int COUNT = $clog2(DEPTH + 1);
+    localparam bit WRAPS = DEPTH == 2 ** POINTER;
 
     // input queue
     logic [3:0]           queue_lane [DEPTH];
     logic [15:0]          queue_seq [DEPTH];
     logic [31:0]          queue_latency [DEPTH];
     logic [1:0]           queue_epoch [DEPTH];
-    logic [1:0]           queue_head;
-    logic [1:0]           queue_tail;
-    logic [2:0]           queue_count;
+    logic [POINTER-1:0]   queue_head;
+    logic [POINTER-1:0]   queue_tail;
+    logic [COUNT-1:0]     queue_count;
     logic                 queue_full;
 
     // queue head
@@ -129,7 +136,7 @@ module lsa_skew #(
 
             lsa_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (in_valid & (queue_tail == 2'(e))),
+                .enable    (in_valid & (queue_tail == POINTER'(e))),
                 .scan_en   (scan_en),
                 .gated_clk (entry_clock)
             );
@@ -154,15 +161,15 @@ module lsa_skew #(
             queue_tail <= '0;
             queue_count <= '0;
         end else begin
-            queue_count <= queue_count + {2'b00, in_valid} - {2'b00, take};
+            queue_count <= queue_count + COUNT'(in_valid) - COUNT'(take);
             if (in_valid)
-                queue_tail <= queue_tail + 1'b1;
+                queue_tail <= (WRAPS || queue_tail != POINTER'(DEPTH - 1)) ? queue_tail + 1'b1 : '0;
             if (take)
-                queue_head <= queue_head + 1'b1;
+                queue_head <= (WRAPS || queue_head != POINTER'(DEPTH - 1)) ? queue_head + 1'b1 : '0;
         end
     end
 
-    assign queue_full = queue_count == 3'(DEPTH);
+    assign queue_full = queue_count == COUNT'(DEPTH);
     assign head_valid = queue_count != '0;
     assign head_lane = queue_lane[queue_head];
     assign head_seq = queue_seq[queue_head];
@@ -188,8 +195,9 @@ module lsa_skew #(
 
     // A new reference goes to the register that no pending lane owes against. Only when pending lanes owe against
     // both registers is it held, while the drain empties one; a latency that would find the queue full ends the
-    // hold, and the lanes left of the register then written use the new reference. At the lanes' marker rate, three
-    // reference latencies of one slot come far enough apart for the drain to finish first.
+    // hold, and the lanes left of the register then written use the new reference. At 12 lanes and the lanes' marker
+    // rate, three reference latencies of one slot come far enough apart for the drain to finish first; above 12 lanes
+    // the queue is deep enough to wait for it.
     assign slot_current = ref_current[head_seq[2:0]];
     assign slot_owed_ref = owed_ref[head_seq[2:0]];
     assign slot_ref_busy[0] = (slot_pending & ~slot_owed_ref) != '0;
