@@ -174,3 +174,49 @@ and the lockup latch exceptions are written from the latch cells. So does the la
 in which the scan modes time the change of ``scan_en`` (its tree gained hold buffers) and every
 signal pin is two tracks wider, so that the copies of the chip can be placed in every orientation
 by the placement rule of the Integration notes, section Supply.
+
+Derivative lsa16
+----------------
+
+The plan for ``lsa16``, the frozen RTL at 16 lanes (Specification, section Sizing), was reviewed in the same way by one reader
+who had only the requirements and the plan, and who worked the 16-lane cases against the figures of the released block. The
+reading gave rows D1 and D2. Their covers have not run yet, so both rows are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 33 30 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - major
+     - The argument that no skew reference is held at the specified rate fails at 16 lanes. The receive merge can delay a
+       reference by 15 cycles, so three references of one slot can reach the skew unit 49 cycles apart, while the 8 lanes of
+       one skew histogram bring up to 24 updates (48 port cycles) into that window. That leaves one cycle and the input queue.
+       A held reference that a fourth latency forces in bins the lanes still owing against the oldest reference against the
+       newest. At 12 lanes the margin is 17 cycles.
+     - The specification states the argument for both lane counts (section Skew table). A testbench run at 16 lanes decides
+       whether the hold is reached at the specified rate. If it is, the skew unit's reference registers of each slot, or its
+       queue, grow with the lane count, as an RTL change with this case as its reason, so that ``lsa`` at 12 lanes synthesizes
+       as released. The marker rate is not limited.
+     - ``skew_hold`` at 16 lanes, in the bench of ``signoff run signoff/lsa16.toml --only bench``: every lane at exactly 32
+       cycles, the receive merge's pointer at its worst (the reference lane picked last for the first reference of a slot and
+       first for the third), every skew checked against the model. Open, not run yet.
+   * - D2
+     - minor
+     - The plan's size, chain and power figures mixed 16-lane counts of the RTL before its freeze with 12-lane counts of the
+       frozen RTL, and scaled logic power by flops rather than by marker events. A chain holds about 876 flops, not 855. Logic
+       power can reach 40 mW and the block about 140 mW, so the static drop is about 2.3%, not 2.2%, against the 2.4% limit.
+     - Figures of record come from the 16-lane synthesis of the frozen RTL. The drop margin is treated as thin and is decided
+       at the first routed drop, which shows whether the grid needs more straps or feed points.
+     - The first synthesis of ``lsa16`` (runs/lsa16_first_placement.rst) and its first full pass (runs/lsa16_first_pass.rst):
+       cell count, chain lengths, power and static drop of each rail. Open, not run yet.
+
+The reader also worked these cases through and found that they hold: two lanes a bank with merge jitter (up to 8 events in 32
+cycles) within the port and the four-deep queues, the 32-cycle minimum loopback (write-back by edge 29, receive read no earlier
+than edge 37), the lane fields of entries, results and buckets and the histogram field mapping at 16 lanes, the outline
+arithmetic, the west pin pitch and widths on M4 and M6, the bumps with every pad over straps of its own rail, the receive to
+result bound, and the port budgets.

@@ -1,9 +1,11 @@
 Interface
 =========
 
-This page gives what you see at the ports and registers of ``lsa``, one lane group's loopback latency and skew analyzer. It is
-written so that the block can be verified from it alone. Widths are for ``NUM_LANES`` = 12, the lane count of this block. Lane buses are packed
-with lane 0 in the low bits, so lane ``l`` of ``rx_seq`` is ``rx_seq[16*l +: 16]``.
+This page gives what you see at the ports and registers of ``lsa``, one lane group's loopback latency and skew analyzer, and of
+``lsa16``, the same analyzer at 16 lanes. It is written so that either block can be verified from it alone. The two differ only
+in the lane count ``NUM_LANES``, which is 12 in ``lsa`` and 16 in ``lsa16``. It sets the width of the lane buses, the lanes that
+have registers and histograms, and the value of the ID register. Lane buses are packed with lane 0 in the low bits, so lane ``l``
+of ``rx_seq`` is ``rx_seq[16*l +: 16]``.
 
 Clocks and cycles
 -----------------
@@ -34,31 +36,31 @@ Ports
      - in
      - async
      - Reset of the ``clk`` domain, active low. Hold it low for at least 4 ``clk`` cycles.
-   * - ``rx_valid[11:0]``
+   * - ``rx_valid[NUM_LANES-1:0]``
      - in
      - clk
      - One cycle per receive marker event of the lane.
-   * - ``rx_seq[191:0]``
+   * - ``rx_seq[16*NUM_LANES-1:0]``
      - in
      - clk
      - 16-bit sequence number of the marker, per lane.
-   * - ``rx_offset[59:0]``
+   * - ``rx_offset[5*NUM_LANES-1:0]``
      - in
      - clk
      - 5-bit word offset of the marker in UI, per lane.
-   * - ``rx_phase[83:0]``
+   * - ``rx_phase[7*NUM_LANES-1:0]``
      - in
      - clk
      - 7-bit CDR phase code in 1/128 UI, per lane.
-   * - ``tx_valid[11:0]``
+   * - ``tx_valid[NUM_LANES-1:0]``
      - in
      - clk
      - One cycle per transmit marker event of the lane.
-   * - ``tx_seq[191:0]``
+   * - ``tx_seq[16*NUM_LANES-1:0]``
      - in
      - clk
      - 16-bit sequence number, per lane.
-   * - ``tx_offset[59:0]``
+   * - ``tx_offset[5*NUM_LANES-1:0]``
      - in
      - clk
      - 5-bit word offset in UI, per lane.
@@ -86,7 +88,7 @@ Ports
      - out
      - clk
      - Latency in 1/128 UI. Zero for a drop.
-   * - ``fail_flag[11:0]``
+   * - ``fail_flag[NUM_LANES-1:0]``
      - out
      - clk
      - Sticky per-lane fail flags (see `Fail flags`_).
@@ -118,6 +120,33 @@ Ports
      - in, out
      -
      - Scan chain inputs and outputs, one per chain.
+
+The lane buses have these widths in the two blocks. Every other port is the same in both, ``res_lane[3:0]`` included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - Ports
+     - Bits a lane
+     - ``lsa``, 12 lanes
+     - ``lsa16``, 16 lanes
+   * - ``rx_valid``, ``tx_valid``, ``fail_flag``
+     - 1
+     - [11:0]
+     - [15:0]
+   * - ``rx_seq``, ``tx_seq``
+     - 16
+     - [191:0]
+     - [255:0]
+   * - ``rx_offset``, ``tx_offset``
+     - 5
+     - [59:0]
+     - [79:0]
+   * - ``rx_phase``
+     - 7
+     - [83:0]
+     - [111:0]
 
 Marker events
 -------------
@@ -199,9 +228,9 @@ sequence numbers ``s`` and ``s + 128`` (mod 256) of one lane share a bucket of t
 
 Operations reach a bank in this order: receive events before transmit events before the sweeper. A receive that reaches its bank
 before its own transmit becomes an orphan, and the transmit's entry later becomes a drop. The merge can hold a marker for up to 15
-cycles, so the loopback latency from transmit capture to receive capture must be at least 32 cycles. A lane may have at most 255
-markers in flight (transmitted and not yet received). A burst of up to 256 transmits on one lane before any receive still fits. The
-257th retires the oldest entry of its bucket as a drop.
+cycles in ``lsa16`` (11 in ``lsa``), so the loopback latency from transmit capture to receive capture must be at least 32 cycles
+in both. A lane may have at most 255 markers in flight (transmitted and not yet received). A burst of up to 256 transmits on one
+lane before any receive still fits. The 257th retires the oldest entry of its bucket as a drop.
 
 The sweeper visits every bucket in turn in idle port cycles, so it visits each bucket at least once every 1,024 cycles. An entry
 whose age (cycles since its transmit marker, mod ``2**27``) is above TIMEOUT is retired as a drop at the sweeper's next visit.
@@ -285,7 +314,7 @@ histogram ends with an ERROR response and changes nothing. Writes to read-only r
    * - 0x0000
      - ID
      - RO
-     - 0x4C53010C
+     - 0x4C53010C in ``lsa``, 0x4C530110 in ``lsa16``
      - [31:16] 0x4C53, [15:8] version 1, [7:0] NUM_LANES
    * - 0x0004
      - STATUS
@@ -325,7 +354,7 @@ histogram ends with an ERROR response and changes nothing. Writes to read-only r
    * - 0x0020
      - LANE_ENABLE
      - RW
-     - 0x00000FFF
+     - 0x00000FFF in ``lsa``, 0x0000FFFF in ``lsa16``
      - [NUM_LANES-1:0] lanes that take markers, both directions
    * - 0x0024
      - FAIL
@@ -367,6 +396,38 @@ histogram ends with an ERROR response and changes nothing. Writes to read-only r
      - RO
      - 0
      - [31:0] skew count of lane ``l``, bin ``b`` (0 to 63)
+
+The lane registers and histogram words exist for lanes 0 to ``NUM_LANES - 1`` and span these addresses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Registers
+     - ``lsa``, lanes 0 to 11
+     - ``lsa16``, lanes 0 to 15
+   * - DROP
+     - 0x0100 to 0x012C
+     - 0x0100 to 0x013C
+   * - ORPHAN
+     - 0x0140 to 0x016C
+     - 0x0140 to 0x017C
+   * - REORDER
+     - 0x0180 to 0x01AC
+     - 0x0180 to 0x01BC
+   * - OVERRUN
+     - 0x01C0 to 0x01EC
+     - 0x01C0 to 0x01FC
+   * - LAT_HIST
+     - 0x4000 to 0x6FFC
+     - 0x4000 to 0x7FFC
+   * - SKEW_HIST
+     - 0x8000 to 0x8BFC
+     - 0x8000 to 0x8FFC
+
+In ``lsa`` an access to the words of lanes 12 to 15 (0x0130, 0x7000 or 0x8C00, for example) is an access to a lane at or above
+``NUM_LANES`` and ends with ERROR. In ``lsa16`` the 4-bit lane number of every such address names a lane, so the lane rule never
+gives ERROR there.
 
 A receive marker is a reorder when ``(s - s_last) mod 2**16`` is 0 or at least ``2**15``, where ``s_last`` is the lane's last
 receive sequence number. The first receive marker after ``rst_n`` is never a reorder.
@@ -439,7 +500,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
    * - IDCODE
      - 0010
      - 32
-     - 0x14C53001 (version 1, part 0x4C53, manufacturer field 0 until chip integration sets it, bit 0 is 1)
+     - 0x14C53001 (version 1, part 0x4C53, manufacturer field 0 until chip integration sets it, bit 0 is 1), in both
+       blocks. The ID register tells them apart.
    * - MBIST_CTRL
      - 1000
      - 2

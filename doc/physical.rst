@@ -422,3 +422,60 @@ which cells hold the inverse of the bit shifted in. ``make scan-sim`` shifts ran
 all 24 chains of a netlist with Verilator and compares the outputs, and the state of every flop
 after the load, with that description. ``make scan-wire`` holds the stitching wire of the routed
 layout under 5% of its routed wire.
+
+The 16-lane derivative
+----------------------
+
+``lsa16`` holds the block at 16 lanes and is laid out with the same scripts, by ``make
+DESIGN=lsa16``, into ``build/lsa16``. Its settings are in ``flow/config_lsa16.tcl``, which differs
+from ``flow/config.tcl`` only in the outline, the exempt TAP flops (now under ``u_lsa``) and the
+layout constraints. The floorplan finds every macro by its master and its unit, so the columns,
+orientations, halos, pin sides and grid are those of ``lsa``, placed by query at the new outline.
+
+Outline
+~~~~~~~
+
+The outline is derived from the first synthesis at 16 lanes of the frozen RTL with the deeper
+skew queue (see the design review, case D1), in the same way as the block's, and is fixed from
+here on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cells after synthesis
+     - 79,387 cells and 14 macros, 21,802 registers
+   * - Standard cells, as synthesized
+     - 12,185 um2
+   * - Macros (12 x 16.72 x 84 um, 2 x 33.25 x 46.8 um)
+     - 19,966 um2
+   * - Core area, (12,185 + 19,966) / 0.53
+     - 60,663 um2
+   * - Core width, sqrt(1.5 x 60,663), on the 0.054 um site grid
+     - 5586 sites, 301.64 um
+   * - Core height, 301.64 / 1.5, on the 0.27 um row grid
+     - 745 rows, 201.15 um
+   * - Core margin to the die edge, 4 rows
+     - 1.08 um
+   * - Die
+     - 303.80 x 203.31 um, 61,766 um2
+
+The cells by unit, against the block at 12 lanes, are in the run record of the first synthesis
+and placement of ``lsa16``. The plan's figure, a die of about 60,660 um2, came from a count taken
+before the RTL freeze. Without the deeper skew queue the frozen RTL gave 78,491 cells and
+11,932 um2, a die of 302.62 x 202.50 um.
+
+Floorplan
+~~~~~~~~~
+
+* macro columns: as in the block, from 61.08 to 230.90 um, so the east strip grows to
+  302.72 - 230.90 = 71.82 um
+* middle channel: 201.15 - 2 x 84 = 33.15 um between the rows
+* west pins: 16 lane slots of (201.15 - 3) / 16 = 12.38 um, 51 pins each, a pin every 0.24 um
+  and every 0.49 um on each of M4 and M6, pins a wire and two pitches wide as in the block
+* scan: 21,792 scan flops in 24 chains of 908 flops, five lockup latches
+
+``make DESIGN=lsa16 check-floorplan`` holds the placed layout to these figures, the 53% starting
+utilization, the 1.5:1 aspect, the pin sides, keep-outs, macro orientations, routing layers and
+scan targets, as ``make check-floorplan`` does for the block.

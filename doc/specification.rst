@@ -1,11 +1,15 @@
 paduasoy-LSA specification
 ==========================
 
-paduasoy-LSA measures loopback latency and lane-to-lane skew for one pin-electronics group of a SerDes production-test chip, with
-12 lanes. Each lane's PCS reports a marker event when it transmits a marker and again when it receives it. The block timestamps both,
+paduasoy-LSA measures loopback latency and lane-to-lane skew for one 16-lane pin-electronics group of a SerDes production-test
+chip. Each lane's PCS reports a marker event when it transmits a marker and again when it receives it. The block timestamps both,
 pairs them in hashed match tables, gives the latency of every pair on a result stream, and bins latency and skew into histograms
 that you read over AHB-Lite. A TAP starts the memory BIST, and every functional flop is on one of 24 scan chains. The chip holds
 four copies, so nothing in the block depends on its copy number.
+
+One RTL is built at two lane counts (``NUM_LANES``). The released block ``lsa`` has 12 lanes and serves 12 of its group's 16.
+The derivative ``lsa16`` serves the whole group at 16 lanes (see `Sizing`_). Where a figure on this page depends on the lane
+count, it is given for both.
 
 What is seen at the ports and registers, with every rule that verification needs, is in the Interface page. This page gives the
 structure behind it. The floorplan, power grid and clock trees are derived in the Physical design page.
@@ -22,12 +26,12 @@ Units
      - Job
    * - ``lsa_time_base``
      - 1
-     - 27-bit time base, epoch counter, copies for the lane strip
+     - 27-bit time base, epoch counter, one copy for every four lanes
    * - ``lsa_rx_stamp``
-     - 12
+     - one a lane
      - receive capture at the pins, phase unwrap, timestamp, reorder test, holding register
    * - ``lsa_tx_stamp``
-     - 12
+     - one a lane
      - transmit capture at the pins, timestamp, holding register
    * - ``lsa_merge``
      - 2
@@ -65,8 +69,25 @@ Units
 
 Lane ``l`` is served by match bank ``l mod 8``, by latency histogram ``l mod 4`` in field ``l / 4``, and by skew histogram
 ``l mod 2`` in field ``l / 2``. This spreads 12 to 16 lanes evenly over the macros. A bank then carries two lanes' markers at
-most, whatever their sequence numbers are, so no pattern of sequence numbers can overload one bank. At 12 lanes, banks 0 to 3
-carry two lanes and banks 4 to 7 one.
+most, whatever their sequence numbers are, so no pattern of sequence numbers can overload one bank. Lane bit 3 selects the
+half of a bank's buckets that the lane uses (see `Memories and word layouts`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Unit
+     - ``lsa``, 12 lanes
+     - ``lsa16``, 16 lanes
+   * - match bank ``b``
+     - lanes ``b`` and ``b + 8`` for ``b`` = 0 to 3, lane ``b`` alone for ``b`` = 4 to 7, which then use only buckets 0 to 127
+     - lanes ``b`` and ``b + 8``, all 256 buckets
+   * - latency histogram ``h``
+     - lanes ``h``, ``h + 4``, ``h + 8`` in fields 0 to 2. Field 3 stays zero.
+     - lanes ``h``, ``h + 4``, ``h + 8``, ``h + 12`` in fields 0 to 3
+   * - skew histogram ``h``
+     - the six lanes with ``l mod 2 = h``, in fields 0 to 5. Fields 6 and 7 stay zero.
+     - the eight lanes with ``l mod 2 = h``, in fields 0 to 7
 
 Receive path
 ------------
@@ -88,7 +109,7 @@ A receive marker sampled at the west pins on edge 1 drives the east result port 
      - phase unwrap, 32-bit timestamp
    * - 3
      - merged receive event
-     - round-robin pick over the 12 holding registers
+     - round-robin pick over the ``NUM_LANES`` holding registers
    * - 4
      - macro input register in the wrapper
      - bucket address, with the bank's queue bypassed when empty
@@ -109,6 +130,17 @@ A receive marker sampled at the west pins on edge 1 drives the east result port 
      - beside the east pins
 
 The transmit path is the same up to the bank, where the entry is written back instead of compared.
+
+The table assumes that the marker meets no other lane in its merge. Each merge grants one holding register a cycle in
+round-robin order, so a marker can wait there for up to ``NUM_LANES - 1`` cycles, which is 11 cycles in ``lsa`` and 15 in
+``lsa16``. The receive-path bounds that rest on this wait were drawn for 15 cycles, so they hold in both builds:
+
+* The overrun bound of 16 cycles (see `Limits of this specification`_) is exact in ``lsa16``. A marker 16 cycles after the
+  lane's previous one loads the holding register in the cycle in which the merge grants the old one, and a marker 15 cycles
+  after it can be lost. In ``lsa`` the bound has 4 cycles to spare.
+* The minimum loopback of 32 cycles covers a transmit that waits 15 cycles in its merge (Interface, section Matching).
+* A bank carries two lanes at most in both builds, so its load is that of banks 0 to 3 of ``lsa`` (see `Match bank`_).
+* The result merge still serves 8 banks, so a receive marker that meets no contention drives the result port from edge 9 in both.
 
 Memories and word layouts
 -------------------------
@@ -134,7 +166,8 @@ Memories and word layouts
      - 2
      - eight 32-bit counts, field ``f`` in bits [32f+31:32f], address = bin
 
-A match bank's address is the bucket index, lane bit 3 over sequence number bits [6:0]. An entry holds:
+A match bank's address is the bucket index, lane bit 3 over sequence number bits [6:0]. The entry's lane field is that bit over
+the bank number. An entry holds:
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +201,8 @@ Match bank
 A bank takes receive events before transmit events before the sweeper, each into a four-deep queue. Each operation reads its
 bucket and writes it back. The port is shared, so an operation takes two port cycles. An operation on a bucket whose write-back is
 still in flight takes the bucket from the pipeline, not from the macro. A drop or a latency goes to a small result queue, and the
-sweeper runs only while that queue has room, so a burst of drops never blocks an event. A bank carries at most two lanes, so it sees at most 4 events in
-32 cycles, which take 8 of its 32 port cycles.
+sweeper runs only while that queue has room, so a burst of drops never blocks an event. A bank carries at most two lanes, so it
+sees at most 4 events in 32 cycles, which take 8 of its 32 port cycles. In ``lsa16`` every bank carries two lanes.
 
 Histogram
 ~~~~~~~~~
@@ -192,11 +225,51 @@ skew of a lane that saw an earlier one. Only when pending lanes owe against both
 head of the queue while the drain goes on. If a latency would then find the queue full, the reference is taken, and the lanes
 still owing against the older register are binned against the new one.
 
-That case needs three reference latencies of one slot within one drain. At one marker every 32 cycles, reference latencies
-reach the unit at least 21 cycles apart (32 cycles less the receive merge's longest wait of 11), so three span at least 42
-cycles. The drain of at most 11 pending lanes takes about 12 cycles, and the latencies of all lanes in those 42 cycles take at
-most 24 more, so the drain ends first. This is an estimate from the rates, not a proof, and the testbench runs the held case
-only above the rate limits.
+That case needs three reference latencies of one slot within one drain. The reference lane sends at most one marker every 32
+cycles, so the first and third references of a slot leave the pins at least 64 cycles apart. The receive merge can hold the first
+for ``NUM_LANES - 1`` cycles (the reference lane picked last) and pass the third at once (picked first), which brings them
+``65 - NUM_LANES`` cycles apart at the skew unit. In that window each lane can bring up to three latencies, and each latency
+gives one update of its lane's skew histogram. An update takes two cycles of the histogram's single port, a read and a write,
+and the drain keeps to that rate. Counted in port cycles, the lanes of one skew histogram load that window as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - ``lsa``, 12 lanes
+     - ``lsa16``, 16 lanes
+   * - longest wait in the receive merge
+     - 11 cycles
+     - 15 cycles
+   * - first to third reference at the skew unit, at least
+     - 53 cycles
+     - 49 cycles
+   * - lanes of one skew histogram
+     - 6
+     - 8
+   * - their updates in that window, at most
+     - 18
+     - 24
+   * - port cycles of those updates
+     - 36
+     - 48
+   * - cycles left
+     - 17
+     - 1
+
+The estimate leaves out waits in the banks and in the result merge, which can bring the first and third references closer
+still. In ``lsa`` the drain ends first with 17 cycles to spare. This is an estimate from the rates, not a proof, and the
+testbench runs the held case in ``lsa`` only above the rate limits.
+
+In ``lsa16`` the estimate leaves one cycle, and after it only the time for which the input queue can hold the reference. Three
+latencies can queue behind a held reference, and the fourth forces it in. So at 16 lanes the estimate does not exclude
+the hold, nor a hold that the fourth latency ends, in which lanes of ``lsa16`` are binned against the wrong reference at the
+specified rate. The testbench run ``skew_hold`` at 16 lanes decides it. It drives every lane at exactly 32 cycles, with the
+receive merge's pointer at its worst (the reference lane picked last for the first reference of a slot and first for the
+third), and checks every skew against the model. That run has not been made yet. If it reaches the hold, the skew unit's
+reference registers of each slot, or its queue, must grow with the lane count, and ``lsa`` at 12 lanes must synthesize as
+released.
 
 Clocks, resets and modes
 ------------------------
@@ -345,10 +418,53 @@ own read data with the expected word and keeps a sticky fail bit.
 Sizing
 ------
 
-``NUM_LANES`` may be set from 12 to 16. The 14 macros stay in every case. The lane count was chosen at the first synthesis to
-come nearest to the planned 50,000 instances. That synthesis gave 77,400 cells at 16 lanes and 71,100 at 12, so the block has
-12 lanes, and the planned size is corrected to about 71,000 cells before scan and clock tree. The runs record gives the count by
-unit.
+``NUM_LANES`` may be set from 12 to 16. The 14 macros stay in every case. The lane count of ``lsa`` was chosen at the first
+synthesis to come nearest to the planned 50,000 instances. That synthesis, of the RTL before its freeze, gave 77,400 cells at 16
+lanes and 71,100 at 12, so ``lsa`` has 12 lanes, and the planned size is corrected to about 71,000 cells before scan and clock
+tree. The runs record gives the count by unit.
+
+``lsa16`` is the frozen RTL at 16 lanes, so that one copy serves every lane of its group. Its top module ``lsa16``
+(rtl/lsa16.sv) holds one ``lsa`` with ``NUM_LANES`` at 16 (instance ``u_lsa``) and nothing else, so that the testbench never has
+to override a parameter. It has the clocks, resets, modes, port names, pin sides and port budgets of ``lsa``. ``res_lane`` is 4
+bits in both. What changes with the lane count is listed below, and every other rule on this page holds for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``lsa``
+     - ``lsa16``
+   * - lane buses (Interface, section Ports)
+     - 12 lanes wide, ``fail_flag[11:0]``
+     - 16 lanes wide, ``fail_flag[15:0]``
+   * - timestampers, holding registers
+     - 12 of each direction
+     - 16 of each direction
+   * - time base copies
+     - 3
+     - 4
+   * - merges (see `Receive path`_)
+     - round robin over 12 holding registers
+     - round robin over 16 holding registers
+   * - match banks and histogram words (see `Units`_)
+     - banks 4 to 7 carry one lane in half their buckets, and a quarter of every histogram word stays zero
+     - every bank carries two lanes, and every histogram field is in use
+   * - skew table
+     - a waiting latency for each of 12 lanes in every slot, up to 11 lanes waiting or pending
+     - a waiting latency for each of 16 lanes in every slot, up to 15 lanes waiting or pending
+   * - lane counters
+     - DROP, ORPHAN, REORDER and OVERRUN of lanes 0 to 11
+     - the same of lanes 0 to 15
+   * - ID register (Interface, section Registers)
+     - lane field reads 12
+     - lane field reads 16
+   * - held skew reference (see `Skew table`_)
+     - excluded at the specified rate by the estimate
+     - not excluded by the estimate, decided by the testbench run ``skew_hold`` at 16 lanes
+
+The cell count and the outline of ``lsa16`` come from its own synthesis of the frozen RTL, and are given in the Physical design
+page.
 
 Limits of this specification
 ----------------------------
@@ -363,4 +479,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit b43248e, with 71,538 cells after synthesis. From then on an RTL change needs a reason from a
-sign-off report, a review finding or a failing test, and the runs record names it.
+sign-off report, a review finding or a failing test, and the runs record names it. ``lsa16`` adds only its top module and changes
+no file of ``lsa``, so a rebuild of ``lsa`` reads the same inputs as its release.
