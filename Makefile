@@ -98,7 +98,7 @@ $(BUILD)/stitch.def: $(BUILD)/place_global.def $(BUILD)/stitch.sig
 	$(call run_layout,flow/scan_stitch.tcl,stitch)
 	@grep -h 'chain .*flops\|stitching wire' $(BUILD)/stitch.log
 	python3 scripts/check_floorplan.py --def $@ --config $(FLOW_CONFIG) --netlist $(BUILD)/synth.v
-	python3 scripts/scan_chains.py $@ -o $(BUILD)/scan_chains.txt
+	python3 scripts/scan_chains.py $@ --design $(DESIGN) -o $(BUILD)/scan_chains.txt
 
 $(BUILD)/stitch.v: $(BUILD)/stitch.def ;
 
@@ -225,11 +225,11 @@ early: $(BUILD)/place_global.def
 # Netlist simulations: reset from an unknown start, and memory BIST from the TAP. Each has a
 # second target that runs it on a bad input from tests/cases, which it must fail.
 GATE_NETLIST ?= $(BUILD)/synth.v
-GATE_BUILD := build/gatecheck
+GATE_BUILD := build/gatecheck$(if $(HIER),/$(DESIGN))
 
 # $(1) run name, $(2) bench, $(3) word of its verdict line, $(4) bad input or nothing
 define gate_check
-	python3 scripts/gate_sim.py prepare --netlist $(GATE_NETLIST) --out $(GATE_BUILD)/$(1) $(if $(4),--case $(4))
+	python3 scripts/gate_sim.py prepare --top $(TOP) --netlist $(GATE_NETLIST) --out $(GATE_BUILD)/$(1) $(if $(4),--case $(4))
 	$(call run_gate_sim,$(GATE_BUILD)/$(1),$(2))
 	python3 scripts/gate_sim.py judge --run $(GATE_BUILD)/$(1) --verdict $(3) $(if $(4),--case $(4))
 endef
@@ -262,7 +262,7 @@ BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.js
 
 # the bench's sources for $(1): the RTL with the bench's models, or the netlist with the cell models
 define wrap_sources
-	$(if $(WRAP_NETLIST),python3 scripts/gate_sim.py prepare --netlist $(WRAP_NETLIST) --out $(1) && \
+	$(if $(WRAP_NETLIST),python3 scripts/gate_sim.py prepare --top $(TOP) --netlist $(WRAP_NETLIST) --out $(1) && \
 	    echo $(CURDIR)/tb/lsa_tb.sv >> $(1)/files.f,python3 tb/run_bench.py --build $(1) --file-list $(1)/files.f)
 endef
 
@@ -278,21 +278,23 @@ bench-wrap-bad:
 	grep -m 3 'BENCH ERROR.*unexpected latency' $(WRAP_BUILD)/wrap_sync_as_jump/sim.log
 	@echo "pass: the bench failed on the results of a jump at the wrap"
 
-# Scan shift through every chain of a netlist, as doc/scan_chains.txt describes them, and the same
-# on a copy with one chain cut, which the run must catch. SCAN_NETLIST picks the netlist, such as
-# the routed one.
+# Scan shift through every chain of a netlist, as the committed description describes them, and the
+# same on a copy with one chain cut, which the run must catch. SCAN_NETLIST picks the netlist, such
+# as the routed one, and SCAN_CHAINS the description, such as $(BUILD)/scan_chains.txt of the stitch.
 SCAN_NETLIST ?= $(BUILD)/stitch.v
 SCAN_CHAINS_DOC := doc/scan_chains$(if $(filter lsa,$(DESIGN)),,_$(DESIGN)).txt
+SCAN_CHAINS ?= $(SCAN_CHAINS_DOC)
 SCAN_THREADS ?= 4
 
 .PHONY: scan-sim scan-sim-cut scan-wire test-scan-checks
 
 scan-sim: $(SCAN_NETLIST)
-	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --out $(BUILD)/scan_sim --threads $(SCAN_THREADS)
+	python3 scripts/scan_shift_sim.py --top $(TOP) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --out $(BUILD)/scan_sim --threads $(SCAN_THREADS)
 
 scan-sim-cut: $(SCAN_NETLIST)
-	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --out $(BUILD)/scan_sim_cut \
-	    --threads $(SCAN_THREADS) --case tests/cases/scan_chain_cut.txt
+	python3 scripts/scan_shift_sim.py --top $(TOP) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --out $(BUILD)/scan_sim_cut --threads $(SCAN_THREADS) --case tests/cases/scan_chain_cut.txt
 
 # stitching wire against the routed wire, with the chain checks
 scan-wire: $(BUILD)/final.def
@@ -554,7 +556,7 @@ SCAN_LAYOUT ?= $(BUILD)/final.def
 PIN_LAYOUT ?= $(BUILD)/final.def
 
 scan-chains-doc: $(SCAN_LAYOUT)
-	python3 scripts/scan_chains.py $< -o $(SCAN_CHAINS_DOC)
+	python3 scripts/scan_chains.py $< --design $(DESIGN) -o $(SCAN_CHAINS_DOC)
 
 pin-table:
 	python3 scripts/pin_table.py $(PIN_LAYOUT) --into doc/integration.rst

@@ -20,15 +20,19 @@ MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
 OR_WRITE = "mem[addr_in] <= (wd_in) | (mem[addr_in]);"
 PLAIN_WRITE = "mem[addr_in] <= wd_in;"
 
+# Tops the benches can take: the instance path of the block's units, and the bench define.
+# lsa16 holds the block as its one instance u_lsa, so its flat netlist names every cell under it.
+TOPS = {"lsa": ("", None), "lsa16": ("u_lsa.", "LSA16")}
 
-def macro_instance(number):
+
+def macro_instance(number, prefix):
     """Instance of a BIST fail bit, numbered as the TAP reports it."""
     if number < 8:
-        return f"g_bank[{number}].u_bank.u_sram.u_macro"
+        return f"{prefix}g_bank[{number}].u_bank.u_sram.u_macro"
     if number < 12:
-        return f"g_lat_hist[{number - 8}].u_hist.g_sram.u_sram.u_macro"
+        return f"{prefix}g_lat_hist[{number - 8}].u_hist.g_sram.u_sram.u_macro"
     if number < 14:
-        return f"g_skew_hist[{number - 12}].u_hist.g_sram.u_sram.u_macro"
+        return f"{prefix}g_skew_hist[{number - 12}].u_hist.g_sram.u_sram.u_macro"
     sys.exit(f"no macro {number}: the BIST has macros 0 to 13")
 
 
@@ -96,9 +100,9 @@ def lose_reset(netlist, name):
     return netlist[:start] + changed + netlist[end:]
 
 
-def stick_bit(netlist, number, address, bit, value, out):
+def stick_bit(netlist, number, address, bit, value, out, prefix):
     """Give one macro a model whose cell at address and bit holds value whatever is written."""
-    name = macro_instance(number)
+    name = macro_instance(number, prefix)
     start, end = instance_span(netlist, name)
     cell = netlist[start:end]
     module = cell.split()[0]
@@ -133,6 +137,14 @@ def prepare(args):
     with open(args.netlist) as text:
         netlist = text.read()
 
+    # see that the netlist is of the top asked for
+    prefix, define = TOPS[args.top]
+    tops = MODULE.findall(netlist)
+    if args.top not in tops:
+        sys.exit(f"{args.netlist} holds no module {args.top}, only {' '.join(tops) or 'none'}")
+    if prefix:
+        print(f"top {args.top}: units under {prefix}, bench define {define}")
+
     # list the cells and their threshold flavours
     cells = {match.group(1) for match in INSTANCE.finditer(netlist)} - KEYWORDS
     flavours = {CELL_SUFFIX.search(cell).group(1) for cell in cells if CELL_SUFFIX.search(cell)}
@@ -145,10 +157,10 @@ def prepare(args):
     changed = netlist
     for words in read_case(args.case) if args.case else []:
         if words[0] == "lost_reset":
-            changed = lose_reset(changed, words[1])
+            changed = lose_reset(changed, prefix + words[1])
         elif words[0] == "stuck_bit":
             number, address, bit, value = (int(word, 0) for word in words[1:5])
-            changed, model = stick_bit(changed, number, address, bit, value, args.out)
+            changed, model = stick_bit(changed, number, address, bit, value, args.out, prefix)
             files.append(model)
         elif words[0] != "expect":
             sys.exit(f"{args.case}: unknown line {' '.join(words)}")
@@ -168,8 +180,10 @@ def prepare(args):
     if missing:
         sys.exit(f"no model for {len(missing)} cells: {' '.join(missing[:20])}")
 
+    lines = [f"+define+{define}"] if define else []
+    lines += [os.path.abspath(path) for path in files + [netlist_file]]
     with open(os.path.join(args.out, "files.f"), "w") as text:
-        text.write("\n".join(os.path.abspath(path) for path in files + [netlist_file]) + "\n")
+        text.write("\n".join(lines) + "\n")
     print(f"wrote {args.out}/files.f: {len(files)} model files and {netlist_file}")
 
 
@@ -209,7 +223,8 @@ def main():
     step = steps.add_parser("prepare", help="write the models and the file list of one run")
     step.add_argument("--netlist", required=True)
     step.add_argument("--out", required=True)
-    step.add_argument("--case", help="a bad input from tests/cases")
+    step.add_argument("--case", help="a bad input from tests/cases, with instance names as in lsa")
+    step.add_argument("--top", choices=sorted(TOPS), default="lsa", help="the netlist's top module")
     step.set_defaults(handler=prepare)
 
     step = steps.add_parser("judge", help="judge the log of one run")

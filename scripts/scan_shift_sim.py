@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of lsa through every chain."""
+"""Scan shift simulation of lsa or lsa16 through every chain."""
 
 import argparse
 import glob
@@ -197,9 +197,9 @@ def cell_model(name, cell):
     return "\n".join(lines)
 
 
-def write_cell_models(netlist, path):
+def write_cell_models(netlist, top, path):
     used = {match.group(1) for match in INSTANCE.finditer(netlist)} - KEYWORDS
-    used -= {"fakeram_256x128", "fakeram7_64x256", "lsa"}
+    used -= {"fakeram_256x128", "fakeram7_64x256", top}
     cells = read_cells(used)
     models = ["// Cell models for the scan shift simulation, written by scripts/scan_shift_sim.py from the kit's Liberty",
               "`timescale 1ns/1ps"]
@@ -245,8 +245,11 @@ def cut_chain(netlist, chains, chain, position):
     return netlist[:start] + cell + netlist[end:]
 
 
-def ports_of(netlist):
-    header = netlist[:netlist.index(");", netlist.index("module lsa"))]
+def ports_of(netlist, top):
+    found = re.search(rf"^\s*module\s+{top}\s*\(", netlist, re.M)
+    if not found:
+        sys.exit(f"FAIL: the netlist holds no module {top}")
+    header = netlist[found.start():netlist.index(");", found.start())]
     ports = []
     for direction, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", netlist, re.M):
         for name in names.split(","):
@@ -257,7 +260,7 @@ def ports_of(netlist):
 
 # bench
 
-def write_bench(ports, cycles, dump_cycle, path):
+def write_bench(ports, top, cycles, dump_cycle, path):
     lines = ["// Scan shift bench, written by scripts/scan_shift_sim.py",
              "`timescale 1ns/1ps",
              "module scan_shift_tb;",
@@ -286,7 +289,7 @@ def write_bench(ports, cycles, dump_cycle, path):
         else:
             connections.append(f".{name}('0)")
     lines.append("  wire [23:0] scan_out;")
-    lines.append("  lsa dut (" + ", ".join(connections) + ");")
+    lines.append(f"  {top} dut (" + ", ".join(connections) + ");")
     lines += [
         "  initial begin",
         "    $readmemh(\"stimulus.hex\", stimulus);",
@@ -382,7 +385,9 @@ def judge_state(chains, stimulus, dump_cycle, path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--netlist", required=True, help="netlist with stitched chains")
-    parser.add_argument("--chains", default=os.path.join(ROOT, "doc/scan_chains.txt"), help="chain description")
+    parser.add_argument("--top", choices=("lsa", "lsa16"), default="lsa", help="the netlist's top module")
+    parser.add_argument("--chains", default=os.path.join(ROOT, "doc/scan_chains.txt"),
+                        help="chain description, such as doc/scan_chains_lsa16.txt for lsa16")
     parser.add_argument("--out", required=True, help="run folder")
     parser.add_argument("--case", help="case file that cuts one chain; the run must catch it")
     parser.add_argument("--seed", type=int, default=1)
@@ -418,14 +423,14 @@ def main():
         text.write(netlist)
 
     # models, stimulus and bench
-    write_cell_models(netlist, os.path.join(args.out, "cells.v"))
+    write_cell_models(netlist, args.top, os.path.join(args.out, "cells.v"))
     cycles = 2 * longest + 8
     dump_cycle = longest + 4
     generator = random.Random(args.seed)
     stimulus = [generator.getrandbits(24) for _ in range(cycles)]
     with open(os.path.join(args.out, "stimulus.hex"), "w") as text:
         text.write("".join(f"{word:06x}\n" for word in stimulus))
-    write_bench(ports_of(netlist), cycles, dump_cycle, os.path.join(args.out, "scan_shift_tb.sv"))
+    write_bench(ports_of(netlist, args.top), args.top, cycles, dump_cycle, os.path.join(args.out, "scan_shift_tb.sv"))
     print(f"{cycles} shift cycles of {PERIOD_NS} ns, state read after cycle {dump_cycle}")
 
     # compile and run

@@ -3,7 +3,11 @@
 localparam realtime CLK_HALF = 0.4705;
 localparam realtime HCLK_HALF = 1.25;
 localparam realtime TCK_HALF = 10.0;
+`ifdef LSA16
+localparam int NUM_LANES = 16;
+`else
 localparam int NUM_LANES = 12;
+`endif
 
 localparam logic [1:0] HTRANS_IDLE = 2'b00;
 localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
@@ -67,7 +71,11 @@ wire [23:0]              scan_out;
 // The block is the only slave, so its own hreadyout closes every data phase.
 assign hready = hreadyout;
 
+`ifdef LSA16
+lsa16 dut (
+`else
 lsa dut (
+`endif
   .clk         (clk),
   .rst_n       (rst_n),
   .rx_valid    (rx_valid),

@@ -13,7 +13,7 @@ module reset_x_tb;
   localparam int TDO = 4;
   localparam int NUM_OUTPUTS = 5;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C53_010C;
+  localparam logic [31:0] ID_VALUE = {16'h4C53, 8'h01, 8'(NUM_LANES)};
   localparam logic [31:0] IDCODE_VALUE = 32'h14C5_3001;
   localparam logic [16:0] STATUS_AFTER_RESET = 17'h1FFF8;
 
