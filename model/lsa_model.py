@@ -1,6 +1,9 @@
 """Reference model of the loopback latency and skew analyzer."""
 
+from collections import Counter
 from dataclasses import dataclass, field
+
+from lsa_timing import Event, ReceivePath, TimingError
 
 MASK16 = 0xFFFF
 MASK32 = 0xFFFFFFFF
@@ -52,7 +55,7 @@ CONFIG_MASK = {
     LAT_BASE: 0xFFFFFFFF,
     BIN_SHIFT: 0x00001F1F,
     LAT_LIMIT: 0xFFFFFFFF,
-    LANE_ENABLE: (1 << NUM_LANES) - 1,
+    LANE_ENABLE: 0x0000FFFF,
 }
 
 
@@ -102,6 +105,7 @@ class Result:
     latency: int
     rx_cycle: int = -1  # receive cycle for results that keep receive order
     block: int = 0
+    out_cycle: int = -1  # cycle at the result port, in blocks whose timing the model follows
 
 
 @dataclass
@@ -129,10 +133,11 @@ class SkewSlot:
 class Trace:
     """Marker events of one play block, cycles counted from the block's start."""
 
-    def __init__(self, length):
+    def __init__(self, length, timed=False):
         self.length = length
         self.markers = []
         self.syncs = []
+        self.timed = timed
 
     def tx(self, cycle, lane, seq, offset):
         self.markers.append(Marker(cycle, "tx", lane, seq & MASK16, offset & 31))
@@ -165,6 +170,8 @@ class LsaModel:
         self.block = 0
         self.clock = 0
         self.order_margin = ORDER_MARGIN
+        self.deferred = None
+        self.timing = []
         self.reset()
 
     # whole clk-domain reset
@@ -182,6 +189,9 @@ class LsaModel:
         self.running = True
         self.clear_memories()
         self.block += 1
+
+        # merge pointers after reset: no lane above the last grant, and every bank
+        self.path_state = {"rx_last": self.num_lanes - 1, "tx_last": self.num_lanes - 1, "result_last": -1}
 
     def clear_memories(self):
         self.table = {}
@@ -289,6 +299,10 @@ class LsaModel:
         results = []
         events = sorted(trace.markers, key=lambda item: (item.cycle, item.direction != "rx", item.lane))
         syncs = sorted(trace.syncs)
+        hits = {}
+        if trace.timed:
+            self.check_timed(trace)
+            self.deferred = []
         self.trace_bucket = {"rx": {}, "tx": {}}
         self.trace_cycles = []
         for marker in events:
@@ -310,7 +324,9 @@ class LsaModel:
                 if marker.lost:
                     self.count(marker.lane, "overrun")
                     continue
-                results += self.receive(marker, cycle, epoch, timestamp)
+                received = self.receive(marker, cycle, epoch, timestamp)
+                results += received
+                hits[id(marker)] = next((result for result in received if result.kind == 0), None)
             else:
                 if marker.lost:
                     self.count(marker.lane, "overrun")
@@ -319,8 +335,64 @@ class LsaModel:
                 results += self.transmit(marker, cycle, epoch, timestamp)
         for sync in syncs:
             results += self.jump(self.clock + sync + 2)
+        if trace.timed:
+            self.time_block(trace, hits)
+        else:
+            # Blocks that the cycle model does not follow leave the merge pointers unknown.
+            self.path_state = {}
         self.clock += trace.length
         return results
+
+    def check_timed(self, trace):
+        if trace.syncs or any(marker.lost for marker in trace.markers):
+            raise ModelError("a timed block has neither syncs nor lost markers")
+        if not self.running or self.config[LANE_ENABLE] != (1 << self.num_lanes) - 1:
+            raise ModelError("a timed block needs every lane enabled")
+        if any(self.table.values()):
+            raise ModelError("a timed block starts with every bank empty, so that the sweeper retires nothing")
+
+    def time_block(self, trace, hits):
+        """Follow the block cycle by cycle up to the skew unit, then give the skews in arrival order."""
+        events = []
+        for marker in trace.markers:
+            event = Event(marker.cycle, marker.direction, marker.lane, marker.seq)
+            result = hits.get(id(marker))
+            if result is not None:
+                event.hit, event.latency, event.result = True, result.latency, result
+            events.append(event)
+        path = ReceivePath(self.num_lanes, self.config[REF_LANE], self.path_state)
+        path.skew.load(self.skew_slots)
+        try:
+            path.run(events)
+        except TimingError as error:
+            raise ModelError(str(error)) from error
+        self.path_state = path.state()
+
+        # skews as the interface defines them, in the order in which latencies reach the skew unit
+        arrival = {id(event.result): event.arrival for event in events if event.hit}
+        for event in events:
+            if event.hit:
+                event.result.out_cycle = self.clock + event.arrival + 1
+        deferred, self.deferred = self.deferred, None
+        first = len(self.skews)
+        lost = self.skew_lost
+        for lane, seq, epoch, latency, result in sorted(deferred, key=lambda item: arrival[id(item[4])]):
+            self.skew(lane, seq, epoch, latency, self.clock + arrival[id(result)], exact=True)
+        expected = Counter(self.skews[first:])
+        produced = Counter((lane, seq, to_signed32(value)) for _, lane, seq, value in path.skew.skews)
+        self.timing.append({
+            "block": self.block,
+            "events": events,
+            "holds": path.skew.holds,
+            "held_cycles": path.skew.held_cycles,
+            "skews": path.skew.skews,
+            "refs": path.skew.references,
+            "forced": path.skew.forced,
+            "deepest": path.skew.deepest,
+            "wrong": sorted((produced - expected).elements()),
+            "missing": sorted((expected - produced).elements()),
+            "lost": (self.skew_lost - lost, path.skew.lost),
+        })
 
     def jump(self, cycle):
         """Start a new epoch; the sweeper retires every older entry soon after.
@@ -382,7 +454,7 @@ class LsaModel:
                 break
             latency = (timestamp - 128 * entry.tx_ts) & MASK32
             results.append(Result(0, marker.lane, marker.seq, latency, cycle, self.block))
-            self.bin_latency(marker.lane, marker.seq, epoch, latency, cycle)
+            self.bin_latency(marker.lane, marker.seq, epoch, latency, cycle, results[-1])
             return results
         self.count(marker.lane, "orphan")
         return results
@@ -419,18 +491,21 @@ class LsaModel:
                     f"full bucket of lane {lane} at cycle {cycle} meets a marker at {other_cycle}, order open")
 
     # latency and skew binning
-    def bin_latency(self, lane, seq, epoch, latency, cycle):
+    def bin_latency(self, lane, seq, epoch, latency, cycle, result):
         if latency > self.config[LAT_LIMIT]:
             self.fail |= 1 << lane
         bin_index = self.lat_bin(latency)
         self.lat_hist[lane][bin_index] = min(MASK32, self.lat_hist[lane][bin_index] + 1)
-        self.skew(lane, seq, epoch, latency, cycle)
+        if self.deferred is not None:
+            self.deferred.append((lane, seq, epoch, latency, result))
+        else:
+            self.skew(lane, seq, epoch, latency, cycle)
 
-    def skew(self, lane, seq, epoch, latency, cycle):
+    def skew(self, lane, seq, epoch, latency, cycle, exact=False):
         slot = self.skew_slots[seq % 8]
         reference = self.config[REF_LANE]
         if not slot.valid or slot.seq != seq or slot.epoch != epoch:
-            if slot.valid and cycle - slot.last_cycle < self.order_margin:
+            if slot.valid and not exact and cycle - slot.last_cycle < self.order_margin:
                 raise ModelError(f"skew slot {seq % 8} restarted at cycle {cycle} while busy, order open")
             if slot.valid and slot.waiting:
                 self.skew_lost = min(MASK16, self.skew_lost + 1)

@@ -205,6 +205,47 @@ def test_twelve_lanes():
         model.read(REORDER + 4 * 12)
 
 
+def test_sixteen_lanes():
+    model = LsaModel(16)
+    assert model.read(ID) == 0x4C530110
+    model.write(LANE_ENABLE, 0xFFFFFFFF)
+    assert model.read(LANE_ENABLE) == 0xFFFF
+
+
+def starved_drain(depth):
+    """The held reference of gen_vectors' skew_hold run at 16 lanes, with the skew queue at this depth."""
+    import gen_vectors
+    import lsa_timing
+    sized = lsa_timing.skew_queue_depth
+    lsa_timing.skew_queue_depth = lambda lanes: depth
+    try:
+        gen_vectors.set_lanes(16)
+        script = gen_vectors.Script("skew_hold")
+        script.model.write(REF_LANE, 15)
+        with contextlib.suppress(ModelError):
+            gen_vectors.starved_drain(script, 0x400)
+    finally:
+        lsa_timing.skew_queue_depth = sized
+        gen_vectors.set_lanes(12)
+    return script.model.timing[-1]
+
+
+def test_held_reference_waits_in_a_queue_sized_by_lanes():
+    import lsa_timing
+    assert lsa_timing.skew_queue_depth(12) == 4
+    assert lsa_timing.skew_queue_depth(16) == 18
+    record = starved_drain(18)
+    assert record["holds"] and not record["forced"] and not record["wrong"]
+    assert record["deepest"] == 5
+
+
+def test_held_reference_forced_in_by_a_full_queue():
+    record = starved_drain(4)
+    assert record["holds"] and record["forced"]
+    # lane 12 still owes against the first reference when the third is forced into its register
+    assert [(lane, seq) for lane, seq, _ in record["wrong"]] == [(12, 0x400)]
+
+
 def test_ignored_markers_leave_no_lane_state():
     model = LsaModel()
     trace = Trace(200)

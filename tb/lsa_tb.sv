@@ -4,7 +4,14 @@
 
 module lsa_tb;
 
+  // The define LSA16 selects the 16-lane derivative and its vectors.
+`ifdef LSA16
+  localparam int LANES = 16;
+  localparam string VECTORS = "tb/vectors16/";
+`else
   localparam int LANES = 12;
+  localparam string VECTORS = "tb/vectors/";
+`endif
 
   // Arrays indexed by lane have a power-of-two size: Verilator 5.046 loses queue pushes and member
   // writes into arrays of queues of other sizes.
@@ -53,7 +60,11 @@ module lsa_tb;
 
   assign hready = hreadyout;
 
+`ifdef LSA16
+  lsa16 dut (.*);
+`else
   lsa dut (.*);
+`endif
 
   // bench state
   longint cycle = 0;
@@ -126,6 +137,15 @@ module lsa_tb;
   longint      play_base = 0;
   longint      last_taken_rx = 0;
   int          probe_delay[$];
+
+  // pin and result-port cycles of receives, keyed by lane and sequence number
+  longint      receive_cycle[int unsigned];
+  longint      result_cycle[int unsigned];
+
+  // skew histogram bins read back by rds, for skew_report
+  int          skew_bins_read[LANE_SLOTS];
+  int          skew_bins_wrong[LANE_SLOTS];
+  int unsigned skew_counts[LANE_SLOTS][64];
 
   // latency counts seen at the port, for bounds on histogram readout
   int unsigned observed_lat[LANE_SLOTS][256];
@@ -210,6 +230,7 @@ module lsa_tb;
       if (res_valid === 1'b1) begin
         if (res_kind === 1'b0) begin
           take_latency(int'(res_lane), res_seq, res_latency);
+          result_cycle[{res_lane, res_seq}] = cycle;
           observed_lat[res_lane][lat_bin(res_latency)]++;
           if (res_latency > shadow_lat_limit)
             flag_deadline[res_lane] = cycle + 3;
@@ -287,6 +308,7 @@ module lsa_tb;
             rx_seq[16*item.lane +: 16] = item.seq;
             rx_offset[5*item.lane +: 5] = item.offset;
             rx_phase[7*item.lane +: 7] = item.phase;
+            receive_cycle[{item.lane[3:0], item.seq}] = play_base + step;
           end
           default: tbase_sync = 1'b1;
         endcase
@@ -375,6 +397,72 @@ module lsa_tb;
     end
   endtask
 
+  // Print a lane's receive and result cycles for three sequence numbers, and check the result-port gaps.
+  // A receive that waits in the merge shows as a delay above the 9 cycles of an uncontended one.
+  task automatic report_gaps(int lane, int seqs[3], int gap_first, int gap_second);
+    longint at_pins[3];
+    longint at_port[3];
+    int unsigned key;
+    string text = "";
+    for (int index = 0; index < 3; index++) begin
+      key = {lane[3:0], seqs[index][15:0]};
+      if (!receive_cycle.exists(key) || !result_cycle.exists(key)) begin
+        report_error($sformatf("no receive or no result of lane %0d seq %0d for the gaps", lane, seqs[index]));
+        return;
+      end
+      at_pins[index] = receive_cycle[key];
+      at_port[index] = result_cycle[key];
+      text = {text, $sformatf(" seq %0h: merge delay %0d;", seqs[index], at_port[index] - at_pins[index] - 9)};
+    end
+    say($sformatf("lane %0d receives at the pins %0d and %0d cycles apart, results %0d and %0d cycles apart;%s",
+                  lane, at_pins[1] - at_pins[0], at_pins[2] - at_pins[1], at_port[1] - at_port[0],
+                  at_port[2] - at_port[1], text));
+    if (at_port[1] - at_port[0] != gap_first || at_port[2] - at_port[1] != gap_second)
+      report_error($sformatf("result gaps of lane %0d are %0d and %0d, expected %0d and %0d", lane,
+                             at_port[1] - at_port[0], at_port[2] - at_port[1], gap_first, gap_second));
+  endtask
+
+  // Read one skew histogram bin and keep the tally for skew_report.
+  task automatic read_skew_bin(int lane, int bin, logic [31:0] expected);
+    logic [31:0] data;
+    reg_read(16'h8000 + 16'(256 * lane + 4 * bin), data);
+    skew_bins_read[lane]++;
+    skew_counts[lane][bin] = data;
+    if (data !== expected) begin
+      skew_bins_wrong[lane]++;
+      report_error($sformatf("SKEW_HIST[%0d][%0d] read %0d, expected %0d", lane, bin, data, expected));
+    end
+  endtask
+
+  // Print the skews read back for each lane, as bin:count, then clear the tally.
+  task automatic skew_report();
+    string text;
+    int lanes = 0;
+    int wrong = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (skew_bins_read[lane] == 0)
+        continue;
+      text = "";
+      for (int bin = 0; bin < 64; bin++)
+        if (skew_counts[lane][bin] != 0)
+          text = {text, $sformatf(" %0d:%0d", bin, skew_counts[lane][bin])};
+      say($sformatf("SKEW_HIST[%0d] read back,%s (bin:count), %0d of %0d bins as expected", lane, text,
+                    skew_bins_read[lane] - skew_bins_wrong[lane], skew_bins_read[lane]));
+      lanes++;
+      wrong += skew_bins_wrong[lane] != 0;
+      skew_bins_read[lane] = 0;
+      skew_bins_wrong[lane] = 0;
+      for (int bin = 0; bin < 64; bin++)
+        skew_counts[lane][bin] = 0;
+    end
+    if (lanes == 0)
+      report_error("skew_report with no bins read");
+    else
+      say($sformatf("skews of %0d owing lanes read back: %0s", lanes,
+                    wrong == 0 ? "every lane binned against its own reference" :
+                                 $sformatf("%0d lanes wrong", wrong)));
+  endtask
+
   `include "lsa_tb_cases.svh"
 
   // resets
@@ -434,7 +522,7 @@ module lsa_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    path = {"tb/vectors/", test_name, ".txt"};
+    path = {VECTORS, test_name, ".txt"};
     void'($value$plusargs("script=%s", path));
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -541,6 +629,16 @@ module lsa_tb;
         readout(a, b, c, d);
       end
       "clear_observed": clear_observed();
+      "gaps": begin
+        int seqs[3];
+        void'($sscanf(line, "%s %d %d %d %d %d %d", word, a, seqs[0], seqs[1], seqs[2], b, c));
+        report_gaps(a, seqs, b, c);
+      end
+      "rds": begin
+        void'($sscanf(line, "%s %d %d %d", word, a, b, c));
+        read_skew_bin(a, b, 32'(c));
+      end
+      "skew_report": skew_report();
       "figure": begin
         void'($sscanf(line, "%s %s", word, word));
         print_figure(word);

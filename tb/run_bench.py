@@ -12,6 +12,16 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "tb"
+DESIGNS = ["design.json", "design_lsa16.json"]
+
+# Bad RTL for --cases: one line of a design's file changed in a scratch copy of the sources, and the
+# run that must fail on it.
+RTL_CASES = [
+    {"top": "lsa16", "file": "rtl/lsa_skew.sv", "test": "skew_hold",
+     "line": "localparam int DEPTH = NUM_LANES > 12 ? NUM_LANES + 2 : 4;",
+     "bad": "localparam int DEPTH = 4;",
+     "fault": "the skew unit with its 4-entry queue at 16 lanes, which forces a held reference in"},
+]
 
 # The sign-off bench adds these models itself. Local runs make their own copies outside the
 # repository: the kit's fakeram ORs each write into the old word, so its write is made a plain one.
@@ -34,8 +44,8 @@ endmodule
 """
 
 
-def make_models():
-    models = BUILD / "models"
+def make_models(folder):
+    models = folder / "models"
     models.mkdir(parents=True, exist_ok=True)
     kit = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/fakeram_256x128.v"
     text = kit.read_text()
@@ -47,31 +57,33 @@ def make_models():
     return [models / "fakeram_256x128.v", models / "ICGx1_ASAP7_75t_R.v"]
 
 
-def bench_sources(design):
-    sources = [ROOT / name for name in design["files"]]
-    sources += make_models() + [ROOT / "views" / "fakeram7_64x256.v"]
+def bench_sources(design, folder, replaced=None):
+    replaced = replaced or {}
+    sources = [replaced.get(name, ROOT / name) for name in design["files"]]
+    sources += make_models(folder) + [ROOT / "views" / "fakeram7_64x256.v"]
     return sources + [ROOT / name for name in design["bench"]["files"]]
 
 
-def build(design, threads):
+def build(design, folder, threads, replaced=None):
     bench = design["bench"]
-    sources = bench_sources(design)
-    includes = [f"-I{ROOT / folder}" for folder in bench.get("inc", [])]
+    sources = bench_sources(design, folder, replaced)
+    includes = [f"-I{ROOT / path}" for path in bench.get("inc", [])]
+    defines = [f"-D{name}" for name in design.get("defines", []) + bench.get("defines", [])]
     command = ["verilator", "--binary", "--timing", "-j", str(threads),
                "--timescale", bench.get("timescale", "1ns/1ps"), "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", bench["top"], "--Mdir", str(BUILD / "obj"), "-o", "lsa_tb"]
-    command += includes + [str(source) for source in sources]
-    print(f"building {bench['top']} with {len(sources)} files")
-    log = BUILD / "build.log"
+               "--top-module", bench["top"], "--Mdir", str(folder / "obj"), "-o", "lsa_tb"]
+    command += includes + defines + [str(source) for source in sources]
+    print(f"building {bench['top']} of {design['top']} with {len(sources)} files", flush=True)
+    log = folder / "build.log"
     with open(log, "w") as output:
         result = subprocess.run(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         sys.exit(f"build failed, see {log}")
-    return BUILD / "obj" / "lsa_tb"
+    return folder / "obj" / "lsa_tb"
 
 
 def run(binary, plusargs, period_ns, name, limit_s):
-    log = BUILD / f"{name}.log"
+    log = binary.parent.parent / f"{name}.log"
     start = time.monotonic()
     with open(log, "w") as output:
         try:
@@ -88,57 +100,109 @@ def run(binary, plusargs, period_ns, name, limit_s):
     return passed, seconds, errors, figures, log
 
 
+def run_cases(binary, period_ns):
+    count = 0
+    missed = 0
+    for case in sorted((ROOT / "tests" / "cases").glob("bench_*.txt")):
+        test = re.search(r"\+test=(\w+)", case.read_text()).group(1)
+        passed, seconds, errors, _, log = run(binary, [f"+test={test}", f"+script={case.relative_to(ROOT)}"],
+                                              period_ns, case.stem, 60)
+        caught = not passed and bool(errors)
+        count += 1
+        missed += not caught
+        first_error = errors[0] if errors else ""
+        print(f"{case.name:28} {'caught' if caught else 'MISSED':7} {seconds:5.1f} s  {first_error}", flush=True)
+    return count, missed
+
+
+def run_rtl_cases(design, folder, period_ns, threads, reuse):
+    count = 0
+    missed = 0
+    for case in RTL_CASES:
+        if case["top"] != design["top"]:
+            continue
+        scratch = folder / f"rtl_case_{case['test']}"
+        scratch.mkdir(parents=True, exist_ok=True)
+        old = scratch / pathlib.Path(case["file"]).name
+        text = (ROOT / case["file"]).read_text()
+        if text.count(case["line"]) != 1:
+            sys.exit(f"{case['file']}: the line of the bad case is not there once: {case['line']}")
+        old.write_text(text.replace(case["line"], case["bad"]))
+        print(f"{case['file']} with '{case['bad']}' in a scratch copy: {case['fault']}", flush=True)
+        binary = scratch / "obj" / "lsa_tb" if reuse else build(design, scratch, threads, {case["file"]: old})
+        passed, seconds, errors, _, log = run(binary, [f"+test={case['test']}"], period_ns, case["test"], 120)
+        caught = not passed and bool(errors)
+        count += 1
+        missed += not caught
+        first_error = errors[0] if errors else ""
+        name = f"rtl_{pathlib.Path(case['file']).stem}"
+        print(f"{name:28} {'caught' if caught else 'MISSED':7} {seconds:5.1f} s  {first_error}", flush=True)
+    return count, missed
+
+
+def run_tests(binary, design, period_ns, chosen):
+    runs = [entry.split() for entry in design["bench"]["plusargs"]]
+    if chosen:
+        runs = [entry for entry in runs if entry[0].split("=", 1)[1] in chosen]
+    total = 0.0
+    failures = 0
+    for plusargs in runs:
+        name = plusargs[0].split("=", 1)[1]
+        passed, seconds, errors, figures, log = run(binary, plusargs, period_ns, name, 120)
+        total += seconds
+        failures += not passed
+        verdict = "PASS" if passed else "FAIL"
+        print(f"{name:12} {verdict} {seconds:5.1f} s  {len(errors)} error(s)  {' '.join(figures)}", flush=True)
+        for line in errors[:5]:
+            print(f"    {line}")
+    print(f"{len(runs)} runs in {total:.1f} s")
+    return len(runs), failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("tests", nargs="*", help="tests to run (default: every plusargs entry of design.json)")
+    parser.add_argument("tests", nargs="*", help="tests to run (default: every plusargs entry of the design)")
+    parser.add_argument("--design", action="append",
+                        help="design description, repeatable (default: design.json, and with --cases also "
+                             "design_lsa16.json)")
     parser.add_argument("--cases", action="store_true", help="run the bad inputs in tests/cases, which must fail")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("--threads", type=int, default=4, help="compile threads")
-    parser.add_argument("--build", help="build folder (default: build/tb)")
+    parser.add_argument("--build", help="build folder, one subfolder for each design (default: build/tb)")
     parser.add_argument("--file-list", help="write the bench's source list, models included, to this file and stop")
     arguments = parser.parse_args()
     global BUILD
     if arguments.build:
         BUILD = (ROOT / arguments.build).resolve()
+    names = arguments.design or (DESIGNS if arguments.cases else DESIGNS[:1])
 
-    design = json.loads((ROOT / "design.json").read_text())
     if arguments.file_list:
-        sources = bench_sources(design)
+        design = json.loads((ROOT / names[0]).read_text())
+        BUILD.mkdir(parents=True, exist_ok=True)
+        sources = bench_sources(design, BUILD)
         pathlib.Path(arguments.file_list).write_text("".join(f"{source}\n" for source in sources))
         print(f"wrote {arguments.file_list}: {len(sources)} files")
         return
-    period_ns = design["clocks"][0]["period_ns"]
-    BUILD.mkdir(parents=True, exist_ok=True)
-    binary = BUILD / "obj" / "lsa_tb" if arguments.no_build else build(design, arguments.threads)
 
-    failures = 0
     count = 0
-    if arguments.cases:
-        for case in sorted((ROOT / "tests" / "cases").glob("bench_*.txt")):
-            test = re.search(r"\+test=(\w+)", case.read_text()).group(1)
-            passed, seconds, errors, _, log = run(binary, [f"+test={test}", f"+script={case.relative_to(ROOT)}"],
-                                                  period_ns, case.stem, 60)
-            caught = not passed and bool(errors)
-            count += 1
-            failures += not caught
-            first_error = errors[0] if errors else ""
-            print(f"{case.name:28} {'caught' if caught else 'MISSED':7} {seconds:5.1f} s  {first_error}")
-    else:
-        runs = [entry.split() for entry in design["bench"]["plusargs"]]
-        if arguments.tests:
-            runs = [entry for entry in runs if entry[0].split("=", 1)[1] in arguments.tests]
-        total = 0.0
-        for plusargs in runs:
-            name = plusargs[0].split("=", 1)[1]
-            passed, seconds, errors, figures, log = run(binary, plusargs, period_ns, name, 120)
-            total += seconds
-            count += 1
-            failures += not passed
-            verdict = "PASS" if passed else "FAIL"
-            print(f"{name:12} {verdict} {seconds:5.1f} s  {len(errors)} error(s)  {' '.join(figures)}")
-            for line in errors[:5]:
-                print(f"    {line}")
-        print(f"{len(runs)} runs in {total:.1f} s")
+    failures = 0
+    for name in names:
+        design = json.loads((ROOT / name).read_text())
+        folder = BUILD / design["top"]
+        folder.mkdir(parents=True, exist_ok=True)
+        period_ns = design["clocks"][0]["period_ns"]
+        binary = folder / "obj" / "lsa_tb" if arguments.no_build else build(design, folder, arguments.threads)
+        if arguments.cases:
+            print(f"bad inputs on {design['top']}, each of which must fail")
+            runs, missed = run_cases(binary, period_ns)
+            rtl_runs, rtl_missed = run_rtl_cases(design, folder, period_ns, arguments.threads, arguments.no_build)
+            runs += rtl_runs
+            missed += rtl_missed
+        else:
+            print(f"bench runs of {design['top']}")
+            runs, missed = run_tests(binary, design, period_ns, arguments.tests)
+        count += runs
+        failures += missed
     print(f"{count - failures} passed, {failures} failed")
     sys.exit(1 if failures else 0)
 
