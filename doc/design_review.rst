@@ -178,9 +178,8 @@ by the placement rule of the Integration notes, section Supply.
 Derivative lsa16
 ----------------
 
-The plan for ``lsa16``, the frozen RTL at 16 lanes (Specification, section Sizing), was reviewed in the same way by one reader
-who had only the requirements and the plan, and who worked the 16-lane cases against the figures of the released block. The
-reading gave rows D1 and D2. Their covers have not run yet, so both rows are open.
+The plan for ``lsa16``, the frozen RTL at 16 lanes (Specification, section Sizing), was reviewed once against the
+requirements and the figures of the released block. The review gave rows D1 and D2.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +203,11 @@ reading gave rows D1 and D2. Their covers have not run yet, so both rows are ope
        as released. The marker rate is not limited.
      - ``skew_hold`` at 16 lanes, in the bench of ``signoff run signoff/lsa16.toml --only bench``: every lane at exactly 32
        cycles, the receive merge's pointer at its worst (the reference lane picked last for the first reference of a slot and
-       first for the third), every skew checked against the model. Open, not run yet.
+       first for the third), every skew checked against the model. Run: that order holds no reference, but a starved drain
+       does, and with the four-entry queue the fourth latency forced it in (lane 12 binned at 34 for 32). Fixed: the queue
+       holds ``NUM_LANES + 2`` entries above 12 lanes (Specification, section Skew table), and ``lsa`` synthesizes as
+       released. ``skew_hold`` at 16 lanes now runs both cases and passes; ``tb/run_bench.py --cases`` fails it on a copy
+       with four entries. Closed.
    * - D2
      - minor
      - The plan's size, chain and power figures mixed 16-lane counts of the RTL before its freeze with 12-lane counts of the
@@ -212,10 +215,11 @@ reading gave rows D1 and D2. Their covers have not run yet, so both rows are ope
        power can reach 40 mW and the block about 140 mW, so the static drop is about 2.3%, not 2.2%, against the 2.4% limit.
      - Figures of record come from the 16-lane synthesis of the frozen RTL. The drop margin is treated as thin and is decided
        at the first routed drop, which shows whether the grid needs more straps or feed points.
-     - The first synthesis of ``lsa16`` (runs/lsa16_first_placement.rst) and its first full pass (runs/lsa16_first_pass.rst):
-       cell count, chain lengths, power and static drop of each rail. Open, not run yet.
+     - The first synthesis of ``lsa16`` (run record First synthesis and placement of lsa16) and its first full pass (run
+       record First full pass of lsa16): cell count, chain lengths, power and static drop of each rail. Synthesis: 79,387
+       cells and 21,802 registers with the deeper queue, chains of 908 flops. Power and drop: in the first full pass.
 
-The reader also worked these cases through and found that they hold: two lanes a bank with merge jitter (up to 8 events in 32
+The review also worked these cases through and found that they hold: two lanes a bank with merge jitter (up to 8 events in 32
 cycles) within the port and the four-deep queues, the 32-cycle minimum loopback (write-back by edge 29, receive read no earlier
 than edge 37), the lane fields of entries, results and buckets and the histogram field mapping at 16 lanes, the outline
 arithmetic, the west pin pitch and widths on M4 and M6, the bumps with every pad over straps of its own rail, the receive to

@@ -215,7 +215,8 @@ the same way. The BIST and clear data enter the loop's last mux, so the loop has
 Skew table
 ~~~~~~~~~~
 
-Latencies enter the skew unit through a four-deep queue. A reference latency gives its own skew at once and turns the lanes
+Latencies enter the skew unit through a queue of four entries in ``lsa`` and of ``NUM_LANES + 2`` entries above 12 lanes
+(18 in ``lsa16``). A reference latency gives its own skew at once and turns the lanes
 waiting in its slot into pending lanes, which a drain then sends one a cycle, spacing the updates of one skew histogram by two
 cycles. A latency of another lane whose slot holds its reference gives its skew at once, ahead of the drain.
 
@@ -262,14 +263,26 @@ The estimate leaves out waits in the banks and in the result merge, which can br
 still. In ``lsa`` the drain ends first with 17 cycles to spare. This is an estimate from the rates, not a proof, and the
 testbench runs the held case in ``lsa`` only above the rate limits.
 
-In ``lsa16`` the estimate leaves one cycle, and after it only the time for which the input queue can hold the reference. Three
-latencies can queue behind a held reference, and the fourth forces it in. So at 16 lanes the estimate does not exclude
-the hold, nor a hold that the fourth latency ends, in which lanes of ``lsa16`` are binned against the wrong reference at the
-specified rate. The testbench run ``skew_hold`` at 16 lanes decides it. It drives every lane at exactly 32 cycles, with the
-receive merge's pointer at its worst (the reference lane picked last for the first reference of a slot and first for the
-third), and checks every skew against the model. That run has not been made yet. If it reaches the hold, the skew unit's
-reference registers of each slot, or its queue, must grow with the lane count, and ``lsa`` at 12 lanes must synthesize as
-released.
+In ``lsa16`` the estimate leaves one cycle, and after it only the time for which the input queue can hold the reference, so
+it does not exclude the hold. The testbench run ``skew_hold`` at 16 lanes decided it, with every lane at exactly 32 cycles:
+
+* In the merge order of the estimate (the reference lane picked last for the first reference of a slot and first for the
+  third, 49 cycles apart at the skew unit), no reference is held. The drain of the first reference's lanes ends before the
+  later references arrive.
+* A held reference comes instead from a starved drain. While only one histogram's lanes are pending, the drain tries every
+  other cycle, and a latency that gives its skew at once takes the cycle from it. With the latencies of the other lanes two
+  cycles apart, the drain sent two lanes in 64 cycles, and the third reference of the slot found pending lanes owing against
+  both registers. With a four-entry queue, the fourth latency after it forced it in, and lane 12 was binned against the
+  wrong reference.
+
+The queue therefore grows with the lane count above 12 lanes. While a reference is held nothing is taken, so the drain has
+every cycle and skips no lane. It moves to the held slot in one cycle, picks a lane in the next and drains at most
+``NUM_LANES - 1`` lanes, so a register is free within ``NUM_LANES + 1`` cycles, and at most one latency arrives in each.
+``NUM_LANES + 2`` entries hold them all behind the reference. This bounds one hold that starts with the reference alone in
+the queue. Holds in close succession, which would start with latencies already queued, are not bounded by this count, and the
+testbench has not found one. In the starved case above the reference is held for 6 cycles with at most 5 entries in the
+queue, no reference is forced in, and every owing lane's skew reads back against its own reference. ``lsa`` keeps its four
+entries and synthesizes as released.
 
 Clocks, resets and modes
 ------------------------
@@ -424,7 +437,7 @@ lanes and 71,100 at 12, so ``lsa`` has 12 lanes, and the planned size is correct
 tree. The runs record gives the count by unit.
 
 ``lsa16`` is the frozen RTL at 16 lanes, so that one copy serves every lane of its group. Its top module ``lsa16``
-(rtl/lsa16.sv) holds one ``lsa`` with ``NUM_LANES`` at 16 (instance ``u_lsa``) and nothing else, so that the testbench never has
+holds one ``lsa`` with ``NUM_LANES`` at 16 (instance ``u_lsa``) and nothing else, so that the testbench never has
 to override a parameter. It has the clocks, resets, modes, port names, pin sides and port budgets of ``lsa``. ``res_lane`` is 4
 bits in both. What changes with the lane count is listed below, and every other rule on this page holds for both.
 
@@ -459,12 +472,12 @@ bits in both. What changes with the lane count is listed below, and every other 
    * - ID register (Interface, section Registers)
      - lane field reads 12
      - lane field reads 16
-   * - held skew reference (see `Skew table`_)
-     - excluded at the specified rate by the estimate
-     - not excluded by the estimate, decided by the testbench run ``skew_hold`` at 16 lanes
+   * - skew unit's input queue (see `Skew table`_)
+     - 4 entries; a held reference is excluded at the specified rate by the estimate
+     - 18 entries; a reference is held at the specified rate, and the queue holds every latency that arrives meanwhile
 
-The cell count and the outline of ``lsa16`` come from its own synthesis of the frozen RTL, and are given in the Physical design
-page.
+The cell count and the outline of ``lsa16`` come from its own synthesis of the frozen RTL with the deeper queue, and are given
+in the Physical design page, section The 16-lane derivative.
 
 Limits of this specification
 ----------------------------
