@@ -47,6 +47,7 @@ module lsa_skew #(
     logic [POINTER-1:0]   queue_tail;
     logic [COUNT-1:0]     queue_count;
     logic                 queue_full;
+    logic                 head_valid_slot;
 
     // queue head
     logic                 head_valid;
@@ -171,10 +172,13 @@ module lsa_skew #(
 
     assign queue_full = queue_count == COUNT'(DEPTH);
     assign head_valid = queue_count != '0;
-    assign head_lane = queue_lane[queue_head];
-    assign head_seq = queue_seq[queue_head];
-    assign head_latency = queue_latency[queue_head];
-    assign head_epoch = queue_epoch[queue_head];
+    // A queue whose depth is no power of two reads 0 at the pointer values that it never reaches, so that those
+    // reads are defined and the netlist equals the RTL in every state.
+    assign head_valid_slot = WRAPS || queue_head < POINTER'(DEPTH);
+    assign head_lane = head_valid_slot ? queue_lane[queue_head] : '0;
+    assign head_seq = head_valid_slot ? queue_seq[queue_head] : '0;
+    assign head_latency = head_valid_slot ? queue_latency[queue_head] : '0;
+    assign head_epoch = head_valid_slot ? queue_epoch[queue_head] : '0;
 
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin

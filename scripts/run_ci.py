@@ -7,8 +7,8 @@ import sys
 import threading
 import time
 
-# Each design's steps run in order, and the two designs side by side. The steps of lsa16 build
-# into their own folders, so the two never share a file.
+# Each chain's steps run in order, and the chains side by side: lsa, the bench of lsa16 and the
+# flow of lsa16. The steps of lsa16 build into their own folders, so no two chains share a file.
 STEPS = {
     "lsa": [
         ("model", ["python3", "model/test_lsa_model.py"]),
@@ -23,10 +23,12 @@ STEPS = {
         ("equivalence", ["make", "equivalence"]),
         ("early", ["make", "early"]),
     ],
-    "lsa16": [
+    "lsa16 bench": [
         ("bench-cases16", ["python3", "tb/run_bench.py", "--cases", "--design", "design_lsa16.json"]),
         ("function16", ["signoff", "run", "signoff/lsa16.toml", "--only", "lock,design,bench",
                         "--out", "build/ci/function16"]),
+    ],
+    "lsa16 flow": [
         ("place16", ["make", "DESIGN=lsa16", "place"]),
         ("equivalence16", ["make", "DESIGN=lsa16", "equivalence"]),
         ("early16", ["make", "DESIGN=lsa16", "early"]),
