@@ -24,7 +24,8 @@ STEPS = {
         ("early", ["make", "early"]),
     ],
     "lsa16 bench": [
-        ("bench-cases16", ["python3", "tb/run_bench.py", "--cases", "--design", "design_lsa16.json"]),
+        ("bench-cases16", ["python3", "tb/run_bench.py", "--rtl-cases", "--design", "design_lsa16.json",
+                           "--threads", "8"]),
         ("function16", ["signoff", "run", "signoff/lsa16.toml", "--only", "lock,design,bench",
                         "--out", "build/ci/function16"]),
     ],

@@ -166,6 +166,7 @@ def main():
                         help="design description, repeatable (default: design.json, and with --cases also "
                              "design_lsa16.json)")
     parser.add_argument("--cases", action="store_true", help="run the bad inputs in tests/cases, which must fail")
+    parser.add_argument("--rtl-cases", action="store_true", help="run only the bad RTL of the bad inputs")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("--threads", type=int, default=4, help="compile threads")
     parser.add_argument("--build", help="build folder, one subfolder for each design (default: build/tb)")
@@ -191,6 +192,12 @@ def main():
         folder = BUILD / design["top"]
         folder.mkdir(parents=True, exist_ok=True)
         period_ns = design["clocks"][0]["period_ns"]
+        if arguments.rtl_cases:
+            print(f"bad RTL of {design['top']}, each of which must fail")
+            runs, missed = run_rtl_cases(design, folder, period_ns, arguments.threads, arguments.no_build)
+            count += runs
+            failures += missed
+            continue
         binary = folder / "obj" / "lsa_tb" if arguments.no_build else build(design, folder, arguments.threads)
         if arguments.cases:
             print(f"bad inputs on {design['top']}, each of which must fail")
@@ -204,6 +211,8 @@ def main():
         count += runs
         failures += missed
     print(f"{count - failures} passed, {failures} failed")
+    if count == 0:
+        sys.exit("nothing was run")
     sys.exit(1 if failures else 0)
 
 
