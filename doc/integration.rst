@@ -11,7 +11,9 @@ alone. What is seen at the ports and registers is specified in the Interface spe
 
 Each copy has 12 lanes, the lane count chosen at the first synthesis (specification, section
 Sizing), so it serves 12 of its group's 16 lanes. Which 12 you connect is a chip decision, and the
-block has no way to measure the other four.
+block has no way to measure the other four. The derivative ``lsa16`` serves all 16 lanes with the
+same ports, 16 lanes wide; it is laid out but its views are not built yet, so this page covers
+``lsa`` alone.
 
 Views
 -----

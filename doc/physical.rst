@@ -464,7 +464,8 @@ here on.
 The cells by unit, against the block at 12 lanes, are in the run record of the first synthesis
 and placement of ``lsa16``. The plan's figure, a die of about 60,660 um2, came from a count taken
 before the RTL freeze. Without the deeper skew queue the frozen RTL gave 78,491 cells and
-11,932 um2, a die of 302.62 x 202.50 um.
+11,932 um2, a die of 302.62 x 202.50 um. The netlist with the queue's read defined at the pointer
+values that it never reaches (94cecb5) has 79,475 cells and 12,178 um2, 53.0% in this core.
 
 Floorplan
 ~~~~~~~~~

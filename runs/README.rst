@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow that decided something, with the record that gives its cause and
-figures. Setup and hold slack are at the slow corner unless the row says otherwise. Before the
+figures. Rows that begin with ``lsa16`` are of the 16-lane derivative, and the others of ``lsa``.
+Setup and hold slack are at the slow corner unless the row says otherwise. Before the
 clock tree, clocks are ideal and hold is only an estimate. Area counts cells, taps and macros.
 
 .. list-table::
@@ -146,6 +147,25 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - 0
      - as above
      - as above
+   * - ``lsa16``: first synthesis at 16 lanes, outline 5564 x 742 (First synthesis and placement of
+       lsa16 record)
+     - 3f6f096
+     - routed, repaired, GDS
+     - -141.2 ps at global placement; 0.0 ps after repair (latch), +21.8 ps on flops
+     - 0
+     - +4.6 ps, fast corner, in the flow
+     - 0
+     - router 0
+     - 78,491 cells after synthesis, 57% placed
+   * - ``lsa16``: skew queue of 18 entries (review case D1), outline 5586 x 745 (same record)
+     - ae87534
+     - routed, repaired, GDS
+     - -116.2 ps at global placement; 0.0 ps after repair (latch), +21.7 ps on flops
+     - 0
+     - +6.1 ps, fast corner, in the flow
+     - 0
+     - router 0
+     - 79,387 cells after synthesis, 59% routed
 
 Rebuild with two skew references
 --------------------------------
