@@ -191,7 +191,28 @@ def latency():
     s.results("exact", 500)
     s.add("figure rx_to_result_cycles")
     s.check_counters(lanes=[2, 9])
+    if NUM_LANES > 12:
+        s.say("the two lanes of bank 6 receiving in turn, one marker a cycle, results as the bank's queues allow")
+        bank_burst(s, (6, 14), 0x2000)
     return s
+
+
+def bank_burst(s, lanes, base):
+    """The two lanes of one bank receive in turn, so that the bank gets an event in every cycle and its issue waits
+    for free port cycles and result room. Each lane's result gaps at the east port come from the cycle model."""
+    trace = Trace(400, timed=True)
+    rng = random.Random(40)
+    for index in range(3):
+        for order, lane in enumerate(lanes):
+            trace.tx(32 * index + 16 * order, lane, base + index, rng.randrange(32))
+            trace.rx(200 + 2 * index + order, lane, base + index, rng.randrange(32), 20)
+    results = s.play(trace)
+    s.results("exact", 500)
+    seqs = [base + index for index in range(3)]
+    for lane in lanes:
+        out = {result.seq: result.out_cycle for result in results if result.kind == 0 and result.lane == lane}
+        s.add(f"gaps {lane} {' '.join(str(seq) for seq in seqs)} {out[seqs[1]] - out[seqs[0]]} "
+              f"{out[seqs[2]] - out[seqs[1]]}")
 
 
 def loopback32():
@@ -824,6 +845,10 @@ def regs():
         trace.tx(step, 9, 0x650 + step, 0)
     for step in range(4):
         trace.tx(step, 11, 0x620 + step, 0)
+    upper = range(12, NUM_LANES)
+    for lane in upper:
+        for step in range(1, 4):
+            trace.tx(step, lane, 0x660 + 4 * (lane - 12) + step, 0)
     s.play(trace, mode="subset")
     s.results("subset", 300)
     s.add("call rdsum 10 4")
@@ -831,6 +856,9 @@ def regs():
     s.add("call rdsum 11 5")
     # lane 9 loses markers of both directions in the same cycles, and each counts
     s.add("call rdsum 9 8")
+    # transmit bursts of the lanes above 11, behind their own markers of cycle 0
+    for lane in upper:
+        s.add(f"call rdsum {lane} 5")
     s.write(CTRL, 2)
     s.write(FAIL, ALL_LANES)
     s.model.clear_counts()
@@ -1206,8 +1234,86 @@ def starved_drain(s, base):
     check_owed_skews(s, [lane for lane in range(NUM_LANES) if (held[0][2] | held[0][3]) >> lane & 1])
 
 
+def every_wait_register(s, base, reference, pair_slots):
+    """Two references of one slot in each of pair_slots, then every other lane waiting in each of the eight slots.
+
+    In a pair frame most lanes receive seq q and the reference 12 cycles after them. A late group then receives
+    q + 8, and its reference follows 5 cycles later, while the first group still owes skews against the first
+    register, so it goes to the other register and the slot keeps that one as its current register. In the
+    sweep frames that follow, every other lane receives before the reference, so every waiting latency register
+    is written and read back, and in the pair slots each skew is taken against the second register. The first
+    reference of a pair has a loopback 20 cycles shorter than the second and 16 shorter than the sweep's, so a
+    skew taken against the other register moves by at least 16 bins at SKEW_SHIFT 12.
+    """
+    others = [lane for lane in range(NUM_LANES) if lane != reference]
+    groups = [others[index:index + 4] for index in range(0, len(others), 4)]
+    start = 100
+    first_loopback, second_loopback, sweep_loopback = 40, 60, 56
+
+    # pair frames, seqs rising on every lane
+    receives = []
+    pairs = []
+    for frame, (slot, late) in enumerate(zip(pair_slots, groups)):
+        cycle = start + 32 * frame
+        first = base + 16 * frame + slot
+        receives += [(cycle, lane, first, 48 + lane % 5) for lane in others if lane not in late]
+        receives.append((cycle + 12, reference, first, first_loopback))
+        receives += [(cycle + 13, lane, first + 8, 48 + lane % 5) for lane in late]
+        receives.append((cycle + 18, reference, first + 8, second_loopback))
+        pairs.append((first, [lane for lane in others if lane not in late], late))
+
+    # sweep frames, one a slot
+    sweep_base = base + 16 * len(pairs)
+    for slot in range(8):
+        cycle = start + 32 * (len(pairs) + slot)
+        receives += [(cycle, lane, sweep_base + slot, 48 + lane % 5) for lane in others]
+        receives.append((cycle + 20, reference, sweep_base + slot, sweep_loopback))
+
+    trace = Trace(start + 32 * (len(pairs) + 8) + 300, timed=True)
+    rng = random.Random(30 + reference)
+    for cycle, lane, seq, loopback in receives:
+        trace.tx(cycle - loopback, lane, seq, rng.randrange(32))
+        trace.rx(cycle, lane, seq, rng.randrange(32), 13)
+    s.write(REF_LANE, reference)
+    s.play(trace)
+    s.results("exact", 1500)
+    record = s.model.timing[-1]
+    say_timing(s, record)
+    if record["forced"] or record["wrong"] or record["missing"] or record["lost"] != (0, 0):
+        raise ModelError("the wait register sweep must give every skew against its own reference")
+
+    # check that each reference took the lanes meant for it, into the register meant for it
+    owing = {seq: (register, waiting) for _, seq, register, waiting in record["owing"]}
+
+    def took(seq, lanes):
+        if seq not in owing:
+            raise ModelError(f"reference seq {seq:#06x} found no slot of its own")
+        register, waiting = owing[seq]
+        if waiting != sum(1 << lane for lane in lanes):
+            raise ModelError(f"reference seq {seq:#06x} took lanes {lane_list(waiting)}, "
+                             f"not {lane_list(sum(1 << lane for lane in lanes))}")
+        return register
+
+    second = {}
+    for first, early, late in pairs:
+        register = took(first, early)
+        second[first % 8] = took(first + 8, late)
+        if second[first % 8] == register:
+            raise ModelError(f"reference seq {first + 8:#06x} went to the register that lanes still owe against")
+        s.say(f"model: lanes {lane_list(sum(1 << lane for lane in late))} owe seq {first + 8:#06x} against "
+              f"register {second[first % 8]}, lanes {lane_list(sum(1 << lane for lane in early))} "
+              f"seq {first:#06x} against register {register}")
+    for slot in range(8):
+        register = took(sweep_base + slot, others)
+        if slot in second and register != second[slot]:
+            raise ModelError(f"slot {slot} did not keep register {second[slot]} as its current register")
+    s.check_counters()
+    s.check_histograms()
+    check_owed_skews(s, others)
+
+
 def skew_hold():
-    s = Script("skew_hold", watchdog_ns=WATCHDOG if NUM_LANES == 12 else 150000)
+    s = Script("skew_hold", watchdog_ns=WATCHDOG if NUM_LANES == 12 else 300000)
     s.wait_ready()
     s.write(LAT_BASE, 4096 * 30)
     s.write(BIN_SHIFT, (10 << 8) | 12)
@@ -1217,6 +1323,13 @@ def skew_hold():
         starved_drain(s, 0x400)
         s.say("every lane on the 32-cycle grid, the reference lane last for the first reference, first for the third")
         merge_order(s, 0x3C0)
+        s.say("every waiting latency register used, and lanes owing against each slot's second register")
+        s.write(CTRL, 1)
+        s.wait_ready()
+        s.write(BIN_SHIFT, (12 << 8) | 12)
+        every_wait_register(s, 0x440, 0, [0, 1, 2, 3])
+        every_wait_register(s, 0x490, TOP_LANE, [4, 5, 6, 7])
+        s.write(BIN_SHIFT, (10 << 8) | 12)
     s.write(REF_LANE, 11)
     s.say("a second reference of a slot that owes skews, with four latencies close behind it")
     held_reference(s, 0x340, 4, 11)

@@ -198,6 +198,7 @@ class LsaModel:
         self.lat_hist = [[0] * 256 for _ in range(self.num_lanes)]
         self.skew_hist = [[0] * 64 for _ in range(self.num_lanes)]
         self.skew_slots = [SkewSlot() for _ in range(8)]
+        self.skew_current = [0] * 8
 
     def clear_counts(self):
         for lane in self.lanes:
@@ -338,8 +339,9 @@ class LsaModel:
         if trace.timed:
             self.time_block(trace, hits)
         else:
-            # Blocks that the cycle model does not follow leave the merge pointers unknown.
+            # Blocks that the cycle model does not follow leave the merge pointers and reference registers unknown.
             self.path_state = {}
+            self.skew_current = None
         self.clock += trace.length
         return results
 
@@ -361,12 +363,13 @@ class LsaModel:
                 event.hit, event.latency, event.result = True, result.latency, result
             events.append(event)
         path = ReceivePath(self.num_lanes, self.config[REF_LANE], self.path_state)
-        path.skew.load(self.skew_slots)
+        path.skew.load(self.skew_slots, self.skew_current)
         try:
             path.run(events)
         except TimingError as error:
             raise ModelError(str(error)) from error
         self.path_state = path.state()
+        self.skew_current = list(path.skew.ref_current)
 
         # skews as the interface defines them, in the order in which latencies reach the skew unit
         arrival = {id(event.result): event.arrival for event in events if event.hit}
@@ -387,6 +390,7 @@ class LsaModel:
             "held_cycles": path.skew.held_cycles,
             "skews": path.skew.skews,
             "refs": path.skew.references,
+            "owing": path.skew.owing,
             "forced": path.skew.forced,
             "deepest": path.skew.deepest,
             "wrong": sorted((produced - expected).elements()),

@@ -127,15 +127,21 @@ class SkewUnit:
         self.hold_start = None
         self.references = []
         self.ref_seen = None
+        self.owing = []
 
-    def load(self, slots):
-        """Take the slot contents that an earlier block left, with nothing pending."""
+    def load(self, slots, current=None):
+        """Take the slot contents that an earlier block left, with nothing pending.
+
+        current gives each slot's current reference register, where an earlier timed block left it known.
+        """
+        if current is not None:
+            self.ref_current = list(current)
         for index, slot in enumerate(slots):
             if not slot.valid:
                 continue
             self.tag[index] = (slot.seq, slot.epoch)
             self.ref_valid[index] = slot.ref_latency is not None
-            self.ref_latency[index][0] = slot.ref_latency
+            self.ref_latency[index][self.ref_current[index]] = slot.ref_latency
             for lane, latency in slot.waiting.items():
                 self.waiting[index] |= 1 << lane
                 self.wait_latency[index][lane] = latency
@@ -232,6 +238,7 @@ class SkewUnit:
                 self.lost += 1
             if head_is_ref and slot_match:
                 self.owed_ref[slot] = (self.owed_ref[slot] & ~waiting) | (waiting if ref_write else 0)
+                self.owing.append((cycle, head.seq, ref_write, waiting))
                 self.pending[slot] |= waiting
                 for lane in range(self.lanes):
                     if waiting >> lane & 1:

@@ -246,6 +246,46 @@ def test_held_reference_forced_in_by_a_full_queue():
     assert [(lane, seq) for lane, seq, _ in record["wrong"]] == [(12, 0x400)]
 
 
+def test_reference_register_kept_across_timed_blocks():
+    model = LsaModel()
+
+    # lanes 1 to 9 still owe seq 8 when the reference of seq 16 arrives, so it takes register 1
+    trace = Trace(300, timed=True)
+    for lane in range(1, 10):
+        trace.tx(52, lane, 8, 0)
+        trace.rx(100, lane, 8, 0, 13)
+    trace.tx(72, 0, 8, 0)
+    trace.rx(112, 0, 8, 0, 13)
+    for lane in (10, 11):
+        trace.tx(65, lane, 16, 0)
+        trace.rx(113, lane, 16, 0, 13)
+    trace.tx(58, 0, 16, 0)
+    trace.rx(118, 0, 16, 0, 13)
+    model.play(trace)
+    record = model.timing[-1]
+    owing = [(seq, register, waiting) for _, seq, register, waiting in record["owing"]]
+    assert owing == [(8, 0, 0x3FE), (16, 1, 0xC00)]
+    assert model.skew_current[0] == 1
+
+    # the next timed block starts from register 1, and a reference with nothing owed stays there
+    trace = Trace(300, timed=True)
+    for lane in range(1, 12):
+        trace.tx(52, lane, 24, 0)
+        trace.rx(100, lane, 24, 0, 13)
+    trace.tx(64, 0, 24, 0)
+    trace.rx(120, 0, 24, 0, 13)
+    model.play(trace)
+    record = model.timing[-1]
+    assert [(seq, register) for _, seq, register, _ in record["owing"]] == [(24, 1)]
+    assert not record["wrong"] and not record["missing"]
+
+    # a clear empties the registers, and a block outside the cycle model leaves them unknown
+    model.write(CTRL, 1)
+    assert model.skew_current == [0] * 8
+    model.play(Trace(10))
+    assert model.skew_current is None
+
+
 def test_ignored_markers_leave_no_lane_state():
     model = LsaModel()
     trace = Trace(200)
