@@ -254,7 +254,8 @@ gate-checks: reset-x reset-x-lost-reset bist-sim bist-sim-stuck-bit
 # budget, so that run of the testbench stands on its own. WRAP_NETLIST runs it on a netlist instead
 # of the RTL. bench-wrap-bad gives it expected results that take the sync at the wrap for a jump,
 # which it must fail.
-WRAP_BUILD ?= build/bench_wrap
+WRAP_BUILD ?= build/bench_wrap$(if $(filter lsa,$(DESIGN)),,_$(DESIGN))
+BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"].get("defines", [])))')
 WRAP_NETLIST ?=
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
@@ -263,7 +264,8 @@ BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.js
 # the bench's sources for $(1): the RTL with the bench's models, or the netlist with the cell models
 define wrap_sources
 	$(if $(WRAP_NETLIST),python3 scripts/gate_sim.py prepare --top $(TOP) --netlist $(WRAP_NETLIST) --out $(1) && \
-	    echo $(CURDIR)/tb/lsa_tb.sv >> $(1)/files.f,python3 tb/run_bench.py --build $(1) --file-list $(1)/files.f)
+	    $(foreach name,$(BENCH_DEFINES),echo +define+$(name) >> $(1)/files.f &&) \
+	    echo $(CURDIR)/tb/lsa_tb.sv >> $(1)/files.f,python3 tb/run_bench.py --design $(DESIGN_JSON) --build $(1) --file-list $(1)/files.f)
 endef
 
 bench-wrap:

@@ -181,7 +181,9 @@ def main():
         design = json.loads((ROOT / names[0]).read_text())
         BUILD.mkdir(parents=True, exist_ok=True)
         sources = bench_sources(design, BUILD)
-        pathlib.Path(arguments.file_list).write_text("".join(f"{source}\n" for source in sources))
+        defines = design.get("defines", []) + design["bench"].get("defines", [])
+        lines = [f"+define+{name}" for name in defines] + [str(source) for source in sources]
+        pathlib.Path(arguments.file_list).write_text("".join(f"{line}\n" for line in lines))
         print(f"wrote {arguments.file_list}: {len(sources)} files")
         return
 
