@@ -166,6 +166,26 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - 0
      - router 0
      - 79,387 cells after synthesis, 59% routed
+   * - ``lsa16``: first full pass, clean checkout, own checks and sign-off in every mode (First full
+       pass of lsa16 record)
+     - f0c031a (design of 94cecb5)
+     - routed, repaired, GDS, sign-off
+     - 0.0 ps (latch), every mode and corner
+     - 0
+     - +19.4 ps; +7.6 ps fast corner
+     - 0
+     - router 0, deck 0
+     - 79,475 cells after synthesis, 59.1% placed
+   * - ``lsa16``: sign-off with ``--record`` after the new 16-lane tests, SIGNOFF PASS (same
+       record)
+     - dfc9788 (same layout)
+     - sign-off
+     - 0.0 ps (latch), every mode and corner
+     - 0
+     - +19.4 ps; +7.6 ps fast corner
+     - 0
+     - router 0, deck 0
+     - 79,475 cells after synthesis, 59.1% placed
 
 Rebuild with two skew references
 --------------------------------
