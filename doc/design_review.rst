@@ -217,7 +217,11 @@ requirements and the figures of the released block. The review gave rows D1 and 
        at the first routed drop, which shows whether the grid needs more straps or feed points.
      - The first synthesis of ``lsa16`` (run record First synthesis and placement of lsa16) and its first full pass (run
        record First full pass of lsa16): cell count, chain lengths, power and static drop of each rail. Synthesis: 79,387
-       cells and 21,802 registers with the deeper queue, chains of 908 flops. Power and drop: in the first full pass.
+       cells and 21,802 registers with the deeper queue, chains of 908 flops. First full pass (f0c031a, layout of
+       94cecb5): 79,475 cells, 133.1 mW in the workload at the typical corner, static drop 2.13% on VDD and 1.85% on VSS.
+       The worst VDD point is an SRAM clock buffer by the south edge (170.3, 1.9 um), the worst VSS point an SRAM of the skew
+       histograms. Both rails lie below the block's 2.16% and 1.88% at 130.7 mW, so the grid keeps its straps and feed
+       points. Closed.
 
 The review also worked these cases through and found that they hold: two lanes a bank with merge jitter (up to 8 events in 32
 cycles) within the port and the four-deep queues, the 32-cycle minimum loopback (write-back by edge 29, receive read no earlier

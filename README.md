@@ -24,7 +24,8 @@ faults, record), every own script passed, and the pending list is empty. The des
 adds only the figures of that run (`runs/signoff.csv`), so its layout is that of 633d2c5. The release run of the sign-off command (`--release`) then
 judged the files of 96abae8 on that layout: `SIGNOFF PASS lsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults`, with every main figure within 2% of `runs/signoff.csv` (record, 20 of 20), and the hand-off check passed again on its
-report. Later commits change only documents and records.
+report. Later commits add the 16-lane derivative `lsa16` (below) and leave `lsa`'s build unchanged in effect: from a clean
+checkout of 94cecb5, `lsa`'s synthesized netlist, final netlist and final DEF are identical (MD5) to those of release 1.0.1.
 
 Release 1.0.1 changes the layout of release 1.0 (f70898a) in two places, each for a check of its hand-off views that failed
 on it (Scan enable timing and pin widths record under `runs/`). The scan modes now time the change of `scan_en` with the
@@ -55,6 +56,72 @@ Open:
   a second reference serves only later lanes can break (design review, case 27).
 
 `signoff/pending` lists every open sign-off item with its figure and reason; it is empty.
+
+## lsa16, the 16-lane derivative
+
+`lsa16` is the frozen RTL at 16 lanes, so that one copy serves every lane of its group: its top module holds one `lsa` with
+`NUM_LANES` = 16 and nothing else, with the clocks, resets, modes, port names, pin sides and port budgets of `lsa` and lane
+buses 16 wide. It is built with `make DESIGN=lsa16` into `build/lsa16` and signed off with `signoff/lsa16.toml`, whose
+limits are `lsa`'s without the die area. Its layout picture is `runs/lsa16_final_route.png`.
+
+Stage: first full pass. A clean checkout of f0c031a, whose design files are those of 94cecb5, was taken by
+`make DESIGN=lsa16 final` (8 threads) from synthesis to GDS at the fixed outline. The project's own checks (`make
+DESIGN=lsa16 final-checks`) and the sign-off command in all four modes at the slow, typical and fast corners then ran on
+that layout. The sign-off run gave `SIGNOFF FAIL lsa16: 27 passed; failed: mutants, record`. The all-modules draw of the
+mutants caught 25 of 30 against a bar of 26, and the record check found no row for `lsa16` in `runs/signoff.csv`. The
+16-lane bench has since gained tests that catch 29 of the 30 (1a3a546). A second whole run with `--record`, on the same
+layout at dfc9788, gave `SIGNOFF PASS lsa16: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record`, with the mutants at 29 of 30 and 17 of 20 and every other figure equal to the first run's. Its figures are the
+rows of `lsa16` in `runs/signoff.csv`. The first pass of `lsa16` is signed off at the figures below; its hand-off views
+and release are not built yet.
+
+Its outline is derived from its first synthesis with the deeper skew queue (ae87534), as `lsa`'s was, and is fixed from
+here on (Physical design, section The 16-lane derivative): 12,185 um2 of cells and 19,966 um2 of macros at 53% and 1.5:1
+give a core of 5586 sites by 745 rows, 301.64 x 201.15 um, and with the four-row margin a die of 303.80 x 203.31 um,
+**61,766 um2**.
+
+The design review of the derivative plan found one RTL fault at 16 lanes (case D1): a starved skew drain let a held
+reference be forced in by a full four-entry queue, and a lane was binned against the wrong reference. The skew unit's queue
+now holds `NUM_LANES + 2` entries above 12 lanes (ae87534), with its read defined at the pointer values it never reaches
+(94cecb5). `lsa` at 12 lanes keeps its four entries: its synthesized netlist, final netlist and final DEF rebuilt from a
+clean checkout of 94cecb5 are identical (MD5) to those of release 1.0.1.
+
+| Target | Limit | `lsa16` | Run, commit |
+|---|---|---|---|
+| Clock, setup slack in all four modes at SS, TT and FF | 0.941 ns, at least 0 | 0.0 ps at the borrowing lockup latch after `tdo_q`, every mode and corner | first full pass, f0c031a |
+| Hold slack, every mode | at least 0 | +19.4 ps SS, +13.5 ps TT, +7.6 ps FF | first full pass, f0c031a |
+| Port register clock spread (`clk`, SS) | 30 ps from the mean | 13.7 ps, none of 931 port registers over | first full pass, f0c031a |
+| Static drop per rail | 2.4% | VDD 2.13%, VSS 1.85%, at 133.1 mW (workload, TT) | first full pass, f0c031a |
+| Routing | 0 violations, opens, shorts | 0, 734,335 um of wire | first full pass, f0c031a |
+| DRC deck | 0 markers beyond a stock block's rules | 0, on 131 of the die's 651 windows | first full pass, f0c031a |
+| LVS | pass | pass (metal and vias traced to the cells' pins) | first full pass, f0c031a |
+| Scan | 24 chains within 10 flops, lockup latches | 24 chains of 908 flops, five lockup latches, all 24 shift on the final netlist | own checks, f0c031a |
+| Stitching wire | under 5% of routed wire | 4.28% (31,400 um) | own checks, f0c031a |
+| SLVT share | at most 32% | 7.0% of 101,023 cells | own checks, f0c031a |
+| Utilization, aspect | 53% starting, 1.5:1 | 53.0%, 1.500, 59.1% placed | own checks and first full pass, f0c031a |
+| Die area | derived, then locked | 61,766 um2 | first full pass, f0c031a |
+| Line and branch coverage | 90% | 98.7%, 97.6% | first full pass, f0c031a |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 25 and 17 at f0c031a; 29 and 17 at dfc9788 | first full pass; run with `--record`, dfc9788 |
+| Bench at 16 lanes | every run passes | 12 runs pass; `tbase_wrap` passes on the RTL in 62 s | first full pass, f0c031a; dfc9788 |
+| Netlist simulation | every run on both netlists, four starts | 24 of 24 | first full pass, f0c031a |
+| Cells | at most 150,000 | 79,475 after synthesis, 101,023 placed | first full pass, f0c031a |
+
+Closed for `lsa16`: the specification's Sizing section and the interface at 16 lanes; review cases D1 (the skew queue grows to
+`NUM_LANES + 2` entries above 12 lanes, decided by `skew_hold` at 16 lanes) and D2 (figures of record from the 16-lane
+synthesis and layout, and the first routed drop, which leaves the grid as it is); the bench at 16 lanes, its bad inputs
+(`tb/run_bench.py --cases --design design_lsa16.json`, 7 of 7 caught) and `tbase_wrap` on the RTL; the outline and
+floorplan; the flow to GDS with scan, clock trees, routing and the repair stage; the first sign-off run with every own
+check; CI for both designs.
+
+Open for `lsa16`:
+
+- The mbist mutant of the `compare_q` condition survives. It only turns off the read compares, and with working macros no
+  compare ever fails, so no run of the bench can tell. The control draw's three survivors lie in the match banks' queue
+  and bucket logic (17 of 20, bar 14).
+- The DRC deck runs on 131 of the die's 651 windows. The SRAMs have typical timing views only, so the figures that touch
+  them are estimates, and their power is only what their views state.
+- The hand-off views and release 1.1 are not built, and the die area is not yet a locked limit. `tbase_wrap` has not run
+  on the netlists of `lsa16`.
 
 ## Outline
 
@@ -103,8 +170,15 @@ Figures that touch the SRAMs rest on their typical-only timing views and are est
 The test command is `make ci` (it is what `.ci/run` calls). It runs the model's own tests, the testbench's bad inputs, the
 sign-off command's lock, design, bench and mutants checks, the flow through global placement with its floorplan and threshold
 checks, the chain and feed-point checks on their bad inputs, the netlist reset and BIST simulations with their bad inputs, the
-equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout. It ends with a line
-`N passed, N failed`.
+equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout. Beside those it runs, for
+`lsa16`, the sign-off command's lock, design and bench checks, the flow through global placement with its checks, the
+equivalence of its placed netlist with the RTL and the early sign-off of its placed layout. The two designs run side by side,
+each step into its own log under `build/ci/logs`. It ends with a line `N passed, N failed`.
+
+For `lsa16`, CI leaves out coverage, mutants, the netlist simulations, the bad inputs of the floorplan, chain and feed-point
+checks (the scripts are the same as `lsa`'s) and everything after global placement. Coverage, mutants and the netlist
+simulations run in its whole sign-off run (`make DESIGN=lsa16 signoff`), and the rest of the flow with its own checks in
+the same run.
 
 | Command | What it does |
 |---|---|
@@ -118,7 +192,8 @@ equivalence of the placed netlist with the RTL, and the early sign-off of the pl
 | `make scan-chains-doc`, `make pin-table` | rewrite `doc/scan_chains.txt` from the final layout and the pin tables of the integration notes from the LEF abstract (`PIN_LAYOUT=build/views/lsa.lef`) |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make early` | sign-off of constraints and taps on the placed layout |
-| `python3 tb/run_bench.py` | every run of the bench list, locally |
+| `make DESIGN=lsa16 ...` | the same targets for the 16-lane derivative `lsa16`, in `build/lsa16`, with `flow/config_lsa16.tcl`, `constraints/lsa16_*.sdc` and `signoff/lsa16.toml`; its views are not built yet |
+| `python3 tb/run_bench.py` | every run of the bench list, locally (`--design design_lsa16.json` for `lsa16`) |
 | `make bench-wrap` | the testbench run `tbase_wrap` on its own, outside `make ci`: the time base's natural wrap after 2**27 cycles, a sync in the cycle where it wraps, marker pairs and sweeper visits across it (about 3 minutes on the RTL; `WRAP_NETLIST=` runs it on a netlist instead) |
 | `make bench-wrap-bad` | the same run on expected results that take the sync at the wrap for a jump, which must fail |
 | `python3 model/gen_vectors.py` | rewrites the testbench vectors from the reference model |
@@ -136,7 +211,7 @@ Verilator, Yosys, OpenROAD and KLayout, and the team's synthesis, place-and-rout
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module a file, top `lsa` |
+| `rtl/` | SystemVerilog, one module a file, top `lsa`, and `lsa16`, which holds it at 16 lanes |
 | `views/` | the simulation model of the `fakeram7_64x256` SRAM, which the kit lacks |
 | `model/` | the Python reference model and the vector generator |
 | `tb/` | the self-checking testbench and its vectors |
