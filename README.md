@@ -25,7 +25,8 @@ adds only the figures of that run (`runs/signoff.csv`), so its layout is that of
 judged the files of 96abae8 on that layout: `SIGNOFF PASS lsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults`, with every main figure within 2% of `runs/signoff.csv` (record, 20 of 20), and the hand-off check passed again on its
 report. Later commits add the 16-lane derivative `lsa16` (below) and leave `lsa`'s build unchanged in effect: from a clean
-checkout of 94cecb5, `lsa`'s synthesized netlist, final netlist and final DEF are identical (MD5) to those of release 1.0.1.
+checkout of 94cecb5, and again of 849c1dc, `lsa`'s synthesized netlist, final netlist and final DEF are identical (MD5) to
+those of release 1.0.1.
 
 Release 1.0.1 changes the layout of release 1.0 (f70898a) in two places, each for a check of its hand-off views that failed
 on it (Scan enable timing and pin widths record under `runs/`). The scan modes now time the change of `scan_en` with the
