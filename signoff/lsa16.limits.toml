@@ -96,3 +96,9 @@ max = 0
 [[goal]]
 figure = "bench_rx_to_result_cycles"
 max = 10
+
+# outline of the 16-lane synthesis: core at 53% starting utilization and 1.5:1, four-row margin
+[[goal]]
+figure = "die_area_um2"
+min = 61706
+max = 61826
