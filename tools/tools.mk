@@ -23,9 +23,9 @@ endef
 # one session on the hand-off views: $(1) the script, $(2) the run name, $(3) a views folder
 # other than $(VIEWS), such as a spoilt copy
 define run_views
-	LSA_LAYOUT=$(VIEWS_LAYOUT) LSA_VIEWS=$(or $(3),$(VIEWS)) LSA_BUILD=$(VIEWS_WORK) LSA_THREADS=$(VIEWS_THREADS) \
-	    laypnr -exit -no_init -no_splash -threads $(VIEWS_THREADS) -log $(VIEWS_WORK)/$(2).log $(1) \
-	    > /dev/null 2>&1 || { grep -h 'ERROR\|Error' $(VIEWS_WORK)/$(2).log | tail -20; exit 1; }
+	LSA_DESIGN=$(TOP) LSA_LAYOUT=$(VIEWS_LAYOUT) LSA_VIEWS=$(or $(3),$(VIEWS)) LSA_BUILD=$(VIEWS_WORK) \
+	    LSA_THREADS=$(VIEWS_THREADS) laypnr -exit -no_init -no_splash -threads $(VIEWS_THREADS) \
+	    -log $(VIEWS_WORK)/$(2).log $(1) > /dev/null 2>&1 || { grep -h 'ERROR\|Error' $(VIEWS_WORK)/$(2).log | tail -20; exit 1; }
 endef
 
 # picture of a DEF: $(1) the DEF, $(2) the image
