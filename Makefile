@@ -322,15 +322,18 @@ lockup-paths-cut: $(BUILD)/final.def
 	@echo "pass: the cut latches were caught"
 
 # Hand-off views of the final layout. VIEWS_LAYOUT names the layout folder, such as a saved copy
-# of build/lsa, whose final.def, final.gds and final.v the views are built from.
+# of build/lsa, whose final.def, final.gds and final.v the views are built from. The views of lsa
+# are in build/views and those of a derivative in a folder of its own, such as build/views_lsa16,
+# each file named after the design.
 VIEWS_LAYOUT ?= $(BUILD)
-VIEWS := build/views
+VIEWS := build/views$(if $(filter lsa,$(DESIGN)),,_$(DESIGN))
 VIEWS_WORK := $(VIEWS)/work
+VIEW := $(VIEWS)/$(TOP)
 VIEWS_THREADS ?= 4
 CORNERS := slow typical fast
-VIEW_SPEFS := $(foreach corner,$(CORNERS),$(VIEWS)/lsa_$(corner).spef)
-VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS)/lsa_$(mode)_$(corner).lib))
-VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS)/lsa_$(mode).sdc)
+VIEW_SPEFS := $(foreach corner,$(CORNERS),$(VIEW)_$(corner).spef)
+VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEW)_$(mode)_$(corner).lib))
+VIEW_SDCS := $(foreach mode,$(MODES),$(VIEW)_$(mode).sdc)
 VIEW_SCAN_ENABLE := $(foreach corner,$(CORNERS),$(VIEWS_WORK)/scan_enable_$(corner).rpt)
 
 # the final report of the layout repair, from after the repair where it ran
@@ -338,8 +341,7 @@ FLOW_REPORT = $(firstword $(wildcard $(VIEWS_LAYOUT)/eco_after_wns.rpt) $(VIEWS_
 
 .PHONY: views views-check views-check-bad
 
-views: $(VIEWS)/lsa.gds $(VIEWS)/lsa.lef $(VIEWS)/lsa.v $(VIEWS)/lsa_pg.v $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS) \
-    $(VIEW_SCAN_ENABLE)
+views: $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_pg.v $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_SCAN_ENABLE)
 
 # The layout folder is kept in a signature, so that views of another folder are rebuilt.
 $(VIEWS_WORK)/layout.sig: FORCE
@@ -347,11 +349,11 @@ $(VIEWS_WORK)/layout.sig: FORCE
 	@echo $(abspath $(VIEWS_LAYOUT)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(VIEWS)/lsa.gds: $(VIEWS_LAYOUT)/final.gds $(VIEWS_LAYOUT)/final.def scripts/views_gds.py $(VIEWS_WORK)/layout.sig
+$(VIEW).gds: $(VIEWS_LAYOUT)/final.gds $(VIEWS_LAYOUT)/final.def scripts/views_gds.py $(VIEWS_WORK)/layout.sig
 	@echo "GDS with fill"
-	python3 scripts/views_gds.py --def $(VIEWS_LAYOUT)/final.def --gds $< --out $@
+	python3 scripts/views_gds.py --def $(VIEWS_LAYOUT)/final.def --gds $< --top $(TOP) --out $@
 
-$(VIEWS)/lsa.v: $(VIEWS_LAYOUT)/final.v $(VIEWS_WORK)/layout.sig
+$(VIEW).v: $(VIEWS_LAYOUT)/final.v $(VIEWS_WORK)/layout.sig
 	cp $< $@
 
 # abstract, netlist with supplies and parasitics
@@ -361,24 +363,25 @@ $(VIEWS_WORK)/layout.stamp: $(VIEWS_LAYOUT)/final.def flow/views_layout.tcl flow
 	$(call run_views,flow/views_layout.tcl,views_layout)
 	@touch $@
 
-$(VIEWS_WORK)/lsa_abstract.lef $(VIEWS)/lsa_pg.v $(VIEW_SPEFS): $(VIEWS_WORK)/layout.stamp ;
+$(VIEWS_WORK)/$(TOP)_abstract.lef $(VIEW)_pg.v $(VIEW_SPEFS): $(VIEWS_WORK)/layout.stamp ;
 
-$(VIEWS)/lsa.lef: $(VIEWS_WORK)/lsa_abstract.lef $(VIEWS_LAYOUT)/final.def scripts/views_lef.py \
-    scripts/feed_points.py flow/config.tcl
+$(VIEW).lef: $(VIEWS_WORK)/$(TOP)_abstract.lef $(VIEWS_LAYOUT)/final.def scripts/views_lef.py \
+    scripts/feed_points.py $(FLOW_CONFIG)
 	@echo "abstract with the supply pins under the bumps"
-	python3 scripts/views_lef.py --abstract $< --def $(VIEWS_LAYOUT)/final.def --config $(FLOW_CONFIG) --out $@
+	python3 scripts/views_lef.py --abstract $< --def $(VIEWS_LAYOUT)/final.def --config $(FLOW_CONFIG) \
+	    --cell $(TOP) --out $@
 
 # slack of the final layout by mode and corner, and each mode's constraints
 $(VIEWS_WORK)/timing.stamp: $(VIEWS_LAYOUT)/final.def $(VIEW_SPEFS) flow/views_timing.tcl flow/views_setup.tcl \
     $(LAYOUT_SETUP)
 	@echo "slack by mode and corner, and the constraints of each mode"
 	$(call run_views,flow/views_timing.tcl,views_timing)
-	@grep -h '^#\|^mode\|worst' $(VIEWS_WORK)/lsa_slack.rpt
+	@grep -h '^#\|^mode\|worst' $(VIEWS_WORK)/$(TOP)_slack.rpt
 	@touch $@
 
-MODEL_SDCS := $(foreach mode,$(MODES),$(VIEWS_WORK)/lsa_model_$(mode).sdc)
+MODEL_SDCS := $(foreach mode,$(MODES),$(VIEWS_WORK)/$(TOP)_model_$(mode).sdc)
 
-$(VIEWS_WORK)/lsa_slack.rpt $(MODEL_SDCS) $(VIEW_SDCS): $(VIEWS_WORK)/timing.stamp ;
+$(VIEWS_WORK)/$(TOP)_slack.rpt $(MODEL_SDCS) $(VIEW_SDCS): $(VIEWS_WORK)/timing.stamp ;
 
 # A model's stem is its mode and corner, such as scan_shift_fast. Each takes its supply voltage
 # from the kit's sequential RVT library of its corner.
@@ -388,15 +391,15 @@ corner_library = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(str
     $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF)))_nldm_220123.lib
 
 # timing models, one mode and corner a session
-$(VIEWS)/lsa_%.lib: $(VIEWS)/lsa.v $(VIEW_SPEFS) $(VIEWS_WORK)/timing.stamp flow/views_model.tcl flow/views_setup.tcl \
+$(VIEW)_%.lib: $(VIEW).v $(VIEW_SPEFS) $(VIEWS_WORK)/timing.stamp flow/views_model.tcl flow/views_setup.tcl \
     scripts/views_liberty.py
 	@echo "timing model of $(call model_mode,$*) at the $(call model_corner,$*) corner"
 	LSA_MODE=$(call model_mode,$*) LSA_CORNER=$(call model_corner,$*) $(call run_views,flow/views_model.tcl,views_model_$*)
-	python3 scripts/views_liberty.py finish --model $(VIEWS_WORK)/lsa_$*_written.lib \
+	python3 scripts/views_liberty.py finish --model $(VIEWS_WORK)/$(TOP)_$*_written.lib --cell $(TOP) \
 	    --cell-library $(call corner_library,$(call model_corner,$*)) --asynchronous rst_n trst_n:tck --out $@
 
 # delay of the scan_en tree and the slack of its change, one corner a session
-$(VIEWS_WORK)/scan_enable_%.rpt: $(VIEWS)/lsa.v $(VIEWS)/lsa_%.spef $(VIEWS)/lsa_scan_capture.sdc \
+$(VIEWS_WORK)/scan_enable_%.rpt: $(VIEW).v $(VIEW)_%.spef $(VIEW)_scan_capture.sdc \
     flow/views_scan_enable.tcl flow/views_setup.tcl
 	@echo "scan_en tree at the $* corner"
 	LSA_CORNER=$* $(call run_views,flow/views_scan_enable.tcl,views_scan_enable_$*)
@@ -413,85 +416,86 @@ $(VIEWS_WORK)/scan_enable_%.rpt: $(VIEWS)/lsa.v $(VIEWS)/lsa_%.spef $(VIEWS)/lsa
 VIEW_CHECKS := $(foreach corner,$(CORNERS),$(VIEWS_WORK)/check_$(corner).rpt)
 MODEL_CHECKS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS_WORK)/model_$(mode)_$(corner).rpt))
 
-$(VIEWS_WORK)/lsa_top.v: $(VIEWS)/lsa.v scripts/views_top.py
-	python3 scripts/views_top.py --netlist $< --out $@
+$(VIEWS_WORK)/$(TOP)_top.v: $(VIEW).v scripts/views_top.py
+	python3 scripts/views_top.py --netlist $< --module $(TOP) --out $@
 
 # netlist, parasitics and constraints at one corner, with the boundary slack and the budgets of the top
-$(VIEWS_WORK)/check_%.rpt: $(VIEWS)/lsa.v $(VIEWS)/lsa_%.spef $(VIEW_SDCS) flow/check_views.tcl \
+$(VIEWS_WORK)/check_%.rpt: $(VIEW).v $(VIEW)_%.spef $(VIEW_SDCS) flow/check_views.tcl \
     flow/check_views_model_paths.tcl flow/views_setup.tcl
 	@echo "netlist, parasitics and constraints at the $* corner"
 	LSA_CORNER=$* LSA_CHECK=check_$* $(call run_views,flow/check_views.tcl,check_$*)
 	@grep -h 'drivers without parasitics' $(VIEWS_WORK)/check_$*.log
 
 # boundary slack through one model in the small top
-$(VIEWS_WORK)/model_%.rpt: $(VIEWS)/lsa_%.lib $(VIEWS_WORK)/lsa_top.v $(VIEW_CHECKS) flow/check_views_model.tcl \
+$(VIEWS_WORK)/model_%.rpt: $(VIEW)_%.lib $(VIEWS_WORK)/$(TOP)_top.v $(VIEW_CHECKS) flow/check_views_model.tcl \
     flow/check_views_model_paths.tcl flow/views_setup.tcl
 	@echo "model of $(call model_mode,$*) at the $(call model_corner,$*) corner in the small top"
-	LSA_MODE=$(call model_mode,$*) LSA_CORNER=$(call model_corner,$*) LSA_TOP=$(VIEWS_WORK)/lsa_top.v \
+	LSA_MODE=$(call model_mode,$*) LSA_CORNER=$(call model_corner,$*) LSA_TOP=$(VIEWS_WORK)/$(TOP)_top.v \
 	    $(call run_views,flow/check_views_model.tcl,model_$*)
 
 # pins, supplies and budgets of the models
-MODEL_READ_BACK = python3 scripts/views_liberty.py check --modes $(MODES) --netlist $(VIEWS)/lsa.v \
-    --pg-netlist $(VIEWS)/lsa_pg.v --constraints $(VIEWS)
+MODEL_READ_BACK = python3 scripts/views_liberty.py check --cell $(TOP) --modes $(MODES) --netlist $(VIEW).v \
+    --pg-netlist $(VIEW)_pg.v --constraints $(VIEWS)
 
-views-check: views $(VIEWS_WORK)/lsa_top.v $(VIEW_CHECKS) $(MODEL_CHECKS)
+views-check: views $(VIEWS_WORK)/$(TOP)_top.v $(VIEW_CHECKS) $(MODEL_CHECKS)
 	@echo "abstract and functional models in a small top"
-	LSA_TOP=$(VIEWS_WORK)/lsa_top.v $(call run_views,flow/check_views_macro.tcl,check_macro)
+	LSA_TOP=$(VIEWS_WORK)/$(TOP)_top.v $(call run_views,flow/check_views_macro.tcl,check_macro)
 	@grep -h 'FLW-\|pins as the abstract\|clock-to-output' $(VIEWS_WORK)/check_macro.log
 	@cat $(VIEWS_WORK)/check_macro.rpt
 	@echo "models against the abstract, the netlists and the port budgets"
-	$(MODEL_READ_BACK) --lef $(VIEWS)/lsa.lef --models $(VIEW_LIBS)
-	python3 scripts/compare_views_slack.py --reference $(VIEWS_WORK)/lsa_slack.rpt --read-back $(VIEW_CHECKS) \
-	    --flow-report $(FLOW_REPORT) --boundary $(VIEW_CHECKS:.rpt=_boundary.rpt) --models $(MODEL_CHECKS) \
-	    --out $(VIEWS_WORK)/views_check.rpt
+	$(MODEL_READ_BACK) --lef $(VIEW).lef --models $(VIEW_LIBS)
 	@echo "netlist with supply pins"
 	$(call run_views,flow/check_views_pg.tcl,check_pg)
 	@grep -h 'supply pins' $(VIEWS_WORK)/check_pg.log
 	@echo "four copies of the abstract under the chip's bumps and tracks"
 	$(call run_views,flow/check_views_orient.tcl,check_orient)
 	@grep -h '^chip bumps\|^u_\|^pass' $(VIEWS_WORK)/check_orient.log
+	@echo "slack of the views against the final layout, and of the models against the flat timing"
+	python3 scripts/compare_views_slack.py --reference $(VIEWS_WORK)/$(TOP)_slack.rpt --read-back $(VIEW_CHECKS) \
+	    --flow-report $(FLOW_REPORT) --config $(FLOW_CONFIG) --boundary $(VIEW_CHECKS:.rpt=_boundary.rpt) \
+	    --models $(MODEL_CHECKS) --out $(VIEWS_WORK)/views_check.rpt
 
 # The read-back must fail on copies of the views with one pin taken out of the abstract, with
 # the clock nets taken out of the parasitics, with the clock uncertainty taken out of the
 # functional constraints, with one check and one arc taken out of a model, with a model without
 # its ground pin, with a netlist that leaves one supply pin open, with copies placed off the
 # placement rule, and with one pin of the abstract narrowed to a wire.
-views-check-bad: views $(VIEWS_WORK)/lsa_top.v
+views-check-bad: views $(VIEWS_WORK)/$(TOP)_top.v
 	@echo "read-back of an abstract without haddr[6], which must fail"
-	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_lef --file lsa.lef --drop-pin 'haddr[6]'
-	! LSA_TOP=$(VIEWS_WORK)/lsa_top.v $(call run_views,flow/check_views_macro.tcl,check_macro_bad_lef,$(VIEWS_WORK)/bad_lef)
+	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_lef --file $(TOP).lef --drop-pin 'haddr[6]'
+	! LSA_TOP=$(VIEWS_WORK)/$(TOP)_top.v $(call run_views,flow/check_views_macro.tcl,check_macro_bad_lef,$(VIEWS_WORK)/bad_lef)
 	@grep -h 'FLW-0072' $(VIEWS_WORK)/check_macro_bad_lef.log
 	@echo "read-back of parasitics without the clock nets, which must fail"
-	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_spef --file lsa_slow.spef --drop-nets 'clknet_*'
+	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_spef --file $(TOP)_slow.spef --drop-nets 'clknet_*'
 	! LSA_CORNER=slow LSA_CHECK=check_bad_spef $(call run_views,flow/check_views.tcl,check_bad_spef,$(VIEWS_WORK)/bad_spef)
 	@grep -h 'FLW-0065' $(VIEWS_WORK)/check_bad_spef.log
 	@echo "read-back of functional constraints without clock uncertainty, which must fail"
-	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_sdc --file lsa_func.sdc \
+	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_sdc --file $(TOP)_func.sdc \
 	    --drop-command set_clock_uncertainty
 	LSA_CORNER=slow LSA_CHECK=check_bad_sdc $(call run_views,flow/check_views.tcl,check_bad_sdc,$(VIEWS_WORK)/bad_sdc)
-	! python3 scripts/compare_views_slack.py --reference $(VIEWS_WORK)/lsa_slack.rpt \
+	! python3 scripts/compare_views_slack.py --reference $(VIEWS_WORK)/$(TOP)_slack.rpt \
 	    --read-back $(VIEWS_WORK)/check_bad_sdc.rpt --corners slow > $(VIEWS_WORK)/check_bad_sdc.txt
 	@grep -h 'FAIL func slow' $(VIEWS_WORK)/check_bad_sdc.txt | head -3
 	@echo "read-back of a model without the setup check of haddr[0], which must fail"
-	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_check --file lsa_func_slow.lib \
+	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_check --file $(TOP)_func_slow.lib \
 	    --drop-timing 'haddr[0]:setup_rising'
-	! $(MODEL_READ_BACK) --lef $(VIEWS)/lsa.lef --models $(VIEWS_WORK)/bad_check/lsa_func_slow.lib \
+	! $(MODEL_READ_BACK) --lef $(VIEW).lef --models $(VIEWS_WORK)/bad_check/$(TOP)_func_slow.lib \
 	    > $(VIEWS_WORK)/bad_check.txt
 	@grep -h 'FAIL' $(VIEWS_WORK)/bad_check.txt
 	@echo "read-back of a model without the clock-to-output arcs of hrdata[0], which must fail"
-	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_arc --file lsa_mbist_fast.lib \
+	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_arc --file $(TOP)_mbist_fast.lib \
 	    --drop-timing 'hrdata[0]:rising_edge'
-	! $(MODEL_READ_BACK) --lef $(VIEWS)/lsa.lef --models $(VIEWS_WORK)/bad_arc/lsa_mbist_fast.lib \
+	! $(MODEL_READ_BACK) --lef $(VIEW).lef --models $(VIEWS_WORK)/bad_arc/$(TOP)_mbist_fast.lib \
 	    > $(VIEWS_WORK)/bad_arc.txt
 	@grep -h 'FAIL' $(VIEWS_WORK)/bad_arc.txt
 	@echo "read-back of a model without the pg_pin VSS, which must fail"
-	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_pg_pin --file lsa_scan_shift_typical.lib \
+	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_pg_pin --file $(TOP)_scan_shift_typical.lib \
 	    --drop-pg-pin VSS
-	! $(MODEL_READ_BACK) --lef $(VIEWS)/lsa.lef --models $(VIEWS_WORK)/bad_pg_pin/lsa_scan_shift_typical.lib \
+	! $(MODEL_READ_BACK) --lef $(VIEW).lef --models $(VIEWS_WORK)/bad_pg_pin/$(TOP)_scan_shift_typical.lib \
 	    > $(VIEWS_WORK)/bad_pg_pin.txt
 	@grep -h 'FAIL' $(VIEWS_WORK)/bad_pg_pin.txt
 	@echo "read-back of a netlist with one supply pin left open, which must fail"
-	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_pg --file lsa_pg.v --open-supply VDD
+	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_pg --file $(TOP)_pg.v --open-supply VDD
 	! $(call run_views,flow/check_views_pg.tcl,check_pg_bad,$(VIEWS_WORK)/bad_pg)
 	@grep -h 'FLW-0142' $(VIEWS_WORK)/check_pg_bad.log
 	@echo "copy FN 50 um off the placement rule, which must fail"
@@ -501,7 +505,7 @@ views-check-bad: views $(VIEWS_WORK)/lsa_top.v
 	! LSA_OFF_RULE=S LSA_OFF_RULE_AS=N $(call run_views,flow/check_views_orient.tcl,check_orient_bad_offset)
 	@grep -h 'FLW-0131' $(VIEWS_WORK)/check_orient_bad_offset.log
 	@echo "abstract with tck narrowed to a wire, which must fail"
-	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_track --file lsa.lef --narrow-pin 'tck:0.032'
+	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_track --file $(TOP).lef --narrow-pin 'tck:0.032'
 	! $(call run_views,flow/check_views_orient.tcl,check_orient_bad_track,$(VIEWS_WORK)/bad_track)
 	@grep -h 'FLW-0131' $(VIEWS_WORK)/check_orient_bad_track.log
 	@echo "pass: the read-back failed on each spoilt view"
@@ -535,11 +539,11 @@ SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 .PHONY: handoff-check handoff-check-bad
 
 handoff-check:
-	python3 scripts/check_handoff.py --report $(SIGNOFF_REPORT) --gds $(VIEWS)/lsa.gds --layout-gds $(BUILD)/final.gds
+	python3 scripts/check_handoff.py --report $(SIGNOFF_REPORT) --gds $(VIEW).gds --layout-gds $(BUILD)/final.gds
 
 handoff-check-bad:
 	@echo "hand-off check of the GDS with one byte added, which must fail"
-	cp $(VIEWS)/lsa.gds $(VIEWS_WORK)/bad.gds
+	cp $(VIEW).gds $(VIEWS_WORK)/bad.gds
 	printf '\0' >> $(VIEWS_WORK)/bad.gds
 	! python3 scripts/check_handoff.py --report $(SIGNOFF_REPORT) --gds $(VIEWS_WORK)/bad.gds --layout-gds $(BUILD)/final.gds
 	rm $(VIEWS_WORK)/bad.gds

@@ -1,4 +1,4 @@
-# Read-back of the netlist, parasitics and constraints of lsa at one corner
+# Read-back of the netlist, parasitics and constraints at one corner
 
 source flow/views_setup.tcl
 set corner $::env(LSA_CORNER)
@@ -7,13 +7,13 @@ set name $::env(LSA_CHECK)
 # read the kit and the netlist
 read_cell_libraries $corner
 read_sram_libraries
-read_verilog $views/lsa.v
-link_design lsa
+read_verilog $views/$design.v
+link_design $design
 
 # Read each mode's constraints. They must source nothing, and reading them must give no warning,
 # such as for a name that matches nothing.
 foreach mode $modes {
-    set path $views/lsa_$mode.sdc
+    set path $views/${design}_$mode.sdc
     set file [open $path]
     set text [read $file]
     close $file
@@ -36,7 +36,7 @@ set libraries [lmap library [get_libs *] {get_name $library}]
 foreach mode $modes {
     define_scene $mode -mode $mode -liberty $libraries
 }
-read_spef $views/lsa_$corner.spef
+read_spef $views/${design}_$corner.spef
 
 # Every driver with a load must have parasitics. Drivers of unloaded nets, such as the spare carry
 # outputs of adders, have no wire to extract.
@@ -90,7 +90,7 @@ puts $boundary "# Boundary slack of the netlist at corner $corner, in ps"
 puts $boundary [format "%-14s %-8s %-6s %-12s %10s" mode corner check group slack]
 foreach mode $modes {
     set_mode $mode
-    set budgets [read_budgets $views/lsa_$mode.sdc]
+    set budgets [read_budgets $views/${design}_$mode.sdc]
     set inputs {}
     set outputs {}
     set arrivals {}
@@ -113,8 +113,8 @@ foreach mode $modes {
         }
     }
     set top [open $build/${name}_top_$mode.sdc w]
-    puts $top "# Port budgets of lsa in mode $mode at corner $corner against the clock ports"
-    set file [open $views/lsa_$mode.sdc]
+    puts $top "# Port budgets of $design in mode $mode at corner $corner against the clock ports"
+    set file [open $views/${design}_$mode.sdc]
     while {[gets $file line] >= 0} {
         if {[regexp {^(create_clock|set_propagated_clock|set_clock_uncertainty|set_load|set_driving_cell) } $line]} {
             puts $top $line

@@ -1,4 +1,4 @@
-# Read-back of the abstract and timing models of lsa as a macro in a small top
+# Read-back of the abstract and timing models as a macro in a small top
 
 source flow/views_setup.tcl
 set top $::env(LSA_TOP)
@@ -8,17 +8,17 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $views/lsa.lef
-set master [[ord::get_db] findMaster lsa]
+read_lef $views/$design.lef
+set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
-    utl::error FLW 70 "$views/lsa.lef has no macro lsa"
+    utl::error FLW 70 "$views/$design.lef has no macro $design"
 }
 
 # read the kit and the block's functional model at every corner
 define_corners {*}$corners
 foreach corner $corners {
     read_cell_libraries $corner -corner $corner
-    read_liberty -corner $corner $views/lsa_func_$corner.lib
+    read_liberty -corner $corner $views/${design}_func_$corner.lib
 }
 
 # sort the abstract's pins into signals and supplies
@@ -61,13 +61,13 @@ proc compare_pins {what names} {
 }
 
 foreach corner $corners {
-    set pins [lmap pin [get_lib_pins lsa_func_$corner/lsa/*] {get_name $pin}]
+    set pins [lmap pin [get_lib_pins ${design}_func_$corner/$design/*] {get_name $pin}]
     compare_pins "the $corner model" [lsort -unique $pins]
 }
 
 # link the top, whose ports are the block netlist's ports
 read_verilog $top
-link_design lsa_top
+link_design ${design}_top
 compare_pins "the netlist" [lsort [lmap port [get_ports *] {get_name $port}]]
 
 # place the block with eight rows of core around it
@@ -79,13 +79,14 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$width + 4 * $margin}] [expr {$height + 4 * $margin}]] \
     -core_area [list $margin $margin [expr {$width + 3 * $margin}] [expr {$height + 3 * $margin}]]
 source $platform/openRoad/make_tracks.tcl
-place_macro -macro_name u_lsa -location [list [expr {2 * $margin}] [expr {2 * $margin}]]
-set inst [[ord::get_db_block] findInst u_lsa]
+set instance u_$design
+place_macro -macro_name $instance -location [list [expr {2 * $margin}] [expr {2 * $margin}]]
+set inst [[ord::get_db_block] findInst $instance]
 set box [$inst getBBox]
-utl::report "u_lsa [$inst getPlacementStatus] at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}])\
+utl::report "$instance [$inst getPlacementStatus] at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}])\
     [expr {[$box getDX] / double($dbu)}] x [expr {[$box getDY] / double($dbu)}] um"
 if {![$inst isPlaced] || [$box getDX] != [$master getWidth] || [$box getDY] != [$master getHeight]} {
-    utl::error FLW 73 "u_lsa is not placed with the abstract's outline"
+    utl::error FLW 73 "$instance is not placed with the abstract's outline"
 }
 
 # Every signal pin must lie on the placed block's edge, and the supplies on M9 inside it.
@@ -130,12 +131,12 @@ set_output_delay 0 -clock tck [get_ports tdo]
 # stream must grow from the fast corner to the slow one.
 set samples {{rx_valid[0]} input {haddr[0]} input tdi input {res_valid} output {hrdata[0]} output tdo output}
 set report [open $build/check_macro.rpt w]
-puts $report "# Ports of u_lsa timed from the top through the block's models, in ps"
+puts $report "# Ports of $instance timed from the top through the block's models, in ps"
 puts $report [format "%-12s %-8s %10s %10s %10s" port corner arrival setup hold]
 set result_arrival {}
 foreach corner $corners {
     foreach {port direction} $samples {
-        set target [expr {$direction eq "input" ? [get_pins u_lsa/$port] : [get_ports $port]}]
+        set target [expr {$direction eq "input" ? [get_pins $instance/$port] : [get_ports $port]}]
         set late [find_timing_paths -to $target -path_delay max -scenes $corner]
         set early [find_timing_paths -to $target -path_delay min -scenes $corner]
         if {![llength $late] || ![llength $early]} {

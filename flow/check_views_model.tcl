@@ -1,4 +1,4 @@
-# Read-back of one timing model of lsa in a small top, against the flat timing of the netlist
+# Read-back of one timing model in a small top, against the flat timing of the netlist
 
 source flow/views_setup.tcl
 source flow/check_views_model_paths.tcl
@@ -8,9 +8,9 @@ set top $::env(LSA_TOP)
 
 # read the cells of the corner, for the port drivers, and the block's model
 read_cell_libraries $corner
-read_liberty $views/lsa_${mode}_$corner.lib
+read_liberty $views/${design}_${mode}_$corner.lib
 read_verilog $top
-link_design lsa_top
+link_design ${design}_top
 
 # Read the budgets that the flat timing wrote against the clock ports. Reading them must give no
 # warning, such as for a port that the top lacks.
@@ -28,7 +28,7 @@ if {[regexp -line {^.*(WARNING|Warning).*$} $log line]} {
 # write the worst slack of each boundary group
 set inputs {}
 set outputs {}
-foreach budget [read_budgets $views/lsa_$mode.sdc] {
+foreach budget [read_budgets $views/${design}_$mode.sdc] {
     lassign $budget direction port
     if {$port ni {rst_n trst_n}} {
         lappend [expr {$direction eq "input" ? "inputs" : "outputs"}] $port

@@ -1,4 +1,4 @@
-# Port budgets and boundary paths of lsa, for the read-back of the timing models
+# Port budgets and boundary paths of the block, for the read-back of the timing models
 
 # Early and late arrival of the rising clock edge at a register's clock pin, in ps. Stop if the
 # report does not give them.

@@ -1,4 +1,4 @@
-# Supply pins of four placed copies of lsa under the chip's bumps
+# Supply pins of four placed copies of the block under the chip's bumps
 
 source flow/views_setup.tcl
 
@@ -7,15 +7,15 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $views/lsa.lef
-set master [[ord::get_db] findMaster lsa]
+read_lef $views/$design.lef
+set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
-    utl::error FLW 130 "$views/lsa.lef has no macro lsa"
+    utl::error FLW 130 "$views/$design.lef has no macro $design"
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set width [$master getWidth]
 set height [$master getHeight]
-utl::report "abstract: lsa [expr {$width / double($dbu)}] x [expr {$height / double($dbu)}] um"
+utl::report "abstract: $design [expr {$width / double($dbu)}] x [expr {$height / double($dbu)}] um"
 
 # The chip's bump grid and the block's own bump assumption, in database units. The block's
 # abstract and feed points take its first bump 25 um from its own origin in x and y, as VDD.
@@ -61,14 +61,14 @@ proc rule_location {orient x y} {
 set copies {u_n N u_fn FN u_fs FS u_s S}
 set top_file $build/orient_top.v
 set top [open $top_file w]
-puts $top "module lsa_orient_top ();"
+puts $top "module ${design}_orient_top ();"
 foreach {name orient} $copies {
-    puts $top "  lsa $name ();"
+    puts $top "  $design $name ();"
 }
 puts $top "endmodule"
 close $top
 read_verilog $top_file
-link_design lsa_orient_top
+link_design ${design}_orient_top
 
 # Size the die for two copies a row and a column, each slot with 150 um of x and 50 um of y to
 # spare for the rule's snap and the off-rule move.
@@ -134,7 +134,7 @@ proc um {value} {
 # Check every copy against the pads over it. The pin shapes come from the placed instance, so
 # the database does the mirroring.
 set report [open $build/check_orient.rpt w]
-puts $report "# Copies of lsa under the chip's bumps: pitch [um $pitch] um, origin ([um $grid_x], [um $grid_y]) um, pads [um $pad] um"
+puts $report "# Copies of $design under the chip's bumps: pitch [um $pitch] um, origin ([um $grid_x], [um $grid_y]) um, pads [um $pad] um"
 puts $report "# first_bump is the grid index (m, n) of the chip's bump over the block's own first bump"
 puts $report [format "%-6s %-4s %-5s %10s %10s %10s %6s %11s %11s  %s" \
     copy def odb x_um y_um first_bump bumps VDD_pieces VSS_pieces result]

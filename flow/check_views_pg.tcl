@@ -1,7 +1,7 @@
 # Read-back of the netlist with supply pins
 
 source flow/views_setup.tcl
-set netlist $views/lsa_pg.v
+set netlist $views/${design}_pg.v
 
 # read the kit, the SRAMs and the netlist
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -11,7 +11,7 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 read_verilog $netlist
-link_design lsa
+link_design $design
 set block [ord::get_db_block]
 
 # the block's own supply ports
@@ -47,7 +47,7 @@ if {[llength $wrong]} {
 
 # The netlist without supplies must hold the same cells. The database escapes the brackets in
 # the names that the netlist writes plain.
-set plain [open $views/lsa.v]
+set plain [open $views/$design.v]
 set names {}
 while {[gets $plain line] >= 0} {
     if {[regexp {^ (\S+) (\S+)\s+\(} $line -> master name]} {
@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {[dict size $names] != [llength [$block getInsts]] || [llength $missing]} {
-    utl::error FLW 143 "$views/lsa.v has [dict size $names] cells and $netlist [llength [$block getInsts]];\
+    utl::error FLW 143 "$views/$design.v has [dict size $names] cells and $netlist [llength [$block getInsts]];\
         [llength $missing] differ: [lrange $missing 0 4]"
 }
-utl::report "every supply pin on VDD or VSS by its type, and the same [dict size $names] cells as $views/lsa.v"
+utl::report "every supply pin on VDD or VSS by its type, and the same [dict size $names] cells as $views/$design.v"

@@ -1,4 +1,4 @@
-# Abstract, supply netlist and parasitics of lsa
+# Abstract, supply netlist and parasitics of the block
 
 source flow/setup.tcl
 source flow/views_setup.tcl
@@ -7,7 +7,7 @@ read_def $layout/final.def
 
 # Write the abstract with every layer in use blocked over the die. scripts/views_lef.py then
 # gives the supply pins their bump sites and checks the result.
-write_abstract_lef -bloat_occupied_layers $build/lsa_abstract.lef
+write_abstract_lef -bloat_occupied_layers $build/${design}_abstract.lef
 
 # write the netlist with supply pins, leaving out fill and taps as the final netlist does
 set physical_cells {TAPCELL_ASAP7_75t_R}
@@ -18,13 +18,13 @@ foreach library [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -include_pwr_gnd -remove_cells $physical_cells $views/lsa_pg.v
+write_verilog -include_pwr_gnd -remove_cells $physical_cells $views/${design}_pg.v
 
 # The kit has one RC model, so the routed wires are extracted once. The file is linked under each
 # corner's name, as integration reads one file a corner.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/lsa_slow.spef
+write_spef $views/${design}_slow.spef
 foreach corner {typical fast} {
-    file delete $views/lsa_$corner.spef
-    file link -hard $views/lsa_$corner.spef $views/lsa_slow.spef
+    file delete $views/${design}_$corner.spef
+    file link -hard $views/${design}_$corner.spef $views/${design}_slow.spef
 }

@@ -1,4 +1,4 @@
-# Timing model of lsa in one mode at one corner
+# Timing model of the block in one mode at one corner
 
 source flow/views_setup.tcl
 set mode $::env(LSA_MODE)
@@ -8,11 +8,12 @@ set corner $::env(LSA_CORNER)
 # slow corner's clock-to-output.
 read_cell_libraries $corner
 read_sram_libraries
-read_verilog $views/lsa.v
-link_design lsa
-read_sdc $build/lsa_model_$mode.sdc
-read_spef $views/lsa_$corner.spef
+read_verilog $views/$design.v
+link_design $design
+read_sdc $build/${design}_model_$mode.sdc
+read_spef $views/${design}_$corner.spef
 
 # write the block as one cell, with its port checks and arcs
-write_timing_model -library_name lsa_${mode}_$corner -cell_name lsa $build/lsa_${mode}_${corner}_written.lib
-utl::report "wrote $build/lsa_${mode}_${corner}_written.lib"
+set model $build/${design}_${mode}_${corner}_written.lib
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $model
+utl::report "wrote $model"

@@ -6,10 +6,10 @@ set corner $::env(LSA_CORNER)
 # read one corner, the netlist, its parasitics and the scan capture constraints
 read_cell_libraries $corner
 read_sram_libraries
-read_verilog $views/lsa.v
-link_design lsa
-read_sdc $views/lsa_scan_capture.sdc
-read_spef $views/lsa_$corner.spef
+read_verilog $views/$design.v
+link_design $design
+read_sdc $views/${design}_scan_capture.sdc
+read_spef $views/${design}_$corner.spef
 
 # every scan enable and clock gate test enable that scan_en reaches
 set scan_flops {}

@@ -2,6 +2,7 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libdir $platform/lib/NLDM
+set design $::env(LSA_DESIGN)
 set views $::env(LSA_VIEWS)
 set build $::env(LSA_BUILD)
 set_thread_count $::env(LSA_THREADS)

@@ -38,19 +38,19 @@ foreach library [get_libs *] {
 suppress_message STA 3373
 foreach mode $modes {
     set_mode $mode
-    read_constraints constraints/lsa_$mode.sdc
+    read_constraints constraints/${design}_$mode.sdc
 }
 
 # one scene for each mode and corner, each with the extracted wires
 foreach mode $modes {
     foreach corner $corners {
         define_scene ${mode}_$corner -mode $mode -liberty [dict get $libraries $corner]
-        read_spef -corner ${mode}_$corner $views/lsa_$corner.spef
+        read_spef -corner ${mode}_$corner $views/${design}_$corner.spef
     }
 }
 
 # write the worst slack of every scene
-set report [open $build/lsa_slack.rpt w]
+set report [open $build/${design}_slack.rpt w]
 puts $report "# Worst slack of $layout/final.def by mode and corner, in ps"
 puts $report [format "%-14s %-8s %-6s %-12s %10s" mode corner check group slack]
 foreach mode $modes {
@@ -63,11 +63,11 @@ close $report
 # Write each mode's constraints with every number resolved. Each driving cell loses its library,
 # which is the slow one, so that it takes the cell of whichever corner a session reads.
 foreach mode $modes {
-    write_sdc -mode $mode -digits 4 $build/lsa_${mode}_written.sdc
-    set written [open $build/lsa_${mode}_written.sdc]
-    set sdc [open $views/lsa_$mode.sdc w]
-    puts $sdc "# Constraints of lsa in mode $mode"
-    puts $sdc "# Written by flow/views_timing.tcl from constraints/lsa_$mode.sdc on $layout/final.def; do not edit."
+    write_sdc -mode $mode -digits 4 $build/${design}_${mode}_written.sdc
+    set written [open $build/${design}_${mode}_written.sdc]
+    set sdc [open $views/${design}_$mode.sdc w]
+    puts $sdc "# Constraints of $design in mode $mode"
+    puts $sdc "# Written by flow/views_timing.tcl from constraints/${design}_$mode.sdc on $layout/final.def; do not edit."
     while {[gets $written line] >= 0} {
         if {[regexp {^# (generated-by|libraries):} $line]} continue
         regsub {^(set_driving_cell) -library \S+} $line {\1} line
@@ -80,8 +80,8 @@ foreach mode $modes {
 # The timing models take each mode's constraints without the driving cells, which would
 # count the clock port's driver into every arc.
 foreach mode $modes {
-    set sdc [open $views/lsa_$mode.sdc]
-    set model [open $build/lsa_model_$mode.sdc w]
+    set sdc [open $views/${design}_$mode.sdc]
+    set model [open $build/${design}_model_$mode.sdc w]
     while {[gets $sdc line] >= 0} {
         if {![string match {set_driving_cell *} $line]} {
             puts $model $line

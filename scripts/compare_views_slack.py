@@ -127,7 +127,9 @@ def main():
     flow = {}
     if args.flow_report:
         layout_sdc = check_floorplan.read_config(args.config)["layout_sdc"]
-        layout_mode = os.path.splitext(os.path.basename(layout_sdc))[0].replace("lsa_", "", 1)
+        layout_mode = os.path.splitext(os.path.basename(layout_sdc))[0].partition("_")[2]
+        if layout_mode not in MODES:
+            sys.exit(f"error: {args.config} lays out with {layout_sdc}, whose name gives no mode of {', '.join(MODES)}")
         flow = read_flow_report(args.flow_report, layout_mode)
         for (mode, corner, check), slack in flow.items():
             if corner not in args.corners:

@@ -155,9 +155,9 @@ def rect_line(box):
     return "        RECT  " + " ".join(f"{value:.4f}".rstrip("0").rstrip(".") for value in box) + " ;"
 
 
-def write_abstract(path, head, pins, obstructions, source):
+def write_abstract(path, cell, head, pins, obstructions, source):
     with open(path, "w") as lef:
-        lef.write(f"# Abstract of lsa\n# Written by scripts/views_lef.py from {source}; do not edit.\n")
+        lef.write(f"# Abstract of {cell}\n# Written by scripts/views_lef.py from {source}; do not edit.\n")
         for line in head:
             if not line.startswith("# generated-by"):
                 lef.write(line + "\n")
@@ -177,7 +177,7 @@ def write_abstract(path, head, pins, obstructions, source):
                 lef.write(f"    LAYER {layer} ;\n")
                 for box in obstructions[layer]:
                     lef.write(rect_line(box) + "\n")
-        lef.write("  END\nEND lsa\n\nEND LIBRARY\n")
+        lef.write(f"  END\nEND {cell}\n\nEND LIBRARY\n")
 
 
 def main():
@@ -185,6 +185,7 @@ def main():
     parser.add_argument("--abstract", required=True, help="LEF from write_abstract_lef")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the block")
     parser.add_argument("--config", required=True, help="the flow's settings, for the pin layers")
+    parser.add_argument("--cell", default="lsa", help="macro of the abstract")
     parser.add_argument("--out", required=True, help="LEF to write")
     args = parser.parse_args()
 
@@ -256,7 +257,7 @@ def main():
 
     if failures.items:
         sys.exit(f"error: {len(failures.items)} checks of the abstract failed")
-    write_abstract(args.out, head, pins, kept, args.abstract)
+    write_abstract(args.out, args.cell, head, pins, kept, args.abstract)
     print(f"wrote {args.out}")
 
 
