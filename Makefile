@@ -411,8 +411,8 @@ $(VIEWS_WORK)/scan_enable_%.rpt: $(VIEW).v $(VIEW)_%.spef $(VIEW)_scan_capture.s
 # constraints must give the final layout's slack of every mode and corner within 1 ps, and the
 # models in the small top the flat boundary slack within the bound of scripts/compare_views_slack.py.
 # Every supply pin of the netlist with supplies must be on its rail. Four copies of the abstract,
-# one in each orientation and placed by the placement rule under a bump grid, must have every
-# bump over supply pins of its own rail and a routing track through every signal pin.
+# one in each orientation and placed by the design's placement rule under a bump grid, must have
+# every bump over supply pins of its own rail and a routing track through every signal pin.
 VIEW_CHECKS := $(foreach corner,$(CORNERS),$(VIEWS_WORK)/check_$(corner).rpt)
 MODEL_CHECKS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS_WORK)/model_$(mode)_$(corner).rpt))
 
@@ -433,11 +433,20 @@ $(VIEWS_WORK)/model_%.rpt: $(VIEW)_%.lib $(VIEWS_WORK)/$(TOP)_top.v $(VIEW_CHECK
 	LSA_MODE=$(call model_mode,$*) LSA_CORNER=$(call model_corner,$*) LSA_TOP=$(VIEWS_WORK)/$(TOP)_top.v \
 	    $(call run_views,flow/check_views_model.tcl,model_$*)
 
+# The placement rule comes from the design's feed points and abstract. It takes a second, so it is
+# derived again on every read-back.
+PLACEMENT_RULE = python3 scripts/placement_rule.py --feeds $(FEEDS) --cell $(TOP) \
+    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+$(VIEWS_WORK)/placement_rule.tcl: $(VIEW).lef scripts/placement_rule.py FORCE
+	@echo "placement rule of $(TOP) from $(FEEDS) and its abstract"
+	$(PLACEMENT_RULE) --lef $(VIEW).lef --out $@
+
 # pins, supplies and budgets of the models
 MODEL_READ_BACK = python3 scripts/views_liberty.py check --cell $(TOP) --modes $(MODES) --netlist $(VIEW).v \
     --pg-netlist $(VIEW)_pg.v --constraints $(VIEWS)
 
-views-check: views $(VIEWS_WORK)/$(TOP)_top.v $(VIEW_CHECKS) $(MODEL_CHECKS)
+views-check: views $(VIEWS_WORK)/$(TOP)_top.v $(VIEW_CHECKS) $(MODEL_CHECKS) $(VIEWS_WORK)/placement_rule.tcl
 	@echo "abstract and functional models in a small top"
 	LSA_TOP=$(VIEWS_WORK)/$(TOP)_top.v $(call run_views,flow/check_views_macro.tcl,check_macro)
 	@grep -h 'FLW-\|pins as the abstract\|clock-to-output' $(VIEWS_WORK)/check_macro.log
@@ -449,7 +458,7 @@ views-check: views $(VIEWS_WORK)/$(TOP)_top.v $(VIEW_CHECKS) $(MODEL_CHECKS)
 	@grep -h 'supply pins' $(VIEWS_WORK)/check_pg.log
 	@echo "four copies of the abstract under the chip's bumps and tracks"
 	$(call run_views,flow/check_views_orient.tcl,check_orient)
-	@grep -h '^chip bumps\|^u_\|^pass' $(VIEWS_WORK)/check_orient.log
+	@grep -h '^chip bumps\|^rule of\|^u_\|^pass' $(VIEWS_WORK)/check_orient.log
 	@echo "slack of the views against the final layout, and of the models against the flat timing"
 	python3 scripts/compare_views_slack.py --reference $(VIEWS_WORK)/$(TOP)_slack.rpt --read-back $(VIEW_CHECKS) \
 	    --flow-report $(FLOW_REPORT) --config $(FLOW_CONFIG) --boundary $(VIEW_CHECKS:.rpt=_boundary.rpt) \
@@ -459,8 +468,9 @@ views-check: views $(VIEWS_WORK)/$(TOP)_top.v $(VIEW_CHECKS) $(MODEL_CHECKS)
 # the clock nets taken out of the parasitics, with the clock uncertainty taken out of the
 # functional constraints, with one check and one arc taken out of a model, with a model without
 # its ground pin, with a netlist that leaves one supply pin open, with copies placed off the
-# placement rule, and with one pin of the abstract narrowed to a wire.
-views-check-bad: views $(VIEWS_WORK)/$(TOP)_top.v
+# placement rule, and with one pin of the abstract narrowed to a wire, from which no placement
+# rule may be derived either.
+views-check-bad: views $(VIEWS_WORK)/$(TOP)_top.v $(VIEWS_WORK)/placement_rule.tcl
 	@echo "read-back of an abstract without haddr[6], which must fail"
 	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_lef --file $(TOP).lef --drop-pin 'haddr[6]'
 	! LSA_TOP=$(VIEWS_WORK)/$(TOP)_top.v $(call run_views,flow/check_views_macro.tcl,check_macro_bad_lef,$(VIEWS_WORK)/bad_lef)
@@ -508,6 +518,9 @@ views-check-bad: views $(VIEWS_WORK)/$(TOP)_top.v
 	python3 scripts/spoil_views.py --views $(VIEWS) --out $(VIEWS_WORK)/bad_track --file $(TOP).lef --narrow-pin 'tck:0.032'
 	! $(call run_views,flow/check_views_orient.tcl,check_orient_bad_track,$(VIEWS_WORK)/bad_track)
 	@grep -h 'FLW-0131' $(VIEWS_WORK)/check_orient_bad_track.log
+	@echo "placement rule from the abstract with tck narrowed to a wire, which must fail"
+	! $(PLACEMENT_RULE) --lef $(VIEWS_WORK)/bad_track/$(TOP).lef --out $(VIEWS_WORK)/bad_rule.tcl > $(VIEWS_WORK)/bad_rule.txt
+	@grep -h 'FAIL' $(VIEWS_WORK)/bad_rule.txt
 	@echo "pass: the read-back failed on each spoilt view"
 
 clean:

@@ -17,12 +17,9 @@ set width [$master getWidth]
 set height [$master getHeight]
 utl::report "abstract: $design [expr {$width / double($dbu)}] x [expr {$height / double($dbu)}] um"
 
-# The chip's bump grid and the block's own bump assumption, in database units. The block's
-# abstract and feed points take its first bump 25 um from its own origin in x and y, as VDD.
-# LSA_BUMP_ORIGIN moves the chip's grid, given as x and y in um.
+# The chip's bump grid, in database units. LSA_BUMP_ORIGIN moves it, given as x and y in um.
 set pitch [expr {50 * $dbu}]
 set pad [expr {16 * $dbu}]
-set first [expr {25 * $dbu}]
 lassign [expr {[info exists ::env(LSA_BUMP_ORIGIN)] ? $::env(LSA_BUMP_ORIGIN) : "13 38"}] origin_x origin_y
 set grid_x [expr {round($origin_x * $dbu)}]
 set grid_y [expr {round($origin_y * $dbu)}]
@@ -37,24 +34,40 @@ set orientations {
     S  {R180 -1 -1}
 }
 
-# Return the lower-left corner of a copy at or beyond (x, y) that follows the rule. The corner
-# where the block's own origin lands must lie 25 um beyond a grid line modulo 50 um in x and in
-# y, and the chip's bump under the block's first bump must be VDD, or the copy moves 50 um in x.
+# Read the design's placement rule, which scripts/placement_rule.py derives from its feed points
+# and abstract: for each orientation, the offsets of the copy's location from the chip's grid
+# modulo the pitch, and their sum modulo twice the pitch, which sets the rails.
+set rule_file $build/placement_rule.tcl
+if {![file exists $rule_file]} {
+    utl::error FLW 133 "no placement rule $rule_file"
+}
+source $rule_file
+set rule_orientations [lsort [dict keys $rule_offsets]]
+if {$rule_cell ne $design || round($rule_pitch * $dbu) != $pitch ||
+        $rule_orientations ne [lsort [dict keys $orientations]]} {
+    utl::error FLW 133 "$rule_file is a rule of $rule_cell at a $rule_pitch um pitch for $rule_orientations,\
+        not of $design at [expr {$pitch / $dbu}] um for [dict keys $orientations]"
+}
+set first [expr {round($rule_first_bump * $dbu)}]
+set rule {}
+dict for {orient offsets} $rule_offsets {
+    dict set rule $orient [lmap value $offsets {expr {round($value * $dbu)}}]
+    lassign $offsets offset_x offset_y offset_sum
+    utl::report "rule of $orient: (X - Gx) mod $rule_pitch = $offset_x, (Y - Gy) mod $rule_pitch = $offset_y,\
+        their sum mod [expr {2 * $rule_pitch}] = $offset_sum um"
+}
+
+# Return the lower-left corner of a copy at or beyond (x, y) that follows the rule. A copy whose
+# offsets are right but whose sum is not has its rails swapped, and moves 50 um in x.
 proc rule_location {orient x y} {
-    global orientations width height pitch first grid_x grid_y
-    lassign [dict get $orientations $orient] - sx sy
-    set shift_x [expr {$sx < 0 ? $width : 0}]
-    set shift_y [expr {$sy < 0 ? $height : 0}]
-    set corner_x [expr {$x + $shift_x}]
-    set corner_y [expr {$y + $shift_y}]
-    set corner_x [expr {$corner_x + ($grid_x + $first - $corner_x) % $pitch}]
-    set corner_y [expr {$corner_y + ($grid_y + $first - $corner_y) % $pitch}]
-    set column [expr {($corner_x + $sx * $first - $grid_x) / $pitch}]
-    set row [expr {($corner_y + $sy * $first - $grid_y) / $pitch}]
-    if {($column + $row) % 2} {
-        incr corner_x $pitch
+    global rule pitch grid_x grid_y
+    lassign [dict get $rule $orient] offset_x offset_y offset_sum
+    set x [expr {$x + ($grid_x + $offset_x - $x) % $pitch}]
+    set y [expr {$y + ($grid_y + $offset_y - $y) % $pitch}]
+    if {($x - $grid_x + $y - $grid_y - $offset_sum) % (2 * $pitch)} {
+        incr x $pitch
     }
-    return [list [expr {$corner_x - $shift_x}] [expr {$corner_y - $shift_y}]]
+    return [list $x $y]
 }
 
 # link a top of four copies
