@@ -1,7 +1,8 @@
 # Build of lsa
 
 # DESIGN=lsa16 builds the 16-lane derivative, which holds the block as its instance u_lsa, with
-# its own settings, constraints and build folder.
+# its own settings, constraints and build folder. Without DESIGN, make signoff signs off both.
+SIGNOFF_BOTH := $(if $(filter undefined,$(origin DESIGN)),yes)
 DESIGN ?= lsa
 TOP := $(DESIGN)
 NPROC ?= 8
@@ -526,26 +527,49 @@ views-check-bad: views $(VIEWS_WORK)/$(TOP)_top.v $(VIEWS_WORK)/placement_rule.t
 clean:
 	rm -rf $(BUILD)
 
-# The whole sign-off: the layout to GDS, the project's own checks on the final netlist and
-# layout, then the sign-off command on every check.
-.PHONY: signoff final-checks
+# The whole sign-off of one design: the layout to GDS, the project's own checks on the final
+# netlist and layout with the hand-off views and their read-back, the sign-off command on every
+# check, and the hand-off GDS against the run's report.
+.PHONY: signoff final-checks signoff-command
 
-# The hand-off views are built for lsa alone so far.
-final-checks: $(BUILD)/final.def
+final-checks: $(BUILD)/final.gds
 	$(MAKE) reset-x reset-x-lost-reset bist-sim bist-sim-stuck-bit GATE_NETLIST=$(BUILD)/final.v
 	$(MAKE) scan-sim scan-sim-cut SCAN_NETLIST=$(BUILD)/final.v
 	python3 scripts/check_vt.py $(BUILD)/final.def
 	$(MAKE) scan-wire test-scan-checks feed-points-case
 	$(MAKE) lockup-paths lockup-paths-cut
-	$(if $(filter lsa,$(DESIGN)),$(MAKE) views)
-	$(if $(filter lsa,$(DESIGN)),$(MAKE) views-check views-check-bad)
+	$(MAKE) views
+	$(MAKE) views-check views-check-bad
 
-# SIGNOFF_ARGS passes options to the command, such as -j 6 --record.
+# SIGNOFF_ARGS passes options to the command, such as -j 6 --record. A whole run takes most of the
+# machine's memory, so runs take a lock and never overlap, not even from two make sessions.
 SIGNOFF_ARGS ?=
 
+signoff-command:
+	flock build/signoff.lock signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
+	$(MAKE) handoff-check handoff-check-bad
+
+# Without DESIGN, make signoff signs off both designs. Each builds its layout and runs its own checks
+# beside the other, and then waits for the lock to run the sign-off command. A miss of one design
+# leaves the other to go on, and make fails at the end.
+SIGNOFF_DESIGNS := lsa lsa16
+.PHONY: signoff-both $(SIGNOFF_DESIGNS:%=signoff-layout-%) $(SIGNOFF_DESIGNS:%=signoff-command-%)
+
+ifeq ($(SIGNOFF_BOTH),yes)
+signoff:
+	$(MAKE) -j 2 -k signoff-both
+else
 signoff: final final-checks
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
-	$(if $(filter lsa,$(DESIGN)),$(MAKE) handoff-check handoff-check-bad)
+	$(MAKE) signoff-command
+endif
+
+signoff-both: $(SIGNOFF_DESIGNS:%=signoff-command-%)
+
+$(SIGNOFF_DESIGNS:%=signoff-layout-%): signoff-layout-%:
+	$(MAKE) DESIGN=$* final final-checks
+
+$(SIGNOFF_DESIGNS:%=signoff-command-%): signoff-command-%: signoff-layout-%
+	$(MAKE) DESIGN=$* signoff-command
 
 # The hand-off GDS must be the file whose checksum the sign-off run recorded for its DRC and LVS.
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
