@@ -12,8 +12,9 @@ alone. What is seen at the ports and registers is specified in the Interface spe
 Each copy has 12 lanes, the lane count chosen at the first synthesis (specification, section
 Sizing), so it serves 12 of its group's 16 lanes. Which 12 you connect is a chip decision, and the
 block has no way to measure the other four. The derivative ``lsa16`` serves all 16 lanes with the
-same ports, 16 lanes wide; it is laid out but its views are not built yet, so this page covers
-``lsa`` alone.
+same ports, 16 lanes wide. Its views are built and read back as those of ``lsa``, and `Views of
+lsa16`_ and `Placement rule of lsa16`_ give what differs. The pin tables, the scan chains and the
+figures of the other sections are those of ``lsa``.
 
 Views
 -----
@@ -155,10 +156,41 @@ without clock uncertainty, a model without the setup check of ``haddr[0]``, a mo
 clock-to-output arcs of ``hrdata[0]``, a model without its ``VSS`` supply pin, a netlist with
 the ``VDD`` pin of one cell left open, an abstract with ``tck`` narrowed to a wire, the FN copy
 placed 50 um off the rule (its rails swapped), and the S copy at the offset of orientation N.
-The results are in `Measured figures`_.
+The placement rule must also be refused for the abstract with ``tck`` narrowed to a wire. The
+results are in `Measured figures`_.
 
 The views are checked no further. DRC and LVS of the GDS are sign-off checks (see `Measured
 figures`_).
+
+Views of lsa16
+~~~~~~~~~~~~~~
+
+``make DESIGN=lsa16 views`` builds the same views of ``lsa16`` into ``build/views_lsa16``, each file
+named after the design:
+
+* ``lsa16.gds`` and its checksum ``lsa16.gds.sha256``, which ``make DESIGN=lsa16 handoff-check``
+  compares with the sign-off run of ``lsa16``
+* ``lsa16.lef``, a block of 303.804 x 203.310 um with 1,043 signal pins and the supply pins under
+  the bumps
+* ``lsa16.v`` and ``lsa16_pg.v``
+* ``lsa16_slow.spef``, ``lsa16_typical.spef`` and ``lsa16_fast.spef``
+* ``lsa16_func.sdc``, ``lsa16_mbist.sdc``, ``lsa16_scan_shift.sdc`` and ``lsa16_scan_capture.sdc``
+* the 12 models ``lsa16_MODE_CORNER.lib`` of the cell ``lsa16``
+
+The lane buses are 16 wide and ``res_lane`` stays 4 bits (Interface specification). The netlist
+is flat, and every cell and register name of the block begins with ``u_lsa.``, the instance of
+``lsa`` in ``lsa16``. The constraints therefore name reference registers such as
+``u_lsa.u_result.res_lane[2]$_DFF_P_``, the one of the ``clk`` budgets. ``make DESIGN=lsa16
+views-check`` and ``make DESIGN=lsa16 views-check-bad`` read the views back as described above,
+and the notes above hold, except for the bound on the ``clk`` outputs.
+
+That reference register of ``lsa16`` shares its last clock buffer with most of the result
+registers, where ``lsa``'s sits in a match bank. The flat timing gives the result and fail flag
+outputs up to 54 ps of clock reconvergence credit at SS on that shared tree, which no model can
+give. The ``clk`` outputs therefore read up to 37.6 ps less slack through the models than flat,
+more than the read-back's bound of 15 ps allows (see `Figures of the lsa16 views`_ and `Open
+items`_). The models are pessimistic there, so a top that meets its ``clk`` output budgets with
+them meets them in the flat timing too.
 
 Pins
 ----
@@ -863,9 +895,99 @@ block's origin then lands on (788.000, 63.000) um, and the block's first bump li
 
 Place every copy exactly at its location. The read-back accepts no offset in y and less than
 0.3 um in x, and a placer that snaps the copy to the routing tracks can move it further than
-that. ``make views-check`` places four copies by this rule under a bump grid from (13, 38) um
+that. ``make views-check`` derives this rule from the feed points and the abstract
+(``scripts/placement_rule.py``) and places four copies by it under a bump grid from (13, 38) um
 (see `Views`_). The drop of a mirrored copy was not analysed on its own, and like that of the
 block as built it rests on the estimated SRAM power, so it is an estimate too.
+
+Placement rule of lsa16
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``lsa16`` has the grid and bump assumption of ``lsa``. Its own feed points (the supply feed points
+of its sign-off configuration, written from its final layout) lie under 24 bumps at
+(25 + 50i, 25 + 50j) um of its own frame, ten on each of two straps of the bump's rail, with VDD
+where i + j is even. Only the die differs, 303.804 x 203.310 um, and with it the offsets of the
+mirrored copies. The block's first bump lies 25 um inside the corner where its origin lands, so
+that corner must lie 25 um beyond a bump column and row modulo 50 um. For FN this gives
+(X - Gx) mod 50 = (25 - 303.804) mod 50 = 21.196 um, and for FS (Y - Gy) mod 50 =
+(25 - 203.310) mod 50 = 21.690 um. The first bump lands on (X + 25, Y + 25) in N, on
+(X + 278.804, Y + 25) in FN, on (X + 25, Y + 178.310) in FS and on (X + 278.804, Y + 178.310) in
+S. It must be a VDD bump of the chip, so the sum of its offsets from (Gx, Gy) must be a multiple
+of 100 um, which sets the last column:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Block origin lands on
+     - (X - Gx) mod 50
+     - (Y - Gy) mod 50
+     - ((X - Gx) + (Y - Gy)) mod 100
+   * - N
+     - lower-left corner (X, Y)
+     - 25
+     - 25
+     - 50
+   * - FN
+     - lower-right corner (X + 303.804, Y)
+     - 21.196
+     - 25
+     - 96.196
+   * - FS
+     - upper-left corner (X, Y + 203.310)
+     - 25
+     - 21.69
+     - 96.69
+   * - S
+     - upper-right corner (X + 303.804, Y + 203.310)
+     - 21.196
+     - 21.69
+     - 42.886
+
+A copy that meets the first two conditions but not the last has its rails swapped, and you fix
+it by moving it 50 um along x or y. The signal pins add no condition. Each is 0.12 um across its
+tracks on M4 and M5 and 0.16 um on M6 and M7, at least a pitch wider than a wire
+(0.048 + 0.024 um and 0.064 + 0.032 um), so a track of your grid runs through every pin at any
+offset. ``scripts/placement_rule.py`` derives this table from the feed points and the abstract,
+and the four-copy read-back places the copies by it. Place every copy exactly at its location, as
+for ``lsa``.
+
+For example, take the read-back's bump grid from (Gx, Gy) = (13, 38) um and four copies, one in
+each orientation, two in a row and two in a column. Each location below meets all three
+conditions, and the block's first bump lands on a VDD bump of the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Location (X, Y), um
+     - Block origin lands on, um
+     - First bump, um
+     - Chip bump (m, n)
+   * - N
+     - (38.000, 63.000)
+     - (38.000, 63.000)
+     - (63, 88)
+     - (1, 1)
+   * - FN
+     - (484.196, 63.000)
+     - (788.000, 63.000)
+     - (763, 88)
+     - (15, 1)
+   * - FS
+     - (38.000, 309.690)
+     - (38.000, 513.000)
+     - (63, 488)
+     - (1, 9)
+   * - S
+     - (484.196, 309.690)
+     - (788.000, 513.000)
+     - (763, 488)
+     - (15, 9)
+
+For FN, X - 13 must be 21.196 modulo 50 and Y - 38 must be 25 modulo 50. At X = 434.196 and
+Y = 63 the sum 421.196 + 25 is 46.196 modulo 100, which swaps the rails, so the copy moves to
+X = 484.196, where the sum is 96.196.
 
 SRAM views
 ----------
@@ -1265,6 +1387,110 @@ The two modes of each pair give the same figures, since their constraints differ
 BIST select (``func`` and ``mbist``) or not at all (the scan modes). The block has no path from an
 input to an output. The table is from the views in the whole run of 633d2c5.
 
+Figures of the lsa16 views
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are from ``make DESIGN=lsa16 views``, ``views-check``, ``views-check-bad`` and
+``handoff-check`` at e72ebe3, with ``VIEWS_LAYOUT`` set to a copy of the final layout of the first
+full pass of ``lsa16`` (clean checkout of f0c031a, final DEF MD5 2def6cdc68647ead258a1766d225c81d,
+the First full pass of lsa16 record) and ``SIGNOFF_REPORT`` set to the report of the second whole
+sign-off run on that layout, at dfc9788, which ended ``SIGNOFF PASS``. The views took 2.4 minutes
+with 6 threads, the read-back 41 s and the spoilt views 24 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Figure
+     - Value
+   * - GDS of the views
+     - the same 152,307 fill and tap cells of 22 kinds as the final DEF, and the SHA-256
+       cbbcab375f0bae00 of the GDS that sign-off's DRC and LVS read. A GDS with one byte added
+       is refused
+   * - Signal and supply pins of the views
+     - the same 1,043 signal pins in the abstract, the 12 timing models and the netlist, every one
+       on the edge of the block placed in a small top, ``VDD`` and ``VSS`` on M9 (24 pieces each)
+       and as ``pg_pin`` of every model, 1,028 port budgets with their checks or arcs in ``func``
+       and ``mbist`` and 1,029 in the scan modes
+   * - Netlist with supply pins
+     - 101,037 cells, the same as ``lsa16.v``, with all 202,074 supply pins on ``VDD`` or ``VSS``
+       by their type
+   * - Slack read back from the netlist, SPEF and SDC files, against the final layout
+     - all 102 worst slacks agree, with a largest difference of 0.000 ps, and so do the 8 of the
+       flow's final report, within 1 ps
+   * - Worst slack that the views give, every mode
+     - setup 0.0 ps at the borrowing lockup latch, hold +19.6, +13.8, +7.9 ps at SS, TT, FF
+   * - Boundary slack through the timing models against flat timing
+     - every group within 12.0 ps below and 1.4 ps above, except the ``clk`` outputs, which read
+       37.6, 18.0 and 15.6 ps below at SS, TT and FF (bound 15 ps below and 2 ps above), see the
+       table below. A session of the same read-back at each corner with the timer's clock
+       reconvergence credit turned off, run by hand, gave flat slacks within 0.4 ps of the models
+       on those outputs, and within 1.4 ps on every group
+   * - ``res_valid`` clock-to-output through the ``func`` models, from the ``clk`` pin, SS, TT, FF
+     - 570.6, 410.8, 320.5 ps
+   * - ``scan_en`` tree from its pin, SS, TT, FF
+     - scan enables 156.1 to 1,493.9, 106.8 to 1,009.5, 79.0 to 734.6 ps on 21,792 pins, clock
+       gates 173.7 to 903.5, 119.5 to 604.6, 88.3 to 441.7 ps on 170. Worst hold from ``scan_en``
+       +79.0, +49.0, +28.2 ps
+   * - Four copies under a bump grid from (13, 38) um, one in each orientation, by the placement
+       rule of ``lsa16``
+     - at the locations of `Placement rule of lsa16`_, each under 24 pads (12 VDD, 12 VSS), with
+       24 of 24 supply pin pieces of each rail under a pad of its own rail, and 1,043 of 1,043
+       signal pins with a track through them
+   * - Read-back of spoilt views
+     - fails on all eleven: the ten of ``lsa`` (the slow SPEF without its 1,670 clock nets, the
+       ``func`` SDC without clock uncertainty with hold 8.0 ps above the layout's at SS), and the
+       placement rule derived from the abstract with ``tck`` narrowed to a wire
+
+.. list-table:: Boundary slack of lsa16 in ps, flat timing / the model in the small top, worst group of each kind
+   :header-rows: 1
+
+   * - Modes
+     - Corner
+     - Setup, inputs
+     - Hold, inputs
+     - Setup, outputs
+     - Hold, outputs
+   * - ``func``, ``mbist``
+     - SS
+     - 123.9 / 124.6
+     - 49.9 / 51.2
+     - 97.5 / 59.9
+     - 99.7 / 77.7
+   * - ``func``, ``mbist``
+     - TT
+     - 234.2 / 234.6
+     - 29.6 / 30.5
+     - 192.9 / 174.9
+     - 68.6 / 51.3
+   * - ``func``, ``mbist``
+     - FF
+     - 291.7 / 292.2
+     - 21.0 / 21.6
+     - 246.7 / 231.6
+     - 49.9 / 34.4
+   * - ``scan_shift``, ``scan_capture``
+     - SS
+     - 1,988.3 / 1,988.7
+     - 49.9 / 51.2
+     - 2,823.1 / 2,816.7
+     - 99.7 / 77.7
+   * - ``scan_shift``, ``scan_capture``
+     - TT
+     - 2,286.4 / 2,286.7
+     - 29.6 / 30.5
+     - 2,873.9 / 2,869.0
+     - 68.6 / 51.3
+   * - ``scan_shift``, ``scan_capture``
+     - FF
+     - 2,450.7 / 2,451.0
+     - 21.0 / 21.6
+     - 2,901.7 / 2,897.7
+     - 49.9 / 34.4
+
+In the scan modes the ``clk`` outputs have 7,666.5 / 7,628.9 ps of setup slack at SS, far from the
+worst output there, but the same 37.6 ps below flat.
+
 Open items
 ----------
 
@@ -1292,6 +1518,11 @@ ended ``SIGNOFF PASS`` (29 checks passed, the record among them). These items ar
   specified marker rate, so it is untested.
 * One mutant survives (the AHB read data loaded while no read answer is due, which the Interface
   specification leaves free).
+* The timing models of ``lsa16`` miss the read-back's bound on the ``clk`` outputs in every mode,
+  by up to 37.6 ps below flat timing at SS against 15 ps (see `Views of lsa16`_), so ``make
+  DESIGN=lsa16 views-check`` fails there, after every other read-back has passed. The pin tables
+  of ``lsa16`` are not in these notes, and the drop of its mirrored copies was not analysed on its
+  own.
 * The time-base sync on the natural wrap of 2**27 cycles is tested by the testbench run
   ``tbase_wrap`` (``make bench-wrap``) on the RTL only, where it passes in 162 s. It is not in the
   sign-off command's bench, and it has not been run on the netlists.
