@@ -463,7 +463,8 @@ views-check: views $(VIEWS_WORK)/$(TOP)_top.v $(VIEW_CHECKS) $(MODEL_CHECKS) $(V
 	@echo "slack of the views against the final layout, and of the models against the flat timing"
 	python3 scripts/compare_views_slack.py --reference $(VIEWS_WORK)/$(TOP)_slack.rpt --read-back $(VIEW_CHECKS) \
 	    --flow-report $(FLOW_REPORT) --config $(FLOW_CONFIG) --boundary $(VIEW_CHECKS:.rpt=_boundary.rpt) \
-	    --models $(MODEL_CHECKS) --out $(VIEWS_WORK)/views_check.rpt
+	    --boundary-credit $(VIEW_CHECKS:.rpt=_boundary_credit.rpt) --models $(MODEL_CHECKS) \
+	    --out $(VIEWS_WORK)/views_check.rpt
 
 # The read-back must fail on copies of the views with one pin taken out of the abstract, with
 # the clock nets taken out of the parasitics, with the clock uncertainty taken out of the

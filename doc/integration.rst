@@ -102,9 +102,11 @@ Note these limits of the views:
   with the insertion delay added: the late one for an input's maximum and an output's minimum,
   the early one otherwise. An output delay is reduced by that amount, and an input delay
   increased.
-* A model cannot give the clock reconvergence credit of the tree that the launching register
-  shares with the reference register, so an output path reads up to 15 ps less slack through a
-  model than in the flat timing. Inputs read the same within 2 ps.
+* A model cannot give the clock reconvergence credit of the tree that a port register shares
+  with its budget's reference register, and a top cannot give it to a path that ends outside the
+  block. Flat timing of the block alone counts it, so an output reads up to 13.3 ps less slack
+  through a model than there at SS (37.9 ps in ``lsa16``). Without that credit, the models and
+  the flat timing agree within 2 ps.
 * The model writer leaves out every path exception with ``-through`` or ``-to``. It therefore
   gives ``rst_n`` and ``trst_n`` setup and hold against ``clk`` at their synchronizers, where the
   constraints give a bound. Those checks are taken out of every model. The checks of ``trst_n``
@@ -138,8 +140,9 @@ the flow's own final report for the scenes that it has. The same session writes 
 of each boundary path group (inputs to registers and registers to outputs, for each clock, and
 the release of ``trst_n``), and each mode's budgets against the clock pins. A session for each
 mode and corner then times the model in the small top with those budgets. Each group must have
-paths in both, and the model's slack may lie at most 15 ps below the flat slack and 2 ps above
-it. The block has no path from an input to an output.
+paths in both. The flat slack is taken without clock reconvergence credit, which no model holds,
+and the model's slack may lie at most 15 ps below it and 2 ps above it. The flat slack with the
+credit is reported beside it. The block has no path from an input to an output.
 
 Two more sessions read the rest. One reads ``lsa_pg.v`` with the kit's LEF and requires every
 supply pin of every cell on ``VDD`` or ``VSS`` by its type, and the same cells as ``lsa.v``. The
@@ -182,15 +185,15 @@ is flat, and every cell and register name of the block begins with ``u_lsa.``, t
 ``lsa`` in ``lsa16``. The constraints therefore name reference registers such as
 ``u_lsa.u_result.res_lane[2]$_DFF_P_``, the one of the ``clk`` budgets. ``make DESIGN=lsa16
 views-check`` and ``make DESIGN=lsa16 views-check-bad`` read the views back as described above,
-and the notes above hold, except for the bound on the ``clk`` outputs.
+and the notes above hold.
 
 That reference register of ``lsa16`` shares its last clock buffer with most of the result
-registers, where ``lsa``'s sits in a match bank. The flat timing gives the result and fail flag
-outputs up to 54 ps of clock reconvergence credit at SS on that shared tree, which no model can
-give. The ``clk`` outputs therefore read up to 37.6 ps less slack through the models than flat,
-more than the read-back's bound of 15 ps allows (see `Figures of the lsa16 views`_ and `Open
-items`_). The models are pessimistic there, so a top that meets its ``clk`` output budgets with
-them meets them in the flat timing too.
+registers, where ``lsa``'s sits in a match bank. Flat timing of the block alone therefore gives
+the result and fail flag outputs up to 37.9 ps of clock reconvergence credit at SS on that shared
+tree, against 13.3 ps in ``lsa``. Through the models the ``clk`` outputs read that much less slack
+than in that timing, and within 0.4 ps of the flat slack without the credit (see `Figures of the
+lsa16 views`_). Plan the ``clk`` output budgets of ``lsa16`` with the models' figures, since the
+chip's capture registers share no clock buffer inside the block.
 
 Pins
 ----
@@ -1318,7 +1321,10 @@ of the sign-off command.
      - views in the whole run, 633d2c5
    * - Boundary slack through the timing models against flat timing
      - within 13.0 ps below and 1.2 ps above in every group of every mode and corner (bound 15 ps
-       below and 2 ps above), see the table below
+       below and 2 ps above), see the table below. The flat slack then held the clock
+       reconvergence credit. Against the flat slack without it, the same views read 0.1 ps below
+       and 1.2 ps above at most, with up to 13.3 ps of credit (read-back of the layout of release
+       1.0.1 at the commit that leaves the credit out of the comparison)
      - views in the whole run, 633d2c5
    * - ``res_valid`` clock-to-output through the ``func`` models, from the ``clk`` pin, SS, TT, FF
      - 548.8, 394.6, 306.9 ps
@@ -1390,8 +1396,9 @@ input to an output. The table is from the views in the whole run of 633d2c5.
 Figures of the lsa16 views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are from ``make DESIGN=lsa16 views``, ``views-check``, ``views-check-bad`` and
-``handoff-check`` at e72ebe3, with ``VIEWS_LAYOUT`` set to a copy of the final layout of the first
+The figures below are from ``make DESIGN=lsa16 views``, ``views-check-bad`` and ``handoff-check``
+at e72ebe3, and from ``views-check`` on the same views at the commit that leaves the clock
+reconvergence credit out of the comparison of the models, with ``VIEWS_LAYOUT`` set to a copy of the final layout of the first
 full pass of ``lsa16`` (clean checkout of f0c031a, final DEF MD5 2def6cdc68647ead258a1766d225c81d,
 the First full pass of lsa16 record) and ``SIGNOFF_REPORT`` set to the report of the second whole
 sign-off run on that layout, at dfc9788, which ended ``SIGNOFF PASS``. The views took 2.4 minutes
@@ -1420,12 +1427,12 @@ with 6 threads, the read-back 41 s and the spoilt views 24 s.
        flow's final report, within 1 ps
    * - Worst slack that the views give, every mode
      - setup 0.0 ps at the borrowing lockup latch, hold +19.6, +13.8, +7.9 ps at SS, TT, FF
-   * - Boundary slack through the timing models against flat timing
-     - every group within 12.0 ps below and 1.4 ps above, except the ``clk`` outputs, which read
-       37.6, 18.0 and 15.6 ps below at SS, TT and FF (bound 15 ps below and 2 ps above), see the
-       table below. A session of the same read-back at each corner with the timer's clock
-       reconvergence credit turned off, run by hand, gave flat slacks within 0.4 ps of the models
-       on those outputs, and within 1.4 ps on every group
+   * - Boundary slack through the timing models against flat timing without clock reconvergence
+       credit
+     - every group of every mode and corner within 0.3 ps below and 1.4 ps above (bound 15 ps
+       below and 2 ps above), see the table below. The flat timing with the credit gives the
+       ``clk`` outputs up to 37.9, 18.2 and 15.8 ps more at SS, TT and FF, which the models leave
+       out
    * - ``res_valid`` clock-to-output through the ``func`` models, from the ``clk`` pin, SS, TT, FF
      - 570.6, 410.8, 320.5 ps
    * - ``scan_en`` tree from its pin, SS, TT, FF
@@ -1442,7 +1449,7 @@ with 6 threads, the read-back 41 s and the spoilt views 24 s.
        ``func`` SDC without clock uncertainty with hold 8.0 ps above the layout's at SS), and the
        placement rule derived from the abstract with ``tck`` narrowed to a wire
 
-.. list-table:: Boundary slack of lsa16 in ps, flat timing / the model in the small top, worst group of each kind
+.. list-table:: Boundary slack of lsa16 in ps, flat timing without credit / the model in the small top, worst group of each kind
    :header-rows: 1
 
    * - Modes
@@ -1455,41 +1462,41 @@ with 6 threads, the read-back 41 s and the spoilt views 24 s.
      - SS
      - 123.9 / 124.6
      - 49.9 / 51.2
-     - 97.5 / 59.9
-     - 99.7 / 77.7
+     - 59.6 / 59.9
+     - 77.5 / 77.7
    * - ``func``, ``mbist``
      - TT
      - 234.2 / 234.6
      - 29.6 / 30.5
-     - 192.9 / 174.9
-     - 68.6 / 51.3
+     - 174.7 / 174.9
+     - 51.0 / 51.3
    * - ``func``, ``mbist``
      - FF
      - 291.7 / 292.2
      - 21.0 / 21.6
-     - 246.7 / 231.6
-     - 49.9 / 34.4
+     - 231.9 / 231.6
+     - 34.1 / 34.4
    * - ``scan_shift``, ``scan_capture``
      - SS
      - 1,988.3 / 1,988.7
      - 49.9 / 51.2
-     - 2,823.1 / 2,816.7
-     - 99.7 / 77.7
+     - 2,816.4 / 2,816.7
+     - 77.5 / 77.7
    * - ``scan_shift``, ``scan_capture``
      - TT
      - 2,286.4 / 2,286.7
      - 29.6 / 30.5
-     - 2,873.9 / 2,869.0
-     - 68.6 / 51.3
+     - 2,869.0 / 2,869.0
+     - 51.0 / 51.3
    * - ``scan_shift``, ``scan_capture``
      - FF
      - 2,450.7 / 2,451.0
      - 21.0 / 21.6
-     - 2,901.7 / 2,897.7
-     - 49.9 / 34.4
+     - 2,897.8 / 2,897.7
+     - 34.1 / 34.4
 
-In the scan modes the ``clk`` outputs have 7,666.5 / 7,628.9 ps of setup slack at SS, far from the
-worst output there, but the same 37.6 ps below flat.
+In the scan modes the ``clk`` outputs have 7,628.6 / 7,628.9 ps of setup slack at SS, far from the
+worst output there, and 7,666.5 ps in the flat timing with the credit.
 
 Open items
 ----------
@@ -1504,7 +1511,8 @@ ended ``SIGNOFF PASS`` (29 checks passed, the record among them). These items ar
   extraction, since ASAP7 has no LVS deck.
 * The SRAMs have typical views and no layout (see `SRAM views`_).
 * The three SPEF files are one extraction, the timing models hold no power, and an output path
-  reads up to 15 ps less slack through a model than flat (see `Views`_).
+  reads up to 13.3 ps less slack through a model than in the block's flat timing with clock
+  reconvergence credit, 37.9 ps in ``lsa16`` (see `Views`_).
 * The supply pins, the feed points and the drop hold for a copy in any orientation placed by the
   placement rule. A copy placed off the rule needs them derived again, and the drop of a mirrored
   copy was not analysed on its own (see `Supply`_).
@@ -1518,11 +1526,8 @@ ended ``SIGNOFF PASS`` (29 checks passed, the record among them). These items ar
   specified marker rate, so it is untested.
 * One mutant survives (the AHB read data loaded while no read answer is due, which the Interface
   specification leaves free).
-* The timing models of ``lsa16`` miss the read-back's bound on the ``clk`` outputs in every mode,
-  by up to 37.6 ps below flat timing at SS against 15 ps (see `Views of lsa16`_), so ``make
-  DESIGN=lsa16 views-check`` fails there, after every other read-back has passed. The pin tables
-  of ``lsa16`` are not in these notes, and the drop of its mirrored copies was not analysed on its
-  own.
+* The pin tables of ``lsa16`` are not in these notes, and the drop of its mirrored copies was not
+  analysed on its own.
 * The time-base sync on the natural wrap of 2**27 cycles is tested by the testbench run
   ``tbase_wrap`` (``make bench-wrap``) on the RTL only, where it passes in 162 s. It is not in the
   sign-off command's bench, and it has not been run on the netlists.

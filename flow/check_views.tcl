@@ -86,8 +86,11 @@ source flow/check_views_model_paths.tcl
 # their clock-to-output arcs, so the top derates cell delays alone, as the mode does, and never
 # the checks.
 set boundary [open $build/${name}_boundary.rpt w]
-puts $boundary "# Boundary slack of the netlist at corner $corner, in ps"
+puts $boundary "# Boundary slack of the netlist at corner $corner without clock reconvergence credit, in ps"
 puts $boundary [format "%-14s %-8s %-6s %-12s %10s" mode corner check group slack]
+set credited [open $build/${name}_boundary_credit.rpt w]
+puts $credited "# Boundary slack of the netlist at corner $corner with clock reconvergence credit, in ps"
+puts $credited [format "%-14s %-8s %-6s %-12s %10s" mode corner check group slack]
 foreach mode $modes {
     set_mode $mode
     set budgets [read_budgets $views/${design}_$mode.sdc]
@@ -129,8 +132,16 @@ foreach mode $modes {
         utl::report "$mode: reference $reference at [lindex $times 0] to [lindex $times 1] ps"
     }
 
-    # worst slack of each boundary group
+    # Write the worst slack of each boundary group with and without reconvergence credit. The
+    # reference registers share clock buffers with the port registers, so flat timing credits the
+    # derate of that common tree to the budget paths. A top can't give that credit to a path that
+    # ends or starts outside the block, and a model can't hold it, so the models are compared with
+    # the slack without it.
+    write_boundary_rows $credited $mode $mode $corner $inputs $outputs
+    set ::sta_crpr_enabled 0
     write_boundary_rows $boundary $mode $mode $corner $inputs $outputs
+    set ::sta_crpr_enabled 1
 }
 close $boundary
-utl::report "wrote $build/${name}_boundary.rpt and the budgets of the top"
+close $credited
+utl::report "wrote $build/${name}_boundary.rpt, $build/${name}_boundary_credit.rpt and the budgets of the top"

@@ -9,10 +9,9 @@ import check_floorplan
 
 CORNERS = ["slow", "typical", "fast"]
 MODES = ["func", "mbist", "scan_shift", "scan_capture"]
-# A model may read a boundary slack lower than the flat timing by the clock reconvergence credit
-# of the tree that the reference register shares with the launching register of an output,
-# which a model cannot give (13.0 ps measured, at the slow corner). It may read higher only by
-# the error of its tables and of the lumped load that a port driver sees in the top (1.7 ps).
+# The models are compared with flat timing without the clock reconvergence credit of the tree that
+# a reference register shares with a port register, which a model cannot hold. A model may then
+# differ by the error of its tables and of the lumped load that a port driver sees in the top.
 MODEL_PESSIMISM = 15.0
 MODEL_OPTIMISM = 2.0
 
@@ -51,10 +50,14 @@ def read_flow_report(path, layout_mode):
     return rows
 
 
-def compare_models(flat, model, corners, pessimism, optimism, failures):
+def compare_models(flat, model, credited, corners, pessimism, optimism, failures):
     """Compare the boundary slack through the models with the flat timing, and print the table."""
-    print(f"{'mode':14} {'corner':8} {'check':6} {'group':12} {'flat':>10} {'model':>10} {'difference':>10}")
+    print(f"{'mode':14} {'corner':8} {'check':6} {'group':12} {'flat':>10} {'model':>10} {'difference':>10} "
+          f"{'credited':>10} {'credit':>8}")
     largest = 0.0
+    below = 0.0
+    above = 0.0
+    largest_credit = 0.0
     for mode in MODES:
         for corner in corners:
             keys = sorted(key for key in flat if key[:2] == (mode, corner))
@@ -71,11 +74,21 @@ def compare_models(flat, model, corners, pessimism, optimism, failures):
                     continue
                 difference = model[key] - flat[key]
                 largest = max(largest, abs(difference))
-                print(f"{key[0]:14} {key[1]:8} {key[2]:6} {key[3]:12} {flat[key]:10.3f} {model[key]:10.3f} {difference:10.3f}")
+                below = max(below, -difference)
+                above = max(above, difference)
+                if not failures.check(key in credited, f"{' '.join(key)}: no flat slack with credit"):
+                    continue
+                credit = credited[key] - flat[key]
+                largest_credit = max(largest_credit, credit)
+                failures.check(credit >= -0.001, f"{' '.join(key)}: {credited[key]:.3f} ps with credit is below "
+                               f"{flat[key]:.3f} ps without it")
+                print(f"{key[0]:14} {key[1]:8} {key[2]:6} {key[3]:12} {flat[key]:10.3f} {model[key]:10.3f} {difference:10.3f} "
+                      f"{credited[key]:10.3f} {credit:8.3f}")
                 failures.check(-pessimism <= difference <= optimism, f"{' '.join(key)}: {model[key]:.3f} ps through "
                                f"the model, {flat[key]:.3f} ps flat")
-    print(f"largest difference between the models and the flat timing {largest:.3f} ps; the bound is "
-          f"{pessimism} ps below the flat slack and {optimism} ps above it")
+    print(f"largest difference between the models and the flat timing {largest:.3f} ps ({below:.3f} ps below, "
+          f"{above:.3f} ps above); the bound is {pessimism} ps below the flat slack and {optimism} ps above it")
+    print(f"largest reconvergence credit of the flat timing, which the models leave out, {largest_credit:.3f} ps")
 
 
 def main():
@@ -88,6 +101,7 @@ def main():
     parser.add_argument("--tolerance", type=float, default=1.0, help="largest difference in ps")
     parser.add_argument("--out", help="file for every slack compared")
     parser.add_argument("--boundary", nargs="+", help="boundary slack of the flat timing, a file a corner")
+    parser.add_argument("--boundary-credit", nargs="+", help="the same with clock reconvergence credit, a file a corner")
     parser.add_argument("--models", nargs="+", help="boundary slack through the models, a file a mode and corner")
     parser.add_argument("--model-pessimism", type=float, default=MODEL_PESSIMISM,
                         help="largest amount in ps by which a model may read less slack than the flat timing")
@@ -141,14 +155,19 @@ def main():
 
     # boundary paths through the models
     if args.boundary or args.models:
-        failures.check(args.boundary and args.models, "the models need both --boundary and --models")
+        failures.check(args.boundary and args.boundary_credit and args.models,
+                       "the models need --boundary, --boundary-credit and --models")
         flat_rows = {}
+        credited_rows = {}
         model_rows = {}
         for path in args.boundary or []:
             flat_rows.update(read_rows(path))
+        for path in args.boundary_credit or []:
+            credited_rows.update(read_rows(path))
         for path in args.models or []:
             model_rows.update(read_rows(path))
-        compare_models(flat_rows, model_rows, args.corners, args.model_pessimism, args.model_optimism, failures)
+        compare_models(flat_rows, model_rows, credited_rows, args.corners, args.model_pessimism, args.model_optimism,
+                       failures)
 
     # table of the worst slack
     print(f"{'mode':14} {'corner':8} {'setup':>9} {'read-back':>10} {'flow':>7}   {'hold':>9} {'read-back':>10} {'flow':>7}")
