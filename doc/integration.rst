@@ -1324,7 +1324,7 @@ of the sign-off command.
        below and 2 ps above), see the table below. The flat slack then held the clock
        reconvergence credit. Against the flat slack without it, the same views read 0.1 ps below
        and 1.2 ps above at most, with up to 13.3 ps of credit (read-back of the layout of release
-       1.0.1 at the commit that leaves the credit out of the comparison)
+       1.0.1 at e816765)
      - views in the whole run, 633d2c5
    * - ``res_valid`` clock-to-output through the ``func`` models, from the ``clk`` pin, SS, TT, FF
      - 548.8, 394.6, 306.9 ps
@@ -1397,9 +1397,9 @@ Figures of the lsa16 views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are from ``make DESIGN=lsa16 views``, ``views-check-bad`` and ``handoff-check``
-at e72ebe3, and from ``views-check`` on the same views at the commit that leaves the clock
-reconvergence credit out of the comparison of the models, with ``VIEWS_LAYOUT`` set to a copy of the final layout of the first
-full pass of ``lsa16`` (clean checkout of f0c031a, final DEF MD5 2def6cdc68647ead258a1766d225c81d,
+at e72ebe3, and from ``views-check`` on the same views at e816765, which leaves the clock
+reconvergence credit out of the comparison of the models. ``VIEWS_LAYOUT`` was set to a copy of
+the final layout of the first full pass of ``lsa16`` (clean checkout of f0c031a, final DEF MD5 2def6cdc68647ead258a1766d225c81d,
 the First full pass of lsa16 record) and ``SIGNOFF_REPORT`` set to the report of the second whole
 sign-off run on that layout, at dfc9788, which ended ``SIGNOFF PASS``. The views took 2.4 minutes
 with 6 threads, the read-back 41 s and the spoilt views 24 s.
