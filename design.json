@@ -37,6 +37,7 @@
     "data": ["tb/vectors"],
     "timescale": "1ns/1ps",
     "seconds": 40,
+    "defines": ["LSA_MACRO_FAULTS"],
     "plusargs": ["+test=workload",
                "+test=latency",
                "+test=loopback32",

@@ -15,6 +15,7 @@ gds = "$layout/final.gds"
 # macros
 [[macro]]
 name = "fakeram_256x128"
+model = ["views/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -3,7 +3,6 @@
 
 import argparse
 import json
-import os
 import pathlib
 import re
 import subprocess
@@ -23,8 +22,7 @@ RTL_CASES = [
      "fault": "the skew unit with its 4-entry queue at 16 lanes, which forces a held reference in"},
 ]
 
-# The sign-off bench adds these models itself. Local runs make their own copies outside the
-# repository: the kit's fakeram ORs each write into the old word, so its write is made a plain one.
+# The sign-off bench adds this model itself. Local runs write their own copy outside the repository.
 CLOCK_GATE_MODEL = """\
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
@@ -42,25 +40,20 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latched;
 endmodule
 """
+MACRO_MODELS = ["views/fakeram_256x128.v", "views/fakeram7_64x256.v"]
 
 
 def make_models(folder):
     models = folder / "models"
     models.mkdir(parents=True, exist_ok=True)
-    kit = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/fakeram_256x128.v"
-    text = kit.read_text()
-    plain, count = re.subn(r"mem\[addr_in\] <= \(wd_in\) \| \(mem\[addr_in\]\);", "mem[addr_in] <= wd_in;", text)
-    if count != 1:
-        sys.exit(f"cannot find the write of {kit}")
-    (models / "fakeram_256x128.v").write_text(plain)
     (models / "ICGx1_ASAP7_75t_R.v").write_text(CLOCK_GATE_MODEL)
-    return [models / "fakeram_256x128.v", models / "ICGx1_ASAP7_75t_R.v"]
+    return [models / "ICGx1_ASAP7_75t_R.v"]
 
 
 def bench_sources(design, folder, replaced=None):
     replaced = replaced or {}
     sources = [replaced.get(name, ROOT / name) for name in design["files"]]
-    sources += make_models(folder) + [ROOT / "views" / "fakeram7_64x256.v"]
+    sources += make_models(folder) + [ROOT / name for name in MACRO_MODELS]
     return sources + [ROOT / name for name in design["bench"]["files"]]
 
 

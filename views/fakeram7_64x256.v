@@ -2,7 +2,12 @@
 //
 // The project's own model of the 64x256 single-port macro, written because the kit ships only an empty
 // black box for it. It follows the kit's fakeram_256x128 model, except that a write replaces the word
-// instead of ORing into it. Pins match the macro's LEF and Liberty views.
+// instead of ORing into it. Pins match the macro's LEF and Liberty views. With LSA_MACRO_FAULTS defined,
+// the testbench can stick one bit of the read data (tb/lsa_macro_faults.svh).
+
+`ifdef LSA_MACRO_FAULTS
+`include "lsa_macro_faults.svh"
+`endif
 
 module fakeram7_64x256
 (
@@ -29,6 +34,12 @@ module fakeram7_64x256
 
    integer j;
 
+`ifdef LSA_MACRO_FAULTS
+   int macro_number;
+
+   initial macro_number = lsa_macro_faults::number_of($sformatf("%m"));
+`endif
+
    always @(posedge clk)
    begin
       if (ce_in)
@@ -48,6 +59,13 @@ module fakeram7_64x256
          end
          // a write cycle returns the old word
          rd_out <= mem[addr_in];
+`ifdef LSA_MACRO_FAULTS
+         if (lsa_macro_faults::hits(macro_number, addr_in))
+         begin
+            rd_out[lsa_macro_faults::stuck_bit] <= lsa_macro_faults::stuck_value;
+            lsa_macro_faults::faulty_reads++;
+         end
+`endif
       end
       else
       begin
