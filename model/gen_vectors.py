@@ -438,7 +438,7 @@ def rst_tap():
 
 
 def bist():
-    s = Script("bist", watchdog_ns=60000)
+    s = Script("bist", watchdog_ns=160000)
     rng = random.Random(7)
     s.wait_ready()
     s.add("tck 1")
@@ -484,7 +484,37 @@ def bist():
     s.results("exact", 1000)
     s.check_counters()
     s.check_histograms(lanes=[0, 5, TOP_LANE])
+    stuck_bits(s)
     return s
+
+
+# One stuck read data bit for each macro, as MBIST_STATUS numbers them: (macro, word or -1 for every
+# word, bit, value). They take the first and last words and bits of both macro types.
+STUCK_BITS = [(0, 0, 0, 1), (1, 255, 127, 0), (2, -1, 64, 1), (3, 128, 63, 0), (4, 37, 1, 1), (5, 254, 126, 0),
+              (6, 1, 65, 1), (7, -1, 0, 0), (8, 16, 31, 1), (9, 37, 70, 1), (10, 255, 96, 0), (11, -1, 127, 1),
+              (12, 63, 255, 0), (13, 0, 128, 1)]
+
+
+def bist_status(failing=()):
+    """MBIST_STATUS of a finished run with these macros failing."""
+    return sum(1 << (macro + 3) for macro in failing) | 2
+
+
+def stuck_bits(s):
+    s.say("BIST with one stuck bit in each macro in turn, each run naming exactly that macro")
+    for macro, word, bit, value in STUCK_BITS:
+        s.add(f"fault {macro} {word} {bit} {value}")
+        s.add("bist 1")
+        s.add("bist_busy 3000")
+        s.add(f"bist_wait 9000 {bist_status([macro]):05x}")
+        s.add("fault off")
+        s.wait_ready()
+    s.say("and with no fault every macro passes again")
+    s.add("bist 1")
+    s.add("bist_busy 3000")
+    s.add(f"bist_wait 9000 {bist_status():05x}")
+    s.wait_ready()
+    s.model.clear_memories()
 
 
 def full_bucket_meets(trace, lane, step):
@@ -1482,6 +1512,28 @@ def bad_cases():
     script.write(LANE_ENABLE, 0)
     script.add("call count_races 8192")
     cases["bench_race_lanes_off"] = ("regs", "the clear races run with every lane disabled", script)
+
+    # a stuck bit in latency histogram 1, with the fail expected of the next macro
+    script = Script("bench_bist_wrong_macro")
+    script.wait_ready()
+    script.add("tck 1")
+    script.add("tap_reset")
+    script.add("fault 9 37 70 1")
+    script.add("bist 1")
+    script.add("bist_busy 3000")
+    script.add(f"bist_wait 9000 {bist_status([10]):05x}")
+    script.add("fault off")
+    cases["bench_bist_wrong_macro"] = ("bist", "macro 9 has a stuck bit, and macro 10 is expected to fail", script)
+
+    # the same fail expected with no fault in any macro
+    script = Script("bench_bist_no_fault")
+    script.wait_ready()
+    script.add("tck 1")
+    script.add("tap_reset")
+    script.add("bist 1")
+    script.add("bist_busy 3000")
+    script.add(f"bist_wait 9000 {bist_status([9]):05x}")
+    cases["bench_bist_no_fault"] = ("bist", "macro 9 is expected to fail, with no fault in any macro", script)
     return cases
 
 

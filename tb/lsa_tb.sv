@@ -2,6 +2,8 @@
 
 `timescale 1ns / 1ps
 
+`include "lsa_macro_faults.svh"
+
 module lsa_tb;
 
   // The define LSA16 selects the 16-lane derivative and its vectors.
@@ -93,6 +95,7 @@ module lsa_tb;
 
   `include "lsa_tb_ahb.svh"
   `include "lsa_tb_tap.svh"
+  `include "lsa_tb_bist_fault.svh"
 
   // clocks
   initial begin
@@ -668,6 +671,7 @@ module lsa_tb;
         if (status !== data[16:0])
           report_error($sformatf("MBIST_STATUS %h after BIST, expected %h", status, data[16:0]));
       end
+      "fault": fault_command(line);
       "bist_busy": begin
         void'($sscanf(line, "%s %d", word, a));
         bist_wait_busy(a);
