@@ -213,7 +213,7 @@ Verilator, Yosys, OpenROAD and KLayout, and the team's synthesis, place-and-rout
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file, top `lsa`, and `lsa16`, which holds it at 16 lanes |
-| `views/` | the simulation model of the `fakeram7_64x256` SRAM, which the kit lacks |
+| `views/` | the simulation models of the two SRAMs: `fakeram7_64x256`, which the kit lacks, and `fakeram_256x128` with a plain write; with `LSA_MACRO_FAULTS` defined, the testbench can stick a bit of their read data |
 | `model/` | the Python reference model and the vector generator |
 | `tb/` | the self-checking testbench and its vectors |
 | `constraints/` | SDC by mode: `func`, `mbist`, `scan_shift`, `scan_capture` |
