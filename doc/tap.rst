@@ -105,13 +105,6 @@ BIST status
 Macro ``m`` (0 to 13) therefore has its fail bit at status bit ``m + 3``. The fail bits read 1
 whenever done is 0, so that a status read after a reset or during a run never shows a pass.
 
-The testbench run ``bist`` checks the compare and the fail bits of both designs, on the RTL and,
-in sign-off, on both netlists. After its traffic checks it starts the BIST from the TAP once for
-each of the 14 macros, with one bit of that macro's read data stuck in its simulation model (script
-command ``fault``), and expects done with that macro's fail bit alone, so macro 9 reads 0x01002. A
-last run with no fault must read 0x00002. The netlist BIST simulation does the same on the final
-netlist with one stuck cell in latency histogram 1 (``make bist-sim-stuck-bit``).
-
 .. list-table::
    :header-rows: 1
 
@@ -125,6 +118,13 @@ netlist with one stuck cell in latency histogram 1 (``make bist-sim-stuck-bit``)
      - the last run was aborted
    * - 0x00002
      - done, all 14 macros passed
+
+The testbench run ``bist`` checks the compare and the fail bits of both designs, on the RTL and,
+in sign-off, on both netlists. After its traffic checks it starts the BIST from the TAP once for
+each of the 14 macros, with one bit of that macro's read data stuck in its simulation model (script
+command ``fault``), and expects done with that macro's fail bit alone, so macro 9 reads 0x01002. A
+last run with no fault must read 0x00002. The netlist BIST simulation does the same on the final
+netlist with one stuck cell in latency histogram 1 (``make bist-sim-stuck-bit``).
 
 Running the memory BIST
 -----------------------
