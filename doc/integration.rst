@@ -12,9 +12,88 @@ alone. What is seen at the ports and registers is specified in the Interface spe
 Each copy has 12 lanes, the lane count chosen at the first synthesis (specification, section
 Sizing), so it serves 12 of its group's 16 lanes. Which 12 you connect is a chip decision, and the
 block has no way to measure the other four. The derivative ``lsa16`` serves all 16 lanes with the
-same ports, 16 lanes wide. Its views are built and read back as those of ``lsa``, and `Views of
-lsa16`_ and `Placement rule of lsa16`_ give what differs. The pin tables, the scan chains and the
-figures of the other sections are those of ``lsa``.
+same ports, 16 lanes wide (see `Choosing lsa or lsa16`_). Its views are built and read back as
+those of ``lsa``, and `Views of lsa16`_ and `Placement rule of lsa16`_ give what differs. The pin
+tables, the scan chains and the figures of the other sections are those of ``lsa``.
+
+Choosing lsa or lsa16
+---------------------
+
+Both blocks are the same frozen RTL at a different lane count, with the same clocks, resets,
+modes, port names, pin sides and port budgets. Place four copies of ``lsa16`` to serve all 64
+lanes of the chip, one copy for each 16-lane group. Four copies of ``lsa`` serve 12 of each
+group's 16 lanes, 48 in all. Both are signed off at the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``lsa``
+     - ``lsa16``
+   * - Die, one copy
+     - 296.946 x 198.720 um, 59,009 um2
+     - 303.804 x 203.310 um, 61,766 um2
+   * - Four copies
+     - 236,036 um2
+     - 247,066 um2
+   * - Power at the workload, TT, one copy (SRAMs from their views, an estimate)
+     - 129.7 mW
+     - 133.1 mW
+   * - Static drop, VDD and VSS
+     - 2.14%, 1.84%
+     - 2.13%, 1.85%
+   * - Cells after synthesis, placed
+     - 71,071, 86,276
+     - 79,475, 101,023
+   * - Signal pins
+     - 835
+     - 1,043
+   * - Sign-off run of the figures
+     - whole run of 633d2c5 (release 1.0.1)
+     - run with ``--record`` at dfc9788 on the layout of f0c031a
+
+What differs at the ports and registers of ``lsa16`` (Interface specification):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``lsa``
+     - ``lsa16``
+   * - Lane buses (``rx_valid``, ``rx_seq``, ``rx_offset``, ``rx_phase``, ``tx_valid``, ``tx_seq``,
+       ``tx_offset``, ``fail_flag``)
+     - 12 lanes wide, such as ``rx_seq[191:0]``
+     - 16 lanes wide, such as ``rx_seq[255:0]``
+   * - ID at 0x0000
+     - 0x4C53010C
+     - 0x4C530110 (field [7:0] gives the lane count)
+   * - LANE_ENABLE at 0x0020, reset value
+     - 0x00000FFF
+     - 0x0000FFFF
+   * - Lane counters, such as DROP
+     - lanes 0 to 11 (0x0100 to 0x012C), lanes 12 to 15 end with ERROR
+     - lanes 0 to 15 (0x0100 to 0x013C)
+   * - Latency and skew histograms
+     - LAT_HIST 0x4000 to 0x6FFC, SKEW_HIST 0x8000 to 0x8BFC
+     - LAT_HIST 0x4000 to 0x7FFC, SKEW_HIST 0x8000 to 0x8FFC
+   * - Lanes on each match bank, latency histogram and skew histogram SRAM
+     - 1 or 2, 3, 6
+     - 2, 4, 8
+
+Lane ``l`` is kept in match bank ``l mod 8``, latency histogram ``l mod 4`` and skew histogram
+``l mod 2`` in both blocks, so a histogram word of lane ``l`` has the same address in both. The
+TAP is the same, with the same instructions, identification code (0x14C53001) and BIST status
+bits for the same 14 SRAMs, so read the ID register over AHB to tell the two blocks apart.
+
+``lsa16`` has its own hand-off views, with ``lsa16`` in place of ``lsa`` in every file name and
+the cell name (see `Views of lsa16`_), and its own placement rule (see `Placement rule of
+lsa16`_). Its 24 scan chains hold 908 flops each, an even count, so no chain inverts. Chain 13
+crosses from ``clk`` to ``tck`` and back through three lockup latches (``scan_lockup_13_0`` to
+``scan_lockup_13_2``), and chain 16 from ``clk`` to ``hclk`` and back through two
+(``scan_lockup_16_0``, ``scan_lockup_16_1``). The Scan chains of lsa16 description lists every
+cell of every chain in order. The BIST runs and reads back as in `TAP and memory BIST`_.
 
 Views
 -----
