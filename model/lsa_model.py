@@ -396,6 +396,7 @@ class LsaModel:
             "wrong": sorted((produced - expected).elements()),
             "missing": sorted((expected - produced).elements()),
             "lost": (self.skew_lost - lost, path.skew.lost),
+            "full_takes": path.full_takes,
         })
 
     def jump(self, cycle):

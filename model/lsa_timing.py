@@ -91,6 +91,7 @@ class Bank:
     ops: list = field(default_factory=list)  # (issue cycle, event)
     results: list = field(default_factory=list)  # events whose result waits in the result queue
     count: int = 0  # result queue occupancy
+    written: list = field(default_factory=list)  # transmits decided in the last cycle, whose slots free in this one
 
 
 def skew_queue_depth(lanes):
@@ -295,6 +296,7 @@ class ReceivePath:
         self.banks = [Bank() for _ in range(BANKS)]
         self.hist_queue = [[], []]
         self.hist_writes = [set(), set()]
+        self.full_takes = []
 
     def state(self):
         return {"rx_last": self.rx_merge.last, "tx_last": self.tx_merge.last,
@@ -346,8 +348,18 @@ class ReceivePath:
             queue = bank.rx_queue if event.direction == "rx" else bank.tx_queue
             queue.append(event)
             in_bank = len(queue) + sum(1 for _, other in bank.ops if other.direction == event.direction)
-            if in_bank > 4:
+
+            # A receive frees its slot at its decision and a transmit one cycle later, after its write. A full queue
+            # takes an event in the cycle in which a slot frees.
+            if event.direction == "rx":
+                freeing = any(issued + 3 == cycle for issued, other in bank.ops if other.direction == "rx")
+            else:
+                in_bank += len(bank.written)
+                freeing = bool(bank.written)
+            if in_bank > 5 or (in_bank == 5 and not freeing):
                 raise TimingError(f"bank {event.lane % BANKS} {event.direction} queue full in cycle {cycle}")
+            if in_bank == 5:
+                self.full_takes.append((cycle, event.lane % BANKS, event.direction, event.lane))
 
         # one bank head a cycle goes on to the skew unit
         counts = [bank.count for bank in self.banks]
@@ -378,6 +390,7 @@ class ReceivePath:
                 if event.direction == "rx" and event.hit:
                     bank.results.append(event)
             bank.count = len(bank.results)
+            bank.written = [event for event in decided if event.direction == "tx"]
 
     def step_histograms(self, cycle):
         # An update reaches its histogram three cycles after the skew unit emits it. A histogram

@@ -400,6 +400,38 @@ def test_sweeper_age_is_taken_across_the_wrap():
     assert model.lanes[6].orphan == 1
 
 
+
+def queue_burst(direction, offsets):
+    """Lane 1 alone: transmits, then receives, the given direction's markers at these cycle offsets."""
+    model = LsaModel()
+    trace = Trace(300, timed=True)
+    for index, offset in enumerate(offsets):
+        transmit = offset if direction == "tx" else 4 * index
+        receive = 100 + offset if direction == "rx" else 100 + 4 * index
+        trace.tx(transmit, 1, 40 + index, index)
+        trace.rx(receive, 1, 40 + index, index, 20)
+    results = model.play(trace)
+    return model, results
+
+
+def test_full_queue_takes_an_event_in_the_cycle_of_a_retire():
+    # three receives issue, their write-backs hold the port, and the eighth meets a full queue as the fourth retires
+    model, results = queue_burst("rx", [0, 1, 2, 3, 4, 5, 6, 9])
+    assert len(latencies(results)) == 8
+    assert [(bank, direction, lane) for _, bank, direction, lane in model.timing[-1]["full_takes"]] == [(1, "rx", 1)]
+
+    # a transmit keeps its slot one cycle longer, until its write
+    model, results = queue_burst("tx", range(7))
+    assert len(latencies(results)) == 7
+    assert [direction for _, _, direction, _ in model.timing[-1]["full_takes"]] == ["tx", "tx", "tx"]
+
+
+def test_full_queue_without_a_retire_is_refused():
+    with refused():
+        queue_burst("rx", range(8))
+    with refused():
+        queue_burst("tx", range(8))
+
 if __name__ == "__main__":
     tests = [(name, function) for name, function in sorted(globals().items()) if name.startswith("test_")]
     failed = 0
