@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
+import bank_cases  # noqa: E402
 from lsa_model import (  # noqa: E402
     BIN_SHIFT, CTRL, DROP, FAIL, ID, LAT_BASE, LAT_LIMIT, LANE_ENABLE, MASK16, NUM_LANES, ORDER_MARGIN, ORPHAN,
     OVERRUN, REF_LANE, REORDER, SKEW_LOST, STATUS, TIMEOUT, LsaModel, ModelError, Trace, lat_hist_addr, skew_hist_addr)
@@ -617,6 +618,11 @@ def hazards():
     s.play(trace)
     s.flush()
     s.check_counters()
+
+    s.say("a transmit two cycles after one of the same sequence number, on every lane")
+    bank_cases.duplicate_transmits(s, 0x2800)
+    s.say("receive queue full in the cycle of a retire, on every lane")
+    bank_cases.receive_queue_full(s, 0x2900)
     return s
 
 
@@ -688,6 +694,9 @@ def wraps():
     s.check_counters()
     s.check_histograms(lanes=[3, 7, 9, 10])
     s.flush()
+
+    s.say("entries of the old epoch met by a receive and by a transmit into their full bucket, on every lane")
+    bank_cases.old_epoch_entries(s, 0x3000)
     return s
 
 
