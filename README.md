@@ -102,7 +102,7 @@ clean checkout of 94cecb5 are identical (MD5) to those of release 1.0.1.
 | Utilization, aspect | 53% starting, 1.5:1 | 53.0%, 1.500, 59.1% placed | own checks and first full pass, f0c031a |
 | Die area | derived, then locked | 61,766 um2 | first full pass, f0c031a |
 | Line and branch coverage | 90% | 98.7%, 97.6% | first full pass, f0c031a |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | 25 and 17 at f0c031a; 29 and 17 at dfc9788 | first full pass; run with `--record`, dfc9788 |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 25 and 17 at f0c031a; 29 and 17 at dfc9788; 29 and 20 at 1d7e70a | first full pass; run with `--record`, dfc9788; mutants check alone, 1d7e70a |
 | Bench at 16 lanes | every run passes | 12 runs pass; `tbase_wrap` passes on the RTL in 62 s | first full pass, f0c031a; dfc9788 |
 | Netlist simulation | every run on both netlists, four starts | 24 of 24 | first full pass, f0c031a |
 | Cells | at most 150,000 | 79,475 after synthesis, 101,023 placed | first full pass, f0c031a |
@@ -117,8 +117,10 @@ check; CI for both designs.
 Open for `lsa16`:
 
 - The mbist mutant of the `compare_q` condition survives. It only turns off the read compares, and with working macros no
-  compare ever fails, so no run of the bench can tell. The control draw's three survivors lie in the match banks' queue
-  and bucket logic (17 of 20, bar 14).
+  compare ever fails, so no run of the bench can tell. The control draw's three survivors in the match banks are caught
+  by parts of `hazards` and `wraps` added since (20 of 20 at 1d7e70a, Match bank survivors record under `runs/`), but no
+  whole sign-off run has been made with them. Above the specified marker rate a bank's queue can overflow, and a lost
+  receive is counted nowhere until its entry times out. The interface does not state this loss.
 - The DRC deck runs on 131 of the die's 651 windows. The SRAMs have typical timing views only, so the figures that touch
   them are estimates, and their power is only what their views state.
 - The hand-off views and release 1.1 are not built, and the die area is not yet a locked limit. `tbase_wrap` has not run
