@@ -154,7 +154,9 @@ Marker events
 A marker event of lane ``l`` is one cycle of ``rx_valid[l]`` or ``tx_valid[l]`` with the lane's fields. A lane may send one marker
 every 32 cycles in each direction, all lanes at once, and no marker is lost at that rate. A marker that arrives while the lane's
 previous marker of the same direction is still waiting in the merge is lost and counted as an overrun of the lane. This cannot
-happen when markers of a lane are 16 or more cycles apart.
+happen when markers of a lane are 16 or more cycles apart. Above the specified rate, the markers of the lanes of one match bank can
+also fill the bank's queue, for example eight receives in eight cycles. A marker that finds the queue full is lost and counted
+nowhere. A lost receive shows only later, as the drop of its transmit entry, and a lost transmit leaves its receive an orphan.
 
 Markers are taken only while the analyzer is running (STATUS.READY is 1) and the lane is enabled in LANE_ENABLE. Other markers are
 ignored. They are counted nowhere and change no lane state. This covers the time in reset, the memory clear after reset, a clear command and memory BIST.
