@@ -50,8 +50,8 @@ group's 16 lanes, 48 in all. Both are signed off at the figures below.
      - 835
      - 1,043
    * - Sign-off run of the figures
-     - whole run of 633d2c5 (release 1.0.1)
-     - run with ``--record`` at dfc9788 on the layout of f0c031a
+     - whole run of both designs at a05f815, equal to those of 633d2c5 (release 1.0.1)
+     - whole run of both designs at a05f815, equal to those of dfc9788
 
 What differs at the ports and registers of ``lsa16`` (Interface specification):
 

@@ -186,6 +186,17 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - 0
      - router 0, deck 0
      - 79,475 cells after synthesis, 59.1% placed
+   * - ``make signoff`` of both designs from a clean checkout beside the locked limits, with
+       views, hand-off checks and ``--record``, SIGNOFF PASS for ``lsa`` and ``lsa16`` (Whole
+       sign-off run of both designs record)
+     - a05f815 (layouts identical to release 1.0.1 and to ``lsa16``'s first pass)
+     - routed, repaired, GDS, views, sign-off
+     - 0.0 ps (latch); on flops +46.1 ps (``lsa``), +41.9 ps (``lsa16``)
+     - 0
+     - +17.0 and +19.4 ps; +5.4 and +7.6 ps fast corner
+     - 0
+     - router 0, deck 0
+     - 59,009 and 61,766 um2 dies
 
 Rebuild with two skew references
 --------------------------------

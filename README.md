@@ -25,8 +25,16 @@ adds only the figures of that run (`runs/signoff.csv`), so its layout is that of
 judged the files of 96abae8 on that layout: `SIGNOFF PASS lsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults`, with every main figure within 2% of `runs/signoff.csv` (record, 20 of 20), and the hand-off check passed again on its
 report. Later commits add the 16-lane derivative `lsa16` (below) and leave `lsa`'s build unchanged in effect: from a clean
-checkout of 94cecb5, and again of 849c1dc, `lsa`'s synthesized netlist, final netlist and final DEF are identical (MD5) to
-those of release 1.0.1.
+checkout of 94cecb5, again of 849c1dc, and in the whole run of both designs at a05f815 (below), `lsa`'s synthesized netlist,
+final netlist and final DEF are identical (MD5) to those of release 1.0.1.
+
+Release 1.1, which adds `lsa16`, is in progress. `make signoff` now signs off both designs in one go, and it ran from a
+clean checkout of a05f815 beside the locked limits, with an empty build folder and an empty home folder, in 169 minutes.
+Both designs ended `SIGNOFF PASS` (28 checks passed each; frozen, antenna, rebuilt, levels, faults and record had nothing
+to judge), every own script passed on both, both views were built and read back, and both hand-off checks passed. The
+figures written with `--record` equal those of `runs/signoff.csv`, which is therefore unchanged. The release runs
+(`--release`) of that layout have not been made yet, so release 1.1 is not named. The Whole sign-off run of both designs
+record under `runs/` gives the report's lines.
 
 Release 1.0.1 changes the layout of release 1.0 (f70898a) in two places, each for a check of its hand-off views that failed
 on it (Scan enable timing and pin widths record under `runs/`). The scan modes now time the change of `scan_en` with the
@@ -44,8 +52,9 @@ and corner, and their read-back; the integration notes.
 Open:
 
 - The DRC deck runs on 120 of the die's 600 windows, so the rest of the die has not been checked by it.
-- Views: the three SPEF files are one extraction, the models hold no power, and an output path reads up to 13.0 ps less
-  slack through a model than flat (bound 15 ps). The drop of a mirrored copy was not analysed on its own, and a copy placed
+- Views: the three SPEF files are one extraction, and the models hold no power. An output path reads up to 13.3 ps less
+  slack through a model than in the block's flat timing, which counts clock reconvergence credit that a model cannot hold.
+  Without that credit the models are within 0.1 ps below and 1.2 ps above flat timing (bound 15 and 2 ps). The drop of a mirrored copy was not analysed on its own, and a copy placed
   off the placement rule needs its supply pins and feed points derived again. The SRAMs have typical views only.
 - The alignment of `clk`, `hclk` and `tck` at the pins in the scan modes is not timed beyond the clock uncertainty.
 - Known weaknesses: one mutant survives (the AHB read data loaded while no read answer is due, which the interface leaves
@@ -63,18 +72,17 @@ Open:
 `lsa16` is the frozen RTL at 16 lanes, so that one copy serves every lane of its group: its top module holds one `lsa` with
 `NUM_LANES` = 16 and nothing else, with the clocks, resets, modes, port names, pin sides and port budgets of `lsa` and lane
 buses 16 wide. It is built with `make DESIGN=lsa16` into `build/lsa16` and signed off with `signoff/lsa16.toml`, whose
-limits are `lsa`'s without the die area. Its layout picture is `runs/lsa16_final_route.png`.
+limits are `lsa`'s with a die area of its own. Its layout picture is `runs/lsa16_final_route.png`.
 
-Stage: first full pass. A clean checkout of f0c031a, whose design files are those of 94cecb5, was taken by
-`make DESIGN=lsa16 final` (8 threads) from synthesis to GDS at the fixed outline. The project's own checks (`make
-DESIGN=lsa16 final-checks`) and the sign-off command in all four modes at the slow, typical and fast corners then ran on
-that layout. The sign-off run gave `SIGNOFF FAIL lsa16: 27 passed; failed: mutants, record`. The all-modules draw of the
-mutants caught 25 of 30 against a bar of 26, and the record check found no row for `lsa16` in `runs/signoff.csv`. The
-16-lane bench has since gained tests that catch 29 of the 30 (1a3a546). A second whole run with `--record`, on the same
-layout at dfc9788, gave `SIGNOFF PASS lsa16: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record`, with the mutants at 29 of 30 and 17 of 20 and every other figure equal to the first run's. Its figures are the
-rows of `lsa16` in `runs/signoff.csv`. The first pass of `lsa16` is signed off at the figures below; its hand-off views
-and release are not built yet.
+Stage: signed off, release runs not yet made. The first full pass (clean checkout of f0c031a, whose design files are those of
+94cecb5) ended `SIGNOFF FAIL` on mutants and record, and a second run with `--record` at dfc9788 on the same layout ended
+`SIGNOFF PASS` (First full pass of lsa16 record). Since then the locked limits give the die area (61,706 to 61,826 um2),
+the bench sticks a read data bit of each macro in turn in the run `bist` and reaches the three match bank survivors in
+`hazards` and `wraps` (Match bank survivors of lsa16's control draw record), and `lsa16` has hand-off views, read back
+like `lsa`'s, and a placement rule of its own (integration notes). `make signoff` from a clean checkout of a05f815 rebuilt
+the same layout (final DEF MD5 2def6cdc68647ead258a1766d225c81d) and ended `SIGNOFF PASS lsa16: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`, with every own script, the views' read-back and the
+hand-off check passing. The figures below are from that run unless the row says otherwise.
 
 Its outline is derived from its first synthesis with the deeper skew queue (ae87534), as `lsa`'s was, and is fixed from
 here on (Physical design, section The 16-lane derivative): 12,185 um2 of cells and 19,966 um2 of macros at 53% and 1.5:1
@@ -89,39 +97,49 @@ clean checkout of 94cecb5 are identical (MD5) to those of release 1.0.1.
 
 | Target | Limit | `lsa16` | Run, commit |
 |---|---|---|---|
-| Clock, setup slack in all four modes at SS, TT and FF | 0.941 ns, at least 0 | 0.0 ps at the borrowing lockup latch after `tdo_q`, every mode and corner | first full pass, f0c031a |
-| Hold slack, every mode | at least 0 | +19.4 ps SS, +13.5 ps TT, +7.6 ps FF | first full pass, f0c031a |
-| Port register clock spread (`clk`, SS) | 30 ps from the mean | 13.7 ps, none of 931 port registers over | first full pass, f0c031a |
-| Static drop per rail | 2.4% | VDD 2.13%, VSS 1.85%, at 133.1 mW (workload, TT) | first full pass, f0c031a |
-| Routing | 0 violations, opens, shorts | 0, 734,335 um of wire | first full pass, f0c031a |
-| DRC deck | 0 markers beyond a stock block's rules | 0, on 131 of the die's 651 windows | first full pass, f0c031a |
-| LVS | pass | pass (metal and vias traced to the cells' pins) | first full pass, f0c031a |
-| Scan | 24 chains within 10 flops, lockup latches | 24 chains of 908 flops, five lockup latches, all 24 shift on the final netlist | own checks, f0c031a |
-| Stitching wire | under 5% of routed wire | 4.28% (31,400 um) | own checks, f0c031a |
-| SLVT share | at most 32% | 7.0% of 101,023 cells | own checks, f0c031a |
+| Clock, setup slack in all four modes at SS, TT and FF | 0.941 ns, at least 0 | 0.0 ps at the borrowing lockup latch after `tdo_q`, every mode and corner | whole run, a05f815 |
+| Setup slack on flops, SS | at least 0 | `func` and `mbist` +41.9 ps (`u_lsa.g_bank[0].u_bank.s3[1]` to `s3_expired[0]`); `scan_shift` and `scan_capture` +4,551.2 ps (`scan_lockup_16_0` to `u_lsa.u_ahb.hrdata[12]`, `hclk`) | whole run, a05f815 |
+| Hold slack, every mode | at least 0 | +19.4 ps SS, +13.5 ps TT, +7.6 ps FF | whole run, a05f815 |
+| Port register clock spread (`clk`, SS) | 30 ps from the mean | 13.7 ps, none of 931 port registers over | first full pass, f0c031a (same layout) |
+| Static drop per rail | 2.4% | VDD 2.13%, VSS 1.85%, at 133.1 mW (workload, TT) | whole run, a05f815 |
+| Routing | 0 violations, opens, shorts | 0, 734,335 um of wire | whole run, a05f815 |
+| DRC deck | 0 markers beyond a stock block's rules | 0, on 131 of the die's 651 windows | whole run, a05f815 |
+| LVS | pass | pass (metal and vias traced to the cells' pins) | whole run, a05f815 |
+| Die area | 61,706 to 61,826 um2 | 61,766 um2 | whole run, a05f815 |
+| Scan | 24 chains within 10 flops, lockup latches | 24 chains of 908 flops, five lockup latches, all 24 shift on the final netlist | own checks, whole run, a05f815 |
+| Stitching wire | under 5% of routed wire | 4.28% (31,400 um) | own checks, f0c031a (same layout) |
+| SLVT share | at most 32% | 7.0% of 101,023 cells | own checks, whole run, a05f815 |
 | Utilization, aspect | 53% starting, 1.5:1 | 53.0%, 1.500, 59.1% placed | own checks and first full pass, f0c031a |
-| Die area | derived, then locked | 61,766 um2 | first full pass, f0c031a |
-| Line and branch coverage | 90% | 98.7%, 97.6% | first full pass, f0c031a |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | 25 and 17 at f0c031a; 29 and 17 at dfc9788; 30 and 20 after the BIST read fault and match bank tests (see below) | first full pass; run with `--record`, dfc9788; mutants check alone |
-| Bench at 16 lanes | every run passes | 12 runs pass; `tbase_wrap` passes on the RTL in 62 s | first full pass, f0c031a; dfc9788 |
-| Netlist simulation | every run on both netlists, four starts | 24 of 24 | first full pass, f0c031a |
-| Cells | at most 150,000 | 79,475 after synthesis, 101,023 placed | first full pass, f0c031a |
+| Line and branch coverage | 90% | 99.1%, 98.0% | whole run, a05f815 |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (25 and 17 at f0c031a, 29 and 17 at dfc9788) | whole run, a05f815 |
+| Bench at 16 lanes | every run passes | 12 runs pass, among them `bist` with a stuck read data bit in each of the 14 macros; `tbase_wrap` passes on the RTL | whole run, a05f815; `make DESIGN=lsa16 bench-wrap` on the files of a05f815 |
+| Netlist simulation | every run on both netlists, four starts | 24 of 24 | whole run, a05f815 |
+| Hand-off views read back | within 1 ps | 102 of 102 slacks, largest difference 0.000 ps | views in the whole run, a05f815 |
+| Timing models of four modes at three corners, in a small top | within 15 ps below, 2 ps above flat | 0.3 ps below, 1.4 ps above at most, against flat timing without clock reconvergence credit (the credit, up to 37.9 ps on the `clk` outputs, is one a model cannot hold) | views in the whole run, a05f815 |
+| Four copies in N, FN, FS, S by the placement rule | every pad over its own rail, every pin on a track | 24 of 24 pads, 1,043 of 1,043 pins in each | views in the whole run, a05f815 |
+| Hand-off GDS is the signed-off GDS | same SHA-256 | 5c208c6d0ea9d468 in both | `make handoff-check`, whole run, a05f815 |
+| Cells | at most 150,000 | 79,475 after synthesis, 101,023 placed | whole run, a05f815 |
 
 Closed for `lsa16`: the specification's Sizing section and the interface at 16 lanes; review cases D1 (the skew queue grows to
 `NUM_LANES + 2` entries above 12 lanes, decided by `skew_hold` at 16 lanes) and D2 (figures of record from the 16-lane
 synthesis and layout, and the first routed drop, which leaves the grid as it is); the bench at 16 lanes, its bad inputs
-(`tb/run_bench.py --cases --design design_lsa16.json`, 7 of 7 caught) and `tbase_wrap` on the RTL; the outline and
-floorplan; the flow to GDS with scan, clock trees, routing and the repair stage; the first sign-off run with every own
-check; CI for both designs.
+(`tb/run_bench.py --cases --design design_lsa16.json`, 9 of 9 caught) and `tbase_wrap` on the RTL; the outline, now a
+locked limit, and the floorplan; the flow to GDS with scan, clock trees, routing and the repair stage; the hand-off views
+and their read-back, the placement rule and the integration notes; `make signoff` of both designs from a clean checkout,
+with `SIGNOFF PASS` and every own check; CI for both designs.
 
 Open for `lsa16`:
 
+- The release runs (`--release`) of both designs on the layout of the whole run, and with them the name of release 1.1.
+- Mutant 93's change applied to entry 1 of a bucket cannot be told at the ports: every write of a bucket writes both
+  entries' keys, so an operation two cycles behind a transmit into entry 1 always reads the right key. The draw does not
+  hold that variant.
 - Above the specified marker rate a bank's queue can overflow, and a lost receive is counted nowhere until its entry
-  times out. The interface does not state this loss.
+  times out (Interface specification, section Marker events).
 - The DRC deck runs on 131 of the die's 651 windows. The SRAMs have typical timing views only, so the figures that touch
-  them are estimates, and their power is only what their views state.
-- The hand-off views and release 1.1 are not built, and the die area is not yet a locked limit. `tbase_wrap` has not run
-  on the netlists of `lsa16`.
+  them are estimates, and their power is only what their views state. The models hold no power, and the drop of a
+  mirrored copy was not analysed on its own.
+- `tbase_wrap` has not run on the netlists of `lsa16`, and the pin tables of `lsa16` are not in the integration notes.
 
 ## Outline
 
@@ -184,15 +202,15 @@ the same run.
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make stitch`, `make place-detail` | the flow up to detailed placement, stage by stage, in `build/lsa` |
 | `make cts`, `make route`, `make eco`, `make gds`, `make final` | clock trees, routing, repair of the routed layout, GDS, picture and feed points |
-| `make signoff` | the whole flow to GDS, the project's own checks on the final netlist, the views and their read-back, the sign-off command (`SIGNOFF_ARGS="-j 6 --record"` passes options to it), then the hand-off check of the GDS |
+| `make signoff` | both designs in one go: each design's flow to GDS, the project's own checks on its final netlist, its views and their read-back, the sign-off command (`SIGNOFF_ARGS="-j 6 --record"` passes options to it) and the hand-off check of its GDS. The two layouts and their checks build side by side, and the two sign-off runs take turns. `make DESIGN=lsa signoff` or `make DESIGN=lsa16 signoff` does one design |
 | `make final-checks` | the project's own checks alone: reset and BIST netlist simulations, scan shift through all 24 chains, SLVT share, chain and stitching-wire checks, the lockup latch paths, and the views with their read-back, each with its bad input |
-| `make views` | the hand-off views from the final layout into `build/views`: GDS, LEF abstract, Liberty of every mode at the slow, typical and fast corners, netlist with and without supply pins, SPEF by corner, SDC by mode, and the delay of the `scan_en` tree |
+| `make views` | the hand-off views from the final layout into `build/views` (`build/views_lsa16` for `lsa16`, with `lsa16` in every file name): GDS, LEF abstract, Liberty of every mode at the slow, typical and fast corners, netlist with and without supply pins, SPEF by corner, SDC by mode, and the delay of the `scan_en` tree |
 | `make views-check`, `make views-check-bad` | reads the views back in small tops (the models, and four copies under a bump grid) and in timing sessions, and the same on spoilt views, which must fail |
 | `make handoff-check`, `make handoff-check-bad` | after a sign-off run, compares the views' GDS with the one the run read, and a changed copy, which must fail |
 | `make scan-chains-doc`, `make pin-table` | rewrite `doc/scan_chains.txt` from the final layout and the pin tables of the integration notes from the LEF abstract (`PIN_LAYOUT=build/views/lsa.lef`) |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make early` | sign-off of constraints and taps on the placed layout |
-| `make DESIGN=lsa16 ...` | the same targets for the 16-lane derivative `lsa16`, in `build/lsa16`, with `flow/config_lsa16.tcl`, `constraints/lsa16_*.sdc` and `signoff/lsa16.toml`; its views are not built yet |
+| `make DESIGN=lsa16 ...` | the same targets for the 16-lane derivative `lsa16`, in `build/lsa16`, with `flow/config_lsa16.tcl`, `constraints/lsa16_*.sdc` and `signoff/lsa16.toml` |
 | `python3 tb/run_bench.py` | every run of the bench list, locally (`--design design_lsa16.json` for `lsa16`) |
 | `make bench-wrap` | the testbench run `tbase_wrap` on its own, outside `make ci`: the time base's natural wrap after 2**27 cycles, a sync in the cycle where it wraps, marker pairs and sweeper visits across it (about 3 minutes on the RTL; `WRAP_NETLIST=` runs it on a netlist instead) |
 | `make bench-wrap-bad` | the same run on expected results that take the sync at the wrap for a jump, which must fail |
