@@ -197,6 +197,15 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - 0
      - router 0, deck 0
      - 59,009 and 61,766 um2 dies
+   * - Release run of ``lsa``, ``--release``, on that layout, SIGNOFF PASS (same record)
+     - 51033ce (files of a05f815, documents since)
+     - sign-off
+     - as the whole run
+     - 0
+     - as the whole run
+     - 0
+     - router 0, deck 0
+     - 59,009 um2 die
 
 Rebuild with two skew references
 --------------------------------

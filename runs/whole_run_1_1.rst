@@ -116,10 +116,24 @@ chain and stitching-wire checks, feed points with their bad case, and the lockup
 with the cut case caught. Coverage in the sign-off runs was 99.2% of lines and 98.9% of
 branches for ``lsa``, 99.1% and 98.0% for ``lsa16``.
 
+Release run of lsa
+------------------
+
+``signoff run signoff/lsa.toml --release -j 6`` then ran in the same clone, brought to 51033ce,
+which adds only documents to a05f815, on the layout that the whole run had built. It took 60
+minutes, beside a CI run for part of it::
+
+    PASS  gatesim      24 of 24 items passed, 1918 s
+    PASS  mutants      2 of 2 items passed, 2421 s
+    PASS  clocks       44 of 44 items passed, 3591 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    pass: the hand-off GDS is the file that sign-off's DRC and LVS read
+
 Not run
 -------
 
-The release runs (``--release``) of both designs have not been made yet. The DRC deck ran on
+The release run of ``lsa16`` (``--release``) has not been made yet. The DRC deck ran on
 the sampled windows only (120 of 600 for ``lsa``, 131 of 651 for ``lsa16``). The testbench run
 ``tbase_wrap`` is not in the sign-off command's bench and has not been run on the netlists. The
 drop was read at the typical corner only, and not for a mirrored copy on its own.

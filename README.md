@@ -32,8 +32,11 @@ Release 1.1, which adds `lsa16`, is in progress. `make signoff` now signs off bo
 clean checkout of a05f815 beside the locked limits, with an empty build folder and an empty home folder, in 169 minutes.
 Both designs ended `SIGNOFF PASS` (28 checks passed each; frozen, antenna, rebuilt, levels, faults and record had nothing
 to judge), every own script passed on both, both views were built and read back, and both hand-off checks passed. The
-figures written with `--record` equal those of `runs/signoff.csv`, which is therefore unchanged. The release runs
-(`--release`) of that layout have not been made yet, so release 1.1 is not named. The Whole sign-off run of both designs
+figures written with `--record` equal those of `runs/signoff.csv`, which is therefore unchanged. The release run of `lsa`
+(`signoff run signoff/lsa.toml --release -j 6`) on that layout, with the files of 51033ce, which changes only documents
+after a05f815, gave `SIGNOFF PASS lsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (record, 20 of
+20) in 60 minutes, and the hand-off check passed on its report. The release run of `lsa16` has not been made yet, so
+release 1.1 is not named. The Whole sign-off run of both designs
 record under `runs/` gives the report's lines.
 
 Release 1.0.1 changes the layout of release 1.0 (f70898a) in two places, each for a check of its hand-off views that failed
@@ -130,7 +133,8 @@ with `SIGNOFF PASS` and every own check; CI for both designs.
 
 Open for `lsa16`:
 
-- The release runs (`--release`) of both designs on the layout of the whole run, and with them the name of release 1.1.
+- The release run (`--release`) of `lsa16` on the layout of the whole run, and with it the name of release 1.1. That of
+  `lsa` passed on the files of 51033ce.
 - Mutant 93's change applied to entry 1 of a bucket cannot be told at the ports: every write of a bucket writes both
   entries' keys, so an operation two cycles behind a transmit into entry 1 always reads the right key. The draw does not
   hold that variant.
