@@ -603,4 +603,4 @@ scan-chains-doc: $(SCAN_LAYOUT)
 	python3 scripts/scan_chains.py $< --design $(DESIGN) -o $(SCAN_CHAINS_DOC)
 
 pin-table:
-	python3 scripts/pin_table.py $(PIN_LAYOUT) --into doc/integration.rst
+	python3 scripts/pin_table.py $(PIN_LAYOUT) --macro $(DESIGN) --into doc/integration.rst

@@ -143,7 +143,7 @@ Open for `lsa16`:
 - The DRC deck runs on 131 of the die's 651 windows. The SRAMs have typical timing views only, so the figures that touch
   them are estimates, and their power is only what their views state. The models hold no power, and the drop of a
   mirrored copy was not analysed on its own.
-- `tbase_wrap` has not run on the netlists of `lsa16`, and the pin tables of `lsa16` are not in the integration notes.
+- `tbase_wrap` has not run on the netlists of `lsa16`.
 
 ## Outline
 
@@ -211,7 +211,7 @@ the same run.
 | `make views` | the hand-off views from the final layout into `build/views` (`build/views_lsa16` for `lsa16`, with `lsa16` in every file name): GDS, LEF abstract, Liberty of every mode at the slow, typical and fast corners, netlist with and without supply pins, SPEF by corner, SDC by mode, and the delay of the `scan_en` tree |
 | `make views-check`, `make views-check-bad` | reads the views back in small tops (the models, and four copies under a bump grid) and in timing sessions, and the same on spoilt views, which must fail |
 | `make handoff-check`, `make handoff-check-bad` | after a sign-off run, compares the views' GDS with the one the run read, and a changed copy, which must fail |
-| `make scan-chains-doc`, `make pin-table` | rewrite `doc/scan_chains.txt` from the final layout and the pin tables of the integration notes from the LEF abstract (`PIN_LAYOUT=build/views/lsa.lef`) |
+| `make scan-chains-doc`, `make pin-table` | rewrite `doc/scan_chains.txt` from the final layout and the pin tables of the integration notes from the LEF abstract (`PIN_LAYOUT=build/views/lsa.lef`; with `DESIGN=lsa16`, `PIN_LAYOUT=build/views_lsa16/lsa16.lef`) |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make early` | sign-off of constraints and taps on the placed layout |
 | `make DESIGN=lsa16 ...` | the same targets for the 16-lane derivative `lsa16`, in `build/lsa16`, with `flow/config_lsa16.tcl`, `constraints/lsa16_*.sdc` and `signoff/lsa16.toml` |
