@@ -2005,7 +2005,11 @@ Open items
 The whole sign-off run of 633d2c5 ended ``SIGNOFF PASS``, so the block is signed off at the
 figures above. Release 1.0.1 is commit 96abae8, which adds only that run's figures to 633d2c5:
 the sign-off command's release run (``--release``) on that layout with the files of 96abae8 also
-ended ``SIGNOFF PASS`` (29 checks passed, the record among them). These items are open:
+ended ``SIGNOFF PASS`` (29 checks passed, the record among them). Release 1.1 is commit
+e4325fc, which adds ``lsa16``: ``make signoff`` of both designs from a clean checkout of a05f815
+ended ``SIGNOFF PASS`` for each, and the release runs on the files of e4325fc ended ``SIGNOFF
+PASS`` for each (29 checks passed, the record among them), with ``lsa``'s layout that of release
+1.0.1. These items are open:
 
 * The DRC deck ran on 120 of the die's 600 windows, so the rest of the die has not been checked
   by it. The kit has no antenna rules, and LVS traced the metal to the cell pins with no device

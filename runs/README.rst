@@ -206,6 +206,16 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - 0
      - router 0, deck 0
      - 59,009 um2 die
+   * - Release runs of ``lsa16`` and ``lsa``, ``--release``, on those layouts, SIGNOFF PASS for
+       both; release 1.1 (same record)
+     - e4325fc (design, flow and check files of a05f815)
+     - sign-off
+     - as the whole run
+     - 0
+     - as the whole run
+     - 0
+     - router 0, deck 0
+     - 61,766 and 59,009 um2 dies
 
 Rebuild with two skew references
 --------------------------------

@@ -116,12 +116,15 @@ chain and stitching-wire checks, feed points with their bad case, and the lockup
 with the cut case caught. Coverage in the sign-off runs was 99.2% of lines and 98.9% of
 branches for ``lsa``, 99.1% and 98.0% for ``lsa16``.
 
-Release run of lsa
-------------------
+Release runs
+------------
 
-``signoff run signoff/lsa.toml --release -j 6`` then ran in the same clone, brought to 51033ce,
-which adds only documents to a05f815, on the layout that the whole run had built. It took 60
-minutes, beside a CI run for part of it::
+The release runs (``--release``) judged files of later commits on the layouts that the whole
+run had built, in the same clone, with the whole run's build folder and home folder. Each adds
+the release check to the whole run's checks and compares every main figure with the record.
+
+``signoff run signoff/lsa.toml --release -j 6`` first ran with the files of 51033ce, which adds
+only documents to a05f815. It took 60 minutes, beside a CI run for part of it::
 
     PASS  gatesim      24 of 24 items passed, 1918 s
     PASS  mutants      2 of 2 items passed, 2421 s
@@ -130,10 +133,40 @@ minutes, beside a CI run for part of it::
     SIGNOFF PASS lsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     pass: the hand-off GDS is the file that sign-off's DRC and LVS read
 
+e4325fc then added the pin tables of ``lsa16`` to the integration notes and a block name to the
+pin table script's marker lines; its Makefile change is to the ``pin-table`` target only, so no
+stage of either flow changed. Both release runs were made on the files of e4325fc, one after
+the other, and ``make DESIGN=X handoff-check`` after each. ``lsa16`` took 101 minutes, ``lsa``
+58 (``signoff run signoff/lsa16.toml --release -j 6``, then ``signoff/lsa.toml``)::
+
+    lsa16:
+    PASS  bench        17 of 17 items passed, 704 s
+    PASS  gatesim      24 of 24 items passed, 1450 s
+    PASS  drc          3 of 3 items passed, 2114 s
+    PASS  mutants      2 of 2 items passed, 2148 s
+    PASS  clocks       44 of 44 items passed, 6058 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lsa16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    pass: the hand-off GDS is the file that sign-off's DRC and LVS read
+
+    lsa:
+    PASS  gatesim      24 of 24 items passed, 1518 s
+    PASS  mutants      2 of 2 items passed, 1916 s
+    PASS  clocks       44 of 44 items passed, 3457 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    pass: the hand-off GDS is the file that sign-off's DRC and LVS read
+
+Every figure that both runs wrote equals that of ``runs/signoff.csv`` (``lsa16``: die 61,766
+um2, worst hold slack +7.55 ps, 133.05 mW; ``lsa``: die 59,009 um2, +5.41 ps, 129.73 mW), and
+the hand-off GDS files are the ones above (SHA-256 5c208c6d0ea9d468 for ``lsa16``,
+6aa5a6dc0971490a for ``lsa``). Release 1.1 is e4325fc.
+
 Not run
 -------
 
-The release run of ``lsa16`` (``--release``) has not been made yet. The DRC deck ran on
-the sampled windows only (120 of 600 for ``lsa``, 131 of 651 for ``lsa16``). The testbench run
-``tbase_wrap`` is not in the sign-off command's bench and has not been run on the netlists. The
-drop was read at the typical corner only, and not for a mirrored copy on its own.
+The DRC deck ran on the sampled windows only (120 of 600 for ``lsa``, 131 of 651 for ``lsa16``).
+The testbench run ``tbase_wrap`` is not in the sign-off command's bench and has not been run on
+the netlists. The drop was read at the typical corner only, and not for a mirrored copy on its
+own.

@@ -14,6 +14,19 @@ registers, TAP and BIST in the east strip. `runs/place_detail.png` shows the pla
 
 ## Status
 
+Release 1.1 is commit e4325fc. It adds `lsa16` (below) and leaves `lsa` as released in 1.0.1. `make signoff` now signs
+off both designs in one go, and it ran from a clean checkout of a05f815 beside the locked limits, with an empty build
+folder and an empty home folder, in 169 minutes. Both designs ended `SIGNOFF PASS` (28 checks passed each; frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge), every own script passed on both, both views were built
+and read back, and both hand-off checks passed. The figures written with `--record` equal those of `runs/signoff.csv`,
+which is therefore unchanged. From a05f815 to e4325fc only documents changed, with the pin table script and its make
+target (e4325fc adds the pin tables of `lsa16` to the integration notes). The release runs of the sign-off command then judged the files of e4325fc on the layouts of
+that whole run, one after the other: `SIGNOFF PASS lsa16: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults` in 101 minutes and `SIGNOFF PASS lsa: 29 passed` with the same five not applicable in 58 minutes, each with every
+main figure within 2% of `runs/signoff.csv` (record, 20 of 20; in fact equal) and the hand-off check passing on its
+report. An earlier release run of `lsa` on the files of 51033ce had passed the same way. The Whole sign-off run of both
+designs record under `runs/` gives the report's lines.
+
 Release 1.0.1 is commit 96abae8. The RTL is frozen at commit b43248e. `make signoff` ran once from a clean checkout of
 633d2c5, cloned beside the locked limits, with an empty build folder and a new home folder, and ran every step in one go: it
 rebuilt the layout to GDS, ran the project's own checks on the final netlist and layout, built the hand-off views and read
@@ -25,19 +38,8 @@ adds only the figures of that run (`runs/signoff.csv`), so its layout is that of
 judged the files of 96abae8 on that layout: `SIGNOFF PASS lsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults`, with every main figure within 2% of `runs/signoff.csv` (record, 20 of 20), and the hand-off check passed again on its
 report. Later commits add the 16-lane derivative `lsa16` (below) and leave `lsa`'s build unchanged in effect: from a clean
-checkout of 94cecb5, again of 849c1dc, and in the whole run of both designs at a05f815 (below), `lsa`'s synthesized netlist,
+checkout of 94cecb5, again of 849c1dc, and in the whole run of both designs at a05f815 (above), `lsa`'s synthesized netlist,
 final netlist and final DEF are identical (MD5) to those of release 1.0.1.
-
-Release 1.1, which adds `lsa16`, is in progress. `make signoff` now signs off both designs in one go, and it ran from a
-clean checkout of a05f815 beside the locked limits, with an empty build folder and an empty home folder, in 169 minutes.
-Both designs ended `SIGNOFF PASS` (28 checks passed each; frozen, antenna, rebuilt, levels, faults and record had nothing
-to judge), every own script passed on both, both views were built and read back, and both hand-off checks passed. The
-figures written with `--record` equal those of `runs/signoff.csv`, which is therefore unchanged. The release run of `lsa`
-(`signoff run signoff/lsa.toml --release -j 6`) on that layout, with the files of 51033ce, which changes only documents
-after a05f815, gave `SIGNOFF PASS lsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (record, 20 of
-20) in 60 minutes, and the hand-off check passed on its report. The release run of `lsa16` has not been made yet, so
-release 1.1 is not named. The Whole sign-off run of both designs
-record under `runs/` gives the report's lines.
 
 Release 1.0.1 changes the layout of release 1.0 (f70898a) in two places, each for a check of its hand-off views that failed
 on it (Scan enable timing and pin widths record under `runs/`). The scan modes now time the change of `scan_en` with the
@@ -77,7 +79,7 @@ Open:
 buses 16 wide. It is built with `make DESIGN=lsa16` into `build/lsa16` and signed off with `signoff/lsa16.toml`, whose
 limits are `lsa`'s with a die area of its own. Its layout picture is `runs/lsa16_final_route.png`.
 
-Stage: signed off, release runs not yet made. The first full pass (clean checkout of f0c031a, whose design files are those of
+Stage: released in 1.1 (e4325fc). The first full pass (clean checkout of f0c031a, whose design files are those of
 94cecb5) ended `SIGNOFF FAIL` on mutants and record, and a second run with `--record` at dfc9788 on the same layout ended
 `SIGNOFF PASS` (First full pass of lsa16 record). Since then the locked limits give the die area (61,706 to 61,826 um2),
 the bench sticks a read data bit of each macro in turn in the run `bist` and reaches the three match bank survivors in
@@ -85,7 +87,9 @@ the bench sticks a read data bit of each macro in turn in the run `bist` and rea
 like `lsa`'s, and a placement rule of its own (integration notes). `make signoff` from a clean checkout of a05f815 rebuilt
 the same layout (final DEF MD5 2def6cdc68647ead258a1766d225c81d) and ended `SIGNOFF PASS lsa16: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record`, with every own script, the views' read-back and the
-hand-off check passing. The figures below are from that run unless the row says otherwise.
+hand-off check passing. The release run on the files of e4325fc gave `SIGNOFF PASS lsa16: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`, record 20 of 20, and the hand-off check passed on its report. The figures
+below are from the whole run unless the row says otherwise.
 
 Its outline is derived from its first synthesis with the deeper skew queue (ae87534), as `lsa`'s was, and is fixed from
 here on (Physical design, section The 16-lane derivative): 12,185 um2 of cells and 19,966 um2 of macros at 53% and 1.5:1
@@ -122,6 +126,7 @@ clean checkout of 94cecb5 are identical (MD5) to those of release 1.0.1.
 | Four copies in N, FN, FS, S by the placement rule | every pad over its own rail, every pin on a track | 24 of 24 pads, 1,043 of 1,043 pins in each | views in the whole run, a05f815 |
 | Hand-off GDS is the signed-off GDS | same SHA-256 | 5c208c6d0ea9d468 in both | `make handoff-check`, whole run, a05f815 |
 | Cells | at most 150,000 | 79,475 after synthesis, 101,023 placed | whole run, a05f815 |
+| Sign-off verdict | `SIGNOFF PASS` | 28 passed in the whole run; 29 passed with `--release`, record 20 of 20 | whole run, a05f815; release run, e4325fc |
 
 Closed for `lsa16`: the specification's Sizing section and the interface at 16 lanes; review cases D1 (the skew queue grows to
 `NUM_LANES + 2` entries above 12 lanes, decided by `skew_hold` at 16 lanes) and D2 (figures of record from the 16-lane
@@ -133,8 +138,6 @@ with `SIGNOFF PASS` and every own check; CI for both designs.
 
 Open for `lsa16`:
 
-- The release run (`--release`) of `lsa16` on the layout of the whole run, and with it the name of release 1.1. That of
-  `lsa` passed on the files of 51033ce.
 - Mutant 93's change applied to entry 1 of a bucket cannot be told at the ports: every write of a bucket writes both
   entries' keys, so an operation two cycles behind a transmit into entry 1 always reads the right key. The draw does not
   hold that variant.
