@@ -97,7 +97,8 @@ module lsa #(
     logic [NUM_COPIES*27-1:0] tbase_copy;
     logic [NUM_COPIES*2-1:0]  epoch_copy;
     logic [26:0]              tbase_now;
-    logic [1:0]               epoch_now;
+    logic [3:0]               epoch_now;
+    logic                     epoch_grace;
 
     lsa_time_base #(.NUM_COPIES(NUM_COPIES)) u_time_base (
         .clk        (clk),
@@ -106,7 +107,8 @@ module lsa #(
         .tbase_copy (tbase_copy),
         .epoch_copy (epoch_copy),
         .tbase_now  (tbase_now),
-        .epoch_now  (epoch_now)
+        .epoch_now  (epoch_now),
+        .epoch_grace(epoch_grace)
     );
 
     // lane timestampers
@@ -253,6 +255,7 @@ module lsa #(
             .tx_epoch        (tx_event_epoch),
             .tbase_now       (tbase_now),
             .epoch_now       (epoch_now),
+            .epoch_grace     (epoch_grace),
             .timeout         (timeout),
             .sweep_enable    (run),
             .res_valid       (bank_valid[bank]),
@@ -290,6 +293,7 @@ module lsa #(
     end
 
     // result merge and east port
+    logic [15:0] lhist_count;
     logic [3:0]  lhist_valid;
     logic [7:0]  lhist_bin;
     logic [1:0]  lhist_field;
@@ -321,6 +325,7 @@ module lsa #(
         .fail_clear   (fail_clear),
         .fail_flag    (fail_flag),
         .drop         (lane_drop),
+        .lhist_count  (lhist_count),
         .lat_base     (lat_base),
         .lat_shift    (lat_shift),
         .lhist_valid  (lhist_valid),
@@ -335,6 +340,7 @@ module lsa #(
     );
 
     // skew
+    logic [7:0] shist_count;
     logic [1:0] shist_valid;
     logic [5:0] shist_bin;
     logic [2:0] shist_field;
@@ -353,6 +359,7 @@ module lsa #(
         .in_epoch    (skew_in_epoch),
         .ref_lane    (ref_lane),
         .skew_shift  (skew_shift),
+        .shist_count (shist_count),
         .shist_valid (shist_valid),
         .shist_bin   (shist_bin),
         .shist_field (shist_field),
@@ -384,6 +391,7 @@ module lsa #(
             .rd_field        (hist_rd_field),
             .rd_done         (lhist_rd_done[hist]),
             .rd_data         (lhist_rd_data[hist*32 +: 32]),
+            .upd_count       (lhist_count[hist*4 +: 4]),
             .idle            (lhist_idle[hist]),
             .bist_sel        (bist_sel),
             .bist_ce         (bist_ce),
@@ -409,6 +417,7 @@ module lsa #(
             .rd_field        (hist_rd_field),
             .rd_done         (shist_rd_done[hist]),
             .rd_data         (shist_rd_data[hist*32 +: 32]),
+            .upd_count       (shist_count[hist*4 +: 4]),
             .idle            (shist_idle[hist]),
             .bist_sel        (bist_sel),
             .bist_ce         (bist_ce),

@@ -18,6 +18,7 @@ module lsa_hist #(
     output logic        rd_done,
     output logic [31:0] rd_data,
 
+    output logic [3:0]  upd_count,
     output logic        idle,
 
     // memory BIST
@@ -225,6 +226,8 @@ module lsa_hist #(
     assign sram_ce = issue_valid | write_now;
     assign sram_we = write_now;
     assign sram_addr = write_now ? compute_bin : issue_bin;
+
+    assign upd_count = 4'(queue_count);
 
     assign idle = (queue_count == '0) & ~read_pending & ~access_valid & ~compute_valid & ~write_held;
 

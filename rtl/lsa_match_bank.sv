@@ -19,7 +19,8 @@ module lsa_match_bank #(
     input  logic [1:0]  tx_epoch,
 
     input  logic [26:0] tbase_now,
-    input  logic [1:0]  epoch_now,
+    input  logic [3:0]  epoch_now,
+    input  logic        epoch_grace,
     input  logic [26:0] timeout,
     input  logic        sweep_enable,
 
@@ -49,12 +50,12 @@ module lsa_match_bank #(
     localparam logic [2:0] BANK_LANE = 3'(BANK);
     localparam int         RES_DEPTH = 4;
 
-    // queued marker event
+    // queued marker event, with the bank's four-bit epoch
     typedef struct packed {
         logic        lane_hi;
         logic [15:0] seq;
         logic [31:0] ts;
-        logic [1:0]  epoch;
+        logic [3:0]  epoch;
     } event_t;
 
     // pipeline operation, whose event stays in its queue slot until it retires
@@ -68,7 +69,7 @@ module lsa_match_bank #(
     // entry without the lane and seq[6:0], which the bucket address gives
     typedef struct packed {
         logic        valid;
-        logic [1:0]  epoch;
+        logic [3:0]  epoch;
         logic [8:0]  seq_hi;
         logic [31:0] ts;
     } entry_t;
@@ -82,14 +83,21 @@ module lsa_match_bank #(
     } result_t;
 
     function automatic logic [63:0] pack_entry(input entry_t entry, input logic [7:0] addr);
-        pack_entry = {entry.valid, entry.epoch, addr[7], BANK_LANE, entry.seq_hi, addr[6:0], 9'd0, entry.ts};
+        pack_entry = {entry.valid, entry.epoch[1:0], addr[7], BANK_LANE, entry.seq_hi, addr[6:0], entry.epoch[3:2], 7'd0,
+                      entry.ts};
     endfunction
 
-    function automatic entry_t event_entry(input logic [1:0] epoch, input logic [8:0] seq_hi, input logic [31:0] ts);
+    function automatic entry_t event_entry(input logic [3:0] epoch, input logic [8:0] seq_hi, input logic [31:0] ts);
         event_entry.valid  = 1'b1;
         event_entry.epoch  = epoch;
         event_entry.seq_hi = seq_hi;
         event_entry.ts     = ts;
+    endfunction
+
+    // A marker is of the bank's epoch or of the one before, whose low bits differ, so its two bits give the
+    // bank's four-bit epoch.
+    function automatic logic [3:0] full_epoch(input logic [1:0] epoch);
+        full_epoch = {epoch_now[3:2] - 2'(epoch > epoch_now[1:0]), epoch};
     endfunction
 
     // event queues, four slots each, holding an event from arrival until it retires
@@ -246,10 +254,10 @@ module lsa_match_bank #(
 
     always_ff @(posedge clk) begin
         if (rxq_push) begin
-            rxq_mem[rxq_wr[1:0]] <= '{lane_hi: rx_lane[3], seq: rx_seq, ts: rx_ts, epoch: rx_epoch};
+            rxq_mem[rxq_wr[1:0]] <= '{lane_hi: rx_lane[3], seq: rx_seq, ts: rx_ts, epoch: full_epoch(rx_epoch)};
         end
         if (txq_push) begin
-            txq_mem[txq_wr[1:0]] <= '{lane_hi: tx_lane[3], seq: tx_seq, ts: tx_ts, epoch: tx_epoch};
+            txq_mem[txq_wr[1:0]] <= '{lane_hi: tx_lane[3], seq: tx_seq, ts: tx_ts, epoch: full_epoch(tx_epoch)};
         end
     end
 
@@ -307,10 +315,10 @@ module lsa_match_bank #(
     // stage 2, bucket with the writes in flight, compares and ages
 
     logic [8:0]  s2_seq_hi;
-    logic [1:0]  s2_epoch;
+    logic [3:0]  s2_epoch;
     logic [8:0]  s3_seq_hi;
     logic [31:0] s3_ts;
-    logic [1:0]  s3_epoch;
+    logic [3:0]  s3_epoch;
     entry_t      s3_next [2];
     entry_t      s3_new;
     entry_t      s4_new;
@@ -328,6 +336,11 @@ module lsa_match_bank #(
     logic        expired [2];
     logic        other [2];
     logic        older1;
+    logic [3:0]  epoch_before;
+
+    assign epoch_before = epoch_now - 4'd1;
+    logic        current [2];
+    logic        kept [2];
 
     assign s2_seq_hi = s2.is_rx ? rxq_mem[s2.slot].seq[15:7] : txq_mem[s2.slot].seq[15:7];
     assign s2_epoch  = s2.is_rx ? rxq_mem[s2.slot].epoch : txq_mem[s2.slot].epoch;
@@ -339,7 +352,7 @@ module lsa_match_bank #(
 
     // Register the latest capture time past the timeout for the next cycle, negative when it wraps, to keep
     // the subtract off the read path. This assumes that the time base steps by one, so in the cycle after a
-    // jump every entry counts as expired, and every entry is of the old epoch then.
+    // jump every entry counts as aged, and every entry is of an older epoch then, whose age is not used.
     always_ff @(posedge clk) begin
         if (&tbase_now) begin
             limit <= ~{1'b0, timeout};
@@ -368,7 +381,7 @@ module lsa_match_bank #(
     always_comb begin
         for (int i = 0; i < 2; i++) begin
             read_entry[i].valid  = rd_data[64*i + 63];
-            read_entry[i].epoch  = rd_data[64*i + 61 +: 2];
+            read_entry[i].epoch  = {rd_data[64*i + 39 +: 2], rd_data[64*i + 61 +: 2]};
             read_entry[i].seq_hi = rd_data[64*i + 48 +: 9];
             read_entry[i].ts     = rd_data[64*i +: 32];
 
@@ -403,7 +416,11 @@ module lsa_match_bank #(
             end else begin
                 expired[i] = !limit[27] || not_after_limit[i];
             end
-            expired[i] = bucket[i].valid && (expired[i] || bucket[i].epoch != epoch_now);
+            // Keep entries of the epoch before for a grace after a jump, while receives of that epoch can still be
+            // on their way through the merge and the queues.
+            current[i] = bucket[i].epoch == epoch_now;
+            kept[i]    = epoch_grace && bucket[i].epoch == epoch_before;
+            expired[i] = bucket[i].valid && (current[i] ? expired[i] : !kept[i]);
         end
 
         // entry 1 has the larger age
@@ -514,7 +531,7 @@ module lsa_match_bank #(
         res_a.lane_hi = s3.addr[7];
         res_a.seq     = {s3_entry[drop_index].seq_hi, s3.addr[6:0]};
         res_a.latency = '0;
-        res_a.epoch   = s3_entry[drop_index].epoch;
+        res_a.epoch   = s3_entry[drop_index].epoch[1:0];
         if (s3.is_rx && !cross_epoch) begin
             res_a.kind    = 1'b0;
             res_a.latency = {latency_hi, s3_ts[6:0]};
@@ -524,7 +541,7 @@ module lsa_match_bank #(
         res_b.lane_hi = s3.addr[7];
         res_b.seq     = {s3_entry[1].seq_hi, s3.addr[6:0]};
         res_b.latency = '0;
-        res_b.epoch   = s3_entry[1].epoch;
+        res_b.epoch   = s3_entry[1].epoch[1:0];
     end
 
     assign res_push_a  = s3_valid && ((s3.is_rx && hit) || (s3.is_tx && tx_drop) || (is_sweep && sweep_any && sweep_commit));

@@ -149,8 +149,8 @@ module lsa_mbist (
         toggle_last_q <= toggle_seen_q;
     end
 
-    // A trst_n assertion clears the TAP's toggles at once. The extra stage makes sure the synchronized trst_n arrives
-    // no later than the toggle change it causes, so that change is never taken for a request.
+    // Ignore toggle changes while the synchronized trst_n is low, so that an update left from before a TAP reset is
+    // never taken for a request
     assign trst_active = !trst_sync;
     assign start_event = (toggle_seen_q[0] != toggle_last_q[0]) && !trst_active;
     assign stop_event = (toggle_seen_q[1] != toggle_last_q[1]) && !trst_active;

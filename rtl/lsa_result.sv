@@ -30,7 +30,8 @@ module lsa_result #(
     output logic [NUM_LANES-1:0]  fail_flag,
     output logic [NUM_LANES-1:0]  drop,
 
-    // latency histogram updates
+    // latency histogram updates, and the updates that each histogram's queue holds
+    input  logic [15:0]           lhist_count,
     input  logic [31:0]           lat_base,
     input  logic [4:0]            lat_shift,
     output logic [3:0]            lhist_valid,
@@ -47,7 +48,9 @@ module lsa_result #(
     output logic                  idle
 );
 
-    // round robin
+    // round robin over the banks whose result its latency histogram can take
+    logic [3:0]   lhist_room;
+    logic [7:0]   eligible;
     logic [7:0]   priority_mask;
     logic [7:0]   masked_valid;
     logic [7:0]   grant;
@@ -78,16 +81,32 @@ module lsa_result #(
     logic [31:0]  scaled;
     logic [7:0]   bin;
 
-    // grant the first valid bank at or above the priority mask, else the first valid bank
+    // Hold back a latency whose histogram's queue may have no room for it when it arrives. A histogram takes one
+    // update every two cycles, and the port can give one a cycle to a single histogram. The room is registered, so
+    // it counts a grant in this cycle as one more update on its way. Bank b's lanes all go to histogram b % 4.
+    always_ff @(posedge clk) begin
+        for (int h = 0; h < 4; h++) begin
+            lhist_room[h] <= 5'(lhist_count[4*h +: 4]) + 5'(lhist_valid[h]) + 5'(offset_valid & (event_lane[1:0] == 2'(h)))
+                             + 5'(merge_valid & ~merge_kind & (merge_lane[1:0] == 2'(h))) + 5'd2 <= 5'd8;
+        end
+    end
+
+    always_comb begin
+        for (int b = 0; b < 8; b++) begin
+            eligible[b] = bank_valid[b] & (bank_kind[b] | lhist_room[b % 4]);
+        end
+    end
+
+    // grant the first eligible bank at or above the priority mask, else the first eligible bank
     // The mask holds the banks above the last grant, so the bank after it is favoured next.
-    assign masked_valid = bank_valid & priority_mask;
-    assign grant = (masked_valid != '0) ? (masked_valid & (~masked_valid + 8'd1)) : (bank_valid & (~bank_valid + 8'd1));
+    assign masked_valid = eligible & priority_mask;
+    assign grant = (masked_valid != '0) ? (masked_valid & (~masked_valid + 8'd1)) : (eligible & (~eligible + 8'd1));
     assign bank_ready = grant;
 
     always_ff @(posedge clk) begin
         if (rst)
             priority_mask <= '1;
-        else if (bank_valid != '0)
+        else if (eligible != '0)
             priority_mask <= ~(grant | (grant - 8'd1));
     end
 
@@ -112,7 +131,7 @@ module lsa_result #(
         if (rst)
             merge_valid <= 1'b0;
         else
-            merge_valid <= bank_valid != '0;
+            merge_valid <= eligible != '0;
     end
 
     always_ff @(posedge clk) begin

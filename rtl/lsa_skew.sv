@@ -19,7 +19,8 @@ module lsa_skew #(
     input  logic [3:0]  ref_lane,
     input  logic [4:0]  skew_shift,
 
-    // skew histogram updates
+    // skew histogram updates, and the updates that each histogram's queue holds
+    input  logic [7:0]  shist_count,
     output logic [1:0]  shist_valid,
     output logic [5:0]  shist_bin,
     output logic [2:0]  shist_field,
@@ -30,10 +31,11 @@ module lsa_skew #(
 
     localparam int SLOTS = 8;
 
-    // Above 12 lanes the queue must hold every latency that arrives while a reference is held, so that no hold
-    // is ended by a full queue: the drain needs at most NUM_LANES + 1 cycles to free a register, and one latency
-    // can arrive in each. At 12 lanes no reference is held at the lanes' marker rate.
+    // Above 12 lanes the queue holds every latency that arrives while a reference is held: the drain needs at
+    // most NUM_LANES + 1 cycles to free a register, and one latency can arrive in each. At 12 lanes no reference
+    // is held at the lanes' marker rate.
     localparam int DEPTH = NUM_LANES > 12 ? NUM_LANES + 2 : 4;
+    localparam int HIST_DEPTH = 8;
     localparam int POINTER = $clog2(DEPTH);
     localparam int COUNT = $clog2(DEPTH + 1);
     localparam bit WRAPS = DEPTH == 2 ** POINTER;
@@ -47,6 +49,8 @@ module lsa_skew #(
     logic [POINTER-1:0]   queue_tail;
     logic [COUNT-1:0]     queue_count;
     logic                 queue_full;
+    logic                 queue_push;
+    logic                 discard;
     logic                 head_valid_slot;
 
     // queue head
@@ -91,6 +95,8 @@ module lsa_skew #(
     logic                 take_flush;
     logic                 take_emit;
     logic                 take_lost;
+    logic                 head_would_emit;
+    logic [1:0]           hist_room;
 
     // drain of pending lanes
     logic [SLOTS-1:0]     any_pending;
@@ -137,7 +143,7 @@ module lsa_skew #(
 
             lsa_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (in_valid & (queue_tail == POINTER'(e))),
+                .enable    (queue_push & (queue_tail == POINTER'(e))),
                 .scan_en   (scan_en),
                 .gated_clk (entry_clock)
             );
@@ -162,8 +168,8 @@ module lsa_skew #(
             queue_tail <= '0;
             queue_count <= '0;
         end else begin
-            queue_count <= queue_count + COUNT'(in_valid) - COUNT'(take);
-            if (in_valid)
+            queue_count <= queue_count + COUNT'(queue_push) - COUNT'(take);
+            if (queue_push)
                 queue_tail <= (WRAPS || queue_tail != POINTER'(DEPTH - 1)) ? queue_tail + 1'b1 : '0;
             if (take)
                 queue_head <= (WRAPS || queue_head != POINTER'(DEPTH - 1)) ? queue_head + 1'b1 : '0;
@@ -171,6 +177,10 @@ module lsa_skew #(
     end
 
     assign queue_full = queue_count == COUNT'(DEPTH);
+
+    // drop a latency that finds the queue full, and count it as lost
+    assign discard = in_valid & queue_full & ~take;
+    assign queue_push = in_valid & ~discard;
     assign head_valid = queue_count != '0;
     // A queue whose depth is no power of two reads 0 at the pointer values that it never reaches, so that those
     // reads are defined and the netlist equals the RTL in every state.
@@ -198,17 +208,16 @@ module lsa_skew #(
     assign head_pending = head_valid & ~head_is_ref & ((slot_pending & head_lanes) != '0);
 
     // A new reference goes to the register that no pending lane owes against. Only when pending lanes owe against
-    // both registers is it held, while the drain empties one; a latency that would find the queue full ends the
-    // hold, and the lanes left of the register then written use the new reference. At 12 lanes and the lanes' marker
-    // rate, three reference latencies of one slot come far enough apart for the drain to finish first; above 12 lanes
-    // the queue is deep enough to wait for it.
+    // both registers is it held, while the drain empties one. At 12 lanes and the lanes' marker rate, three reference
+    // latencies of one slot come far enough apart for the drain to finish first.
     assign slot_current = ref_current[head_seq[2:0]];
     assign slot_owed_ref = owed_ref[head_seq[2:0]];
     assign slot_ref_busy[0] = (slot_pending & ~slot_owed_ref) != '0;
     assign slot_ref_busy[1] = (slot_pending & slot_owed_ref) != '0;
     assign ref_write = slot_ref_busy[slot_current] ? ~slot_current : slot_current;
     assign ref_conflict = head_valid & head_is_ref & (slot_ref_busy == 2'b11);
-    assign take = head_valid & ~(ref_conflict & ~(queue_full & in_valid));
+    assign head_would_emit = head_is_ref | (slot_match & slot_has_ref) | head_pending;
+    assign take = head_valid & ~ref_conflict & ~(head_would_emit & ~hist_room[head_lane[0]]);
 
     // emit at once when the reference is known, else wait in the slot
     // A lane that replaces its own pending entry first sends that entry's skew, in the same cycle.
@@ -314,8 +323,17 @@ module lsa_skew #(
         end
     endgenerate
 
+    // Send an update only while its histogram's queue has room for it beside the updates on their way. A
+    // histogram takes one update every two cycles, and the block can give one a cycle to either histogram.
+    always_comb begin
+        for (int h = 0; h < 2; h++) begin
+            hist_room[h] = 5'(shist_count[4*h +: 4]) + 5'(emit_valid & (emit_lane[0] == 1'(h)))
+                           + 5'(skew_valid & (skew_lane[0] == 1'(h))) + 5'(shist_valid[h]) < 5'(HIST_DEPTH);
+        end
+    end
+
     // drain the picked lane unless the head needs the port or the read
-    assign drain_go = drain_valid & ~take_emit & ~head_pending;
+    assign drain_go = drain_valid & ~take_emit & ~head_pending & hist_room[drain_index[0]];
 
     // pick the next lane to drain from the slot under drain
     always_comb begin
@@ -451,7 +469,7 @@ module lsa_skew #(
             lost <= 1'b0;
         end else begin
             shist_valid <= {skew_valid & skew_lane[0], skew_valid & ~skew_lane[0]};
-            lost <= take_lost;
+            lost <= take_lost | discard;
         end
     end
 
@@ -462,10 +480,10 @@ module lsa_skew #(
 
     assign idle = (queue_count == '0) & (any_pending == '0) & ~emit_valid & ~skew_valid & (shist_valid == '0);
 
-    // check that the queue never overflows
+    // check that a full queue takes nothing
     always_ff @(posedge clk) begin
         if (!rst)
-            assert (!(in_valid && !take && queue_full));
+            assert (!(queue_push && !take && queue_full));
     end
 
 endmodule

@@ -86,8 +86,8 @@ module lsa_tap (
         endcase
     end
 
-    // The controller, the instruction and the BIST request toggles reset asynchronously from trst_n, so that the TAP
-    // is in Test-Logic-Reset even with tck stopped. They are non-scan flops.
+    // The controller and the instruction reset asynchronously from trst_n, so that the TAP is in Test-Logic-Reset
+    // even with tck stopped. They are non-scan flops.
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             state_q <= TEST_LOGIC_RESET;
@@ -163,18 +163,16 @@ module lsa_tap (
     // Toggle a request on Update-DR of MBIST_CTRL, stop winning over start
     assign ctrl_update = (state_q == UPDATE_DR) && select_ctrl;
 
-    always_ff @(posedge tck or negedge trst_n) begin
-        if (!trst_n) begin
-            start_toggle_q <= 1'b0;
-        end else if (ctrl_update && dr_shift_q[0] && !dr_shift_q[1]) begin
+    // Keep the request toggles out of the trst_n reset. The BIST controller takes any change of a toggle as a
+    // request, so a toggle cleared by a TAP reset would start or stop a BIST.
+    always_ff @(posedge tck) begin
+        if (ctrl_update && dr_shift_q[0] && !dr_shift_q[1]) begin
             start_toggle_q <= !start_toggle_q;
         end
     end
 
-    always_ff @(posedge tck or negedge trst_n) begin
-        if (!trst_n) begin
-            stop_toggle_q <= 1'b0;
-        end else if (ctrl_update && dr_shift_q[1]) begin
+    always_ff @(posedge tck) begin
+        if (ctrl_update && dr_shift_q[1]) begin
             stop_toggle_q <= !stop_toggle_q;
         end
     end

@@ -9,11 +9,17 @@ module lsa_time_base #(
     output logic [NUM_COPIES*27-1:0] tbase_copy,
     output logic [NUM_COPIES*2-1:0]  epoch_copy,
     output logic [26:0]             tbase_now,
-    output logic [1:0]              epoch_now
+    output logic [3:0]              epoch_now,
+    output logic                    epoch_grace
 );
+    // The banks keep a four-bit epoch, so that an old entry needs 16 jumps to meet its tag again. Markers
+    // carry its low two bits, which tell the current epoch from the one before.
+    localparam int GRACE_CYCLES = 64;
+
     logic        sync_q;
     logic [26:0] count_q;
-    logic [1:0]  epoch_q;
+    logic [3:0]  epoch_q;
+    logic [6:0]  grace_q;
     logic        jump;
 
     // capture the sync beside its pin
@@ -33,6 +39,7 @@ module lsa_time_base #(
         if (rst) begin
             count_q <= '0;
             epoch_q <= '0;
+            grace_q <= '0;
         end else begin
             if (sync_q) begin
                 count_q <= '0;
@@ -40,7 +47,14 @@ module lsa_time_base #(
                 count_q <= count_q + 27'd1;
             end
             if (jump) begin
-                epoch_q <= epoch_q + 2'd1;
+                epoch_q <= epoch_q + 4'd1;
+            end
+
+            // count the grace after a jump, in which the banks keep entries of the epoch before
+            if (jump) begin
+                grace_q <= 7'(GRACE_CYCLES);
+            end else if (grace_q != '0) begin
+                grace_q <= grace_q - 7'd1;
             end
         end
     end
@@ -52,7 +66,7 @@ module lsa_time_base #(
 
         always_ff @(posedge clk) begin
             tbase_q      <= count_q;
-            epoch_copy_q <= epoch_q;
+            epoch_copy_q <= epoch_q[1:0];
         end
 
         assign tbase_copy[27*c +: 27] = tbase_q;
@@ -61,13 +75,16 @@ module lsa_time_base #(
 
     // copy for the banks
     logic [26:0] bank_tbase_q;
-    logic [1:0]  bank_epoch_q;
+    logic [3:0]  bank_epoch_q;
+    logic        bank_grace_q;
 
     always_ff @(posedge clk) begin
         bank_tbase_q <= count_q;
         bank_epoch_q <= epoch_q;
+        bank_grace_q <= grace_q != '0;
     end
 
     assign tbase_now = bank_tbase_q;
     assign epoch_now = bank_epoch_q;
+    assign epoch_grace = bank_grace_q;
 endmodule
