@@ -526,6 +526,7 @@ module lsa #(
     lsa_tap u_tap (
         .tck               (tck),
         .trst_n            (trst_n),
+        .rst               (rst),
         .tms               (tms),
         .tdi               (tdi),
         .tdo               (tdo),

@@ -3,6 +3,7 @@
 module lsa_tap (
     input  logic        tck,
     input  logic        trst_n,
+    input  logic        rst,
     input  logic        tms,
     input  logic        tdi,
     output logic        tdo,
@@ -163,16 +164,21 @@ module lsa_tap (
     // Toggle a request on Update-DR of MBIST_CTRL, stop winning over start
     assign ctrl_update = (state_q == UPDATE_DR) && select_ctrl;
 
-    // Keep the request toggles out of the trst_n reset. The BIST controller takes any change of a toggle as a
-    // request, so a toggle cleared by a TAP reset would start or stop a BIST.
-    always_ff @(posedge tck) begin
-        if (ctrl_update && dr_shift_q[0] && !dr_shift_q[1]) begin
+    // Clear the request toggles with the clk side's reset, never with trst_n. The BIST controller takes any change
+    // of a toggle as a request, so a toggle cleared by a TAP reset would start or stop a BIST. A change made by rst
+    // reaches the controller while it is in reset or clearing the memories after it, where no request is taken.
+    always_ff @(posedge tck or posedge rst) begin
+        if (rst) begin
+            start_toggle_q <= 1'b0;
+        end else if (ctrl_update && dr_shift_q[0] && !dr_shift_q[1]) begin
             start_toggle_q <= !start_toggle_q;
         end
     end
 
-    always_ff @(posedge tck) begin
-        if (ctrl_update && dr_shift_q[1]) begin
+    always_ff @(posedge tck or posedge rst) begin
+        if (rst) begin
+            stop_toggle_q <= 1'b0;
+        end else if (ctrl_update && dr_shift_q[1]) begin
             stop_toggle_q <= !stop_toggle_q;
         end
     end
