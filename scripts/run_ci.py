@@ -13,7 +13,7 @@ STEPS = {
     "lsa": [
         ("model", ["python3", "model/test_lsa_model.py"]),
         ("bench-cases", ["python3", "tb/run_bench.py", "--cases", "--design", "design.json"]),
-        ("function", ["signoff", "run", "signoff/lsa.toml", "--only", "lock,design,bench,mutants",
+        ("function", ["signoff", "run", "signoff/lsa.toml", "--only", "lock,design,bench,mutants,coverage",
                       "--out", "build/ci/function"]),
         ("place", ["make", "place"]),
         ("floorplan-cases", ["make", "check-floorplan-cases"]),
@@ -26,7 +26,7 @@ STEPS = {
     "lsa16 bench": [
         ("bench-cases16", ["python3", "tb/run_bench.py", "--rtl-cases", "--design", "design_lsa16.json",
                            "--threads", "8"]),
-        ("function16", ["signoff", "run", "signoff/lsa16.toml", "--only", "lock,design,bench",
+        ("function16", ["signoff", "run", "signoff/lsa16.toml", "--only", "lock,design,bench,mutants,coverage",
                         "--out", "build/ci/function16"]),
     ],
     "lsa16 flow": [

@@ -193,17 +193,16 @@ Figures that touch the SRAMs rest on their typical-only timing views and are est
 ## Building and testing
 
 The test command is `make ci` (it is what `.ci/run` calls). It runs the model's own tests, the testbench's bad inputs, the
-sign-off command's lock, design, bench and mutants checks, the flow through global placement with its floorplan and threshold
-checks, the chain and feed-point checks on their bad inputs, the netlist reset and BIST simulations with their bad inputs, the
-equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout. Beside those it runs, for
-`lsa16`, the sign-off command's lock, design and bench checks, the flow through global placement with its checks, the
-equivalence of its placed netlist with the RTL and the early sign-off of its placed layout. The two designs run side by side,
-each step into its own log under `build/ci/logs`. It ends with a line `N passed, N failed`.
+sign-off command's lock, design, bench, mutants and coverage checks, the flow through global placement with its floorplan and
+threshold checks, the chain and feed-point checks on their bad inputs, the netlist reset and BIST simulations with their bad
+inputs, the equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout. Beside those it
+runs, for `lsa16`, the sign-off command's lock, design, bench, mutants and coverage checks, the flow through global placement
+with its checks, the equivalence of its placed netlist with the RTL and the early sign-off of its placed layout. The two
+designs run side by side, each step into its own log under `build/ci/logs`. It ends with a line `N passed, N failed`.
 
-For `lsa16`, CI leaves out coverage, mutants, the netlist simulations, the bad inputs of the floorplan, chain and feed-point
-checks (the scripts are the same as `lsa`'s) and everything after global placement. Coverage, mutants and the netlist
-simulations run in its whole sign-off run (`make DESIGN=lsa16 signoff`), and the rest of the flow with its own checks in
-the same run.
+For `lsa16`, CI leaves out the netlist simulations, the bad inputs of the floorplan, chain and feed-point checks (the
+scripts are the same as `lsa`'s) and everything after global placement. The netlist simulations run in its whole sign-off
+run (`make DESIGN=lsa16 signoff`), and the rest of the flow with its own checks in the same run.
 
 | Command | What it does |
 |---|---|
