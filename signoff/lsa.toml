@@ -93,7 +93,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_sync.sync_meta"]
 modes = ["func", "mbist"]
-reason = "rst_n is asserted asynchronously and released through its own synchronizer in clk"
+reason = "outside scan mode rst_n acts in clk only through its own two-flop synchronizer, on assertion as well as on release"
 
 [[crossing]]
 scheme = "reset"
