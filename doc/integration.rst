@@ -1297,14 +1297,15 @@ Resets
    * - ``trst_n``
      - ``tck``
      - Active low and asynchronous. The TAP enters Test-Logic-Reset at once, with or without
-       ``tck``, and a running BIST stops.
+       ``tck``. A running BIST stops and its results clear only when ``trst_n`` is held low with
+       ``clk`` running, as the Interface specification, section Reset, requires.
      - Timed against ``tck`` with the TAP input budget.
 
 Apply the resets in this order:
 
 1. Hold ``trst_n`` low at power-up, and assert ``rst_n`` with it or after it. Until ``trst_n``
-   has been low once, the TAP and the BIST request registers have no defined state, and a BIST
-   could start by itself. Assert ``hresetn`` at power-up too, as AHB requires.
+   has been low once, the TAP has no defined state, and a BIST could start by itself. Assert
+   ``hresetn`` at power-up too, as AHB requires.
 2. Release ``rst_n`` and ``hresetn`` in either order. The AHB slave and the ``clk`` side wait
    for each other after either reset.
 3. Release ``trst_n`` at any time after that, once ``tck`` runs.

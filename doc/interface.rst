@@ -192,9 +192,9 @@ Each lane keeps the phase code ``p_last`` and wrap count ``w`` of its last recei
 * otherwise ``w`` is unchanged.
 
 ``p_last`` then becomes ``p``. The first receive marker of a lane after ``rst_n`` loads ``p_last`` with no test, and ``w`` is 0.
-A marker lost to an overrun still moves ``p_last``, ``w`` and the reorder state, because it was seen.
-The lane keeps ``p_last`` and ``w`` across time-base jumps, clear commands and BIST, because none of them moves the CDR. Only
-``w mod 2**25`` matters to the timestamp.
+A marker lost to an overrun still moves ``p_last``, ``w`` and ``s_last`` (see `Registers`_), and it counts in REORDER when it
+is a reorder, because it was seen. The lane keeps ``p_last``, ``w`` and ``s_last`` across time-base jumps, clear commands and
+BIST. Only ``w mod 2**25`` matters to the timestamp.
 
 Matching
 --------
@@ -213,7 +213,7 @@ sequence numbers ``s`` and ``s + 128`` (mod 256) of one lane share a bucket of t
      - The entry is written. No result.
    * - Transmit, an entry has the same lane and sequence number
      - The old entry is retired as a drop (result of kind 1) and the new one takes its place.
-   * - Transmit, both entries valid
+   * - Transmit, both entries valid, neither with its sequence number
      - The older entry is retired as a drop and replaced. An entry of another epoch than the new marker counts as older.
        Between two entries of the same standing, the one with the larger age goes, and on a tie entry 0. A transmit into a
        bucket with two free entries takes entry 0.
@@ -263,15 +263,17 @@ that meets no merge or bank contention gives ``res_valid`` high in cycle ``n + 9
 Fail flags
 ----------
 
-``fail_flag[l]`` is set in the cycle after lane ``l`` has a drop, an orphan, an overrun, or a latency above LAT_LIMIT, and stays
-set until software clears it in FAIL. A set and a clear in the same cycle leave the flag set.
+``fail_flag[l]`` is set in the cycle after the result of a drop of lane ``l``, or of a latency above LAT_LIMIT, leaves the east
+port. For an orphan or an overrun of the lane it is set no later than a result of that marker would leave. The flag stays set
+until software clears it in FAIL. A set and a clear in the same cycle leave the flag set.
 
 Skew
 ----
 
 The skew of lane ``l`` for sequence number ``s`` is ``latency(l, s) - latency(REF_LANE, s)``, as a signed 32-bit number, for two
 latencies of one epoch. The skew unit keeps a table of 8 slots indexed by ``s mod 8``. Each slot holds one sequence number and
-epoch, the reference lane's latency when it has arrived, and the latency of every other lane that arrived before it.
+epoch, the reference lane's latency when it has arrived, and the latency of every other lane that arrived before it. The skew
+unit takes latencies in the order of the result stream.
 
 * A latency of the reference lane gives a skew of 0 for itself, and then one skew for each lane waiting in the slot.
 * A latency of another lane gives a skew at once if the slot holds the reference latency for its sequence number, else it waits.
@@ -279,7 +281,7 @@ epoch, the reference lane's latency when it has arrived, and the latency of ever
   latencies are discarded and SKEW_LOST counts one.
 * A second latency of one lane for the slot's sequence number replaces the first. A second reference latency is used by the
   lanes that arrive after it.
-* Every clear (after ``rst_n``, after BIST, and by CLEAR_MEM) empties the table.
+* Every clear (after ``rst_n``, after BIST, and by CLEAR_MEM) empties the table without counting SKEW_LOST.
 
 REF_LANE should be changed only while no marker is in flight. Skews of sequence numbers in flight at a change may use either lane.
 
@@ -321,8 +323,8 @@ histogram ends with an ERROR response and changes nothing. Writes to read-only r
    * - 0x0004
      - STATUS
      - RO
-     - 0
-     - [0] READY (markers taken), [1] CLEARING, [2] DRAINING, [3] BIST
+     - 0x00000002
+     - [0] READY (markers taken), [1] CLEARING, [2] DRAINING, [3] BIST. One bit is set at a time.
    * - 0x0008
      - CTRL
      - WO
@@ -332,7 +334,7 @@ histogram ends with an ERROR response and changes nothing. Writes to read-only r
      - REF_LANE
      - RW
      - 0
-     - [3:0] reference lane for skew
+     - [3:0] reference lane for skew. A lane at or above ``NUM_LANES`` is stored, and then no skew is given.
    * - 0x0010
      - TIMEOUT
      - RW
@@ -399,6 +401,8 @@ histogram ends with an ERROR response and changes nothing. Writes to read-only r
      - 0
      - [31:0] skew count of lane ``l``, bin ``b`` (0 to 63)
 
+Bits outside the fields read 0, and writes to them are ignored.
+
 The lane registers and histogram words exist for lanes 0 to ``NUM_LANES - 1`` and span these addresses:
 
 .. list-table::
@@ -448,7 +452,8 @@ Clear and memory BIST
 A clear (after ``rst_n``, after BIST, or by CLEAR_MEM) and a BIST start both begin by draining. The lanes stop taking markers
 (READY falls, DRAINING rises), every marker already taken is matched, binned and counted, and the sweeper stops. Histogram reads
 meanwhile end with ERROR. Then BIST runs if it was asked for, and every match table entry and histogram count is written to zero
-(CLEARING, 256 cycles). READY then rises again. After ``rst_n`` there is nothing to drain, so the clear starts at once.
+with no drop result or count (CLEARING, 256 cycles). READY then rises again. After ``rst_n`` there is nothing to drain, so the
+clear starts at once.
 
 Reset
 -----
@@ -469,12 +474,15 @@ Reset
        has already started is completed there, and its answer is discarded. After release, the slave takes a new transfer at
        once, but holds it with wait states until the ``clk`` side has finished any earlier access.
    * - ``trst_n``
-     - Puts the TAP in Test-Logic-Reset at once, with or without ``tck``. A running BIST is stopped and the BIST results are
-       cleared (done 0, aborted 0, every fail bit 1). A BIST starts only on a new update of MBIST_CTRL.
+     - Puts the TAP in Test-Logic-Reset at once, with or without ``tck`` or ``clk``. The BIST sees it only through a synchronizer
+       on ``clk``. To stop a running BIST and clear its results (done 0, aborted 0, every fail bit 1), hold ``trst_n`` low for at
+       least 2 ``clk`` cycles with ``clk`` running. The stop and the clear take effect within 4 ``clk`` cycles of its fall, so
+       ``clk`` must run that long. A shorter pulse, or one while ``clk`` is stopped, can leave a running BIST to finish and the old
+       results readable. The BIST request toggles keep their value across a TAP reset, so a TAP reset never reads as a request. A
+       BIST starts only on a new update of MBIST_CTRL.
 
 ``trst_n`` must be low at power-up, as IEEE 1149.1 requires of a TAP with a reset pin, and ``rst_n`` must be applied after it
-or with it. Until ``trst_n`` has been low once, the TAP and the BIST request toggles have no defined state, and a BIST could
-start by itself.
+or with it. Until ``trst_n`` has been low once, the TAP has no defined state, and a BIST could start by itself.
 
 No port accepts a transfer while the logic behind it is in reset: markers are ignored, ``hreadyout`` is high with OKAY and no
 transfer is taken while ``hresetn`` is low, and the TAP stays in Test-Logic-Reset while ``trst_n`` is low.
@@ -511,7 +519,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
    * - MBIST_STATUS
      - 1001
      - 17
-     - [0] busy, [1] done, [2] aborted, [16:3] fail bit of each macro. Read only.
+     - [0] busy, [1] done, [2] aborted, [16:3] fail bit of each macro. Read only. Busy is 1 from the accepted start, its
+       drain included, to the end of the march or an abort, so it is 0 during the clear that follows.
    * - BYPASS
      - 1111, and every other code
      - 1
@@ -521,8 +530,8 @@ Data shifts in at ``tdi`` and out at ``tdo`` least significant bit first. A star
 ignored. MBIST_STATUS shows the fail bits only while done is 1. Otherwise each fail bit reads 1.
 
 Macro numbers for the fail bits are 0 to 7 for match banks 0 to 7, 8 to 11 for latency histograms 0 to 3, and 12 and 13 for skew
-histograms 0 and 1. After ``rst_n`` and after ``trst_n`` every fail bit is 1 and done is 0, so a status read in that time never
-shows a pass.
+histograms 0 and 1. After ``rst_n``, and after a ``trst_n`` that clears the results (see `Reset`_), every fail bit is 1 and
+done is 0, so a status read in that time never shows a pass.
 
 The BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) twice, with solid and then checkerboard data,
 on all 14 macros at once, in about 5,200 ``clk`` cycles. A macro fails when any of its reads differs from the expected word.

@@ -306,10 +306,16 @@ Clocks, resets and modes
 
 The three clocks are asynchronous to each other. Flops have synchronous reset, because ASAP7's scan flops have no asynchronous
 reset. ``rst_n`` enters a two-flop synchronizer on ``clk``. In scan mode the synchronizer is bypassed, so that the tester controls
-the reset directly. ``hresetn`` is released on an ``hclk`` edge, as AHB requires, so the ``hclk`` flops use it directly and only
-its copy into ``clk`` is synchronized. ``trst_n`` is asynchronous, as IEEE 1149.1 requires. The TAP state, instruction register
-and BIST request toggles are non-scan flops with asynchronous reset. They are kept out of the scan chains, because ASAP7 has no
-scan flop with an asynchronous reset.
+the reset directly. ``hresetn`` is released on an ``hclk`` edge, as AHB requires, so the ``hclk`` flops use it directly. No copy
+of it reaches ``clk``. The ``clk`` side sees a reset of the AHB side only through the request level, which the reset pulls low,
+and the handshake (see `AHB handshake`_). ``trst_n`` is asynchronous, as IEEE 1149.1 requires. The TAP state and instruction
+register are non-scan flops with asynchronous reset. They are kept out of the scan chains, because ASAP7 has no scan flop with
+an asynchronous reset. The BIST request toggles keep their value across a TAP reset, so a TAP reset never reads as a request.
+
+``trst_n`` reaches the BIST through a two-flop synchronizer on ``clk``, and the BIST's status registers and run state take it
+one edge after the second flop. A low level of 2 ``clk`` cycles holds two rising edges, and at least one of them samples it clear
+of the first flop's setup and hold window. That sample acts two edges later, at most 4 cycles after the fall, which gives the
+rule of 2 cycles in Interface, section Reset. A shorter pulse can fall between two edges or resolve high in the first flop.
 
 Crossings
 ~~~~~~~~~

@@ -85,7 +85,7 @@ BIST status
      - Meaning
    * - 0
      - busy
-     - A BIST run is in progress.
+     - 1 from the accepted start, its drain included, to the end of the march or an abort.
    * - 1
      - done
      - The last BIST run completed.
@@ -111,9 +111,9 @@ whenever done is 0, so that a status read after a reset or during a run never sh
    * - Status read
      - State
    * - 0x1FFF8
-     - after ``trst_n``, or after ``rst_n`` with no BIST running
+     - after a ``trst_n`` that clears the results (see `Reset`_), or after ``rst_n`` with no BIST running
    * - 0x1FFF9
-     - BIST running
+     - BIST draining or running
    * - 0x1FFFC
      - the last run was aborted
    * - 0x00002
@@ -151,8 +151,9 @@ To abort a run, shift stop 1 into MBIST_CTRL. The status then shows aborted, as 
 Reset
 -----
 
-``trst_n`` puts the TAP in Test-Logic-Reset at once, with or without ``tck``. It stops a running
-BIST and clears its results. A BIST starts only on a new Update-DR of MBIST_CTRL, never from a
-request left over from before the reset. The controller state, the instruction register and the
-two BIST request registers therefore reset asynchronously, and they are the only flops of the
-block that are not on a scan chain.
+``trst_n`` puts the TAP in Test-Logic-Reset at once, with or without ``tck``, because the
+controller state and the instruction register reset asynchronously. The BIST sees ``trst_n``
+only through a synchronizer on ``clk``. It stops a running BIST and clears its results only when
+you hold it low as the Interface specification, section Reset, requires. The two BIST request
+registers keep their value across a TAP reset, so a TAP reset never reads as a request, and a
+BIST starts only on a new Update-DR of MBIST_CTRL.
