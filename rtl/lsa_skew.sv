@@ -116,9 +116,9 @@ module lsa_skew #(
     logic [SLOTS-1:0]     read_slot;
     logic [NUM_LANES-1:0] read_lane;
     logic [31:0]          read_latency;
-    logic [SLOTS-1:0]     reference_select;
     logic                 reference_index;
-    logic [31:0]          selected_reference;
+    logic [31:0]          current_reference;
+    logic [31:0]          owed_reference;
 
     // emission
     logic                 emit_valid;
@@ -404,20 +404,18 @@ module lsa_skew #(
         end
     end
 
-    // read the reference of the emitting slot: the current one for a latency that emits at once, else the one
-    // that the read lane owes against
-    assign reference_select = take_emit ? head_slot : drain_slot;
-
+    // Read both references that an emission can use: the head slot's current one, for a latency that emits at
+    // once, and the one that the read lane owes against. Only the last select waits for the take.
     always_comb begin
         reference_index = 1'b0;
         for (int s = 0; s < SLOTS; s++) begin
             reference_index = reference_index | (read_slot[s] & ((owed_ref[s] & read_lane) != '0));
         end
-        if (take_at_once)
-            reference_index = slot_current;
-        selected_reference = '0;
+        current_reference = '0;
+        owed_reference = '0;
         for (int s = 0; s < SLOTS; s++) begin
-            selected_reference = selected_reference | ({32{reference_select[s]}} & ref_latency[s][reference_index]);
+            current_reference = current_reference | ({32{head_slot[s]}} & ref_latency[s][slot_current]);
+            owed_reference = owed_reference | ({32{read_slot[s]}} & ref_latency[s][reference_index]);
         end
     end
 
@@ -432,7 +430,10 @@ module lsa_skew #(
     always_ff @(posedge clk) begin
         emit_lane <= take_emit ? head_lane : drain_index;
         emit_latency <= take_at_once ? head_latency : read_latency;
-        emit_reference <= (take_at_once & head_is_ref) ? head_latency : selected_reference;
+        if (take_at_once)
+            emit_reference <= head_is_ref ? head_latency : current_reference;
+        else
+            emit_reference <= owed_reference;
     end
 
     // take the skew
