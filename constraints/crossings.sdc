@@ -40,7 +40,7 @@ set_max_delay -ignore_clock_latency 941 -from [get_clocks tck] -to $tap_to_clk
 set_false_path -hold -from [get_clocks tck] -to $tap_to_clk
 
 # clk reset into the TAP's BIST request toggles
-set reset_to_tap [get_cells "${lsa_hier}u_tap.start_toggle_q ${lsa_hier}u_tap.stop_toggle_q"]
+set reset_to_tap [get_cells "${lsa_hier}u_tap.start_toggle_q* ${lsa_hier}u_tap.stop_toggle_q*"]
 # rst clears the toggles asynchronously, and its change reaches the BIST controller while that is in reset or
 # clearing the memories, so only the delay is bounded. The toggles move on tck only at an Update-DR of MBIST_CTRL.
 set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to $reset_to_tap
