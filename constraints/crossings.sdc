@@ -39,13 +39,13 @@ set_max_delay -ignore_clock_latency 941 -from [get_clocks tck] -to $tap_to_clk
 # tck and clk edges are unrelated, so the toggles have no hold check.
 set_false_path -hold -from [get_clocks tck] -to $tap_to_clk
 
-# clk reset into the TAP's BIST request toggles
-set reset_to_tap [get_cells "${lsa_hier}u_tap.start_toggle_q* ${lsa_hier}u_tap.stop_toggle_q*"]
+# clk reset into the TAP's BIST request toggles, the only tck registers that it reaches
+set clk_reset [get_cells ${lsa_hier}u_rst_sync.*]
 # rst clears the toggles asynchronously, and its change reaches the BIST controller while that is in reset or
 # clearing the memories, so only the delay is bounded. The toggles move on tck only at an Update-DR of MBIST_CTRL.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to $reset_to_tap
+set_max_delay -ignore_clock_latency 941 -from $clk_reset -to [get_clocks tck]
 # clk and tck edges are unrelated, so the clear has no removal check.
-set_false_path -hold -from [get_clocks clk] -to $reset_to_tap
+set_false_path -hold -from $clk_reset -to [get_clocks tck]
 
 # trst_n into clk, where it stops a running BIST
 set trst_to_clk [get_cells ${lsa_hier}u_mbist.u_trst_sync.*]
