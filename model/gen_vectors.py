@@ -1459,8 +1459,128 @@ def tbase_wrap(sync_early=0):
     return s
 
 
+def jump_in_flight():
+    s = Script("jump_in_flight")
+    rng = random.Random(25)
+    s.wait_ready()
+    s.write(REF_LANE, 3)
+    s.say("every lane transmits 200 cycles before a sync and receives in the cycle of the sync or the one after")
+    mixed = [rng.randrange(2) for _ in range(NUM_LANES)]
+    patterns = [lambda lane: 1, lambda lane: 0, lambda lane: lane % 2, lambda lane: int(lane < NUM_LANES // 2),
+                lambda lane: mixed[lane], lambda lane: 1 - lane % 2, lambda lane: 1]
+    syncs = [400 + 1100 * index for index in range(len(patterns))]
+    trace = Trace(syncs[-1] + 400)
+    for index, (sync, pattern) in enumerate(zip(syncs, patterns)):
+        trace.sync(sync)
+        for lane in range(NUM_LANES):
+            seq = 0x0100 + 0x10 * index
+            trace.tx(sync - 200 + lane, lane, seq, rng.randrange(32))
+            trace.rx(sync + pattern(lane), lane, seq, rng.randrange(32), rng.randrange(128))
+    s.play(trace)
+    s.results("exact", 2000)
+    s.check_counters()
+    s.check_histograms(lanes=[0, 3, 7, TOP_LANE])
+
+    s.say("a single receive in the cycle after the sync, one lane at a time")
+    lanes = [7, 0, TOP_LANE, 4, 9, 2]
+    syncs = [1100 + 1100 * index for index in range(len(lanes))]
+    trace = Trace(syncs[-1] + 300)
+    for index, (sync, lane) in enumerate(zip(syncs, lanes)):
+        trace.sync(sync)
+        trace.tx(sync - 200, lane, 0x0200 + index, rng.randrange(32))
+        trace.rx(sync + 1, lane, 0x0200 + index, rng.randrange(32), rng.randrange(128))
+    s.play(trace)
+    s.results("exact", 2000)
+    s.check_counters()
+    return s
+
+
+def stale_block(s, seq0, count=250, traffic=False, rng=None):
+    """Every lane transmits count fresh numbers 32 cycles apart and receives none, four syncs 1,030 cycles apart
+    follow, and then every lane receives all its numbers 32 cycles apart. With traffic, every lane also sends
+    pairs at the specified rate between the syncs, kept 100 cycles clear of each one, and the receives start
+    soon after the last sync in an order spread over the buckets, to meet entries that are still draining."""
+    rng = rng or random.Random(26)
+    first = 100 + 32 * count + 400
+    syncs = [first + 1030 * index for index in range(4)]
+    receive = syncs[-1] + (100 if traffic else 300)
+    trace = Trace(receive + 32 * count + 200)
+    for index in range(count):
+        for lane in range(NUM_LANES):
+            trace.tx(100 + 32 * index, lane, seq0 + index, rng.randrange(32))
+    for step in range(count):
+        index = (37 * step) % count if traffic else step
+        for lane in range(NUM_LANES):
+            trace.rx(receive + 32 * step, lane, seq0 + index, rng.randrange(32), 40)
+    for sync in syncs:
+        trace.sync(sync)
+    if traffic:
+        loopback = 64
+        seq = seq0 + 0x4000
+        for cycle in range(syncs[0] + 100, syncs[-1] - 100 - loopback, 32):
+            if any(sync - 100 - loopback <= cycle <= sync + 100 for sync in syncs):
+                continue
+            for lane in range(NUM_LANES):
+                trace.tx(cycle + lane, lane, seq, rng.randrange(32))
+                trace.rx(cycle + lane + loopback, lane, seq, rng.randrange(32), 40)
+            seq += 1
+    s.play(trace)
+    s.results("exact", 3000)
+    s.add("drain_report")
+
+
+def stale_epochs():
+    s = Script("stale_epochs", watchdog_ns=100000)
+    s.wait_ready()
+    s.write(TIMEOUT, (1 << 26) - 1)
+    s.write(REF_LANE, 0)
+    s.add("drain_bound 2 1088")
+    s.say("250 entries on every lane made stale by a jump, three more jumps, then the receives of them all")
+    stale_block(s, 0xC000)
+    s.check_counters()
+    s.check_histograms(lanes=[0, TOP_LANE])
+    s.say("the same with pairs at the specified rate between the jumps")
+    s.add("drain_bound 2 1088")
+    stale_block(s, 0x1000, traffic=True)
+    s.check_counters()
+    s.check_histograms(lanes=[0, 5, TOP_LANE])
+    return s
+
+
+def trst_bist():
+    s = Script("trst_bist", watchdog_ns=150000)
+    rng = random.Random(27)
+    s.wait_ready()
+    s.write(TIMEOUT, (1 << 26) - 1)
+    s.add("tck 1")
+    s.add("tap_reset")
+    cases = [(0, "with clk stopped"), (1, "as a 0.3 ns pulse between two clk edges"),
+             (1, "as a 0.3 ns pulse, with the start toggle at its other value")]
+    for index, (mode, text) in enumerate(cases):
+        s.say("one BIST from the TAP, then READY")
+        s.add("bist 1")
+        s.add("bist_wait 9000 00002")
+        s.wait_ready()
+        s.model.clear_memories()
+        s.say("a latency in the histograms and an entry in the tables")
+        trace = Trace(300)
+        trace.tx(10, 0, 0x0600 + index, rng.randrange(32))
+        trace.rx(110, 0, 0x0600 + index, rng.randrange(32), rng.randrange(128))
+        trace.tx(20, 5, 0x0700 + index, rng.randrange(32))
+        s.play(trace)
+        s.results("exact", 500)
+        s.say(f"trst_n {text}")
+        s.add(f"call trst_after_bist {mode} 6500")
+        s.read(STATUS, 1, 0xF)
+        s.check_histograms(lanes=[0])
+        s.say("the entry is still in the tables")
+        s.flush()
+        s.check_counters(lanes=[0, 5])
+    return s
+
+
 RUNS = [workload, latency, loopback32, rst_clk, rst_ahb, rst_tap, bist, hazards, wraps, regs, skew, skew_hold,
-        tbase_wrap]
+        tbase_wrap, jump_in_flight, stale_epochs, trst_bist]
 
 
 def bad_cases():
@@ -1543,6 +1663,15 @@ def bad_cases():
     script.add("bist_busy 3000")
     script.add(f"bist_wait 9000 {bist_status([9]):05x}")
     cases["bench_bist_no_fault"] = ("bist", "macro 9 is expected to fail, with no fault in any macro", script)
+
+    # stale entries held to the sweeper's visit bound of 1,024 cycles
+    script = Script("bench_drain_bound")
+    script.wait_ready()
+    script.write(TIMEOUT, (1 << 26) - 1)
+    script.add("drain_bound 0 1024")
+    stale_block(script, 0xC000)
+    cases["bench_drain_bound"] = ("stale_epochs", "the drops of 250 stale entries a lane are held to 1,024 cycles "
+                                  "after their jump", script)
     return cases
 
 

@@ -98,10 +98,14 @@ module lsa_tb;
   `include "lsa_tb_bist_fault.svh"
 
   // clocks
+  bit clk_on = 1;
+
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     #0.3;
     forever begin
+      if (!clk_on)
+        wait (clk_on);
       #(clk_period_ns / 2.0) clk = 1'b1;
       #(clk_period_ns / 2.0) clk = 1'b0;
     end
@@ -144,6 +148,27 @@ module lsa_tb;
   // pin and result-port cycles of receives, keyed by lane and sequence number
   longint      receive_cycle[int unsigned];
   longint      result_cycle[int unsigned];
+
+  // Time-base jumps and the drops of the entries that each one left in an old epoch. The bound on the last
+  // such drop is drain_per_entry cycles for each entry in the tables at the jump, plus drain_extra.
+  typedef struct {
+    longint sync_cycle;
+    longint entries;
+    longint bound;
+    int     stale;
+    longint last_drop;
+    bit     late;
+  } jump_t;
+
+  bit          drain_on = 0;
+  int          drain_per_entry = 2;
+  int          drain_extra = 1088;
+  longint      transmit_cycle[int unsigned];
+  longint      transmits_taken = 0;
+  longint      latencies_seen = 0;
+  longint      drops_seen = 0;
+  jump_t       jumps[$];
+  int          jumps_reported = 0;
 
   // skew histogram bins read back by rds, for skew_report
   int          skew_bins_read[LANE_SLOTS];
@@ -214,6 +239,47 @@ module lsa_tb;
       void'(expected_latency[lane].pop_front());
   endfunction
 
+  // Charge a drop to the first jump after its transmit, whose epoch change made the entry stale.
+  function automatic void drain_drop(int lane, logic [15:0] seq);
+    int unsigned key = {lane[3:0], seq};
+    longint delay;
+    if (!transmit_cycle.exists(key))
+      return;
+    foreach (jumps[index]) begin
+      if (jumps[index].sync_cycle + 2 <= transmit_cycle[key])
+        continue;
+      if (cycle < jumps[index].sync_cycle)
+        break;
+      delay = cycle - jumps[index].sync_cycle;
+      jumps[index].stale++;
+      if (delay > jumps[index].last_drop)
+        jumps[index].last_drop = delay;
+      if (delay > jumps[index].bound && !jumps[index].late) begin
+        jumps[index].late = 1;
+        report_error($sformatf("drop of lane %0d seq %0d left %0d cycles after the sync in cycle %0d, bound %0d for %0d entries",
+                               lane, seq, delay, jumps[index].sync_cycle, jumps[index].bound,
+                               jumps[index].entries));
+      end
+      break;
+    end
+  endfunction
+
+  // Print each jump's entries and the delay of its last drop, then forget the jumps.
+  task automatic drain_report();
+    if (jumps.size() == 0)
+      report_error("drain_report with no jump seen");
+    foreach (jumps[index]) begin
+      jumps_reported++;
+      say({$sformatf("jump %0d, sync in cycle %0d: %0d entries in the tables, ", jumps_reported,
+                     jumps[index].sync_cycle, jumps[index].entries),
+           $sformatf("%0d of its old epoch left as drops, the last %0d cycles after the sync (bound %0d)",
+                     jumps[index].stale, jumps[index].last_drop, jumps[index].bound)});
+      $display("FIGURE drain_jump%0d_entries %0d", jumps_reported, jumps[index].entries);
+      $display("FIGURE drain_jump%0d_last_drop_cycles %0d", jumps_reported, jumps[index].last_drop);
+    end
+    jumps.delete();
+  endtask
+
   function automatic void take_drop(int lane, logic [15:0] seq);
     int unsigned key = {lane[3:0], seq};
     if (!expected_drop.exists(key) || expected_drop[key] == 0) begin
@@ -233,6 +299,7 @@ module lsa_tb;
       if (res_valid === 1'b1) begin
         if (res_kind === 1'b0) begin
           take_latency(int'(res_lane), res_seq, res_latency);
+          latencies_seen++;
           result_cycle[{res_lane, res_seq}] = cycle;
           observed_lat[res_lane][lat_bin(res_latency)]++;
           if (res_latency > shadow_lat_limit)
@@ -241,6 +308,9 @@ module lsa_tb;
           if (res_latency !== 32'd0)
             report_error($sformatf("drop of lane %0d seq %0d with latency %0d", res_lane, res_seq, res_latency));
           take_drop(int'(res_lane), res_seq);
+          drops_seen++;
+          if (drain_on)
+            drain_drop(int'(res_lane), res_seq);
           flag_deadline[res_lane] = cycle + 3;
         end
       end
@@ -302,6 +372,10 @@ module lsa_tb;
         event_t item = events[index++];
         case (item.kind)
           "t": begin
+            if (drain_on) begin
+              transmit_cycle[{item.lane[3:0], item.seq}] = play_base + step;
+              transmits_taken++;
+            end
             tx_valid[item.lane] = 1'b1;
             tx_seq[16*item.lane +: 16] = item.seq;
             tx_offset[5*item.lane +: 5] = item.offset;
@@ -313,7 +387,14 @@ module lsa_tb;
             rx_phase[7*item.lane +: 7] = item.phase;
             receive_cycle[{item.lane[3:0], item.seq}] = play_base + step;
           end
-          default: tbase_sync = 1'b1;
+          default: begin
+            tbase_sync = 1'b1;
+            if (drain_on)
+              jumps.push_back('{sync_cycle: play_base + step,
+                                entries: transmits_taken - latencies_seen - drops_seen,
+                                bound: drain_per_entry * (transmits_taken - latencies_seen - drops_seen) + drain_extra,
+                                stale: 0, last_drop: 0, late: 0});
+          end
         endcase
         if (item.kind != "s") begin
           int direction = item.kind == "t" ? 0 : 1;
@@ -642,6 +723,18 @@ module lsa_tb;
         read_skew_bin(a, b, 32'(c));
       end
       "skew_report": skew_report();
+      "drain_bound": begin
+        void'($sscanf(line, "%s %d %d", word, a, b));
+        drain_per_entry = a;
+        drain_extra = b;
+        drain_on = 1;
+        transmit_cycle.delete();
+        transmits_taken = 0;
+        latencies_seen = 0;
+        drops_seen = 0;
+        jumps.delete();
+      end
+      "drain_report": drain_report();
       "figure": begin
         void'($sscanf(line, "%s %s", word, word));
         print_figure(word);

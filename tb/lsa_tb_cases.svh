@@ -41,6 +41,7 @@ task automatic run_case(string name, int a, int b, int c, int d);
     "status_quiet": status_quiet(a);
     "tap_pauses": tap_pauses();
     "bist_trst_sweep": bist_trst_sweep(a, b);
+    "trst_after_bist": trst_after_bist(a, b);
     default: report_error({"unknown case ", name});
   endcase
 endtask
@@ -719,4 +720,53 @@ task automatic bist_trst_sweep(int first_delay, int last_delay);
   if (status !== MBIST_CLEARED)
     report_error($sformatf("MBIST_STATUS %h after the trst_n pulses, expected %h", status, MBIST_CLEARED));
   say($sformatf("trst_n pulses %0d to %0d cycles after a BIST start each stopped it", first_delay, last_delay));
+endtask
+
+// A TAP reset after a finished BIST, with clk stopped (mode 0) or as a 0.3 ns pulse that no clk edge samples
+// (mode 1). Neither may start a BIST, so STATUS must read READY for the whole window and the memories keep
+// their contents.
+task automatic trst_after_bist(int mode, int window);
+  logic [31:0] status;
+  logic [16:0] mbist;
+  longint start;
+  wait (!tap_busy);
+  if (mode == 0) begin
+    // stop clk, hold trst_n low 100 ns, release it on a tck edge and restart clk 40 ns later
+    @(posedge clk);
+    clk_on = 0;
+    @(negedge clk);
+    #20;
+    trst_n = 1'b0;
+    #100;
+    @(posedge tck);
+    trst_n = 1'b1;
+    #40;
+    clk_on = 1;
+  end else begin
+    // pulse trst_n between a rising and a falling clk edge
+    @(posedge clk);
+    #0.1;
+    trst_n = 1'b0;
+    #0.3;
+    trst_n = 1'b1;
+  end
+
+  // watch STATUS through the window
+  start = cycle;
+  while (cycle - start < window) begin
+    reg_read(REG_STATUS, status);
+    if (status[3:0] !== 4'b0001) begin
+      report_error($sformatf("STATUS %h %0d cycles after a TAP reset %s, READY expected", status, cycle - start,
+                             choose(mode == 0, "with clk stopped", "between two clk edges")));
+      bist_status(mbist);
+      say($sformatf("MBIST_STATUS %h", mbist));
+
+      // let a BIST that started run out, so that the later checks read the memories
+      wait_ready(9000);
+      break;
+    end
+  end
+  bist_status(mbist);
+  say($sformatf("TAP reset %s: STATUS watched for %0d cycles, MBIST_STATUS %h",
+                choose(mode == 0, "with clk stopped", "between two clk edges"), cycle - start, mbist));
 endtask
