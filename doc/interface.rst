@@ -157,6 +157,9 @@ previous marker of the same direction is still waiting in the merge is lost and 
 happen when markers of a lane are 16 or more cycles apart. Above the specified rate, the markers of the lanes of one match bank can
 also fill the bank's queue, for example eight receives in eight cycles. A marker that finds the queue full is lost and counted
 nowhere. A lost receive shows only later, as the drop of its transmit entry, and a lost transmit leaves its receive an orphan.
+Above the rate the skew unit can fall behind as well. A latency that finds its queue full gives no skew and counts one in
+SKEW_LOST, while its latency result and latency histogram count stand (see `Skew`_). Nothing else is lost. Results and histogram
+updates wait instead, because each histogram takes one update every two cycles.
 
 Markers are taken only while the analyzer is running (STATUS.READY is 1) and the lane is enabled in LANE_ENABLE. Other markers are
 ignored. They are counted nowhere and change no lane state. This covers the time in reset, the memory clear after reset, a clear command and memory BIST.
@@ -171,9 +174,9 @@ The time base ``T`` is a 27-bit count of ``clk`` cycles. Let ``T(n)`` be the val
 
 A sync in cycle ``n - 2`` is a jump unless ``T(n-1) = 2**27 - 1``, where the count would reach zero anyway. Each jump starts a new
 epoch, and markers from cycle ``n`` on carry it. The two cycles let the sync reach the lane strip beside the markers. After reset
-the epoch is 0 and ``T`` counts from 0. Jumps must be at least
-1,024 cycles apart. Closer jumps are outside this specification, because the epoch tag has two bits and the old epochs must
-have left the match tables before the tag comes round.
+the epoch is 0 and ``T`` counts from 0. Jumps must be at least 1,024 cycles apart. Closer jumps are outside this specification,
+because the match tables tell epochs apart by a four-bit tag, and the entries of an old epoch must have left them before the
+tag comes round (see `Matching`_).
 
 For a marker in cycle ``n`` with word offset ``o`` (in UI), phase code ``p`` (in 1/128 UI) and lane wrap count ``w``:
 
@@ -234,9 +237,17 @@ cycles in ``lsa16`` (11 in ``lsa``), so the loopback latency from transmit captu
 in both. A lane may have at most 255 markers in flight (transmitted and not yet received). A burst of up to 256 transmits on one
 lane before any receive still fits. The 257th retires the oldest entry of its bucket as a drop.
 
-The sweeper visits every bucket in turn in idle port cycles, so it visits each bucket at least once every 1,024 cycles. An entry
-whose age (cycles since its transmit marker, mod ``2**27``) is above TIMEOUT is retired as a drop at the sweeper's next visit.
-Keep TIMEOUT below ``2**26``.
+The sweeper reads the buckets in turn in the bank's idle port cycles, while the bank's result queue has room for its drops. At
+the specified rate a bank's port is idle in at least 3 of every 4 cycles, so while the sweeper finds nothing to retire it visits
+each of the 256 buckets at least once every 1,024 cycles. An entry whose age (cycles since its transmit marker, mod ``2**27``)
+is above TIMEOUT is retired as a drop at the sweeper's next visit. Keep TIMEOUT below ``2**26``.
+
+After a jump the sweeper leaves the entries of the epoch before alone for 64 cycles, because receives of that epoch can still
+be on their way through the merge and the bank's queue. It then retires every entry of an older epoch as a drop, whatever its
+age. Each drop takes one cycle of the result port, which all banks share, so the old entries leave at about one a cycle: the
+``N`` entries in the tables at a jump have all left within ``2 * N + 1,088`` cycles of it at the specified rate, and ``N`` is at
+most ``255 * NUM_LANES``. The tables tag every entry with four bits of its epoch, so an old entry could meet its own tag again
+only 16 jumps later, at least 15,360 cycles after its epoch ended.
 
 Result stream
 -------------
@@ -280,7 +291,9 @@ unit takes latencies in the order of the result stream.
 * A latency whose sequence number or epoch differs from the slot's starts the slot afresh. If any lane was waiting there, its
   latencies are discarded and SKEW_LOST counts one.
 * A second latency of one lane for the slot's sequence number replaces the first. A second reference latency is used by the
-  lanes that arrive after it.
+  lanes that arrive after it. Every skew is taken against the reference latency of its own sequence number.
+* Above the specified rate, a latency that finds the skew unit's queue full (4 entries in ``lsa``, ``NUM_LANES + 2`` above 12
+  lanes) is discarded with no skew, and SKEW_LOST counts one. A lane that waits for a discarded reference latency stays waiting.
 * Every clear (after ``rst_n``, after BIST, and by CLEAR_MEM) empties the table without counting SKEW_LOST.
 
 REF_LANE should be changed only while no marker is in flight. Skews of sequence numbers in flight at a change may use either lane.
@@ -369,7 +382,7 @@ histogram ends with an ERROR response and changes nothing. Writes to read-only r
      - SKEW_LOST
      - RO
      - 0
-     - [15:0] skew slots restarted with lanes waiting, saturating
+     - [15:0] skew slots restarted with lanes waiting, and latencies discarded by a full skew queue, saturating
    * - 0x0100 + 4l
      - DROP[l]
      - RO

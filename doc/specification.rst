@@ -178,12 +178,14 @@ the bank number. An entry holds:
    * - [63]
      - valid
    * - [62:61]
-     - epoch
+     - epoch, low two bits
    * - [60:57]
      - lane
    * - [56:41]
      - sequence number
-   * - [40:32]
+   * - [40:39]
+     - epoch, high two bits
+   * - [38:32]
      - zero
    * - [31:0]
      - transmit timestamp in UI. Bits [31:5] are the time base of the capture cycle, from which the sweeper takes the age.
@@ -204,6 +206,19 @@ still in flight takes the bucket from the pipeline, not from the macro. A drop o
 sweeper runs only while that queue has room, so a burst of drops never blocks an event. A bank carries at most two lanes, so it
 sees at most 4 events in 32 cycles, which take 8 of its 32 port cycles. In ``lsa16`` every bank carries two lanes.
 
+The time base counts the epoch in four bits and gives the banks all four, while markers carry the low two. A marker is at most
+one epoch older than the bank, so the bank restores its high bits on arrival, one less than its own when the marker's low bits
+are above the bank's. With jumps 1,024 cycles apart the tag comes round after 16 jumps, at least 15,360 cycles after an epoch
+ends. The old entries must be gone by then. Each leaves as a drop on the shared result port, and at the specified rate latencies
+take at most half of it (16 lanes, one receive each in 32 cycles), so ``N`` old entries need about ``2 * N`` port cycles, and
+one pass of the sweeper adds up to 1,024. For the largest ``N`` of 4,080 in ``lsa16`` that is 9,248 cycles. The testbench run
+``stale_epochs`` fills the tables and checks every drop against ``2 * N + 1,088`` cycles from its jump (the 64 cycles of grace
+included), and the latest it saw was 5,268 cycles for 4,000 entries.
+
+The grace of 64 cycles after a jump covers the longest way of a receive of the old epoch to its bank decision: two cycles to
+the lane strip, up to 15 in the merge, and the bank's queue of four events at two port cycles each with the three pipeline
+stages behind it, about 30 cycles in all. The time base holds the grace beside the banks' copy of the epoch.
+
 Histogram
 ~~~~~~~~~
 
@@ -211,6 +226,13 @@ An update reads the word of its bin, adds one to the lane's field with saturatio
 the macro's read data through the adder to the write-data register. An update to a word still in flight is merged into that word,
 so two updates to one bin in consecutive cycles never stall. Readout takes a free read cycle and forwards the words in flight in
 the same way. The BIST and clear data enter the loop's last mux, so the loop has one mux level after the adder.
+
+An update takes two cycles of the macro's single port, while the result port and the skew unit can each give one update a
+cycle to a single histogram above the marker rate. Each histogram therefore reports how many updates its eight-entry queue
+holds, and no update is sent unless the queue has room for it beside the updates on their way. The skew unit counts the three
+in its output stages and holds the head of its queue or its drain otherwise. The result merge registers the room a cycle
+ahead, counting the two stages after the merge and one more for the grant it may make, and leaves a bank's latency in the
+bank until its histogram (bank mod 4, since a bank's lanes share their low two bits) has room. A drop needs no room.
 
 Skew table
 ~~~~~~~~~~
@@ -223,8 +245,8 @@ cycles. A latency of another lane whose slot holds its reference gives its skew 
 Each slot keeps two reference registers. A new reference latency is written into the register that no pending lane owes
 against, and each pending lane keeps a bit that names its register, so a later reference of the same slot never changes the
 skew of a lane that saw an earlier one. Only when pending lanes owe against both registers does the new reference wait at the
-head of the queue while the drain goes on. If a latency would then find the queue full, the reference is taken, and the lanes
-still owing against the older register are binned against the new one.
+head of the queue while the drain goes on, until a register is free. A latency that finds the queue full is discarded and
+counted in SKEW_LOST, so no skew is ever taken against another sequence number's reference.
 
 That case needs three reference latencies of one slot within one drain. The reference lane sends at most one marker every 32
 cycles, so the first and third references of a slot leave the pins at least 64 cycles apart. The receive merge can hold the first
@@ -272,17 +294,17 @@ it does not exclude the hold. The testbench run ``skew_hold`` at 16 lanes decide
 * A held reference comes instead from a starved drain. While only one histogram's lanes are pending, the drain tries every
   other cycle, and a latency that gives its skew at once takes the cycle from it. With the latencies of the other lanes two
   cycles apart, the drain sent two lanes in 64 cycles, and the third reference of the slot found pending lanes owing against
-  both registers. With a four-entry queue, the fourth latency after it forced it in, and lane 12 was binned against the
-  wrong reference.
+  both registers. With a four-entry queue, the fourth latency after it would find the queue full and be discarded.
 
 The queue therefore grows with the lane count above 12 lanes. While a reference is held nothing is taken, so the drain has
-every cycle and skips no lane. It moves to the held slot in one cycle, picks a lane in the next and drains at most
+every cycle in which its histogram's queue has room, and skips no lane. It moves to the held slot in one cycle, picks a lane in the next and drains at most
 ``NUM_LANES - 1`` lanes, so a register is free within ``NUM_LANES + 1`` cycles, and at most one latency arrives in each.
-``NUM_LANES + 2`` entries hold them all behind the reference. This bounds one hold that starts with the reference alone in
+``NUM_LANES + 2`` entries hold them all behind the reference, as long as the histogram queues do not make the drain wait,
+which at the specified rate the testbench has not seen. This bounds one hold that starts with the reference alone in
 the queue. Holds in close succession, which would start with latencies already queued, are not bounded by this count, and the
 testbench has not found one. In the starved case above the reference is held for 6 cycles with at most 5 entries in the
-queue, no reference is forced in, and every owing lane's skew reads back against its own reference. ``lsa`` keeps its four
-entries and synthesizes as released.
+queue, no latency is discarded, and every owing lane's skew reads back against its own reference. ``lsa`` keeps its four
+entries.
 
 Clocks, resets and modes
 ------------------------
@@ -310,7 +332,9 @@ the reset directly. ``hresetn`` is released on an ``hclk`` edge, as AHB requires
 of it reaches ``clk``. The ``clk`` side sees a reset of the AHB side only through the request level, which the reset pulls low,
 and the handshake (see `AHB handshake`_). ``trst_n`` is asynchronous, as IEEE 1149.1 requires. The TAP state and instruction
 register are non-scan flops with asynchronous reset. They are kept out of the scan chains, because ASAP7 has no scan flop with
-an asynchronous reset. The BIST request toggles keep their value across a TAP reset, so a TAP reset never reads as a request.
+an asynchronous reset. The BIST request toggles are non-scan flops too, cleared asynchronously by the ``clk`` side's reset and
+never by ``trst_n``, so a TAP reset never reads as a request. A change made by that reset reaches the BIST while it is in
+reset or clearing the memories, where it takes no request.
 
 ``trst_n`` reaches the BIST through a two-flop synchronizer on ``clk``, and the BIST's status registers and run state take it
 one edge after the second flop. A low level of 2 ``clk`` cycles holds two rising edges, and at least one of them samples it clear
