@@ -1180,7 +1180,8 @@ def say_timing(s, record):
                   f"queue at most {record['deepest']} deep")
     else:
         s.say(f"model: no reference held, queue at most {record['deepest']} deep")
-    s.say(f"model: {len(record['forced'])} forced takes, {len(record['wrong'])} skews against a wrong reference")
+    s.say(f"model: {len(record['discarded'])} latencies discarded, {len(record['wrong'])} skews against a wrong "
+          "reference")
 
 
 def lane_list(mask):
@@ -1225,7 +1226,7 @@ def merge_order(s, base):
     gaps = [out[seqs[1]] - out[seqs[0]], out[seqs[2]] - out[seqs[1]]]
     s.add(f"gaps {reference} {' '.join(str(seq) for seq in seqs)} {gaps[0]} {gaps[1]}")
     say_timing(s, record)
-    if record["forced"] or record["wrong"] or record["missing"]:
+    if record["discarded"] or record["wrong"] or record["missing"]:
         raise ModelError("the merge order part must give every skew against its own reference")
     s.check_counters()
     s.check_histograms()
@@ -1238,8 +1239,8 @@ def starved_drain(s, base):
     Every lane receives at a fixed offset in the 32-cycle frame. Latencies that give their skew at once keep
     the drain, which tries every other cycle, from emptying the first reference's pending lanes, so the third
     reference finds lanes owing against both registers and is held. Lanes 6, 10 and 14 owe against the second
-    reference. The queue must take every latency that arrives during the hold, so that the reference is never
-    forced in and no owing lane is binned against it.
+    reference. The queue must take every latency that arrives during the hold, so that no latency is discarded
+    while the reference waits for the drain.
     """
     reference = TOP_LANE
     near = [base + 1 + index for index in range(7)]
@@ -1265,7 +1266,7 @@ def starved_drain(s, base):
     s.results("exact", 1500)
     record = s.model.timing[-1]
     say_timing(s, record)
-    if not record["holds"] or record["forced"] or record["wrong"] or record["missing"]:
+    if not record["holds"] or record["discarded"] or record["wrong"] or record["missing"]:
         raise ModelError("the starved drain must hold a reference and give every skew against its own reference")
     s.check_counters()
     s.check_histograms()
@@ -1318,7 +1319,7 @@ def every_wait_register(s, base, reference, pair_slots):
     s.results("exact", 1500)
     record = s.model.timing[-1]
     say_timing(s, record)
-    if record["forced"] or record["wrong"] or record["missing"] or record["lost"] != (0, 0):
+    if record["discarded"] or record["wrong"] or record["missing"] or record["lost"] != (0, 0):
         raise ModelError("the wait register sweep must give every skew against its own reference")
 
     # check that each reference took the lanes meant for it, into the register meant for it

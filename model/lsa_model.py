@@ -372,7 +372,9 @@ class LsaModel:
         self.skew_current = list(path.skew.ref_current)
 
         # skews as the interface defines them, in the order in which latencies reach the skew unit
+        # A latency that found the skew unit's queue full gives no skew and counts in SKEW_LOST.
         arrival = {id(event.result): event.arrival for event in events if event.hit}
+        discarded = {id(event.result) for event in events if event.discarded}
         for event in events:
             if event.hit:
                 event.result.out_cycle = self.clock + event.arrival + 1
@@ -380,6 +382,9 @@ class LsaModel:
         first = len(self.skews)
         lost = self.skew_lost
         for lane, seq, epoch, latency, result in sorted(deferred, key=lambda item: arrival[id(item[4])]):
+            if id(result) in discarded:
+                self.skew_lost = min(MASK16, self.skew_lost + 1)
+                continue
             self.skew(lane, seq, epoch, latency, self.clock + arrival[id(result)], exact=True)
         expected = Counter(self.skews[first:])
         produced = Counter((lane, seq, to_signed32(value)) for _, lane, seq, value in path.skew.skews)
@@ -391,8 +396,11 @@ class LsaModel:
             "skews": path.skew.skews,
             "refs": path.skew.references,
             "owing": path.skew.owing,
-            "forced": path.skew.forced,
+            "discarded": path.skew.discarded,
             "deepest": path.skew.deepest,
+            "hist_deepest": path.hist_deepest,
+            "lat_deepest": path.lat_deepest,
+            "written": path.written,
             "wrong": sorted((produced - expected).elements()),
             "missing": sorted((expected - produced).elements()),
             "lost": (self.skew_lost - lost, path.skew.lost),

@@ -39,6 +39,7 @@ class Event:
     issue: int = None
     arrival: int = None
     result: object = None
+    discarded: bool = False
 
 
 class Merge:
@@ -123,7 +124,7 @@ class SkewUnit:
         self.skews = []
         self.held_cycles = 0
         self.holds = []
-        self.forced = []
+        self.discarded = []
         self.lost = 0
         self.hold_start = None
         self.references = []
@@ -150,8 +151,20 @@ class SkewUnit:
     def busy(self):
         return bool(self.queue) or any(self.pending)
 
-    def step(self, cycle, arrival):
-        """One clk cycle; arrival is the latency that the result merge passes in this cycle, or None."""
+    def hist_room(self, cycle, hist_count):
+        """Room of each skew histogram for one more update, beside the updates in the three output stages."""
+        room = []
+        for index in range(2):
+            on_way = sum(1 for item in self.skews[-3:] if cycle - 3 <= item[0] < cycle and item[1] % 2 == index)
+            room.append(hist_count[index] + on_way < HIST_DEPTH)
+        return room
+
+    def step(self, cycle, arrival, hist_count):
+        """One clk cycle; arrival is the latency that the result merge passes in this cycle, or None.
+
+        hist_count holds the update queue counts of the two skew histograms in this cycle.
+        """
+        room = self.hist_room(cycle, hist_count)
         head = self.queue[0] if self.queue else None
         if head is not None:
             slot = head.seq % SLOTS
@@ -171,7 +184,9 @@ class SkewUnit:
             slot_match = head_is_ref = head_pending = ref_conflict = False
             ref_write = 0
         full = len(self.queue) == self.depth
-        take = head is not None and not (ref_conflict and not (full and arrival is not None))
+        would_emit = head_is_ref or (slot_match and self.ref_valid[slot]) or head_pending
+        take = head is not None and not ref_conflict and not (would_emit and not room[head.lane & 1])
+        discard = arrival is not None and full and not take
         take_at_once = take and (head_is_ref or (slot_match and self.ref_valid[slot]))
         take_store = take and not take_at_once
         take_flush = take_store and head_pending
@@ -186,9 +201,7 @@ class SkewUnit:
             self.held_cycles += 1
             if self.hold_start is None:
                 self.hold_start = cycle
-            if take:
-                self.forced.append((cycle, head.seq, self.pending[slot]))
-        if self.hold_start is not None and (not ref_conflict or take):
+        if self.hold_start is not None and not ref_conflict:
             self.holds.append((self.hold_start, cycle, head.seq if head else None))
             self.hold_start = None
 
@@ -207,7 +220,7 @@ class SkewUnit:
                     continue
                 candidates |= 1 << lane
         next_lane = lowest(candidates)
-        drain_go = self.drain_valid and not take_emit and not head_pending
+        drain_go = self.drain_valid and not take_emit and not head_pending and room[self.drain_lane & 1]
 
         # emit a skew: the head's own, the head's pending entry, or the lane in hand
         emit = None
@@ -269,12 +282,14 @@ class SkewUnit:
             self.drain_valid = candidates != 0
         self.drain_lane = next_lane
 
-        # move the queue
+        # move the queue, dropping a latency that finds it full
         if take:
             self.queue.pop(0)
-        if arrival is not None:
-            if len(self.queue) == self.depth:
-                raise TimingError(f"skew queue overflow in cycle {cycle}")
+        if discard:
+            arrival.discarded = True
+            self.discarded.append((cycle, arrival.lane, arrival.seq))
+            self.lost += 1
+        elif arrival is not None:
             self.queue.append(arrival)
             self.deepest = max(self.deepest, len(self.queue))
 
@@ -296,6 +311,13 @@ class ReceivePath:
         self.banks = [Bank() for _ in range(BANKS)]
         self.hist_queue = [[], []]
         self.hist_writes = [set(), set()]
+        self.hist_deepest = [0, 0]
+        self.written = []
+        self.lat_queue = [[], [], [], []]
+        self.lat_writes = [set(), set(), set(), set()]
+        self.lat_room = [True] * 4
+        self.lat_grants = []
+        self.lat_deepest = [0] * 4
         self.full_takes = []
 
     def state(self):
@@ -332,14 +354,16 @@ class ReceivePath:
                     event.grant = cycle
                     to_bank.setdefault(cycle + GRANT_TO_BANK, []).append(event)
 
+            room = self.next_lat_room(cycle)
             self.step_banks(cycle, to_bank.pop(cycle, []), arrivals)
-            self.skew.step(cycle, arrivals.pop(cycle, None))
+            self.skew.step(cycle, arrivals.pop(cycle, None), [len(queue) for queue in self.hist_queue])
             self.step_histograms(cycle)
+            self.lat_room = room
             cycle += 1
 
     def busy(self, holding, to_bank, arrivals):
         banks = any(bank.rx_queue or bank.tx_queue or bank.ops or bank.count for bank in self.banks)
-        histograms = self.hist_queue[0] or self.hist_queue[1]
+        histograms = any(self.hist_queue) or any(self.lat_queue)
         return bool(holding["rx"] or holding["tx"] or to_bank or arrivals or banks or histograms or self.skew.busy())
 
     def step_banks(self, cycle, incoming, arrivals):
@@ -361,14 +385,15 @@ class ReceivePath:
             if in_bank == 5:
                 self.full_takes.append((cycle, event.lane % BANKS, event.direction, event.lane))
 
-        # one bank head a cycle goes on to the skew unit
+        # one bank head a cycle goes on to the skew unit, if its latency histogram has room
         counts = [bank.count for bank in self.banks]
-        valid = sum(1 << index for index, count in enumerate(counts) if count)
+        valid = sum(1 << index for index, count in enumerate(counts) if count and self.lat_room[index % 4])
         granted = self.result_merge.grant(valid, cycle)
         if granted is not None:
             event = self.banks[granted].results.pop(0)
             event.arrival = cycle + 1
             arrivals[cycle + 1] = event
+            self.lat_grants.append((cycle, event.lane % 4))
 
         for index, bank in enumerate(self.banks):
             # the op issued three cycles ago decides, writes back and queues its result
@@ -392,18 +417,44 @@ class ReceivePath:
             bank.count = len(bank.results)
             bank.written = [event for event in decided if event.direction == "tx"]
 
+    def next_lat_room(self, cycle):
+        """Room of each latency histogram in the next cycle, as the result merge registers it.
+
+        A grant in cycle g reaches the histogram's queue in cycle g + 3. The room counts the queue, the
+        grants of the three cycles before, and two more: one for this cycle's grant and one for the next.
+        """
+        room = []
+        for index in range(4):
+            on_way = sum(1 for granted, hist in self.lat_grants[-4:] if cycle - 3 <= granted < cycle and hist == index)
+            room.append(len(self.lat_queue[index]) + on_way + 2 <= HIST_DEPTH)
+        return room
+
     def step_histograms(self, cycle):
-        # An update reaches its histogram three cycles after the skew unit emits it. A histogram
-        # reads in any cycle in which its port does not write, and writes two cycles after a read.
+        # An update reaches its histogram three cycles after the skew unit emits it or the result merge grants
+        # it. A histogram reads in any cycle in which its port does not write, and writes two cycles after a read.
         for index in range(2):
             queue = self.hist_queue[index]
             pop = bool(queue) and cycle not in self.hist_writes[index]
             if pop:
-                queue.pop(0)
+                item = queue.pop(0)
                 self.hist_writes[index].add(cycle + 2)
-            for item in self.skew.skews:
+                self.written.append((cycle + 2, item))
+            for item in self.skew.skews[-4:]:
                 if item[0] + 3 == cycle and item[1] % 2 == index:
                     if len(queue) == HIST_DEPTH:
                         raise TimingError(f"skew histogram {index} queue overflow in cycle {cycle}")
                     queue.append(item)
+            self.hist_deepest[index] = max(self.hist_deepest[index], len(queue))
+
+        for index in range(4):
+            queue = self.lat_queue[index]
+            if queue and cycle not in self.lat_writes[index]:
+                queue.pop(0)
+                self.lat_writes[index].add(cycle + 2)
+            for granted, hist in self.lat_grants[-4:]:
+                if granted + 3 == cycle and hist == index:
+                    if len(queue) == HIST_DEPTH:
+                        raise TimingError(f"latency histogram {index} queue overflow in cycle {cycle}")
+                    queue.append(granted)
+            self.lat_deepest[index] = max(self.lat_deepest[index], len(queue))
 

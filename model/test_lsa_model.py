@@ -235,15 +235,16 @@ def test_held_reference_waits_in_a_queue_sized_by_lanes():
     assert lsa_timing.skew_queue_depth(12) == 4
     assert lsa_timing.skew_queue_depth(16) == 18
     record = starved_drain(18)
-    assert record["holds"] and not record["forced"] and not record["wrong"]
+    assert record["holds"] and not record["discarded"] and not record["wrong"]
     assert record["deepest"] == 5
 
 
-def test_held_reference_forced_in_by_a_full_queue():
+def test_held_reference_waits_while_a_full_queue_discards():
     record = starved_drain(4)
-    assert record["holds"] and record["forced"]
-    # lane 12 still owes against the first reference when the third is forced into its register
-    assert [(lane, seq) for lane, seq, _ in record["wrong"]] == [(12, 0x400)]
+    assert record["holds"] and record["discarded"]
+    # the reference waits for the drain, so lane 12 keeps its own reference and only the discards go uncounted
+    assert not record["wrong"] and not record["missing"]
+    assert record["lost"] == (len(record["discarded"]), len(record["discarded"]))
 
 
 def test_reference_register_kept_across_timed_blocks():

@@ -19,7 +19,7 @@ RTL_CASES = [
     {"top": "lsa16", "file": "rtl/lsa_skew.sv", "test": "skew_hold",
      "line": "localparam int DEPTH = NUM_LANES > 12 ? NUM_LANES + 2 : 4;",
      "bad": "localparam int DEPTH = 4;",
-     "fault": "the skew unit with its 4-entry queue at 16 lanes, which forces a held reference in"},
+     "fault": "the skew unit with its 4-entry queue at 16 lanes, which discards a latency while a reference is held"},
 ]
 
 # The sign-off bench adds this model itself. Local runs write their own copy outside the repository.
