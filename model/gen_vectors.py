@@ -1386,6 +1386,165 @@ def skew_hold():
     return s
 
 
+def leave_in_order(results, order, start):
+    """Check that the latencies of order leave the east port one a cycle, in that order."""
+    out = {(result.lane, result.seq): result.out_cycle for result in results if result.kind == 0}
+    cycles = [out[item] for item in order]
+    for index in range(1, len(cycles)):
+        if cycles[index] != cycles[index - 1] + 1:
+            lane, seq = order[index]
+            raise ModelError(f"lane {lane} seq {seq:#06x} leaves in cycle {cycles[index] - start}, "
+                             f"not one cycle after the result before it")
+
+
+def spread_banks(groups):
+    """Order the receives of each group, group after group, so that no two of one bank are three apart.
+
+    A receive issued in cycle c writes its entry back in cycle c + 3, so a receive of the same bank one a
+    cycle behind it would wait a cycle and leave out of turn.
+    """
+    def place(order, index, rest):
+        if not rest:
+            return order if index + 1 == len(groups) else place(order, index + 1, list(groups[index + 1]))
+        for item in rest:
+            if len(order) < 3 or order[-3][0] % 8 != item[0] % 8:
+                found = place(order + [item], index, [other for other in rest if other != item])
+                if found:
+                    return found
+        return None
+
+    order = place([], 0, list(groups[0]))
+    if order is None:
+        raise ModelError("no receive order keeps the banks out of their write-back cycles")
+    return order
+
+
+def reference_behind_full_queue(s, base):
+    """Lane 1 is the reference. Its latency of base + 16 finds lanes owing against both registers of slot 0, and
+    the latencies of base + 2 close behind it fill the skew unit's queue.
+
+    Lanes 0 and 2 to 11 wait for base and owe against one register, lane 11 waits for base + 8 and owes against
+    the other. Lane 1 receives base + 1 and base + 3 early, so the latencies of those give their skews at once and
+    keep the drain from running. Every loopback is 300 cycles but lane 1's of base + 16, which is 340, so a lane
+    binned against that reference instead of its own moves by 40 bins. Results leave one a cycle in the order of
+    the groups below. In lsa the four-entry queue fills before the drain frees a register, and the latencies that
+    find it full are discarded and counted in SKEW_LOST.
+    """
+    first, second, third = base, base + 8, base + 16
+    near, late, early = base + 1, base + 2, base + 3
+    waiting = [0] + list(range(2, 12))
+    groups = [[(lane, first) for lane in waiting], [(1, first)], [(lane, near) for lane in waiting[:9]],
+              [(11, second)], [(1, second)], [(10, third)], [(9, early), (10, early)], [(1, third)],
+              [(lane, late) for lane in waiting[:8]]]
+    order = spread_banks(groups)
+    start = 600
+    trace = Trace(start + len(order) + 400, timed=True)
+    for cycle, seq in ((start - 200, near), (start - 150, early)):
+        trace.tx(cycle - 300, 1, seq, 0)
+        trace.rx(cycle, 1, seq, 0, 20)
+    for index, (lane, seq) in enumerate(order):
+        loopback = 340 if (lane, seq) == (1, third) else 300
+        trace.tx(start + index - loopback, lane, seq, 0)
+        trace.rx(start + index, lane, seq, 0, 20)
+    results = s.play(trace)
+    s.results("exact", 1500)
+    leave_in_order(results, order, s.model.clock - trace.length)
+    record = s.model.timing[-1]
+    say_timing(s, record)
+    if record["wrong"] or record["missing"] or not record["holds"]:
+        raise ModelError("the reference of base + 16 must wait, and every skew given must use its own reference")
+    s.check_counters()
+    s.check_histograms()
+    check_owed_skews(s, waiting)
+
+
+def one_skew_histogram(s, base, count):
+    """Only the even lanes send, all of them to skew histogram 0, and the highest of them is the reference.
+
+    Each frame of NUM_LANES / 2 + 2 cycles every even lane transmits seq base + frame at its start and receives it
+    45 cycles later, one lane a cycle, the reference last. The reference's latency gives one skew for every even
+    lane, more than one every two cycles, while the histogram takes one every two. The skew unit holds its head
+    while the histogram's queue is full, and the latencies that find its own queue full are discarded.
+    """
+    even = list(range(0, NUM_LANES, 2))
+    frame = NUM_LANES // 2 + 2
+    start = 100
+    trace = Trace(start + frame * count + 300, timed=True)
+    rng = random.Random(40)
+    for index in range(count):
+        seq = base + index
+        for position, lane in enumerate(even):
+            trace.tx(start + frame * index, lane, seq, rng.randrange(32))
+            trace.rx(start + frame * index + 45 + position, lane, seq, rng.randrange(32), 13)
+    s.write(REF_LANE, even[-1])
+    s.play(trace)
+    s.results("exact", 2000)
+    record = s.model.timing[-1]
+    s.say(f"model: {len(record['discarded'])} latencies discarded, SKEW_LOST {s.model.skew_lost}, "
+          f"skew histogram 0 queue at most {record['hist_deepest'][0]} deep")
+    if record["wrong"] or record["missing"] or not record["discarded"]:
+        raise ModelError("one skew histogram's lanes must fill the queue and give every other skew")
+    s.check_counters()
+    s.check_histograms()
+
+
+def one_latency_histogram(s, base, rounds, bursts):
+    """Only the lanes of latency histogram 0 (lane mod 4 = 0) send, faster than that histogram takes updates.
+
+    Each lane transmits every sequence number first, then receives them in bursts of rounds turns. In a turn the
+    lanes receive one a cycle, and a turn starts every 2 * lanes - 1 cycles, so latencies reach the histogram a
+    little faster than one every two cycles. The result merge holds a bank's latency while the histogram's queue
+    has no room, and the burst is short enough for the banks' queues to hold what waits. REF_LANE is lane 1,
+    which sends nothing, so no skew is given and each slot restarted with lanes waiting counts in SKEW_LOST.
+    """
+    group = list(range(0, NUM_LANES, 4))
+    turn = 2 * len(group) - 1
+    pause = 150
+    count = rounds * bursts
+    start = 100
+    receive = start + 4 * count + 60
+    trace = Trace(receive + bursts * (turn * rounds + pause) + 300, timed=True)
+    rng = random.Random(41)
+    for position, lane in enumerate(group):
+        for index in range(count):
+            burst, round_index = divmod(index, rounds)
+            trace.tx(start + 4 * index + position, lane, base + index, rng.randrange(32))
+            cycle = receive + burst * (turn * rounds + pause) + turn * round_index + position
+            trace.rx(cycle, lane, base + index, rng.randrange(32), 13)
+    s.write(REF_LANE, 1)
+    s.play(trace)
+    s.results("exact", 2000)
+    record = s.model.timing[-1]
+    s.say(f"model: latency histogram 0 queue at most {record['lat_deepest'][0]} deep")
+    s.check_counters()
+    s.check_histograms(lanes=group, full=group)
+
+
+def skew_full():
+    s = Script("skew_full")
+    s.wait_ready()
+    s.write(BIN_SHIFT, 0x0C07)
+    s.write(REF_LANE, 1)
+    s.say("a held reference behind a full skew queue, which waits for the drain")
+    reference_behind_full_queue(s, 0x0A00)
+    return s
+
+
+def skew_rate():
+    s = Script("skew_rate", watchdog_ns=200000)
+    s.wait_ready()
+    s.write(LAT_BASE, 4096 * 40)
+    s.write(BIN_SHIFT, (10 << 8) | 10)
+    s.say("skews for one histogram only, faster than it takes them")
+    one_skew_histogram(s, 0x0100, 100)
+    s.write(CTRL, 3)
+    s.wait_ready()
+    s.write(LAT_BASE, 4096 * 60)
+    s.say("latencies for one histogram only, faster than it takes them")
+    one_latency_histogram(s, 0x0200, 16, 3)
+    return s
+
+
 TBASE_PERIOD = 1 << 27
 
 # lane: (cycle offset, loopback) of the markers around the wrap. Lanes 0 to 3 transmit in the cycles
@@ -1581,7 +1740,7 @@ def trst_bist():
 
 
 RUNS = [workload, latency, loopback32, rst_clk, rst_ahb, rst_tap, bist, hazards, wraps, regs, skew, skew_hold,
-        tbase_wrap, jump_in_flight, stale_epochs, trst_bist]
+        skew_rate, skew_full, tbase_wrap, jump_in_flight, stale_epochs, trst_bist]
 
 
 def bad_cases():

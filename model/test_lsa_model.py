@@ -247,6 +247,31 @@ def test_held_reference_waits_while_a_full_queue_discards():
     assert record["lost"] == (len(record["discarded"]), len(record["discarded"]))
 
 
+def latency_burst(room):
+    """The latency histogram part of gen_vectors' skew_rate run at 12 lanes, with or without the merge's room test."""
+    import gen_vectors
+    import lsa_timing
+    registered = lsa_timing.ReceivePath.next_lat_room
+    if not room:
+        lsa_timing.ReceivePath.next_lat_room = lambda self, cycle: [True] * 4
+    try:
+        script = gen_vectors.Script("skew_rate")
+        gen_vectors.one_latency_histogram(script, 0x200, 16, 3)
+    finally:
+        lsa_timing.ReceivePath.next_lat_room = registered
+    return script.model
+
+
+def test_result_merge_holds_latencies_for_a_full_histogram():
+    model = latency_burst(room=True)
+    assert model.timing[-1]["lat_deepest"][0] == 6
+    assert sum(map(sum, model.lat_hist)) == 3 * 16 * 3
+
+    # granted one a cycle regardless, histogram 0's queue overruns
+    with refused():
+        latency_burst(room=False)
+
+
 def test_reference_register_kept_across_timed_blocks():
     model = LsaModel()
 
