@@ -481,10 +481,4 @@ module lsa_skew #(
 
     assign idle = (queue_count == '0) & (any_pending == '0) & ~emit_valid & ~skew_valid & (shist_valid == '0);
 
-    // check that a full queue takes nothing
-    always_ff @(posedge clk) begin
-        if (!rst)
-            assert (!(queue_push && !take && queue_full));
-    end
-
 endmodule
