@@ -309,8 +309,11 @@ Counts are 32 bits and saturate at ``2**32 - 1``.
 * Skew histogram, 64 bins for each lane. A skew adds one to bin ``32 + max(-32, min(31, skew >>> SKEW_SHIFT))``, where ``>>>`` is
   an arithmetic shift (floor).
 
-A readout returns a count that holds every update from a result that left the east port before the read's address phase. Two
-updates to one bin, in any cycles, both count. A readout while BIST or a clear runs ends with an ERROR response.
+A readout of a latency histogram returns a count that holds every update from a result that left the east port before the
+read's address phase. A skew is counted at most 96 cycles in ``lsa`` (128 in ``lsa16``) after the result that completes it
+leaves the east port, at the specified rate. That result is the lane's own latency, or the reference's for a lane that waited.
+A readout of a skew histogram holds every skew counted before the read's address phase. Two updates to one bin, in any cycles,
+both count. A readout while BIST or a clear runs ends with an ERROR response.
 
 Registers
 ---------

@@ -306,6 +306,37 @@ testbench has not found one. In the starved case above the reference is held for
 queue, no latency is discarded, and every owing lane's skew reads back against its own reference. ``lsa`` keeps its four
 entries.
 
+The skew of a lane that waited for its reference reaches its histogram later than the reference's own latency. Counted from
+the reference's result at the east port, at the specified rate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Step
+     - ``lsa``, cycles
+     - ``lsa16``, cycles
+   * - the reference waits in the skew unit's queue, one entry a cycle
+     - 4
+     - 18
+   * - the drain sends the waiting lanes, two cycles apart on one histogram
+     - 12
+     - 16
+   * - latencies that give their skew at once take drain cycles, up to two each for ``2 * NUM_LANES`` latencies
+     - 48
+     - 64
+   * - output stages, the histogram's queue at two cycles an entry, and the write
+     - 21
+     - 21
+   * - sum
+     - 85
+     - 119
+
+The Interface rounds these up to ``8 * NUM_LANES``, 96 and 128 cycles. This is an estimate from the rates, not a proof. It
+assumes that the drain has no lanes of an earlier reference left, which holds while the references of one slot come 32 cycles
+apart. In the testbench runs at the specified rate the cycle model of the skew unit gives at most 21 cycles in ``lsa`` and 79 in
+``lsa16`` (the starved drain of ``skew_hold``), with at most three updates in a skew histogram's queue.
+
 Clocks, resets and modes
 ------------------------
 
