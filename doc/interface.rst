@@ -269,7 +269,7 @@ Each result is one cycle of ``res_valid``. There is no backpressure.
      - ``res_lane``, ``res_seq`` of the retired entry, ``res_latency`` 0
 
 Results of one lane's receive markers leave in receive order. The order of other results is free. A receive marker in cycle ``n``
-that meets no merge or bank contention gives ``res_valid`` high in cycle ``n + 9``.
+that meets no contention in the merges, its bank or its latency histogram's queue gives ``res_valid`` high in cycle ``n + 9``.
 
 Fail flags
 ----------
