@@ -89,9 +89,10 @@ bits for the same 14 SRAMs, so read the ID register over AHB to tell the two blo
 
 ``lsa16`` has its own hand-off views, with ``lsa16`` in place of ``lsa`` in every file name and
 the cell name (see `Views of lsa16`_), and its own placement rule (see `Placement rule of
-lsa16`_). Its 24 scan chains hold 908 flops each, an even count, so no chain inverts. Chain 13
-crosses from ``clk`` to ``tck`` and back through three lockup latches (``scan_lockup_13_0`` to
-``scan_lockup_13_2``), and chain 16 from ``clk`` to ``hclk`` and back through two
+lsa16`_). Its 24 scan chains hold 915 or 916 flops. Chains 2, 5, 8, 11, 14, 17, 20 and 23 hold
+916, an even count, and the other 16 hold 915 and invert. Chain 14
+crosses from ``clk`` to ``tck`` and back through three lockup latches (``scan_lockup_14_0`` to
+``scan_lockup_14_2``), and chain 16 from ``clk`` to ``hclk`` and back through two
 (``scan_lockup_16_0``, ``scan_lockup_16_1``). The Scan chains of lsa16 description lists every
 cell of every chain in order. The BIST runs and reads back as in `TAP and memory BIST`_.
 
@@ -1513,8 +1514,8 @@ Every functional flop is on one of 24 chains. Each chain runs from ``scan_in[n]`
 parts of the edge that no SRAM covers. Every chain starts and ends on a ``clk`` flop, so the
 scan ports count from ``clk`` in every mode. The Scan chains of lsa description lists every
 cell of every chain in order. ``make scan-chains-doc`` writes it from the final layout and names
-the layout and its checksum. The description and the table below are of the final layout of the
-whole sign-off run of 633d2c5.
+the layout and its checksum. The description and the table below are of the current final
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -1524,28 +1525,28 @@ whole sign-off run of 633d2c5.
      - Flops
      - Clocks
      - Lockup latches
-   * - 0
-     - 780
+   * - 0 to 2, 4, 5, 7 to 9, 11, 12, 14, 16, 18, 19, 21, 22
+     - 788
      - ``clk``
      - none
-   * - 1 to 14, 16, 18 to 23
-     - 781
+   * - 3, 6, 10, 13, 20, 23
+     - 789
      - ``clk``
      - none
    * - 15
-     - 781
+     - 788
      - ``clk``, 42 flops on ``tck`` rising, ``tdo_q`` on ``tck`` falling
      - ``scan_lockup_15_0`` (``clk`` to ``tck``), ``scan_lockup_15_1`` (to ``tdo_q``),
        ``scan_lockup_15_2`` (back to ``clk``)
    * - 17
-     - 781
+     - 789
      - ``clk``, 112 flops on ``hclk``
      - ``scan_lockup_17_0`` (``clk`` to ``hclk``), ``scan_lockup_17_1`` (back to ``clk``)
 
 Each lockup latch is a DLLx1, open while its launching clock is low, and takes no shift cycle.
 Every scan flop drives its successor from its inverted output, so a chain of odd length gives
-at ``scan_out`` the inverse of what entered. Chains 1 to 23 therefore invert, and chain 0 does
-not. The ten flops of the TAP controller, instruction register and BIST request registers reset
+at ``scan_out`` the inverse of what entered. Chains 3, 6, 10, 13, 17, 20 and 23 therefore invert, and
+the others do not. The ten flops of the TAP controller, instruction register and BIST request registers reset
 asynchronously, the first eight from ``trst_n`` and the last two from the ``clk`` reset, and are on no chain.
 
 Hold ``scan_mode`` at 1 in both scan modes and at 0 in functional use. ``scan_en`` is 1 while
