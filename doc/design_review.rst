@@ -142,10 +142,12 @@ with the run and commit behind each, are in the Integration notes, section Measu
      - Three reference latencies of one slot within one drain: the third waits at the head of the
        input queue, and a full queue ends the wait, so lanes owing against the oldest reference are
        binned against the newest.
-     - The specification states the case and shows from the marker rate that the drain ends first
-       (section Skew table). Outside the rate the skew may be wrong.
-     - Not covered at the specified rate. ``skew_hold`` brings three references of one slot 32 cycles
-       apart with every lane receiving, and no reference waits.
+     - The held reference waits for the drain, and a latency that finds the queue full is discarded
+       and counted in SKEW_LOST (specification, section Skew table), so no lane is binned against
+       another sequence number's reference.
+     - ``skew_full`` brings the case above the rate at both lane counts and checks every skew and
+       SKEW_LOST. ``skew_hold`` brings three references of one slot 32 cycles apart at the rate, and
+       no reference waits. Closed.
 
 Changes since the review
 ------------------------
@@ -159,10 +161,10 @@ That change was reviewed on its own, after it was made, against the Interface sp
 (section Skew) and the specification (section Skew table), and gave rows 26 and 27 above. Row 26 is
 the failure that led to the change. Row 27 is the case that the change leaves open: the interface
 says that a second reference serves only the lanes that arrive after it, and a hold ended by a full
-queue breaks that rule. It needs three references of one slot within one drain, which the marker
-rate rules out by the specification's estimate, and which no bench run reaches at that rate. The
-review found no case in which the waiting reference stalls the result stream, since a full queue
-takes it.
+queue broke that rule. It needs three references of one slot within one drain, which the marker
+rate rules out by the specification's estimate, and which no bench run reaches at that rate. A
+later change closed it: a full queue now discards the arriving latency instead of ending the hold,
+and the waiting reference never stalls the result stream, which has no backpressure.
 
 The other changes keep the reviewed plan. The lane count of 12 lies within the range that the plan
 allows, the shorter paths of the first placement keep the nine-cycle receive path, and the
