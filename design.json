@@ -49,12 +49,7 @@
                "+test=wraps",
                "+test=regs",
                "+test=skew",
-               "+test=skew_hold",
-               "+test=skew_rate",
-               "+test=skew_full",
-               "+test=jump_in_flight",
-               "+test=stale_epochs",
-               "+test=trst_bist"]
+               "+test=skew_hold"]
   },
   "spec": "doc/specification.rst",
   "model": "model/lsa_model.py",

@@ -23,6 +23,23 @@ ALL_LANES = (1 << NUM_LANES) - 1
 TOP_LANE = NUM_LANES - 1
 
 
+def part(s, name, watchdog_ns=WATCHDOG):
+    """Start a part of a run: a script of its own, or the run's script after a reset of the clk side.
+
+    The bench takes twelve runs at most, so later cases go into the run whose unit they test. The
+    reset gives the part the state that a run of its own starts from, and the run's watchdog grows by
+    the part's own.
+    """
+    if s is None:
+        return Script(name, watchdog_ns)
+    s.say(f"{name}: rst_n, so that the part starts from reset")
+    s.add("rst_clk 8")
+    s.model.reset()
+    words = s.lines[1].split()
+    s.lines[1] = f"watchdog {int(words[1]) + watchdog_ns}"
+    return s
+
+
 def set_lanes(count):
     """Write the runs for a block of this many lanes."""
     global NUM_LANES, ALL_LANES, TOP_LANE, HEADER
@@ -435,6 +452,8 @@ def rst_tap():
     s.read(STATUS, 1, 0xF)
     s.add("tap_ir 9")
     s.add("tap_dr 17 0 1fffc 1ffff")
+
+    trst_bist(s)
     return s
 
 
@@ -727,6 +746,9 @@ def wraps():
 
     s.say("entries of the old epoch met by a receive and by a transmit into their full bucket, on every lane")
     bank_cases.old_epoch_entries(s, 0x3000)
+
+    jump_in_flight(s)
+    stale_epochs(s)
     return s
 
 
@@ -1383,6 +1405,9 @@ def skew_hold():
     references_at_rate(s, 0x380)
     for bin_index in range(64):
         s.read(skew_hist_addr(2, bin_index))
+
+    skew_rate(s)
+    skew_full(s)
     return s
 
 
@@ -1520,8 +1545,8 @@ def one_latency_histogram(s, base, rounds, bursts):
     s.check_histograms(lanes=group, full=group)
 
 
-def skew_full():
-    s = Script("skew_full")
+def skew_full(s=None):
+    s = part(s, "skew_full")
     s.wait_ready()
     s.write(BIN_SHIFT, 0x0C07)
     s.write(REF_LANE, 1)
@@ -1530,8 +1555,8 @@ def skew_full():
     return s
 
 
-def skew_rate():
-    s = Script("skew_rate", watchdog_ns=200000)
+def skew_rate(s=None):
+    s = part(s, "skew_rate", 200000)
     s.wait_ready()
     s.write(LAT_BASE, 4096 * 40)
     s.write(BIN_SHIFT, (10 << 8) | 10)
@@ -1619,8 +1644,8 @@ def tbase_wrap(sync_early=0):
     return s
 
 
-def jump_in_flight():
-    s = Script("jump_in_flight")
+def jump_in_flight(s=None):
+    s = part(s, "jump_in_flight")
     rng = random.Random(25)
     s.wait_ready()
     s.write(REF_LANE, 3)
@@ -1689,26 +1714,28 @@ def stale_block(s, seq0, count=250, traffic=False, rng=None):
     s.add("drain_report")
 
 
-def stale_epochs():
-    s = Script("stale_epochs", watchdog_ns=100000)
+def stale_epochs(s=None):
+    s = part(s, "stale_epochs", 100000)
     s.wait_ready()
     s.write(TIMEOUT, (1 << 26) - 1)
     s.write(REF_LANE, 0)
     s.add("drain_bound 2 1088")
+    s.add("drain_grace 66 40")
     s.say("250 entries on every lane made stale by a jump, three more jumps, then the receives of them all")
     stale_block(s, 0xC000)
     s.check_counters()
     s.check_histograms(lanes=[0, TOP_LANE])
     s.say("the same with pairs at the specified rate between the jumps")
     s.add("drain_bound 2 1088")
+    s.add("drain_grace 0 0")
     stale_block(s, 0x1000, traffic=True)
     s.check_counters()
     s.check_histograms(lanes=[0, 5, TOP_LANE])
     return s
 
 
-def trst_bist():
-    s = Script("trst_bist", watchdog_ns=150000)
+def trst_bist(s=None):
+    s = part(s, "trst_bist", 150000)
     rng = random.Random(27)
     s.wait_ready()
     s.write(TIMEOUT, (1 << 26) - 1)
@@ -1740,7 +1767,7 @@ def trst_bist():
 
 
 RUNS = [workload, latency, loopback32, rst_clk, rst_ahb, rst_tap, bist, hazards, wraps, regs, skew, skew_hold,
-        skew_rate, skew_full, tbase_wrap, jump_in_flight, stale_epochs, trst_bist]
+        tbase_wrap]
 
 
 def bad_cases():
@@ -1830,8 +1857,27 @@ def bad_cases():
     script.write(TIMEOUT, (1 << 26) - 1)
     script.add("drain_bound 0 1024")
     stale_block(script, 0xC000)
-    cases["bench_drain_bound"] = ("stale_epochs", "the drops of 250 stale entries a lane are held to 1,024 cycles "
+    cases["bench_drain_bound"] = ("wraps", "the drops of 250 stale entries a lane are held to 1,024 cycles "
                                   "after their jump", script)
+
+    # stale entries held back for 200 cycles after their jump, not the 64 of the grace
+    script = Script("bench_drain_floor")
+    script.wait_ready()
+    script.write(TIMEOUT, (1 << 26) - 1)
+    script.add("drain_bound 2 1088")
+    script.add("drain_grace 200 0")
+    stale_block(script, 0xC000)
+    cases["bench_drain_floor"] = ("wraps", "no drop of a stale entry is allowed before 200 cycles after its jump", script)
+
+    # older epochs expected to drain at four drops a cycle in a jump's grace window
+    script = Script("bench_grace_drops")
+    script.wait_ready()
+    script.write(TIMEOUT, (1 << 26) - 1)
+    script.add("drain_bound 2 1088")
+    script.add("drain_grace 0 200")
+    stale_block(script, 0xC000)
+    cases["bench_grace_drops"] = ("wraps", "200 drops of older epochs are expected in a grace window of 53 cycles",
+                                  script)
     return cases
 
 

@@ -151,14 +151,24 @@ module lsa_tb;
 
   // Time-base jumps and the drops of the entries that each one left in an old epoch. The bound on the last
   // such drop is drain_per_entry cycles for each entry in the tables at the jump, plus drain_extra.
+  // A drop of an entry stale since this jump may not leave before floor cycles after it, the grace in
+  // which the banks keep the epoch before. Entries of older epochs get no grace, so while their drops
+  // still flow at a jump, at least grace_minimum of them must leave in the grace window after it.
   typedef struct {
     longint sync_cycle;
     longint entries;
     longint bound;
     int     stale;
     longint last_drop;
+    longint last_cycle;
     bit     late;
+    bit     early;
+    bit     older_flowing;
+    int     grace_drops;
   } jump_t;
+
+  int          drain_floor = 0;
+  int          grace_minimum = 0;
 
   bit          drain_on = 0;
   int          drain_per_entry = 2;
@@ -252,6 +262,15 @@ module lsa_tb;
         break;
       delay = cycle - jumps[index].sync_cycle;
       jumps[index].stale++;
+      jumps[index].last_cycle = cycle;
+      if (delay < drain_floor && !jumps[index].early) begin
+        jumps[index].early = 1;
+        report_error($sformatf("drop of lane %0d seq %0d left %0d cycles after the sync in cycle %0d, inside the grace of %0d",
+                               lane, seq, delay, jumps[index].sync_cycle, drain_floor));
+      end
+      foreach (jumps[later])
+        if (later > index && cycle >= jumps[later].sync_cycle + 8 && cycle <= jumps[later].sync_cycle + 60)
+          jumps[later].grace_drops++;
       if (delay > jumps[index].last_drop)
         jumps[index].last_drop = delay;
       if (delay > jumps[index].bound && !jumps[index].late) begin
@@ -272,8 +291,13 @@ module lsa_tb;
       jumps_reported++;
       say({$sformatf("jump %0d, sync in cycle %0d: %0d entries in the tables, ", jumps_reported,
                      jumps[index].sync_cycle, jumps[index].entries),
-           $sformatf("%0d of its old epoch left as drops, the last %0d cycles after the sync (bound %0d)",
-                     jumps[index].stale, jumps[index].last_drop, jumps[index].bound)});
+           $sformatf("%0d of its old epoch left as drops, the last %0d cycles after the sync (bound %0d), ",
+                     jumps[index].stale, jumps[index].last_drop, jumps[index].bound),
+           $sformatf("%0d drops of older epochs in its grace window%s", jumps[index].grace_drops,
+                     jumps[index].older_flowing ? ", while they flowed" : "")});
+      if (grace_minimum > 0 && jumps[index].older_flowing && jumps[index].grace_drops < grace_minimum)
+        report_error($sformatf("jump in cycle %0d: %0d drops of older epochs in its grace window, at least %0d expected",
+                               jumps[index].sync_cycle, jumps[index].grace_drops, grace_minimum));
       $display("FIGURE drain_jump%0d_entries %0d", jumps_reported, jumps[index].entries);
       $display("FIGURE drain_jump%0d_last_drop_cycles %0d", jumps_reported, jumps[index].last_drop);
     end
@@ -393,7 +417,10 @@ module lsa_tb;
               jumps.push_back('{sync_cycle: play_base + step,
                                 entries: transmits_taken - latencies_seen - drops_seen,
                                 bound: drain_per_entry * (transmits_taken - latencies_seen - drops_seen) + drain_extra,
-                                stale: 0, last_drop: 0, late: 0});
+                                stale: 0, last_drop: 0, last_cycle: 0, late: 0, early: 0,
+                                older_flowing: jumps.size() > 0
+                                               && jumps[jumps.size() - 1].last_cycle + 16 >= play_base + step,
+                                grace_drops: 0});
           end
         endcase
         if (item.kind != "s") begin
@@ -735,6 +762,11 @@ module lsa_tb;
         jumps.delete();
       end
       "drain_report": drain_report();
+      "drain_grace": begin
+        void'($sscanf(line, "%s %d %d", word, a, b));
+        drain_floor = a;
+        grace_minimum = b;
+      end
       "figure": begin
         void'($sscanf(line, "%s %s", word, word));
         print_figure(word);

@@ -20,6 +20,14 @@ RTL_CASES = [
      "line": "localparam int DEPTH = NUM_LANES > 12 ? NUM_LANES + 2 : 4;",
      "bad": "localparam int DEPTH = 4;",
      "fault": "the skew unit with its 4-entry queue at 16 lanes, which discards a latency while a reference is held"},
+    {"top": "lsa16", "file": "rtl/lsa_time_base.sv", "test": "wraps",
+     "line": "grace_q <= grace_q - 7'd1;",
+     "bad": "grace_q <= (grace_q - 7'd1) & 7'h7e;",
+     "fault": "the grace count with its lowest bit held at 0, which ends the grace after about 32 cycles"},
+    {"top": "lsa16", "file": "rtl/lsa_match_bank.sv", "test": "wraps",
+     "line": "kept[i]    = epoch_grace && bucket[i].epoch == epoch_before;",
+     "bad": "kept[i]    = epoch_grace;",
+     "fault": "a grace that keeps entries of every old epoch, not only of the epoch before"},
 ]
 
 # The sign-off bench adds this model itself. Local runs write their own copy outside the repository.
@@ -111,10 +119,10 @@ def run_cases(binary, period_ns):
 def run_rtl_cases(design, folder, period_ns, threads, reuse):
     count = 0
     missed = 0
-    for case in RTL_CASES:
+    for index, case in enumerate(RTL_CASES):
         if case["top"] != design["top"]:
             continue
-        scratch = folder / f"rtl_case_{case['test']}"
+        scratch = folder / f"rtl_case_{index}"
         scratch.mkdir(parents=True, exist_ok=True)
         old = scratch / pathlib.Path(case["file"]).name
         text = (ROOT / case["file"]).read_text()
