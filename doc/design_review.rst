@@ -145,9 +145,9 @@ with the run and commit behind each, are in the Integration notes, section Measu
      - The held reference waits for the drain, and a latency that finds the queue full is discarded
        and counted in SKEW_LOST (specification, section Skew table), so no lane is binned against
        another sequence number's reference.
-     - ``skew_full`` brings the case above the rate at both lane counts and checks every skew and
-       SKEW_LOST. ``skew_hold`` brings three references of one slot 32 cycles apart at the rate, and
-       no reference waits. Closed.
+     - ``skew_hold`` brings the case above the rate at both lane counts, in its part ``skew_full``,
+       and checks every skew and SKEW_LOST. At the rate it brings three references of one slot 32
+       cycles apart, and no reference waits. Closed.
 
 Changes since the review
 ------------------------

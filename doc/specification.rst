@@ -212,8 +212,9 @@ are above the bank's. With jumps 1,024 cycles apart the tag comes round after 16
 ends. The old entries must be gone by then. Each leaves as a drop on the shared result port, and at the specified rate latencies
 take at most half of it (16 lanes, one receive each in 32 cycles), so ``N`` old entries need about ``2 * N`` port cycles, and
 one pass of the sweeper adds up to 1,024. For the largest ``N`` of 4,080 in ``lsa16`` that is 9,248 cycles. The testbench run
-``stale_epochs`` fills the tables and checks every drop against ``2 * N + 1,088`` cycles from its jump (the 64 cycles of grace
-included), and the latest it saw was 5,268 cycles for 4,000 entries.
+``wraps`` fills the tables in its part ``stale_epochs`` and checks every drop against ``2 * N + 1,088`` cycles from its jump (the
+64 cycles of grace included), and the latest it saw was 5,314 cycles for 4,000 entries. It also checks that no old drop leaves
+within 66 cycles of its jump, and that the drops of older epochs go on during the grace.
 
 The grace of 64 cycles after a jump covers the longest way of a receive of the old epoch to its bank decision: two cycles to
 the lane strip, up to 15 in the merge, and the bank's queue of four events at two port cycles each with the three pipeline

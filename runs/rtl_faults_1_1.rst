@@ -1,0 +1,155 @@
+Five RTL faults of release 1.1
+==============================
+
+Five faults of release 1.1's RTL were shown at the block's ports with legal input. Both designs carry the same RTL. Under
+the RTL freeze rule each change below names the failing bench run that is its reason. Every run was played on the RTL of
+release 1.1 (3af6e81) and on the mended RTL, at 12 and 16 lanes, with the vectors that the reference model writes for it.
+The sign-off bench takes twelve runs at most, so each case then became a part of the run whose unit it tests, started after a
+reset of the ``clk`` side: ``jump_in_flight`` and ``stale_epochs`` in ``wraps``, ``skew_rate`` and ``skew_full`` in
+``skew_hold``, and ``trst_bist`` in ``rst_tap``. The table gives the cases as they first ran on their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Run
+     - Release 1.1 (3af6e81)
+     - Mended RTL
+   * - ``jump_in_flight``
+     - FAIL, 12 errors at 12 lanes, 22 at 16
+     - PASS at both
+   * - ``stale_epochs``
+     - FAIL, stopped at 25 errors at both
+     - PASS at both
+   * - ``skew_rate``
+     - FAIL, assertion of ``g_skew_hist[0]`` at both
+     - PASS at both
+   * - ``skew_full``
+     - FAIL at 12 lanes, PASS at 16
+     - PASS at both
+   * - ``trst_bist``
+     - FAIL, 21 errors at both
+     - PASS at both
+
+Receives in flight at a jump
+----------------------------
+
+Each lane transmits a fresh number about 200 cycles before a sync and receives it in the cycle of the sync or the cycle after.
+Those receives carry the old epoch. On release 1.1 the sweeper retired the old epoch's entries from the first cycle of the new
+epoch at the bank, while the receives still sat in the lane registers, the receive merge and the bank queue::
+
+    unexpected drop: lane 7 seq 272
+    read of 011c gave 00000001, expected 00000000     (DROP[7])
+    read of 015c gave 00000001, expected 00000000     (ORPHAN[7])
+    fail_flag is 080, expected 000
+
+The time base now gives the banks a grace of 64 cycles after each jump, in which entries of the epoch before are neither aged
+nor retired (Specification, section Match bank). The run's second part, single receives in the cycle after a sync, passed on
+release 1.1 as well. The fault needed the merge to hold the receives, and that part does not reproduce the issue's claim for a
+lone receive.
+
+Stale entries across four jumps
+-------------------------------
+
+With TIMEOUT at ``2**26 - 1`` every lane transmits 250 numbers with no receive, four syncs follow 1,030 cycles apart, and every
+lane then receives its numbers. The old entries leave as drops at about one a cycle on the shared result port, so at 16 lanes
+they outlived the two-bit tag, and a receive four epochs later matched one::
+
+    unexpected latency: lane 8 seq 49152 latency 4294379432
+
+At 12 lanes the 3,000 entries left just in time (the last 3,007 cycles after the jump), so the run's second block adds pairs at
+the specified rate between the jumps, which slows the drain, and then fails in the same way::
+
+    unexpected latency: lane 2 seq 4170 latency 4244701480
+
+The banks now keep a four-bit epoch. The entries hold its two high bits in their spare field, and each bank restores them for
+a marker on arrival, so a tag comes round only after 16 jumps. The visit bound of the Interface could not hold under a burst of
+drops, so the Interface now states the bound that does, ``2 * N + 1,088`` cycles for ``N`` entries at a jump. The bench
+checks every old drop against it (``drain_bound``), and a bad input with a bound of 1,024 cycles fails as it must::
+
+    drop of lane 6 seq 49388 left 1025 cycles after the sync in cycle 8863, bound 1024 for 3000 entries
+
+.. list-table:: Last drop after each first jump, mended RTL
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Block
+     - Entries
+     - Last drop, cycles
+     - Bound, cycles
+   * - 12 lanes, as the issue gives it
+     - 3,000
+     - 3,074
+     - 7,088
+   * - 12 lanes, with pairs at the rate
+     - 3,000
+     - 3,997
+     - 7,088
+   * - 16 lanes, as the issue gives it
+     - 4,000
+     - 4,070
+     - 9,088
+   * - 16 lanes, with pairs at the rate
+     - 4,000
+     - 5,314
+     - 9,088
+
+The figures are those of the folded run ``wraps``. The bench's traffic stays 164 cycles clear of each sync, so the drain was
+not measured under continuous traffic at the rate, where latencies take up to half the port.
+
+The first mutant draw of ``lsa16`` on the mended RTL (``signoff run signoff/lsa16.toml --only mutants,coverage``) left two
+survivors in the new logic, 13 (bit 0 of the grace count stuck at 0) and 92 (the compare that limits the grace to the epoch
+before stuck at 1). Both change only when old entries leave, not whether they match. The bench now checks that no drop of an
+old entry leaves within 66 cycles of its jump, and that drops of older epochs go on in the grace window after a later jump
+(at least 40 in the 53 cycles from 8 to 60 after it, where 53 leave), in the first block of ``stale_epochs``. Each check fails
+on a bad input, and each mutant, written as a bad RTL line, is caught::
+
+    rtl_lsa_time_base    caught  drop of lane 8 seq 49213 left 39 cycles after the sync in cycle 44173, inside the grace of 66
+    rtl_lsa_match_bank   caught  jump in cycle 45203: 18 drops of older epochs in its grace window, at least 40 expected
+
+Histogram updates above the rate
+--------------------------------
+
+Only the lanes of skew histogram 0 send, once a frame of ``NUM_LANES / 2 + 2`` cycles, with the reference receiving last. The
+skew unit gave up to one update a cycle to that histogram, which takes one every two cycles, and its eight-entry queue
+overran::
+
+    [646000] %Error: lsa_hist.sv:285: Assertion failed in lsa_tb.dut.g_skew_hist[0].u_hist
+
+The latency histograms had the same cause through the result merge. The run's second part, receives of the lanes of latency
+histogram 0 alone, overran ``g_lat_hist[0]`` at both lane counts when played on its own (the first part stops the simulator
+on release 1.1). Each histogram now reports its queue count. The skew unit sends an update only while the queue has room
+beside the three on their way, and the result merge holds a bank's latency until its histogram has room, from a figure
+registered a cycle ahead. A latency that finds the skew queue full is discarded and counted in SKEW_LOST: the model predicts
+58 discards (SKEW_LOST 84) at 12 lanes and 133 (152) at 16, and the RTL gives exactly those counts.
+
+A held reference forced in
+--------------------------
+
+The issue's input at 12 lanes (REF_LANE 1, one skew bin a cycle) holds lane 1's reference of C while pending lanes owe against
+both registers, and then fills the four-entry queue behind it. Release 1.1 took the held reference into the register that the
+pending lanes of A still owed against::
+
+    read of 0028 gave 00000000, expected 00000005
+    SKEW_HIST[4][0] read 1, expected 0
+    SKEW_HIST[4][32] read 1, expected 2
+
+The reference now waits for the drain, and the five latencies that find the queue full are discarded and counted. At 16 lanes
+the deeper queue holds them all, so the run passes on both RTLs there.
+
+A TAP reset after a BIST
+------------------------
+
+After one BIST from the TAP, ``trst_n`` is pulsed with ``clk`` stopped, and then for 0.3 ns between two ``clk`` edges. Release
+1.1 cleared the request toggles on ``trst_n`` and masked the change only if ``clk`` sampled ``trst_n`` low, so both pulses
+started a BIST with no request::
+
+    STATUS 00000004 21 cycles after a TAP reset with clk stopped, READY expected
+    read of 43fc gave 0, expected 1
+    STATUS 00000004 23 cycles after a TAP reset between two clk edges
+
+The toggles are now cleared by the ``clk`` side's reset and never by ``trst_n``. Left with no reset at all, they would start
+unknown in the netlist's four-state reset simulation and make STATUS unknown once the BIST controller reaches RUN. The clear
+crosses from ``clk`` into ``tck``, so it has a delay bound and a written reason in the constraints. A quick timing run of the
+first layout showed a recovery miss of 241 ps from the ``rst_n`` pin through the scan bypass gate, an arc that no change of
+``rst_n`` can use with ``scan_mode`` at 0, and that arc is now cut in the functional modes.
