@@ -1525,11 +1525,11 @@ layout.
      - Flops
      - Clocks
      - Lockup latches
-   * - 0 to 2, 4, 5, 7 to 9, 11, 12, 14, 16, 18, 19, 21, 22
+   * - 0 to 2, 4, 5, 7 to 9, 11, 12, 14, 18, 19, 21, 22
      - 788
      - ``clk``
      - none
-   * - 3, 6, 10, 13, 20, 23
+   * - 3, 6, 10, 13, 17, 20, 23
      - 789
      - ``clk``
      - none
@@ -1538,10 +1538,10 @@ layout.
      - ``clk``, 42 flops on ``tck`` rising, ``tdo_q`` on ``tck`` falling
      - ``scan_lockup_15_0`` (``clk`` to ``tck``), ``scan_lockup_15_1`` (to ``tdo_q``),
        ``scan_lockup_15_2`` (back to ``clk``)
-   * - 17
-     - 789
+   * - 16
+     - 788
      - ``clk``, 112 flops on ``hclk``
-     - ``scan_lockup_17_0`` (``clk`` to ``hclk``), ``scan_lockup_17_1`` (back to ``clk``)
+     - ``scan_lockup_16_0`` (``clk`` to ``hclk``), ``scan_lockup_16_1`` (back to ``clk``)
 
 Each lockup latch is a DLLx1, open while its launching clock is low, and takes no shift cycle.
 Every scan flop drives its successor from its inverted output, so a chain of odd length gives
