@@ -153,3 +153,71 @@ unknown in the netlist's four-state reset simulation and make STATUS unknown onc
 crosses from ``clk`` into ``tck``, so it has a delay bound and a written reason in the constraints. A quick timing run of the
 first layout showed a recovery miss of 241 ps from the ``rst_n`` pin through the scan bypass gate, an arc that no change of
 ``rst_n`` can use with ``scan_mode`` at 0, and that arc is now cut in the functional modes.
+
+Layout and sign-off
+-------------------
+
+Both designs were laid out anew from the mended RTL, in the outlines fixed before (no ECO or metal patch applies, and none
+from earlier layouts remains in the tree). Synthesis first chose its medium-effort build for ``lsa16`` (85,870 cells,
+32,339 um2), which put the starting utilization at 54.0% and failed the floorplan check. The histogram room had made the skew
+unit's take later, and the take chose which reference register the emission reads. With both references read ahead of the
+take, synthesis keeps its high-effort build again (80,527 cells, 31,913 um2, 53.3%). ``lsa`` synthesizes to 72,323 cells,
+53.2%.
+
+A quick timing run of the first ``lsa16`` layout showed a recovery miss of 241 ps at the request toggles, from the ``rst_n``
+pin through the scan bypass gate. That arc was first cut with a full false path. ``make signoff`` from a clean checkout of
+1a63344, with the bench and documents of 686f03c, then ran both designs. ``lsa`` ended::
+
+    FAIL  sdc          38 of 40 items passed, 4049 s
+            fail input_delay/func: rst_n: no [[timing.port]] gives input_ns (the SDC has [0, 0] ns against the mean clock arrival at SS)
+    SIGNOFF FAIL lsa (not signed off): 27 passed; failed: sdc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A full false path takes an input's bound away, so ``rst_n`` no longer counted as an asynchronous input. The arc is now
+bounded to one ``clk`` period with no removal check, as the other crossings are (ac672d2). Synthesis gives the same netlist,
+but both layouts change with the constraint, so the whole run's verdicts do not carry over, and a whole run of both designs
+on ac672d2 or later is still to be made. Every other check of ``lsa`` passed on the layout with the cut arc:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (633d2c5 layout)
+     - Mended RTL, cut arc (1a63344)
+   * - Hold slack SS, TT, FF
+     - +17.0, +10.6, +5.4 ps
+     - +26.4, +17.1, +8.5 ps
+   * - Setup slack
+     - 0.0 ps at the borrowing latch
+     - 0.0 ps at the borrowing latch
+   * - Port register spread
+     - 13.2 ps
+     - 12.1 ps
+   * - Static drop, power (workload, TT)
+     - 2.14%, 129.7 mW
+     - 2.07%, 130.3 mW
+   * - Routed wire, router violations
+     - 685,728 um, 0
+     - 706,506 um, 0
+   * - DRC deck (120 of 600 windows), LVS
+     - 0, pass
+     - 0, pass
+   * - Coverage of lines and branches
+     - 98.9%, 98.5%
+     - 99.5%, 99.1%
+   * - Mutants, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - Cells after synthesis, placed
+     - 71,071, 86,276
+     - 72,323, 88,693
+
+The own checks on that run's final netlists and layouts passed for both designs: the reset simulation from an unknown start,
+the BIST from the TAP with a stuck bit caught, scan shift through all 24 chains, the SLVT share (6.1% of 88,693 cells in
+``lsa``, 5.0% of 101,365 in ``lsa16``), the chain lengths (788 to 789 and 915 to 916 flops) and stitching wire (3.50% and
+3.80% of the placed wire), and the views with their read-back (102 slacks within 1 ps, models within 0.13 ps below and 1.32 ps
+above flat timing for ``lsa``, 0.19 and 1.39 ps for ``lsa16``, every pad and pin of the four copies). The sign-off run of
+``lsa16`` on that layout was still running when this record was written.
+
+The rebuilt layouts with the bounded arc met timing in the flow's repair stage (setup 0.0 ps at the latch, hold +20.5 ps slow
+and +8.5 ps fast in ``lsa``, +16.3 and +6.9 ps in ``lsa16``).
