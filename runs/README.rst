@@ -216,6 +216,25 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - 0
      - router 0, deck 0
      - 61,766 and 59,009 um2 dies
+   * - ``make signoff`` of both designs on the mended RTL (Five RTL faults of release 1.1
+       record): SIGNOFF FAIL for ``lsa`` on sdc alone, 27 passed; stopped before ``lsa16`` ended
+     - 1a63344 (bench and documents of 686f03c)
+     - sign-off
+     - 0.0 ps at the borrowing latch
+     - 0
+     - +26.4 ps (+8.5 ps FF)
+     - 0
+     - router 0, deck 0
+     - 59,009 um2 die, 33,610 um2 of cells and macros
+   * - Flow of both designs with the ``rst_n`` arc bounded, repair stage only (same record)
+     - ac672d2
+     - routed and repaired
+     - 0.0 ps
+     - 0
+     - +20.5 ps ``lsa``, +16.3 ps ``lsa16``
+     - 0
+     - not run
+     - as the fixed outlines
 
 Rebuild with two skew references
 --------------------------------

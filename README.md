@@ -14,6 +14,17 @@ registers, TAP and BIST in the east strip. `runs/place_detail.png` shows the pla
 
 ## Status
 
+The RTL on main mends five faults of release 1.1, in both designs, and is not yet signed off. The faults were receives
+of the old epoch lost at a time-base jump, stale entries that outlived the two-bit epoch tag, histogram update queues that
+overran above the marker rate, a held skew reference forced in by a full queue in `lsa`, and a memory BIST started by a
+TAP reset. Each has a bench case that fails on release 1.1 and passes now (Five RTL faults of release 1.1 record under
+`runs/`). Both layouts were built anew from the mended RTL in their fixed outlines. No ECO or metal patch applies, and none
+from an earlier layout remains in the tree. `make signoff` from a clean checkout of 1a63344 ended `SIGNOFF FAIL lsa: 27
+passed; failed: sdc`, on one item: a full false path from `rst_n` to the BIST request toggles took `rst_n`'s bound away.
+ac672d2 bounds that arc instead, which changes both layouts, so a whole sign-off run of both designs on the current commit
+is the next step. Until it passes, the signed-off design is release 1.1, and the figures below are of its layouts. The
+record gives the figures of the mended RTL that the failed run measured.
+
 Release 1.1 is commit e4325fc. It adds `lsa16` (below) and leaves `lsa` as released in 1.0.1. `make signoff` now signs
 off both designs in one go, and it ran from a clean checkout of a05f815 beside the locked limits, with an empty build
 folder and an empty home folder, in 169 minutes. Both designs ended `SIGNOFF PASS` (28 checks passed each; frozen,
@@ -47,7 +58,7 @@ tester's budget, which showed hold misses of up to 25.6 ps next to its pin; the 
 two tracks wider, so that a routing track runs through it in every orientation of a copy, which no mirrored copy had.
 
 Closed: the specification, interface and design review; the reference model and the self-checking testbench (12 runs in
-the bench list and `tbase_wrap` on its own, all passing); constraints by mode, with `scan_en` timed in the scan modes and the
+the bench list and `tbase_wrap` on its own, all passing on the mended RTL at both lane counts); constraints by mode, with `scan_en` timed in the scan modes and the
 lockup latch exceptions written from the latch cells; the flow from synthesis through scan stitching, clock trees, routing,
 the routed-layout repair stage and the GDS, with every register paired by name with the RTL; the power grid, its supply feed
 points and the static drop; the kit's DRC deck on the sampled windows; the project's own checks on the final netlist; the
@@ -62,13 +73,17 @@ Open:
   Without that credit the models are within 0.1 ps below and 1.2 ps above flat timing (bound 15 and 2 ps). The drop of a mirrored copy was not analysed on its own, and a copy placed
   off the placement rule needs its supply pins and feed points derived again. The SRAMs have typical views only.
 - The alignment of `clk`, `hclk` and `tck` at the pins in the scan modes is not timed beyond the clock uncertainty.
+- The mended RTL has no whole sign-off run that passed (above).
 - Known weaknesses: one mutant survives (the AHB read data loaded while no read answer is due, which the interface leaves
   free). The natural wrap of the time base comes only after 2**27 cycles, so the testbench run `tbase_wrap` stands on its own
-  as `make bench-wrap`: it passes on the RTL in 162 s, the sign-off command does not run it, and it has not been run on the
-  netlists, where it would take about 10 hours each. The skew unit's reference hold ended by a full queue is still untested:
-  at the specified marker rate no reference is ever held (`+test=skew_hold` brings three references of one slot 32 cycles
-  apart with every lane receiving beside them), so the case is reached only above the rate, where the interface's rule that
-  a second reference serves only later lanes can break (design review, case 27).
+  as `make bench-wrap`: it passes on the mended RTL (72 s in the simulator at 12 lanes), the sign-off command does not run it,
+  and it has not been run on the netlists, where it would take about 10 hours each.
+- The bound on the drain of old entries after a jump (`2 * N + 1,088` cycles) and the lag of a skew that waited for its
+  reference (`8 * NUM_LANES` cycles) are estimates from the rates, which the bench checks or measures but no proof covers. The
+  bench's drain was not measured under continuous traffic at the rate next to a jump.
+- SKEW_LOST counts a restarted slot once however many lanes waited, and a discarded latency once. The lanes that waited for a
+  discarded reference show only when their slot restarts. The latency histograms' room is registered a cycle ahead and holds
+  their queues at six of eight entries.
 
 `signoff/pending` lists every open sign-off item with its figure and reason; it is empty.
 
@@ -137,6 +152,10 @@ and their read-back, the placement rule and the integration notes; `make signoff
 with `SIGNOFF PASS` and every own check; CI for both designs.
 
 Open for `lsa16`:
+
+- The mended RTL (Status, above) is not yet signed off at 16 lanes. In the whole run of 1a63344, which stopped after
+  `lsa` failed, the lock, placement, size, structure, design, grid, equivalence, LVS, macro, crossing, coverage and RTL
+  checks of `lsa16` had passed.
 
 - Mutant 93's change applied to entry 1 of a bucket cannot be told at the ports: every write of a bucket writes both
   entries' keys, so an operation two cycles behind a transmit into entry 1 always reads the right key. The draw does not
