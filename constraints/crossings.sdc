@@ -46,11 +46,6 @@ set clk_reset [get_cells ${lsa_hier}u_rst_sync.*]
 set_max_delay -ignore_clock_latency 941 -from $clk_reset -to [get_clocks tck]
 # clk and tck edges are unrelated, so the clear has no removal check.
 set_false_path -hold -from $clk_reset -to [get_clocks tck]
-# With scan_mode at 0, rst_n reaches the toggles only through the synchronizer. The scan bypass shares a
-# gate with it, so the timer still sees an arc from the pin, which no change of rst_n can use. It is
-# bounded like a crossing, with no removal check, so that rst_n stays an asynchronous input.
-set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n] -to [get_clocks tck]
-set_false_path -hold -from [get_ports rst_n] -to [get_clocks tck]
 
 # trst_n into clk, where it stops a running BIST
 set trst_to_clk [get_cells ${lsa_hier}u_mbist.u_trst_sync.*]

@@ -77,6 +77,12 @@ module lsa #(
 
     assign rst = scan_mode ? !rst_n : !rst_n_sync;
 
+    // Clear the TAP's BIST request toggles from the synchronized reset alone, so that rst_n has no arc into tck,
+    // and never in scan mode, where the toggles are off the chains and hold their value.
+    logic  toggle_clear;
+
+    assign toggle_clear = !scan_mode && !rst_n_sync;
+
     // run state and configuration
     logic                  run;
     logic                  draining;
@@ -526,7 +532,7 @@ module lsa #(
     lsa_tap u_tap (
         .tck               (tck),
         .trst_n            (trst_n),
-        .rst               (rst),
+        .rst               (toggle_clear),
         .tms               (tms),
         .tdi               (tdi),
         .tdo               (tdo),
