@@ -30,8 +30,8 @@ with the run and commit behind each, are in the Integration notes, section Measu
    * - R3
      - serious
      - A ``trst_n`` synchronized on ``tck`` does nothing with ``tck`` stopped and shifts the TAP by two edges.
-     - TAP state and instruction register reset asynchronously from ``trst_n``, and the BIST toggles from the ``clk``
-       reset. A BIST starts only on a new update.
+     - TAP state and instruction register reset asynchronously from ``trst_n``, and the BIST toggles from the ``rst_n``
+       synchronizer. A BIST starts only on a new update.
      - ``rst_tap``
    * - R4
      - serious

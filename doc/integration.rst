@@ -1547,7 +1547,7 @@ Each lockup latch is a DLLx1, open while its launching clock is low, and takes n
 Every scan flop drives its successor from its inverted output, so a chain of odd length gives
 at ``scan_out`` the inverse of what entered. Chains 3, 6, 10, 13, 17, 20 and 23 therefore invert, and
 the others do not. The ten flops of the TAP controller, instruction register and BIST request registers reset
-asynchronously, the first eight from ``trst_n`` and the last two from the ``clk`` reset, and are on no chain.
+asynchronously, the first eight from ``trst_n`` and the last two from the ``rst_n`` synchronizer, and are on no chain.
 
 Hold ``scan_mode`` at 1 in both scan modes and at 0 in functional use. ``scan_en`` is 1 while
 the chains shift and 0 for the capture pulse, and in the scan modes every clock runs at 10 ns

@@ -172,10 +172,12 @@ pin through the scan bypass gate. That arc was first cut with a full false path.
             fail input_delay/func: rst_n: no [[timing.port]] gives input_ns (the SDC has [0, 0] ns against the mean clock arrival at SS)
     SIGNOFF FAIL lsa (not signed off): 27 passed; failed: sdc; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-A full false path takes an input's bound away, so ``rst_n`` no longer counted as an asynchronous input. The arc is now
-bounded to one ``clk`` period with no removal check, as the other crossings are (ac672d2). Synthesis gives the same netlist,
-but both layouts change with the constraint, so the whole run's verdicts do not carry over, and a whole run of both designs
-on ac672d2 or later is still to be made. Every other check of ``lsa`` passed on the layout with the cut arc:
+Bounding the arc instead of cutting it (ac672d2) failed the same way in CI's early runs (``rst_n: [0, 0] ns as written at
+SS``), and so did a port budget of zero for ``rst_n``, which the check refuses (``max above 0``). The arc itself was the
+cause. 6388ced clears the toggles from the synchronizer's output alone and holds the clear off in scan mode, so ``rst_n``
+reaches only its synchronizer again, and the exception on it is gone. Both layouts change with it, so the whole run's
+verdicts do not carry over, and a whole run of both designs on 6388ced or later is still to be made. Every other check of
+``lsa`` passed on the layout with the cut arc:
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +219,10 @@ the BIST from the TAP with a stuck bit caught, scan shift through all 24 chains,
 ``lsa``, 5.0% of 101,365 in ``lsa16``), the chain lengths (788 to 789 and 915 to 916 flops) and stitching wire (3.50% and
 3.80% of the placed wire), and the views with their read-back (102 slacks within 1 ps, models within 0.13 ps below and 1.32 ps
 above flat timing for ``lsa``, 0.19 and 1.39 ps for ``lsa16``, every pad and pin of the four copies). The sign-off run of
-``lsa16`` on that layout was still running when this record was written.
+``lsa16`` on that layout was stopped before it ended, once ``lsa`` had failed. By then 21 of its checks had passed, slack,
+IR drop, routing, bench and the netlist simulations among them, and none had failed. Its mutants and DRC deck had not
+finished.
 
-The rebuilt layouts with the bounded arc met timing in the flow's repair stage (setup 0.0 ps at the latch, hold +20.5 ps slow
-and +8.5 ps fast in ``lsa``, +16.3 and +6.9 ps in ``lsa16``).
+The layouts of 6388ced were built by CI only up to global placement, and the scan chain descriptions are still those of
+ac672d2's layouts, so ``make scan-chains-doc`` has to be run on the next whole run's layouts before its scan simulation can
+pass.

@@ -20,10 +20,11 @@ overran above the marker rate, a held skew reference forced in by a full queue i
 TAP reset. Each has a bench case that fails on release 1.1 and passes now (Five RTL faults of release 1.1 record under
 `runs/`). Both layouts were built anew from the mended RTL in their fixed outlines. No ECO or metal patch applies, and none
 from an earlier layout remains in the tree. `make signoff` from a clean checkout of 1a63344 ended `SIGNOFF FAIL lsa: 27
-passed; failed: sdc`, on one item: a full false path from `rst_n` to the BIST request toggles took `rst_n`'s bound away.
-ac672d2 bounds that arc instead, which changes both layouts, so a whole sign-off run of both designs on the current commit
-is the next step. Until it passes, the signed-off design is release 1.1, and the figures below are of its layouts. The
-record gives the figures of the mended RTL that the failed run measured.
+passed; failed: sdc`, on one item: `rst_n` had an arc into the BIST request toggles through the scan bypass of its
+synchronizer, and with that arc cut it had no port budget in the functional modes. 6388ced clears the toggles from the
+synchronizer's output alone, so `rst_n` reaches only its synchronizer again. That changes both layouts, and a whole
+sign-off run of both designs on the current commit is the next step. Until it passes, the signed-off design is release 1.1,
+and the figures below are of its layouts. The record gives the figures of the mended RTL that the failed run measured.
 
 Release 1.1 is commit e4325fc. It adds `lsa16` (below) and leaves `lsa` as released in 1.0.1. `make signoff` now signs
 off both designs in one go, and it ran from a clean checkout of a05f815 beside the locked limits, with an empty build
@@ -153,9 +154,10 @@ with `SIGNOFF PASS` and every own check; CI for both designs.
 
 Open for `lsa16`:
 
-- The mended RTL (Status, above) is not yet signed off at 16 lanes. In the whole run of 1a63344, which stopped after
-  `lsa` failed, the lock, placement, size, structure, design, grid, equivalence, LVS, macro, crossing, coverage and RTL
-  checks of `lsa16` had passed.
+- The mended RTL (Status, above) is not yet signed off at 16 lanes. The whole run of 1a63344 was stopped before `lsa16`
+  ended, once `lsa` had failed. By then lock, placement, size, structure, design, grid, equivalence, LVS, macros,
+  crossings, coverage, RTL, power, bench, parasitics, electrical, corners, slack, IR drop, routing and the netlist
+  simulations of `lsa16` had passed on that layout.
 
 - Mutant 93's change applied to entry 1 of a bucket cannot be told at the ports: every write of a bucket writes both
   entries' keys, so an operation two cycles behind a transmit into entry 1 always reads the right key. The draw does not
