@@ -365,7 +365,7 @@ of it reaches ``clk``. The ``clk`` side sees a reset of the AHB side only throug
 and the handshake (see `AHB handshake`_). ``trst_n`` is asynchronous, as IEEE 1149.1 requires. The TAP state and instruction
 register are non-scan flops with asynchronous reset. They are kept out of the scan chains, because ASAP7 has no scan flop with
 an asynchronous reset. The BIST request toggles are non-scan flops too, cleared asynchronously by the output of the ``rst_n``
-synchronizer outside scan mode and never by ``trst_n``, so a TAP reset never reads as a request. A change made by that clear
+synchronizer and never by ``trst_n``, so a TAP reset never reads as a request. A change made by that clear
 reaches the BIST while it is in reset or clearing the memories, where it takes no request.
 
 ``trst_n`` reaches the BIST through a two-flop synchronizer on ``clk``, and the BIST's status registers and run state take it

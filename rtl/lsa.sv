@@ -77,11 +77,10 @@ module lsa #(
 
     assign rst = scan_mode ? !rst_n : !rst_n_sync;
 
-    // Clear the TAP's BIST request toggles from the synchronized reset alone, so that rst_n has no arc into tck,
-    // and never in scan mode, where the toggles are off the chains and hold their value.
+    // Clear the TAP's BIST request toggles from the synchronizer's output alone, so that rst_n has no arc into tck
     logic  toggle_clear;
 
-    assign toggle_clear = !scan_mode && !rst_n_sync;
+    assign toggle_clear = !rst_n_sync;
 
     // run state and configuration
     logic                  run;

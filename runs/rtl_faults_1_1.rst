@@ -174,9 +174,12 @@ pin through the scan bypass gate. That arc was first cut with a full false path.
 
 Bounding the arc instead of cutting it (ac672d2) failed the same way in CI's early runs (``rst_n: [0, 0] ns as written at
 SS``), and so did a port budget of zero for ``rst_n``, which the check refuses (``max above 0``). The arc itself was the
-cause. 6388ced clears the toggles from the synchronizer's output alone and holds the clear off in scan mode, so ``rst_n``
-reaches only its synchronizer again, and the exception on it is gone. Both layouts change with it, so the whole run's
-verdicts do not carry over, and a whole run of both designs on 6388ced or later is still to be made. Every other check of
+cause. The toggles are now cleared from the synchronizer's output alone, so ``rst_n`` reaches only its synchronizer again,
+and the exception on it is gone. A first version that also held the clear off in scan mode (6388ced) made synthesis of
+``lsa16`` keep its medium-effort build, 53.7% starting utilization, which the floorplan check refuses. Without that gate
+the high-effort build stands again. Both layouts change, so the whole run's verdicts do not carry over, and a whole run of
+both designs on the current commit is still to be made. The clear's path from the synchronizer into ``tck`` in the scan
+modes has not been timed. Every other check of
 ``lsa`` passed on the layout with the cut arc:
 
 .. list-table::

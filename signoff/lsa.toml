@@ -113,7 +113,7 @@ reason = "the tester times trst_n against tck in the scan modes, and it still re
 scheme = "other"
 from = ["u_rst_sync.sync_q"]
 to = ["u_tap.start_toggle_q", "u_tap.stop_toggle_q"]
-reason = "the clk reset clears the TAP's BIST request toggles asynchronously, and their change reaches the BIST controller through the toggles' synchronizer while it is in reset or clearing the memories, where it takes no request; the toggles move on tck only at an Update-DR of MBIST_CTRL, and in scan mode the clear is held off"
+reason = "the clk reset clears the TAP's BIST request toggles asynchronously, and their change reaches the BIST controller through the toggles' synchronizer while it is in reset or clearing the memories, where it takes no request; the toggles move on tck only at an Update-DR of MBIST_CTRL"
 
 [[crossing]]
 scheme = "qualified"

@@ -21,8 +21,8 @@ TAP reset. Each has a bench case that fails on release 1.1 and passes now (Five 
 `runs/`). Both layouts were built anew from the mended RTL in their fixed outlines. No ECO or metal patch applies, and none
 from an earlier layout remains in the tree. `make signoff` from a clean checkout of 1a63344 ended `SIGNOFF FAIL lsa: 27
 passed; failed: sdc`, on one item: `rst_n` had an arc into the BIST request toggles through the scan bypass of its
-synchronizer, and with that arc cut it had no port budget in the functional modes. 6388ced clears the toggles from the
-synchronizer's output alone, so `rst_n` reaches only its synchronizer again. That changes both layouts, and a whole
+synchronizer, and with that arc cut or bounded it had no port budget in the functional modes. The toggles are now cleared
+from the synchronizer's output alone, so `rst_n` reaches only its synchronizer again. That changes both layouts, and a whole
 sign-off run of both designs on the current commit is the next step. Until it passes, the signed-off design is release 1.1,
 and the figures below are of its layouts. The record gives the figures of the mended RTL that the failed run measured.
 
