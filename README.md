@@ -23,7 +23,8 @@ from an earlier layout remains in the tree. `make signoff` from a clean checkout
 passed; failed: sdc`, on one item: `rst_n` had an arc into the BIST request toggles through the scan bypass of its
 synchronizer, and with that arc cut or bounded it had no port budget in the functional modes. The toggles are now cleared
 from the synchronizer's output alone, so `rst_n` reaches only its synchronizer again. That changes both layouts, and a whole
-sign-off run of both designs on the current commit is the next step. Until it passes, the signed-off design is release 1.1,
+sign-off run of both designs on the current commit is the next step. The scan chain descriptions under `doc/` are of the
+layouts before that change, so `make scan-chains-doc` must rewrite them from the new layouts first. Until it passes, the signed-off design is release 1.1,
 and the figures below are of its layouts. The record gives the figures of the mended RTL that the failed run measured.
 
 Release 1.1 is commit e4325fc. It adds `lsa16` (below) and leaves `lsa` as released in 1.0.1. `make signoff` now signs
