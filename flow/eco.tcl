@@ -19,10 +19,11 @@ proc annotate {name} {
     }
 }
 
-# Write the worst slack of every scene and the limit violators, and return the count of misses.
+# Write the worst slack of every scene and the limit violators, and return the counts of
+# setup misses, hold misses and limit violations.
 proc report_misses {name} {
-    global build
-    set misses 0
+    global build layout_mode
+    set misses {-max_delay 0 -min_delay 0}
     set report [open $build/${name}_wns.rpt w]
     puts $report [format "%-10s %10s %10s" scene "setup_ps" "hold_ps"]
     foreach scene {slow fast scan_slow scan_fast} {
@@ -37,17 +38,23 @@ proc report_misses {name} {
             }
             lappend worst $slack
             if {$slack < 0} {
-                incr misses
+                dict incr misses $check
             }
         }
         puts $report [format "%-10s %10.1f %10.1f" $scene {*}$worst]
     }
+
+    # Check the limits with scan_en and scan_mode free. Both are constant in every mode, so the
+    # timer gives their nets no slew, but sign-off checks them.
+    set_mode $layout_mode
+    unset_case_analysis [get_ports {scan_en scan_mode}]
     with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
     set violators [regexp -all {VIOLATED} $limits]
     puts $report "limit violations: $violators"
     puts $report [string trim $limits]
     close $report
-    return [expr {$misses + $violators}]
+    return [list [dict get $misses -max_delay] [dict get $misses -min_delay] $violators]
 }
 
 # Cells of one buffer family from small to large, for upsizing along it.
@@ -92,23 +99,29 @@ foreach library [[ord::get_db] getLibs] {
 
 # time the routed layout
 annotate eco_before
-set misses [report_misses eco_before]
-utl::report "misses on the routed layout: $misses"
+lassign [report_misses eco_before] setup_misses hold_misses limit_misses
+utl::report "misses on the routed layout: setup $setup_misses, hold $hold_misses, limits $limit_misses"
 
-# repair, then route the changes
-if {$misses} {
+# Repair only the kinds that miss, then route the changes. Hold repair pads endpoints that
+# already meet hold, so it runs only when a scene misses hold.
+if {$setup_misses + $hold_misses + $limit_misses} {
     remove_fillers
     global_route -start_incremental
-    upsize_clock_drivers
 
-    # Repair slew and load with the scan enable free, so that its buffer tree is repaired too.
-    # Scan capture leaves it free anyway.
-    set_mode $layout_mode
-    unset_case_analysis [get_ports scan_en]
-    repair_design
-    set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup
-    repair_timing -hold -hold_margin 2
+    # Repair slew and load with scan_en and scan_mode free, so that their nets are repaired too.
+    if {$limit_misses} {
+        upsize_clock_drivers
+        set_mode $layout_mode
+        unset_case_analysis [get_ports {scan_en scan_mode}]
+        repair_design
+        set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    }
+    if {$setup_misses} {
+        repair_timing -setup
+    }
+    if {$hold_misses} {
+        repair_timing -hold -hold_margin 2
+    }
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
@@ -120,8 +133,8 @@ if {$misses} {
     detailed_route -output_drc $build/eco_drc.rpt -verbose 1
     global_connect
     annotate eco_after
-    set misses [report_misses eco_after]
-    utl::report "misses after the repair: $misses"
+    lassign [report_misses eco_after] setup_misses hold_misses limit_misses
+    utl::report "misses after the repair: setup $setup_misses, hold $hold_misses, limits $limit_misses"
 }
 
 # save the final layout and its netlist
