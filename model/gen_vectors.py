@@ -1720,7 +1720,7 @@ def stale_epochs(s=None):
     s.write(TIMEOUT, (1 << 26) - 1)
     s.write(REF_LANE, 0)
     s.add("drain_bound 2 1088")
-    s.add("drain_grace 66 40")
+    s.add("drain_grace 66 40 3")
     s.say("250 entries on every lane made stale by a jump, three more jumps, then the receives of them all")
     stale_block(s, 0xC000)
     s.check_counters()
@@ -1878,6 +1878,16 @@ def bad_cases():
     stale_block(script, 0xC000)
     cases["bench_grace_drops"] = ("wraps", "200 drops of older epochs are expected in a grace window of 53 cycles",
                                   script)
+
+    # every bank expected to drop 30 entries of older epochs in a jump's grace window
+    script = Script("bench_grace_banks")
+    script.wait_ready()
+    script.write(TIMEOUT, (1 << 26) - 1)
+    script.add("drain_bound 2 1088")
+    script.add("drain_grace 0 0 30")
+    stale_block(script, 0xC000)
+    cases["bench_grace_banks"] = ("wraps", "30 drops of older epochs are expected from each bank in a grace window "
+                                  "of 53 cycles", script)
     return cases
 
 

@@ -153,7 +153,8 @@ module lsa_tb;
   // such drop is drain_per_entry cycles for each entry in the tables at the jump, plus drain_extra.
   // A drop of an entry stale since this jump may not leave before floor cycles after it, the grace in
   // which the banks keep the epoch before. Entries of older epochs get no grace, so while their drops
-  // still flow at a jump, at least grace_minimum of them must leave in the grace window after it.
+  // still flow at a jump, at least grace_minimum of them must leave in the grace window after it, and
+  // at least grace_bank_minimum from each of the eight banks.
   typedef struct {
     longint sync_cycle;
     longint entries;
@@ -169,6 +170,8 @@ module lsa_tb;
 
   int          drain_floor = 0;
   int          grace_minimum = 0;
+  int          grace_bank_minimum = 0;
+  int          grace_bank_drops[longint][int];
 
   bit          drain_on = 0;
   int          drain_per_entry = 2;
@@ -269,8 +272,10 @@ module lsa_tb;
                                lane, seq, delay, jumps[index].sync_cycle, drain_floor));
       end
       foreach (jumps[later])
-        if (later > index && cycle >= jumps[later].sync_cycle + 8 && cycle <= jumps[later].sync_cycle + 60)
+        if (later > index && cycle >= jumps[later].sync_cycle + 8 && cycle <= jumps[later].sync_cycle + 60) begin
           jumps[later].grace_drops++;
+          grace_bank_drops[jumps[later].sync_cycle][lane % 8]++;
+        end
       if (delay > jumps[index].last_drop)
         jumps[index].last_drop = delay;
       if (delay > jumps[index].bound && !jumps[index].late) begin
@@ -285,16 +290,32 @@ module lsa_tb;
 
   // Print each jump's entries and the delay of its last drop, then forget the jumps.
   task automatic drain_report();
+    string by_bank;
+    string flowing;
+    int    bank_drops;
     if (jumps.size() == 0)
       report_error("drain_report with no jump seen");
     foreach (jumps[index]) begin
       jumps_reported++;
+      by_bank = "";
+      flowing = "";
+      if (jumps[index].older_flowing)
+        flowing = ", while they flowed";
+      for (int bank = 0; bank < 8; bank++) begin
+        bank_drops = 0;
+        if (grace_bank_drops.exists(jumps[index].sync_cycle) && grace_bank_drops[jumps[index].sync_cycle].exists(bank))
+          bank_drops = grace_bank_drops[jumps[index].sync_cycle][bank];
+        by_bank = {by_bank, $sformatf(" %0d", bank_drops)};
+        if (grace_bank_minimum > 0 && jumps[index].older_flowing && bank_drops < grace_bank_minimum)
+          report_error($sformatf("jump in cycle %0d: %0d drops of older epochs from bank %0d in its grace window, at least %0d expected",
+                                 jumps[index].sync_cycle, bank_drops, bank, grace_bank_minimum));
+      end
       say({$sformatf("jump %0d, sync in cycle %0d: %0d entries in the tables, ", jumps_reported,
                      jumps[index].sync_cycle, jumps[index].entries),
            $sformatf("%0d of its old epoch left as drops, the last %0d cycles after the sync (bound %0d), ",
                      jumps[index].stale, jumps[index].last_drop, jumps[index].bound),
-           $sformatf("%0d drops of older epochs in its grace window%s", jumps[index].grace_drops,
-                     jumps[index].older_flowing ? ", while they flowed" : "")});
+           $sformatf("%0d drops of older epochs in its grace window%s (banks 0 to 7:%s)", jumps[index].grace_drops,
+                     flowing, by_bank)});
       if (grace_minimum > 0 && jumps[index].older_flowing && jumps[index].grace_drops < grace_minimum)
         report_error($sformatf("jump in cycle %0d: %0d drops of older epochs in its grace window, at least %0d expected",
                                jumps[index].sync_cycle, jumps[index].grace_drops, grace_minimum));
@@ -302,6 +323,7 @@ module lsa_tb;
       $display("FIGURE drain_jump%0d_last_drop_cycles %0d", jumps_reported, jumps[index].last_drop);
     end
     jumps.delete();
+    grace_bank_drops.delete();
   endtask
 
   function automatic void take_drop(int lane, logic [15:0] seq);
@@ -763,9 +785,11 @@ module lsa_tb;
       end
       "drain_report": drain_report();
       "drain_grace": begin
-        void'($sscanf(line, "%s %d %d", word, a, b));
+        c = 0;
+        void'($sscanf(line, "%s %d %d %d", word, a, b, c));
         drain_floor = a;
         grace_minimum = b;
+        grace_bank_minimum = c;
       end
       "figure": begin
         void'($sscanf(line, "%s %s", word, word));

@@ -28,6 +28,10 @@ RTL_CASES = [
      "line": "kept[i]    = epoch_grace && bucket[i].epoch == epoch_before;",
      "bad": "kept[i]    = epoch_grace;",
      "fault": "a grace that keeps entries of every old epoch, not only of the epoch before"},
+    {"top": "lsa16", "file": "rtl/lsa_match_bank.sv", "test": "wraps",
+     "line": "kept[i]    = epoch_grace && bucket[i].epoch == epoch_before;",
+     "bad": "kept[i]    = epoch_grace && (BANK == 1 || bucket[i].epoch == epoch_before);",
+     "fault": "the same grace for both entries of a bucket, in match bank 1 alone"},
 ]
 
 # The sign-off bench adds this model itself. Local runs write their own copy outside the repository.
