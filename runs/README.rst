@@ -235,6 +235,27 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - 0
      - not run
      - as the fixed outlines
+   * - ``make signoff`` of both designs on the mended RTL, toggles cleared from the synchronizer
+       (Five RTL faults of release 1.1 record): SIGNOFF PASS for ``lsa``, 28 passed; SIGNOFF FAIL
+       for ``lsa16`` on electrical alone (the ``scan_mode`` net at 200.1 ps), 27 passed
+     - 1d084d7
+     - sign-off
+     - 0.0 ps at the borrowing latch
+     - 0
+     - +21.8 ps ``lsa`` (+8.7 ps FF), +18.9 ps ``lsa16``
+     - 0
+     - router 0, deck 0
+     - 59,009 and 61,766 um2 dies
+   * - ``make DESIGN=lsa16 signoff`` with the repair stage checking limits with ``scan_mode``
+       free (same record): SIGNOFF PASS, 28 passed
+     - 410c5ec
+     - sign-off
+     - 0.0 ps at the borrowing latch
+     - 0
+     - +18.9 ps (+8.6 ps FF)
+     - 0
+     - router 0, deck 0
+     - 61,766 um2 die
 
 Rebuild with two skew references
 --------------------------------

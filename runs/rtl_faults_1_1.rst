@@ -177,10 +177,8 @@ SS``), and so did a port budget of zero for ``rst_n``, which the check refuses (
 cause. The toggles are now cleared from the synchronizer's output alone, so ``rst_n`` reaches only its synchronizer again,
 and the exception on it is gone. A first version that also held the clear off in scan mode (6388ced) made synthesis of
 ``lsa16`` keep its medium-effort build, 53.7% starting utilization, which the floorplan check refuses. Without that gate
-the high-effort build stands again. Both layouts change, so the whole run's verdicts do not carry over, and a whole run of
-both designs on the current commit is still to be made. The clear's path from the synchronizer into ``tck`` in the scan
-modes has not been timed. Every other check of
-``lsa`` passed on the layout with the cut arc:
+the high-effort build stands again. Both layouts change, so that run's verdicts do not carry over (Whole run of the mended design,
+below). Every other check of ``lsa`` passed on the layout with the cut arc:
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +224,116 @@ above flat timing for ``lsa``, 0.19 and 1.39 ps for ``lsa16``, every pad and pin
 IR drop, routing, bench and the netlist simulations among them, and none had failed. Its mutants and DRC deck had not
 finished.
 
-The layouts of 6388ced were built by CI only up to global placement, and the scan chain descriptions are still those of
-ac672d2's layouts, so ``make scan-chains-doc`` has to be run on the next whole run's layouts before its scan simulation can
-pass.
+The scan chain descriptions were then rewritten from the layouts of 3ed7198 (1d084d7). The clear moved the toggles' cells,
+so the chain numbers changed: in ``lsa`` the ``tck`` chain is now 14 and the ``hclk`` chain 17, and in ``lsa16`` the
+``hclk`` chain is now 15.
+
+Whole run of the mended design
+------------------------------
+
+``make signoff NPROC=8 SIGNOFF_ARGS="-j 6 --record"`` ran from a clean clone of 1d084d7 beside the locked limits, with an
+empty build folder and an empty home folder, in 187 minutes. It built both layouts again from synthesis, byte for byte
+those that the checkout had built at the same thread count (final DEF MD5 89bdd138 for ``lsa``, 259ab246 for ``lsa16``),
+ran every own check on both, built and read back both sets of views, and then ran the sign-off command on each design in
+turn::
+
+    SIGNOFF PASS lsa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL  electrical   33 of 37 items passed, 1053 s
+            fail slew/func/SS: 2 pins over; worst _087172_/A 0.2001 ns (at most 0.2), _105220_/A 0.2001 ns (at most 0.2)
+    SIGNOFF FAIL lsa16 (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both pins hang on the output of ``lsa16``'s ``scan_mode`` input buffer, a BUFx2 that drives 184 um of wire to a NOR and an
+AND gate in the middle of the die. ``scan_mode`` is held constant in every mode, so the layout's timer gave the net no
+slew, and neither routing's design repair nor the repair stage saw it. Timed with ``scan_mode`` free, the layout read
+202.0 ps. The repair stage now checks and repairs the limits with ``scan_en`` and ``scan_mode`` free, and runs each repair
+only for the kind that misses (0269235), since hold repair pads endpoints that already meet hold (205 buffers on ``lsa16``
+for this one slew). On ``lsa16`` it now swaps that buffer for its SLVT twin and routes two nets again, with no router
+violation. ``lsa``'s routed layout has no miss, so its final DEF and netlist at the new commit are those of the run above
+(same MD5), and its verdict stands for them.
+
+``make DESIGN=lsa16 signoff NPROC=8 SIGNOFF_ARGS="-j 6 --record"`` then ran from a clean clone of 410c5ec, in the same way,
+in 123 minutes::
+
+    PASS  electrical   37 of 37 items passed, 1220 s
+    SIGNOFF PASS lsa16: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+In both runs the sign-off command's mutants of ``lsa16`` left one survivor in the control logic, mutant 92
+(``'bucket[i].epoch == epoch_before' stuck at 1, in the logic of u_lsa.g_bank[1].u_bank.kept``), 19 of 20 caught against
+a bar of 14. The bench check added for it before (a grace that keeps every old epoch) had been tried with the fault in
+every bank. With one bank faulty, the other seven still give the 40 drops that ``wraps`` asks of a grace window, so
+``wraps`` now also asks at least 3 drops of older epochs from each bank in that window, where every bank gives 6 or 7 at
+both lane counts (0c9e2ec). That fault in bank 1
+alone, as bad RTL for both entries of a bucket, gives 2 and fails ``wraps``, and so does a bad input that asks 30 a bank.
+Mutant 92 still survives it (CI's sign-off checks on the bench of 0c9e2ec). It sticks the compare of one entry only, so
+the bank drops the bucket's other entry instead, and the shared result port sets the pace either way: with the fault
+in either entry of bank 1, bank 1 still gave 7 drops in each window. Only the order of the bank's drops changes, and the
+bench does not check that order against the cycle model. The mutant stays a listed survivor.
+
+The toggles' clear is timed in every mode. In ``func`` and ``mbist`` it is held to its 941 ps bound. In the scan modes,
+where the clocks share one 10 ns period, it is timed as a plain path from ``clk`` into ``tck`` (``lsa``)::
+
+    func SS          slack max recovery  0.891021  u_tap.start_toggle_q$_DFFE_PN0P_/RESETN  u_rst_sync.sync_q$_DFF_P_/QN
+    scan_capture SS  slack max recovery  9.695491  u_tap.start_toggle_q$_DFFE_PN0P_/RESETN  u_rst_sync.sync_q$_DFF_P_/QN
+    scan_capture FF  slack min removal   0.101501  u_tap.start_toggle_q$_DFFE_PN0P_/RESETN  u_rst_sync.sync_q$_DFF_P_/QN
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.1 ``lsa`` (633d2c5 layout)
+     - ``lsa``, 1d084d7
+     - ``lsa16``, 410c5ec
+   * - Verdict
+     - 28 passed
+     - 28 passed
+     - 28 passed (27 at 1d084d7, electrical failed)
+   * - Hold slack SS, TT, FF
+     - +17.0, +10.6, +5.4 ps
+     - +21.8, +14.6, +8.7 ps
+     - +18.9, +13.0, +8.6 ps
+   * - Setup slack
+     - 0.0 ps at the borrowing latch, +46.1 ps on flops
+     - 0.0 ps at the borrowing latch, +40.8 ps on flops
+     - 0.0 ps at the borrowing latch, +32.1 ps on flops
+   * - Port register spread, ``func``
+     - 13.2 ps
+     - 6.9 ps
+     - 9.9 ps
+   * - Static drop, power (workload, TT)
+     - 2.14%, 129.7 mW
+     - 2.14%, 131.2 mW
+     - 2.12%, 133.5 mW
+   * - Routed wire, router violations
+     - 685,728 um, 0
+     - 698,932 um, 0
+     - 739,677 um, 0
+   * - DRC deck, LVS
+     - 0 (120 of 600 windows), pass
+     - 0 (120 of 600 windows), pass
+     - 0 (131 of 651 windows), pass
+   * - Coverage of lines and branches
+     - 98.9%, 98.5%
+     - 99.5%, 99.1%
+     - 99.3%, 98.2%
+   * - Mutants, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20 (survivor 98)
+     - 30 of 30, 19 of 20 (survivor 92)
+   * - Cells after synthesis, placed
+     - 71,071, 86,276
+     - 72,164, 87,698
+     - 80,721, 102,870
+   * - SLVT share, stitching wire
+     - 4.7%, 3.99%
+     - 4.1%, 3.94%
+     - 5.9%, 4.31%
+
+The own checks passed on both designs in both runs: the reset simulation from an unknown start with a lost reset caught,
+the BIST from the TAP (14 of 14 macros) with a stuck bit caught, scan shift through all 24 chains with a cut chain caught,
+the SLVT share, chain lengths and stitching wire, the lockup latch paths, and the views with their read-back and the
+spoilt views refused. The models of ``lsa`` are within 0.25 ps below and 1.27 ps above flat timing without the clock
+reconvergence credit (up to 21.9 ps), and those of ``lsa16`` within 0.11 ps below and 1.22 ps above (credit up to 16.9 ps). The hand-off check found each design's views'
+GDS equal to the one that sign-off's DRC and LVS read, and refused a changed copy.
+
+Not run: the release runs (``--release``) of the mended design, and ``tbase_wrap`` on its netlists.
