@@ -19,7 +19,7 @@ those of ``lsa``, and `Views of lsa16`_ and `Placement rule of lsa16`_ give what
 Choosing lsa or lsa16
 ---------------------
 
-Both blocks are the same frozen RTL at a different lane count, with the same clocks, resets,
+Both blocks are the same RTL at a different lane count, with the same clocks, resets,
 modes, port names, pin sides and port budgets. Place four copies of ``lsa16`` to serve all 64
 lanes of the chip, one copy for each 16-lane group. Four copies of ``lsa`` serve 12 of each
 group's 16 lanes, 48 in all. Both are signed off at the figures below.
@@ -38,20 +38,20 @@ group's 16 lanes, 48 in all. Both are signed off at the figures below.
      - 236,036 um2
      - 247,066 um2
    * - Power at the workload, TT, one copy (SRAMs from their views, an estimate)
-     - 129.7 mW
-     - 133.1 mW
+     - 131.2 mW
+     - 133.5 mW
    * - Static drop, VDD and VSS
      - 2.14%, 1.84%
-     - 2.13%, 1.85%
+     - 2.12%, 1.85%
    * - Cells after synthesis, placed
-     - 71,071, 86,276
-     - 79,475, 101,023
+     - 72,164, 87,698
+     - 80,721, 102,870
    * - Signal pins
      - 835
      - 1,043
    * - Sign-off run of the figures
-     - whole run of both designs at a05f815, equal to those of 633d2c5 (release 1.0.1)
-     - whole run of both designs at a05f815, equal to those of dfc9788
+     - whole run of both designs at 1d084d7, ``SIGNOFF PASS``
+     - whole run of ``lsa16`` at 410c5ec, ``SIGNOFF PASS``
 
 What differs at the ports and registers of ``lsa16`` (Interface specification):
 
@@ -184,8 +184,8 @@ Note these limits of the views:
   increased.
 * A model cannot give the clock reconvergence credit of the tree that a port register shares
   with its budget's reference register, and a top cannot give it to a path that ends outside the
-  block. Flat timing of the block alone counts it, so an output reads up to 13.3 ps less slack
-  through a model than there at SS (37.9 ps in ``lsa16``). Without that credit, the models and
+  block. Flat timing of the block alone counts it, so an output reads up to 21.9 ps less slack
+  through a model than there at SS (16.9 ps in ``lsa16``). Without that credit, the models and
   the flat timing agree within 2 ps.
 * The model writer leaves out every path exception with ``-through`` or ``-to``. It therefore
   gives ``rst_n`` and ``trst_n`` setup and hold against ``clk`` at their synchronizers, where the
@@ -263,17 +263,16 @@ named after the design:
 The lane buses are 16 wide and ``res_lane`` stays 4 bits (Interface specification). The netlist
 is flat, and every cell and register name of the block begins with ``u_lsa.``, the instance of
 ``lsa`` in ``lsa16``. The constraints therefore name reference registers such as
-``u_lsa.u_result.res_lane[2]$_DFF_P_``, the one of the ``clk`` budgets. ``make DESIGN=lsa16
-views-check`` and ``make DESIGN=lsa16 views-check-bad`` read the views back as described above,
-and the notes above hold.
+``u_lsa.g_bank[3].u_bank.rxq_mem[0][15]$_DFFE_PP_``, the one of the ``clk`` budgets.
+``make DESIGN=lsa16 views-check`` and ``make DESIGN=lsa16 views-check-bad`` read the views back as
+described above, and the notes above hold.
 
-That reference register of ``lsa16`` shares its last clock buffer with most of the result
-registers, where ``lsa``'s sits in a match bank. Flat timing of the block alone therefore gives
-the result and fail flag outputs up to 37.9 ps of clock reconvergence credit at SS on that shared
-tree, against 13.3 ps in ``lsa``. Through the models the ``clk`` outputs read that much less slack
-than in that timing, and within 0.4 ps of the flat slack without the credit (see `Figures of the
-lsa16 views`_). Plan the ``clk`` output budgets of ``lsa16`` with the models' figures, since the
-chip's capture registers share no clock buffer inside the block.
+Flat timing of the block alone gives the result and fail flag outputs of ``lsa16`` up to 16.9 ps
+of clock reconvergence credit at SS, on the part of the clock tree that their registers share
+with that reference register, against 21.9 ps in ``lsa``. Through the models the ``clk`` outputs
+read that much less slack than in that timing, and within 0.3 ps of the flat slack without the
+credit (see `Figures of the lsa16 views`_). Plan the ``clk`` output budgets of ``lsa16`` with the
+models' figures, since the chip's capture registers share no clock buffer inside the block.
 
 Pins
 ----
@@ -687,7 +686,7 @@ Pins of lsa16
 ~~~~~~~~~~~~~
 
 The pins of ``lsa16`` below are those of its LEF abstract, built by ``make DESIGN=lsa16 views`` in
-the whole sign-off run of both designs (clean checkout of a05f815). The layers and the order along
+the whole sign-off runs of 1d084d7 and 410c5ec, which gave the same abstract. The layers and the order along
 each edge are those of ``lsa``: each of the 16 lanes has a slot of its own on the west edge, lane
 0 at the south end, with its receive pins below its transmit pins. ``make DESIGN=lsa16 pin-table
 PIN_LAYOUT=build/views_lsa16/lsa16.lef`` writes the tables from the abstract.
@@ -1551,7 +1550,7 @@ asynchronously, the first eight from ``trst_n`` and the last two from the ``rst_
 
 Hold ``scan_mode`` at 1 in both scan modes and at 0 in functional use. ``scan_en`` is 1 while
 the chains shift and 0 for the capture pulse, and in the scan modes every clock runs at 10 ns
-from the tester. ``scan_en`` reaches the 18,743 scan enables and the 124 clock gates' test
+from the tester. ``scan_en`` reaches the 18,919 scan enables and the 124 clock gates' test
 enables through a buffer tree that starts at its pin in the south-east corner and crosses the
 die. The constraints of both scan modes leave ``scan_en`` free and give it the tester's budget
 against ``clk`` (2 ns late, 0 early, from the mean clock arrival), so its change is timed from
@@ -1569,26 +1568,26 @@ scan flop then has both of its inputs timed at the tester's cycle in both modes.
      - Worst setup slack
      - Worst hold slack
    * - SS
-     - 167.3
-     - 1255.7
-     - 332.6
-     - 803.9
-     - 6591.0
-     - 115.3
+     - 102.5
+     - 1205.6
+     - 383.5
+     - 935.7
+     - 6657.3
+     - 33.6
    * - TT
-     - 114.7
-     - 850.8
-     - 232.3
-     - 553.9
-     - 7035.7
-     - 64.3
+     - 69.0
+     - 818.2
+     - 261.0
+     - 626.8
+     - 7079.5
+     - 20.4
    * - FF
-     - 84.5
-     - 625.1
-     - 175.3
-     - 414.3
-     - 7282.9
-     - 35.3
+     - 50.1
+     - 600.9
+     - 190.4
+     - 456.0
+     - 7316.7
+     - 10.0
 
 The figures come from ``make views`` (``flow/views_scan_enable.tcl`` on the hand-off netlist,
 parasitics and ``scan_capture`` constraints) in the run named in `Measured figures`_. Change
@@ -1628,17 +1627,22 @@ Measured figures
 This table holds every measured figure of these notes, and it is the one place to update when a
 new run replaces them. Figures that touch the SRAMs are estimates.
 
-Rows marked ``whole sign-off run, 633d2c5`` are from
-``make signoff NPROC=8 SIGNOFF_ARGS="-j 6 --record"`` from a clean checkout of 633d2c5 beside
-the locked limits, with the RTL frozen at b43248e, an empty build folder and a new home folder
-(the Whole sign-off run record in the runs folder). The run took 127 minutes and ended
-``SIGNOFF PASS``. Its figures are taken from the sign-off command's report and timing reports,
-and from the run's log, which also holds the project's own checks on the final netlist and
-layout. Rows marked ``views in the whole run, 633d2c5`` are from the view build and read-back
-that the same ``make signoff`` ran before the sign-off command (``make views``,
-``make views-check``, ``make views-check-bad``) and the hand-off check that it ran after it. The
-views are timed in the flow's own timing sessions, so their slacks differ slightly from those
-of the sign-off command.
+Rows marked ``whole sign-off run, 1d084d7`` are from
+``make signoff NPROC=8 SIGNOFF_ARGS="-j 6 --record"`` from a clean checkout of 1d084d7 beside
+the locked limits, with an empty build folder and a new home folder (the Five RTL faults of
+release 1.1 record in the runs folder). The run built and checked both designs side by side and
+then ran the sign-off command on ``lsa`` (62 minutes) and on ``lsa16`` (108 minutes). It took
+187 minutes in all. The sign-off command ended ``SIGNOFF PASS`` for ``lsa``. For
+``lsa16`` it failed on the slew of one net, which the layout's repair stage now mends, and
+``lsa16`` was signed off from a clean checkout of 410c5ec (`Figures of the lsa16 views`_). The
+figures of this table are those of ``lsa``, whose layout is the same at both commits. They are taken from
+the sign-off command's report and timing reports, and from the run's log, which also holds the
+project's own checks on the final netlist and layout. Rows marked
+``views in the whole run, 1d084d7`` are from the view build and read-back that the same
+``make signoff`` ran before the sign-off command (``make views``, ``make views-check``,
+``make views-check-bad``) and the hand-off check that it ran after it. The views are timed in
+the flow's own timing sessions, so their slacks differ slightly from those of the sign-off
+command.
 
 .. list-table::
    :header-rows: 1
@@ -1650,203 +1654,209 @@ of the sign-off command.
    * - Sign-off verdict
      - ``SIGNOFF PASS``: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record
        had nothing to judge. The pending list was empty
-     - whole sign-off run, 633d2c5
+     - whole sign-off run, 1d084d7
    * - Worst setup slack, every mode and corner
-     - 0.0 ps at the lockup latch ``scan_lockup_15_2`` after ``tdo_q``, which borrows time
-     - whole sign-off run, 633d2c5
+     - 0.0 ps at the lockup latch ``scan_lockup_14_2`` after ``tdo_q``, which borrows time
+     - whole sign-off run, 1d084d7
    * - Worst setup slack on flops, SS (``clk`` in ``func`` and ``mbist``)
-     - +46.1 ps, from ``u_skew.queue_head[1]`` to ``u_skew.emit_reference[17]``
-     - whole sign-off run, 633d2c5
+     - +40.8 ps, from ``g_bank[0].u_bank.s3[11]`` to ``g_bank[0].u_bank.s3_older1``
+     - whole sign-off run, 1d084d7
    * - Worst hold slack, every mode, SS, TT, FF
-     - +17.0, +10.6, +5.4 ps, from ``u_rst_sync.sync_q`` to the scan input of
-       ``g_bank[3].u_bank.txq_mem[3][34]``
-     - whole sign-off run, 633d2c5
+     - +21.8, +14.6, +8.7 ps, from ``g_bank[2].u_bank.s3[0]`` to the scan input of
+       ``g_bank[2].u_bank.txq_mem[1][29]``
+     - whole sign-off run, 1d084d7
    * - Worst output setup slack, ``func`` and ``mbist``, SS, TT, FF (budget 510 ps)
-     - +141.3, +225.4, +272.9 ps at ``res_valid``
-     - whole sign-off run, 633d2c5
+     - +148.6, +233.6, +282.6 ps at ``fail_flag[4]``
+     - whole sign-off run, 1d084d7
    * - Worst output hold slack, SS, TT, FF
-     - +119.6 and +81.9 ps at ``res_seq[1]``, +54.1 ps at ``scan_out[0]``
-     - whole sign-off run, 633d2c5
+     - +120.3, +75.7, +51.1 ps at ``res_lane[0]``
+     - whole sign-off run, 1d084d7
    * - ``trst_n`` recovery at SS and removal at FF, ``func``
-     - +10.69 ns and +56.2 ps
-     - whole sign-off run, 633d2c5
+     - +10.71 ns and +65.6 ps
+     - whole sign-off run, 1d084d7
+   * - Clear of the BIST request toggles from ``u_rst_sync.sync_q``
+     - recovery +891.0 ps at SS in ``func`` and ``mbist``, under the bound of 941 ps, and no
+       removal check there. Recovery +9,695.5 ps at SS and removal +101.5 ps at FF in the scan
+       modes
+     - whole sign-off run, 1d084d7
    * - Input ports against their budgets
      - not reported apart from the worst setup slack above, which covers them. The worst ``hclk``
-       path of ``func`` at SS starts at ``haddr[1]``, with +857.1 ps
-     - whole sign-off run, 633d2c5
+       path of ``func`` at SS starts at ``haddr[1]``, with +863.4 ps
+     - whole sign-off run, 1d084d7
    * - Setup slack of the change of ``scan_en``, scan modes, SS, TT, FF
-     - +6,619, +7,053, +7,294 ps. Its hold slack is no less than the worst hold of the scan modes above
-     - whole sign-off run, 633d2c5
+     - +2,043, +2,322, +2,474 ps at the scan enable of ``tdo_q``, which captures on the falling
+       edge of ``tck``, and +6,680, +7,095, +7,327 ps at every other. Its hold slack is no less
+       than the worst hold of the scan modes above
+     - whole sign-off run, 1d084d7
    * - ``scan_en`` tree from its pin, SS, TT, FF
-     - scan enables 167.3 to 1,255.7, 114.7 to 850.8, 84.5 to 625.1 ps, clock gates 332.6 to 803.9,
-       232.3 to 553.9, 175.3 to 414.3 ps (see `Scan`_). Worst hold from ``scan_en`` +115.3, +64.3,
-       +35.3 ps
-     - views in the whole run, 633d2c5
+     - scan enables 102.5 to 1,205.6, 69.0 to 818.2, 50.1 to 600.9 ps, clock gates 383.5 to 935.7,
+       261.0 to 626.8, 190.4 to 456.0 ps (see `Scan`_). Worst hold from ``scan_en`` +33.6, +20.4,
+       +10.0 ps
+     - views in the whole run, 1d084d7
    * - ``scan_en`` tree, counted by the flow after the clock trees
-     - 1,386 buffers and inverters in 21 levels, at most 24 loads a net, 18,867 enables, of
-       which 18,743 on scan flops and 124 on clock gates
-     - whole sign-off run, 633d2c5
+     - 1,435 buffers and inverters in 23 levels, at most 24 loads a net, 19,043 enables, of
+       which 18,919 on scan flops and 124 on clock gates
+     - whole sign-off run, 1d084d7
    * - ``clk`` insertion delay (mean arrival at the registers), SS, TT, FF, every mode
-     - 319.2, 240.7, 196.1 ps
-     - whole sign-off run, 633d2c5
+     - 319.6, 240.5, 196.4 ps
+     - whole sign-off run, 1d084d7
    * - ``hclk`` insertion delay, SS, TT, FF, every mode
-     - 105.6, 80.2, 65.6 ps
-     - whole sign-off run, 633d2c5
+     - 104.5, 79.7, 65.8 ps
+     - whole sign-off run, 1d084d7
    * - ``tck`` insertion delay, SS, TT, FF, every mode
-     - 126.2, 95.1, 77.7 ps
-     - whole sign-off run, 633d2c5
+     - 125.3, 94.2, 77.0 ps
+     - whole sign-off run, 1d084d7
    * - ``clk`` port registers, largest offset from the mean, SS, TT, FF, ``func`` and ``mbist``
-       (721 registers, limit 30 ps)
-     - 13.2, 10.5, 11.8 ps
-     - whole sign-off run, 633d2c5
+       (723 registers, limit 30 ps)
+     - 6.9, 6.2, 7.0 ps
+     - whole sign-off run, 1d084d7
    * - ``clk`` port registers, largest offset from the mean, SS, TT, FF, ``scan_shift`` and
-       ``scan_capture`` (18,588 registers with ``scan_en``, the sign-off command's limit 500 ps)
-     - 14.3, 11.5, 12.7 ps
-     - whole sign-off run, 633d2c5
+       ``scan_capture`` (18,764 registers with ``scan_en``, the sign-off command's limit 500 ps)
+     - 13.4, 11.1, 9.7 ps
+     - whole sign-off run, 1d084d7
    * - ``hclk`` port registers, largest offset from the mean, SS, TT, FF, every mode (89
        registers, 112 in the scan modes)
-     - 0.6, 0.7, 0.8 ps
-     - whole sign-off run, 633d2c5
-   * - ``tck`` port registers, largest offset from the mean, SS, TT, FF, every mode (16
-       registers, 53 in the scan modes)
-     - 2.8, 1.7, 3.3 ps
-     - whole sign-off run, 633d2c5
+     - 0.9, 1.0, 1.1 ps
+     - whole sign-off run, 1d084d7
+   * - ``tck`` port registers, largest offset from the mean, SS, TT, FF, every mode (14
+       registers, 51 in the scan modes)
+     - 0.9, 0.4, 0.4 ps
+     - whole sign-off run, 1d084d7
    * - Clock slew at the clock pins, TT (limit 60 ps)
-     - 41.9 ps at most, on 18,758 pins
-     - whole sign-off run, 633d2c5
+     - 34.8 ps at most, on 18,934 pins
+     - whole sign-off run, 1d084d7
    * - Clock skew, as the clocks check records it
-     - 24.1 ps
-     - whole sign-off run, 633d2c5
+     - 21.2 ps
+     - whole sign-off run, 1d084d7
    * - Power on the all-lanes workload, TT
-     - 129.7 mW, of which 100.0 mW in the SRAMs (estimate)
-     - whole sign-off run, 633d2c5
+     - 131.2 mW, of which 100.0 mW in the SRAMs (estimate)
+     - whole sign-off run, 1d084d7
    * - Static drop at the workload's power (limit 2.4%)
      - VDD 2.14% (15.0 mV) at (179.388, 1.890) um, VSS 1.84% (12.9 mV) at (214.265, 24.792) um
-     - whole sign-off run, 633d2c5
+     - whole sign-off run, 1d084d7
    * - Left for the chip's grid at the workload's power, derived from the drop
      - VDD 0.26% (1.8 mV), VSS 0.56% (3.9 mV)
-     - whole sign-off run, 633d2c5
+     - whole sign-off run, 1d084d7
    * - Left for the chip's grid at 1.25 times the workload's power, derived from the drop
-     - VDD 0.32% (2.3 mV), which is 11% of the 3% limit, and VSS 0.70% (4.9 mV), which is 23%
+     - VDD 0.32% (2.2 mV), which is 11% of the 3% limit, and VSS 0.70% (4.9 mV), which is 23%
        of it
-     - whole sign-off run, 633d2c5
+     - whole sign-off run, 1d084d7
    * - Placement
-     - 86,276 placed cells, 58.0% utilization, 13,420 um2 of standard cells and 19,966 um2 of
+     - 87,698 placed cells, 58.4% utilization, 13,642 um2 of standard cells and 19,966 um2 of
        SRAMs in a die of 59,009 um2 (goal 58,950 to 59,070 um2), every cell within 12.42 um of a
        tap (limit 30 um)
-     - whole sign-off run, 633d2c5
+     - whole sign-off run, 1d084d7
    * - SLVT share of the final layout's cells (limit 32%)
-     - 4.7%
-     - whole sign-off run, 633d2c5
+     - 4.1%
+     - whole sign-off run, 1d084d7
    * - Routed signal wire
-     - 685,728 um and 893,177 vias on M2 to M7 (M2 100,358, M3 189,729, M4 137,642, M5 130,370,
-       M6 90,915, M7 36,713 um)
-     - whole sign-off run, 633d2c5
+     - 698,932 um and 917,760 vias on M2 to M7 (M2 102,715, M3 196,441, M4 139,674, M5 135,848,
+       M6 89,463, M7 34,790 um)
+     - whole sign-off run, 1d084d7
    * - Router DRC, opens, shorts
-     - 0, 0 of 89,874 signal nets, 0
-     - whole sign-off run, 633d2c5
+     - 0, 0 of 91,305 signal nets, 0
+     - whole sign-off run, 1d084d7
    * - Deck DRC beyond a stock block's rules
-     - 0 in 120 of the 600 windows. The 56,189 markers of the 14 rules that stock blocks break
+     - 0 in 120 of the 600 windows. The 56,392 markers of the 16 rules that stock blocks break
        too are not judged
-     - whole sign-off run, 633d2c5
+     - whole sign-off run, 1d084d7
    * - LVS
-     - pass, with the SRAMs as black boxes: no short, 0 of 89,876 nets open, every one of the
+     - pass, with the SRAMs as black boxes: no short, 0 of 91,307 nets open, every one of the
        837 ports labelled on its pin
-     - whole sign-off run, 633d2c5
+     - whole sign-off run, 1d084d7
    * - Testbench on the RTL
      - 12 of 12 runs pass
-     - whole sign-off run, 633d2c5
+     - whole sign-off run, 1d084d7
    * - Bench goals
      - one marker every 32 cycles on every lane in each direction (limit 32), 0 lost (limit 0),
        9 cycles from receive to result (limit 10)
-     - whole sign-off run, 633d2c5
+     - whole sign-off run, 1d084d7
    * - Coverage of the RTL (limit 90%)
-     - lines 98.9% (1,167 of 1,180), branches 98.5% (523 of 531)
-     - whole sign-off run, 633d2c5
+     - lines 99.5% (1,198 of 1,204), branches 99.1% (531 of 536)
+     - whole sign-off run, 1d084d7
    * - Mutants caught
-     - 30 of 30 (limit 85%), with one more proved equivalent, and 19 of 20 in the control logic
-       (limit 70%). The survivor is ``u_ahb.answer`` stuck at 1 as the condition that loads
-       ``hrdata``
-     - whole sign-off run, 633d2c5
+     - 30 of 30 (limit 85%), and 19 of 20 in the control logic (limit 70%). The survivor is
+       ``u_ahb.answer`` stuck at 1 as the condition that loads ``hrdata``
+     - whole sign-off run, 1d084d7
    * - Testbench on the netlists
      - all 12 runs pass on the synthesized and on the final netlist, each from four start states
        (three seeds and all ones)
-     - whole sign-off run, 633d2c5
+     - whole sign-off run, 1d084d7
    * - Equivalence, with ``scan_en`` and ``scan_mode`` at 0
-     - the final netlist proved equal to the RTL and to the synthesized netlist, in 18,753 of
-       18,753 registers, 101 of 101 outputs and 2,198 of 2,198 SRAM inputs. The ``scan_out``
+     - the final netlist proved equal to the RTL and to the synthesized netlist, in 18,929 of
+       18,929 registers, 101 of 101 outputs and 2,198 of 2,198 SRAM inputs. The ``scan_out``
        ports are not compared
-     - whole sign-off run, 633d2c5
+     - whole sign-off run, 1d084d7
    * - Reset from an unknown state, final netlist
      - no unknown on ``res_valid``, ``fail_flag``, ``hreadyout``, ``hresp`` or ``tdo`` after reset,
        and a lost reset is caught
-     - whole sign-off run, 633d2c5
+     - whole sign-off run, 1d084d7
    * - STATUS.READY after the release of ``rst_n``, final netlist
      - 292 ``clk`` cycles
-     - whole sign-off run, 633d2c5
+     - whole sign-off run, 1d084d7
    * - Memory BIST of the final netlist from the TAP
      - 14 of 14 SRAMs pass, done read 5,817 ``clk`` cycles after the start, READY again 5,839
        cycles after it. A stuck bit in macro 9 is caught
-     - whole sign-off run, 633d2c5
+     - whole sign-off run, 1d084d7
    * - Scan shift through all 24 chains of the final netlist
      - 24 of 24 pass, and a cut chain is caught
-     - whole sign-off run, 633d2c5
+     - whole sign-off run, 1d084d7
    * - Stitching wire
-     - 3.99% of the routed wire, 27,378 um (limit 5%)
-     - whole sign-off run, 633d2c5
+     - 3.94% of the routed wire, 27,528 um (limit 5%)
+     - whole sign-off run, 1d084d7
    * - Lockup latch steps in ``func`` and ``mbist``
      - two excepted steps from ``clk`` to ``hclk`` and ``tck``, and two back, each from a lockup
        latch to a scan input. Cut latch outputs are caught
-     - whole sign-off run, 633d2c5
+     - whole sign-off run, 1d084d7
    * - GDS of the views
-     - the same 146,202 fill and tap cells of 22 kinds as the final DEF, and the SHA-256
-       d20693055f3337d6 of the GDS that sign-off's DRC and LVS read (``make handoff-check``). A
+     - the same 145,149 fill and tap cells of 22 kinds as the final DEF, and the SHA-256
+       84fe0b1f86aeaf9a of the GDS that sign-off's DRC and LVS read (``make handoff-check``). A
        GDS with one byte added is refused
-     - views in the whole run, 633d2c5
+     - views in the whole run, 1d084d7
    * - Signal and supply pins of the views
      - the same 835 signal pins in the abstract, the 12 timing models and the netlist, every one on
        the edge of the block placed in a small top, ``VDD`` and ``VSS`` on M9 and as ``pg_pin``
        of every model, 820 port budgets with their checks or arcs in ``func`` and ``mbist`` and
        821 in the scan modes
-     - views in the whole run, 633d2c5
+     - views in the whole run, 1d084d7
    * - Netlist with supply pins
-     - 86,290 cells, the same as ``lsa.v``, with all 172,580 supply pins on ``VDD`` or ``VSS`` by
+     - 87,712 cells, the same as ``lsa.v``, with all 175,424 supply pins on ``VDD`` or ``VSS`` by
        their type
-     - views in the whole run, 633d2c5
+     - views in the whole run, 1d084d7
    * - Slack read back from the netlist, SPEF and SDC files, against the final layout
      - all 102 worst slacks (setup and hold of every path group, four modes, three corners)
        agree, with a largest difference of 0.000 ps, and so do the 8 of the flow's final report,
        within 1 ps
-     - views in the whole run, 633d2c5
+     - views in the whole run, 1d084d7
    * - Worst slack that the views give, every mode
-     - setup 0.0 ps at the lockup latch after ``tdo_q`` (+37.3 ps in the ``clk`` group of
-       ``func`` and ``mbist`` at SS), hold +17.0, +10.5, +5.5 ps at SS, TT, FF
-     - views in the whole run, 633d2c5
-   * - Boundary slack through the timing models against flat timing
-     - within 13.0 ps below and 1.2 ps above in every group of every mode and corner (bound 15 ps
-       below and 2 ps above), see the table below. The flat slack then held the clock
-       reconvergence credit. Against the flat slack without it, the same views read 0.1 ps below
-       and 1.2 ps above at most, with up to 13.3 ps of credit (read-back of the layout of release
-       1.0.1 at e816765)
-     - views in the whole run, 633d2c5
+     - setup 0.0 ps at the lockup latch after ``tdo_q`` (+31.3 ps in the ``clk`` group of
+       ``func`` and ``mbist`` at SS), hold +21.8, +14.6, +8.6 ps at SS, TT, FF
+     - views in the whole run, 1d084d7
+   * - Boundary slack through the timing models against flat timing without clock reconvergence
+       credit
+     - every group of every mode and corner within 0.25 ps below and 1.27 ps above (bound 15 ps
+       below and 2 ps above), see the table below. The flat timing with the credit gives the
+       ``clk`` outputs up to 21.9, 16.1 and 13.0 ps more at SS, TT and FF, which the models leave
+       out
+     - views in the whole run, 1d084d7
    * - ``res_valid`` clock-to-output through the ``func`` models, from the ``clk`` pin, SS, TT, FF
-     - 548.8, 394.6, 306.9 ps
-     - views in the whole run, 633d2c5
+     - 522.0, 375.6, 291.9 ps
+     - views in the whole run, 1d084d7
    * - Four copies under a bump grid from (13, 38) um, one in each orientation, by the placement
        rule
      - each under 24 pads (12 VDD, 12 VSS), with 24 of 24 supply pin pieces of each rail under a
        pad of its own rail, and 835 of 835 signal pins with a track through them
-     - views in the whole run, 633d2c5
+     - views in the whole run, 1d084d7
    * - Read-back of spoilt views
-     - fails on all ten: the abstract without ``haddr[6]``, the slow SPEF without its 1,316 clock
+     - fails on all ten: the abstract without ``haddr[6]``, the slow SPEF without its 1,464 clock
        nets, the ``func`` SDC without clock uncertainty (hold 8.0 ps above the layout's at SS), a
        model without the setup check of ``haddr[0]``, a model without the arcs of ``hrdata[0]``,
        a model without its ``VSS`` ``pg_pin``, ``lsa_pg.v`` with the ``VDD`` pin of one cell open,
        the FN copy 50 um off the rule, the S copy at the offset of N, and ``tck`` narrowed to a
        wire
-     - views in the whole run, 633d2c5
+     - views in the whole run, 1d084d7
 
-.. list-table:: Boundary slack in ps, flat timing / the model in the small top, worst group of each kind
+.. list-table:: Boundary slack in ps, flat timing without credit / the model in the small top, worst group of each kind
    :header-rows: 1
 
    * - Modes
@@ -1857,55 +1867,54 @@ of the sign-off command.
      - Hold, outputs
    * - ``func``, ``mbist``
      - SS
-     - 144.0 / 144.7
-     - 31.8 / 32.5
-     - 103.6 / 90.6
-     - 74.8 / 62.0
+     - 178.2 / 179.0
+     - 45.9 / 47.2
+     - 94.1 / 94.2
+     - 76.6 / 77.4
    * - ``func``, ``mbist``
      - TT
-     - 246.6 / 247.1
-     - 17.3 / 17.6
-     - 197.9 / 188.4
-     - 51.9 / 42.7
+     - 268.5 / 269.2
+     - 26.5 / 27.5
+     - 194.9 / 195.0
+     - 44.8 / 45.5
    * - ``func``, ``mbist``
      - FF
-     - 304.8 / 305.3
-     - 8.2 / 8.3
-     - 251.8 / 244.1
-     - 33.0 / 25.6
+     - 315.2 / 315.8
+     - 13.6 / 13.8
+     - 251.7 / 251.5
+     - 26.5 / 27.0
    * - ``scan_shift``, ``scan_capture``
      - SS
-     - 2,083.7 / 2,084.1
-     - 31.8 / 32.5
-     - 2,878.5 / 2,872.5
-     - 74.8 / 62.0
+     - 2,035.0 / 2,035.4
+     - 33.6 / 34.4
+     - 2,865.6 / 2,865.8
+     - 76.6 / 77.4
    * - ``scan_shift``, ``scan_capture``
      - TT
-     - 2,352.3 / 2,352.6
-     - 17.3 / 17.6
-     - 2,909.2 / 2,904.7
-     - 51.9 / 42.7
+     - 2,318.3 / 2,318.6
+     - 20.4 / 20.8
+     - 2,898.2 / 2,898.2
+     - 44.8 / 45.5
    * - ``scan_shift``, ``scan_capture``
      - FF
-     - 2,500.9 / 2,501.1
-     - 8.2 / 8.3
-     - 2,925.2 / 2,921.5
-     - 33.0 / 25.6
+     - 2,474.6 / 2,474.9
+     - 10.0 / 10.2
+     - 2,915.9 / 2,915.9
+     - 26.5 / 27.0
 
 The two modes of each pair give the same figures, since their constraints differ only in the
 BIST select (``func`` and ``mbist``) or not at all (the scan modes). The block has no path from an
-input to an output. The table is from the views in the whole run of 633d2c5.
+input to an output. The table is from the views in the whole run of 1d084d7.
 
 Figures of the lsa16 views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are from ``make DESIGN=lsa16 views``, ``views-check-bad`` and ``handoff-check``
-at e72ebe3, and from ``views-check`` on the same views at e816765, which leaves the clock
-reconvergence credit out of the comparison of the models. ``VIEWS_LAYOUT`` was set to a copy of
-the final layout of the first full pass of ``lsa16`` (clean checkout of f0c031a, final DEF MD5 2def6cdc68647ead258a1766d225c81d,
-the First full pass of lsa16 record) and ``SIGNOFF_REPORT`` set to the report of the second whole
-sign-off run on that layout, at dfc9788, which ended ``SIGNOFF PASS``. The views took 2.4 minutes
-with 6 threads, the read-back 41 s and the spoilt views 24 s.
+The figures below are from ``make DESIGN=lsa16 signoff NPROC=8 SIGNOFF_ARGS="-j 6 --record"``
+from a clean checkout of 410c5ec beside the locked limits, with an empty build folder and a new
+home folder. It took 123 minutes and ended ``SIGNOFF PASS lsa16: 28 passed``. The views, their
+read-back and the spoilt views are those that it built (``make DESIGN=lsa16 views``,
+``views-check`` and ``views-check-bad``). The run at 1d084d7 gave the same figures for every row
+below but the GDS, since the repair of the ``scan_mode`` net changed one buffer.
 
 .. list-table::
    :header-rows: 1
@@ -1914,41 +1923,41 @@ with 6 threads, the read-back 41 s and the spoilt views 24 s.
    * - Figure
      - Value
    * - GDS of the views
-     - the same 152,307 fill and tap cells of 22 kinds as the final DEF, and the SHA-256
-       cbbcab375f0bae00 of the GDS that sign-off's DRC and LVS read. A GDS with one byte added
-       is refused
+     - the same 153,469 fill and tap cells of 22 kinds as the final DEF, and the SHA-256
+       0f1d37c81b7331ee of the GDS that sign-off's DRC and LVS read (``make DESIGN=lsa16
+       handoff-check``). A GDS with one byte added is refused
    * - Signal and supply pins of the views
      - the same 1,043 signal pins in the abstract, the 12 timing models and the netlist, every one
        on the edge of the block placed in a small top, ``VDD`` and ``VSS`` on M9 (24 pieces each)
        and as ``pg_pin`` of every model, 1,028 port budgets with their checks or arcs in ``func``
        and ``mbist`` and 1,029 in the scan modes
    * - Netlist with supply pins
-     - 101,037 cells, the same as ``lsa16.v``, with all 202,074 supply pins on ``VDD`` or ``VSS``
+     - 102,884 cells, the same as ``lsa16.v``, with all 205,768 supply pins on ``VDD`` or ``VSS``
        by their type
    * - Slack read back from the netlist, SPEF and SDC files, against the final layout
      - all 102 worst slacks agree, with a largest difference of 0.000 ps, and so do the 8 of the
        flow's final report, within 1 ps
    * - Worst slack that the views give, every mode
-     - setup 0.0 ps at the borrowing lockup latch, hold +19.6, +13.8, +7.9 ps at SS, TT, FF
+     - setup 0.0 ps at the borrowing lockup latch, hold +18.8, +12.9, +8.8 ps at SS, TT, FF
    * - Boundary slack through the timing models against flat timing without clock reconvergence
        credit
-     - every group of every mode and corner within 0.3 ps below and 1.4 ps above (bound 15 ps
+     - every group of every mode and corner within 0.11 ps below and 1.22 ps above (bound 15 ps
        below and 2 ps above), see the table below. The flat timing with the credit gives the
-       ``clk`` outputs up to 37.9, 18.2 and 15.8 ps more at SS, TT and FF, which the models leave
+       ``clk`` outputs up to 16.9, 12.4 and 13.1 ps more at SS, TT and FF, which the models leave
        out
    * - ``res_valid`` clock-to-output through the ``func`` models, from the ``clk`` pin, SS, TT, FF
-     - 570.6, 410.8, 320.5 ps
+     - 509.7, 372.1, 293.4 ps
    * - ``scan_en`` tree from its pin, SS, TT, FF
-     - scan enables 156.1 to 1,493.9, 106.8 to 1,009.5, 79.0 to 734.6 ps on 21,792 pins, clock
-       gates 173.7 to 903.5, 119.5 to 604.6, 88.3 to 441.7 ps on 170. Worst hold from ``scan_en``
-       +79.0, +49.0, +28.2 ps
+     - scan enables 126.3 to 1,394.7, 90.5 to 934.3, 69.0 to 685.5 ps on 21,968 pins, clock
+       gates 268.5 to 922.4, 193.5 to 615.9, 147.2 to 448.5 ps on 170. Worst hold from ``scan_en``
+       +74.8, +47.9, +29.8 ps
    * - Four copies under a bump grid from (13, 38) um, one in each orientation, by the placement
        rule of ``lsa16``
      - at the locations of `Placement rule of lsa16`_, each under 24 pads (12 VDD, 12 VSS), with
        24 of 24 supply pin pieces of each rail under a pad of its own rail, and 1,043 of 1,043
        signal pins with a track through them
    * - Read-back of spoilt views
-     - fails on all eleven: the ten of ``lsa`` (the slow SPEF without its 1,670 clock nets, the
+     - fails on all eleven: the ten of ``lsa`` (the slow SPEF without its 1,649 clock nets, the
        ``func`` SDC without clock uncertainty with hold 8.0 ps above the layout's at SS), and the
        placement rule derived from the abstract with ``tck`` narrowed to a wire
 
@@ -1963,63 +1972,61 @@ with 6 threads, the read-back 41 s and the spoilt views 24 s.
      - Hold, outputs
    * - ``func``, ``mbist``
      - SS
-     - 123.9 / 124.6
-     - 49.9 / 51.2
-     - 59.6 / 59.9
-     - 77.5 / 77.7
+     - 97.8 / 98.2
+     - 48.9 / 50.1
+     - 87.5 / 87.7
+     - 85.0 / 85.1
    * - ``func``, ``mbist``
      - TT
-     - 234.2 / 234.6
-     - 29.6 / 30.5
-     - 174.7 / 174.9
-     - 51.0 / 51.3
+     - 217.3 / 217.6
+     - 29.0 / 30.1
+     - 192.7 / 192.8
+     - 51.6 / 51.7
    * - ``func``, ``mbist``
      - FF
-     - 291.7 / 292.2
-     - 21.0 / 21.6
-     - 231.9 / 231.6
-     - 34.1 / 34.4
+     - 281.2 / 281.5
+     - 19.7 / 20.6
+     - 250.4 / 250.4
+     - 30.3 / 30.4
    * - ``scan_shift``, ``scan_capture``
      - SS
-     - 1,988.3 / 1,988.7
-     - 49.9 / 51.2
-     - 2,816.4 / 2,816.7
-     - 77.5 / 77.7
+     - 2,410.2 / 2,410.6
+     - 48.9 / 50.1
+     - 2,876.7 / 2,876.9
+     - 85.0 / 85.1
    * - ``scan_shift``, ``scan_capture``
      - TT
-     - 2,286.4 / 2,286.7
-     - 29.6 / 30.5
-     - 2,869.0 / 2,869.0
-     - 51.0 / 51.3
+     - 2,579.0 / 2,579.3
+     - 29.0 / 30.1
+     - 2,903.9 / 2,904.0
+     - 51.6 / 51.7
    * - ``scan_shift``, ``scan_capture``
      - FF
-     - 2,450.7 / 2,451.0
-     - 21.0 / 21.6
-     - 2,897.8 / 2,897.7
-     - 34.1 / 34.4
+     - 2,671.0 / 2,671.3
+     - 19.7 / 20.6
+     - 2,918.3 / 2,918.3
+     - 30.3 / 30.4
 
-In the scan modes the ``clk`` outputs have 7,628.6 / 7,628.9 ps of setup slack at SS, far from the
-worst output there, and 7,666.5 ps in the flat timing with the credit.
+In the scan modes the ``clk`` outputs have 7,648.2 / 7,648.1 ps of setup slack at SS, far from the
+worst output there, and 7,665.1 ps in the flat timing with the credit.
 
 Open items
 ----------
 
-The whole sign-off run of 633d2c5 ended ``SIGNOFF PASS``, so the block is signed off at the
-figures above. Release 1.0.1 is commit 96abae8, which adds only that run's figures to 633d2c5:
-the sign-off command's release run (``--release``) on that layout with the files of 96abae8 also
-ended ``SIGNOFF PASS`` (29 checks passed, the record among them). Release 1.1 is commit
-e4325fc, which adds ``lsa16``: ``make signoff`` of both designs from a clean checkout of a05f815
-ended ``SIGNOFF PASS`` for each, and the release runs on the files of e4325fc ended ``SIGNOFF
-PASS`` for each (29 checks passed, the record among them), with ``lsa``'s layout that of release
-1.0.1. These items are open:
+``lsa`` is signed off at the figures above by the whole sign-off run of 1d084d7
+(``SIGNOFF PASS lsa: 28 passed``), and ``lsa16`` by its whole run of 410c5ec
+(``SIGNOFF PASS lsa16: 28 passed``). No release run (``--release``) has been made on these
+designs. Release 1.1 is commit e4325fc, with the RTL before the mends of the Five RTL faults of
+release 1.1 record, and its release runs ended ``SIGNOFF PASS`` for both designs. These items are
+open:
 
 * The DRC deck ran on 120 of the die's 600 windows, so the rest of the die has not been checked
   by it. The kit has no antenna rules, and LVS traced the metal to the cell pins with no device
   extraction, since ASAP7 has no LVS deck.
 * The SRAMs have typical views and no layout (see `SRAM views`_).
 * The three SPEF files are one extraction, the timing models hold no power, and an output path
-  reads up to 13.3 ps less slack through a model than in the block's flat timing with clock
-  reconvergence credit, 37.9 ps in ``lsa16`` (see `Views`_).
+  reads up to 21.9 ps less slack through a model than in the block's flat timing with clock
+  reconvergence credit, 16.9 ps in ``lsa16`` (see `Views`_).
 * The supply pins, the feed points and the drop hold for a copy in any orientation placed by the
   placement rule. A copy placed off the rule needs them derived again, and the drop of a mirrored
   copy was not analysed on its own (see `Supply`_).
@@ -2027,12 +2034,14 @@ PASS`` for each (29 checks passed, the record among them), with ``lsa``'s layout
   beyond the clock uncertainty.
 * Each copy serves 12 of its group's 16 lanes, and all copies read the same identification
   code with the manufacturer field 0.
-* The skew unit's second reference register, added after the design review, was reviewed on its
-  own and has rows 26 and 27 on the Design review page. The testbench run ``skew_hold`` covers
-  row 26. The case of row 27, a held reference that a full queue ends, is not reached at the
-  specified marker rate, so it is untested.
-* One mutant survives (the AHB read data loaded while no read answer is due, which the Interface
-  specification leaves free).
+* Above the specified marker rate a full skew queue discards a latency and counts it in
+  SKEW_LOST, which counts a restarted slot once however many lanes waited (Interface
+  specification). The bound on the drain of old entries after a jump and the lag of a skew that
+  waited for its reference are estimates, which the testbench checks or measures.
+* In ``lsa`` one mutant survives (the AHB read data loaded while no read answer is due, which the
+  Interface specification leaves free). In ``lsa16`` control mutant 92 survives: it keeps any old
+  epoch through the grace after a jump in one entry of each bucket of match bank 1, which changes
+  only the order of that bank's drops, and the testbench does not check that order.
 * The drop of the mirrored copies of ``lsa16`` was not analysed on its own.
 * The time-base sync on the natural wrap of 2**27 cycles is tested by the testbench run
   ``tbase_wrap`` (``make bench-wrap``) on the RTL only, where it passes in 162 s. It is not in the
