@@ -2044,5 +2044,5 @@ open:
   only the order of that bank's drops, and the testbench does not check that order.
 * The drop of the mirrored copies of ``lsa16`` was not analysed on its own.
 * The time-base sync on the natural wrap of 2**27 cycles is tested by the testbench run
-  ``tbase_wrap`` (``make bench-wrap``) on the RTL only, where it passes in 162 s. It is not in the
+  ``tbase_wrap`` (``make bench-wrap``) on the RTL only, where it passes in 64 s (67 s for ``lsa16``). It is not in the
   sign-off command's bench, and it has not been run on the netlists.
