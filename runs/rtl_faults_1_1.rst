@@ -337,3 +337,8 @@ reconvergence credit (up to 21.9 ps), and those of ``lsa16`` within 0.11 ps belo
 GDS equal to the one that sign-off's DRC and LVS read, and refused a changed copy.
 
 Not run: the release runs (``--release``) of the mended design, and ``tbase_wrap`` on its netlists.
+
+A weakness of the views' own checks showed in these runs: the spoilt cases of ``views-check-bad`` write the same
+``check_orient.rpt`` as the read-back of the good views, and the two targets may run in either order. After the run of
+410c5ec that file held the spoilt track case's FAIL rows. The good case's pass lines are in the run's log, and make would
+have stopped on a failure of the good case.
