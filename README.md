@@ -31,10 +31,10 @@ from a clean checkout of 410c5ec in the same way and ended `SIGNOFF PASS lsa16: 
 antenna, rebuilt, levels, faults and record were not applicable in both (`--record` wrote the figures instead of
 comparing them). Every own script passed on both designs, both sets of views were built and read back, and both hand-off
 checks passed. `runs/signoff.csv` holds the figures of those two runs, `lsa`'s from the first and `lsa16`'s from the
-second. The per-bank grace check added to `wraps` after them (0c9e2ec) changes the bench alone. CI ran the sign-off
-command's lock, design, bench, mutants and coverage checks of both designs with it (15 passed, 0 failed), and `lsa16`'s
-mutant 92, at which it was aimed, still survives (Open, below). The figures below are from these runs unless a row says
-otherwise. No release run (`--release`) has been made on the mended design, so no release is named for it yet.
+second. The per-bank grace check added to `wraps` after them (0c9e2ec) changes the bench alone. CI (`.ci/run` on a clean
+clone of 6d51732 with an empty home folder) ran the sign-off command's lock, design, bench, mutants and coverage checks
+of both designs with it and ended 15 passed, 0 failed in 13 minutes. `lsa16`'s mutant 92, at which the check was
+aimed, still survives (Open, below). The figures below are from these runs unless a row says otherwise. No release run (`--release`) has been made on the mended design, so no release is named for it yet.
 
 Release 1.1 is commit e4325fc, and its layouts are those of the whole run of a05f815 (Whole sign-off run of both designs
 record under `runs/`). It added `lsa16` and left `lsa` as released in 1.0.1. Its release runs passed on both designs
