@@ -206,6 +206,12 @@ still in flight takes the bucket from the pipeline, not from the macro. A drop o
 sweeper runs only while that queue has room, so a burst of drops never blocks an event. A bank carries at most two lanes, so it
 sees at most 4 events in 32 cycles, which take 8 of its 32 port cycles. In ``lsa16`` every bank carries two lanes.
 
+A transmit into a full bucket retires the older entry by the rule of Interface, Matching. An entry's stamp counts from the start of
+its own epoch, so the bank orders two entries by their epochs first, the earlier epoch being the older. It places two entries of
+the current epoch against the time base, which may have wrapped between their stamps, and two entries of one older epoch by their
+stamps alone. An older epoch whose time base wrapped between the two stamps (an epoch of more than ``2**27`` cycles) would have
+them in the wrong order; the bank keeps no stamp of an epoch's end to tell.
+
 The time base counts the epoch in four bits and gives the banks all four, while markers carry the low two. A marker is at most
 one epoch older than the bank, so the bank restores its high bits on arrival, one less than its own when the marker's low bits
 are above the bank's. With jumps 1,024 cycles apart the tag comes round after 16 jumps, at least 15,360 cycles after an epoch

@@ -749,6 +749,7 @@ def wraps():
 
     jump_in_flight(s)
     stale_epochs(s)
+    full_bucket_jump(s)
     return s
 
 
@@ -1677,6 +1678,37 @@ def jump_in_flight(s=None):
     s.play(trace)
     s.results("exact", 2000)
     s.check_counters()
+    return s
+
+
+def full_bucket_jump(s=None):
+    s = part(s, "full_bucket_jump", 40000)
+    rng = random.Random(31)
+    s.wait_ready()
+    s.write(TIMEOUT, (1 << 26) - 1)
+    s.write(REF_LANE, 0)
+    s.say("a full bucket of two old entries, the older made at time base 1, meets a transmit just after a jump")
+    # Every lane transmits a number at time base 1 and the number 128 above it about 600 cycles later, into one
+    # bucket. All lanes receive the second number in the cycle after the next sync, so that the merge holds some of
+    # the receives, and a quarter of the lanes transmit a third number of the bucket three cycles later, which can
+    # reach the bank first. The second number must still give its latency.
+    for group in range(4):
+        sync = 100
+        trace = Trace(sync + 1040 + 1000)
+        trace.sync(sync)
+        third = [lane for lane in range(NUM_LANES) if lane % 4 == (group + 1) % 4]
+        for lane in range(NUM_LANES):
+            seq = 0x0B8B + 0x1000 * group
+            trace.tx(sync + 3, lane, seq, rng.randrange(32))
+            trace.tx(sync + 600 + lane, lane, seq + 128, rng.randrange(32))
+            trace.rx(sync + 1041, lane, seq + 128, rng.randrange(32), rng.randrange(128))
+            if lane in third:
+                trace.tx(sync + 1044, lane, seq + 256, rng.randrange(32))
+                trace.rx(sync + 1044 + 100, lane, seq + 256, rng.randrange(32), rng.randrange(128))
+        trace.sync(sync + 1040)
+        s.play(trace)
+        s.results("exact", 2000)
+        s.check_counters()
     return s
 
 

@@ -305,6 +305,7 @@ class LsaModel:
             self.check_timed(trace)
             self.deferred = []
         self.trace_bucket = {"rx": {}, "tx": {}}
+        self.trace_jumps = [self.clock + sync + 2 for sync in syncs]
         self.trace_cycles = []
         for marker in events:
             cycle = self.clock + marker.cycle
@@ -452,7 +453,11 @@ class LsaModel:
         entries = self.table.setdefault(bucket, [])
         results = []
         if len(entries) == 2:
-            self.check_order(marker.lane, marker.seq, bucket, cycle, "tx")
+            # A transmit after a jump drops the entry with the earlier marker, and so does the jump in the model, so
+            # the receive of the later one gives its latency whichever of the two reaches the bank first.
+            own = [entry for entry in entries if entry.seq == marker.seq]
+            later = bool(own) and min(entries, key=lambda item: item.cycle) is not own[0]
+            self.check_order(marker.lane, marker.seq, bucket, cycle, "tx", later)
         for entry in list(entries):
             if entry.seq != marker.seq:
                 continue
@@ -488,14 +493,17 @@ class LsaModel:
         entries.append(new)
         return results
 
-    def check_order(self, lane, seq, bucket, cycle, direction):
+    def check_order(self, lane, seq, bucket, cycle, direction, later=False):
         """A full bucket met by a receive and a transmit close together depends on their order.
 
         The bank takes the receive first only when both reach it together, which needs the same
-        cycle and no other marker in either merge for the 16 cycles before.
+        cycle and no other marker in either merge for the 16 cycles before. With later, a receive
+        of the later entry does not depend on the order of a transmit after a jump that follows it.
         """
         for other_cycle, other_seq in self.trace_bucket[direction].get(bucket, []):
             if abs(other_cycle - cycle) >= RACE_MARGIN or other_seq == seq:
+                continue
+            if later and any(cycle < jump <= other_cycle for jump in self.trace_jumps):
                 continue
             crowd = [other for other in self.trace_cycles
                      if cycle - 16 <= other[0] <= cycle and other != (cycle, lane)]

@@ -186,6 +186,41 @@ def test_ambiguous_order_is_refused():
         model.play(trace)
 
 
+def full_bucket_across_jump(receive_seq, sync_between=True):
+    """Two entries of lane 5 about 600 cycles apart, a receive of one in the cycle after a sync, and a transmit
+    into the bucket three cycles later."""
+    trace = Trace(2000)
+    trace.sync(0)
+    trace.tx(3, 5, 0x0B8B, 0)
+    trace.tx(605, 5, 0x0C0B, 0)
+    trace.rx(1041, 5, receive_seq, 0, 0)
+    if sync_between:
+        trace.sync(1040)
+    trace.tx(1044, 5, 0x0C8B, 0)
+    return trace
+
+
+def test_receive_of_the_later_entry_across_a_jump_is_accepted():
+    # The transmit after the jump drops the earlier entry in either order, so the receive gives its latency.
+    model = LsaModel()
+    results = model.play(full_bucket_across_jump(0x0C0B))
+    assert [(lane, seq) for lane, seq, _ in latencies(results)] == [(5, 0x0C0B)]
+    assert drops(results) == [(5, 0x0B8B)]
+    assert model.lanes[5].orphan == 0
+
+
+def test_receive_of_the_earlier_entry_across_a_jump_is_refused():
+    # A transmit that reaches the bank first drops the receive's own entry.
+    with refused():
+        LsaModel().play(full_bucket_across_jump(0x0B8B))
+
+
+def test_receive_of_the_later_entry_without_a_jump_is_refused():
+    # With no jump, the earlier entry stays or goes by the order.
+    with refused():
+        LsaModel().play(full_bucket_across_jump(0x0C0B, sync_between=False))
+
+
 def test_short_loopback_is_refused():
     model = LsaModel()
     trace = Trace(100)

@@ -340,6 +340,7 @@ module lsa_match_bank #(
 
     assign epoch_before = epoch_now - 4'd1;
     logic        current [2];
+    logic [3:0]  epoch_age [2];
     logic        kept [2];
 
     assign s2_seq_hi = s2.is_rx ? rxq_mem[s2.slot].seq[15:7] : txq_mem[s2.slot].seq[15:7];
@@ -418,16 +419,21 @@ module lsa_match_bank #(
             end
             // Keep entries of the epoch before for a grace after a jump, while receives of that epoch can still be
             // on their way through the merge and the queues.
-            current[i] = bucket[i].epoch == epoch_now;
-            kept[i]    = epoch_grace && bucket[i].epoch == epoch_before;
-            expired[i] = bucket[i].valid && (current[i] ? expired[i] : !kept[i]);
+            current[i]   = bucket[i].epoch == epoch_now;
+            epoch_age[i] = epoch_now - bucket[i].epoch;
+            kept[i]      = epoch_grace && bucket[i].epoch == epoch_before;
+            expired[i]   = bucket[i].valid && (current[i] ? expired[i] : !kept[i]);
         end
 
-        // entry 1 has the larger age
-        if (not_after_now[0] == not_after_now[1]) begin
-            older1 = bucket[1].ts[31:5] < bucket[0].ts[31:5];
-        end else begin
+        // Entry 1 has the larger age. The entry of the earlier epoch is the older. The stamps of an epoch count from
+        // its own start, so only two entries of the current epoch are placed against the time base, which may have
+        // wrapped between their stamps; two entries of one older epoch go by their stamps alone.
+        if (bucket[0].epoch != bucket[1].epoch) begin
+            older1 = epoch_age[1] > epoch_age[0];
+        end else if (current[0] && not_after_now[0] != not_after_now[1]) begin
             older1 = not_after_now[0];
+        end else begin
+            older1 = bucket[1].ts[31:5] < bucket[0].ts[31:5];
         end
     end
 
