@@ -92,8 +92,8 @@ the cell name (see `Views of lsa16`_), and its own placement rule (see `Placemen
 lsa16`_). Its 24 scan chains hold 915 or 916 flops. Chains 2, 5, 8, 11, 14, 17, 20 and 23 hold
 916, an even count, and the other 16 hold 915 and invert. Chain 14
 crosses from ``clk`` to ``tck`` and back through three lockup latches (``scan_lockup_14_0`` to
-``scan_lockup_14_2``), and chain 15 from ``clk`` to ``hclk`` and back through two
-(``scan_lockup_15_0``, ``scan_lockup_15_1``). The Scan chains of lsa16 description lists every
+``scan_lockup_14_2``), and chain 16 from ``clk`` to ``hclk`` and back through two
+(``scan_lockup_16_0``, ``scan_lockup_16_1``). The Scan chains of lsa16 description lists every
 cell of every chain in order. The BIST runs and reads back as in `TAP and memory BIST`_.
 
 Views
@@ -1524,23 +1524,23 @@ layout.
      - Flops
      - Clocks
      - Lockup latches
-   * - 0 to 2, 4, 5, 7 to 9, 11, 12, 15, 16, 18, 19, 21, 22
+   * - 0 to 2, 4, 5, 7 to 9, 11, 12, 14, 16, 19, 21, 22
      - 788
      - ``clk``
      - none
-   * - 3, 6, 10, 13, 20, 23
+   * - 3, 6, 10, 13, 17, 20, 23
      - 789
      - ``clk``
      - none
-   * - 14
+   * - 15
      - 788
      - ``clk``, 42 flops on ``tck`` rising, ``tdo_q`` on ``tck`` falling
-     - ``scan_lockup_14_0`` (``clk`` to ``tck``), ``scan_lockup_14_1`` (to ``tdo_q``),
-       ``scan_lockup_14_2`` (back to ``clk``)
-   * - 17
-     - 789
+     - ``scan_lockup_15_0`` (``clk`` to ``tck``), ``scan_lockup_15_1`` (to ``tdo_q``),
+       ``scan_lockup_15_2`` (back to ``clk``)
+   * - 18
+     - 788
      - ``clk``, 112 flops on ``hclk``
-     - ``scan_lockup_17_0`` (``clk`` to ``hclk``), ``scan_lockup_17_1`` (back to ``clk``)
+     - ``scan_lockup_18_0`` (``clk`` to ``hclk``), ``scan_lockup_18_1`` (back to ``clk``)
 
 Each lockup latch is a DLLx1, open while its launching clock is low, and takes no shift cycle.
 Every scan flop drives its successor from its inverted output, so a chain of odd length gives
