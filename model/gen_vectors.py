@@ -1682,7 +1682,7 @@ def jump_in_flight(s=None):
 
 
 def full_bucket_jump(s=None):
-    s = part(s, "full_bucket_jump", 40000)
+    s = part(s, "full_bucket_jump", 150000)
     rng = random.Random(31)
     s.wait_ready()
     s.write(TIMEOUT, (1 << 26) - 1)
@@ -1708,6 +1708,33 @@ def full_bucket_jump(s=None):
         trace.sync(sync + 1040)
         s.play(trace)
         s.results("exact", 2000)
+        s.check_counters()
+
+    s.say("a full bucket of entries of two older epochs meets a transmit just after a jump")
+    # Every lane transmits 250 numbers that are never received, so that after the next sync the old entries drain
+    # for about three jumps' time, and one number at time base 1 after that sync into a bucket that still holds old
+    # entries stamped much later in their own epoch. All lanes receive that number in the cycle after the following
+    # sync, and a quarter of the lanes transmit into the bucket three cycles later. The old epoch's entry must go,
+    # whatever the stamps, and the number must give its latency.
+    for group in range(4):
+        first = 100 + 32 * 250 + 200
+        second = first + 1030
+        trace = Trace(second + 400)
+        trace.sync(first)
+        trace.sync(second)
+        third = [lane for lane in range(NUM_LANES) if lane % 4 == (group + 1) % 4]
+        for lane in range(NUM_LANES):
+            base = 0x5000 + 0x1000 * group
+            for index in range(250):
+                trace.tx(100 + 32 * index, lane, base + index, rng.randrange(32))
+            seq = base + 512 + (11 + 29 * group) % 120
+            trace.tx(first + 3, lane, seq, rng.randrange(32))
+            trace.rx(second + 1, lane, seq, rng.randrange(32), rng.randrange(128))
+            if lane in third:
+                trace.tx(second + 4, lane, seq + 128, rng.randrange(32))
+                trace.rx(second + 4 + 100, lane, seq + 128, rng.randrange(32), rng.randrange(128))
+        s.play(trace)
+        s.results("exact", 8000)
         s.check_counters()
     return s
 
