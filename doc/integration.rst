@@ -38,20 +38,20 @@ group's 16 lanes, 48 in all. Both are signed off at the figures below.
      - 236,036 um2
      - 247,066 um2
    * - Power at the workload, TT, one copy (SRAMs from their views, an estimate)
-     - 131.2 mW
-     - 133.5 mW
+     - 130.1 mW
+     - 133.8 mW
    * - Static drop, VDD and VSS
-     - 2.14%, 1.84%
-     - 2.12%, 1.85%
+     - 2.12%, 1.97%
+     - 2.26%, 1.87%
    * - Cells after synthesis, placed
-     - 72,164, 87,698
-     - 80,721, 102,870
+     - 73,005, 89,550
+     - 80,872, 100,983
    * - Signal pins
      - 835
      - 1,043
    * - Sign-off run of the figures
-     - whole run of both designs at 1d084d7, ``SIGNOFF PASS``
-     - whole run of ``lsa16`` at 410c5ec, ``SIGNOFF PASS``
+     - whole run of both designs at 6e8b25c, ``SIGNOFF PASS``
+     - whole run of both designs at 6e8b25c, ``SIGNOFF PASS``
 
 What differs at the ports and registers of ``lsa16`` (Interface specification):
 
@@ -184,8 +184,8 @@ Note these limits of the views:
   increased.
 * A model cannot give the clock reconvergence credit of the tree that a port register shares
   with its budget's reference register, and a top cannot give it to a path that ends outside the
-  block. Flat timing of the block alone counts it, so an output reads up to 21.9 ps less slack
-  through a model than there at SS (16.9 ps in ``lsa16``). Without that credit, the models and
+  block. Flat timing of the block alone counts it, so an output reads up to 21.2 ps less slack
+  through a model than there at SS (27.3 ps in ``lsa16``). Without that credit, the models and
   the flat timing agree within 2 ps.
 * The model writer leaves out every path exception with ``-through`` or ``-to``. It therefore
   gives ``rst_n`` and ``trst_n`` setup and hold against ``clk`` at their synchronizers, where the
@@ -267,10 +267,10 @@ is flat, and every cell and register name of the block begins with ``u_lsa.``, t
 ``make DESIGN=lsa16 views-check`` and ``make DESIGN=lsa16 views-check-bad`` read the views back as
 described above, and the notes above hold.
 
-Flat timing of the block alone gives the result and fail flag outputs of ``lsa16`` up to 16.9 ps
+Flat timing of the block alone gives the result and fail flag outputs of ``lsa16`` up to 27.3 ps
 of clock reconvergence credit at SS, on the part of the clock tree that their registers share
-with that reference register, against 21.9 ps in ``lsa``. Through the models the ``clk`` outputs
-read that much less slack than in that timing, and within 0.3 ps of the flat slack without the
+with that reference register, against 21.2 ps in ``lsa``. Through the models the ``clk`` outputs
+read that much less slack than in that timing, and within 0.9 ps of the flat slack without the
 credit (see `Figures of the lsa16 views`_). Plan the ``clk`` output budgets of ``lsa16`` with the
 models' figures, since the chip's capture registers share no clock buffer inside the block.
 
@@ -686,9 +686,9 @@ Pins of lsa16
 ~~~~~~~~~~~~~
 
 The pins of ``lsa16`` below are those of its LEF abstract, built by ``make DESIGN=lsa16 views`` in
-the whole sign-off runs of 1d084d7 and 410c5ec, which gave the same abstract. The layers and the order along
-each edge are those of ``lsa``: each of the 16 lanes has a slot of its own on the west edge, lane
-0 at the south end, with its receive pins below its transmit pins. ``make DESIGN=lsa16 pin-table
+the whole sign-off run of 6e8b25c. The layers and the order along each edge are those of ``lsa``:
+each of the 16 lanes has a slot of its own on the west edge, lane 0 at the south end, with its
+receive pins below its transmit pins. ``make DESIGN=lsa16 pin-table
 PIN_LAYOUT=build/views_lsa16/lsa16.lef`` writes the tables from the abstract.
 
 .. pin table begin lsa16
@@ -1568,26 +1568,26 @@ scan flop then has both of its inputs timed at the tester's cycle in both modes.
      - Worst setup slack
      - Worst hold slack
    * - SS
-     - 102.5
-     - 1205.6
-     - 383.5
-     - 935.7
-     - 6657.3
-     - 33.6
+     - 161.9
+     - 1241.0
+     - 263.5
+     - 634.6
+     - 6618.0
+     - 105.3
    * - TT
-     - 69.0
-     - 818.2
-     - 261.0
-     - 626.8
-     - 7079.5
-     - 20.4
+     - 111.0
+     - 831.2
+     - 186.8
+     - 431.4
+     - 7060.5
+     - 60.9
    * - FF
-     - 50.1
-     - 600.9
-     - 190.4
-     - 456.0
-     - 7316.7
-     - 10.0
+     - 81.6
+     - 598.5
+     - 140.2
+     - 320.3
+     - 7312.1
+     - 34.0
 
 The figures come from ``make views`` (``flow/views_scan_enable.tcl`` on the hand-off netlist,
 parasitics and ``scan_capture`` constraints) in the run named in `Measured figures`_. Change
@@ -1627,18 +1627,18 @@ Measured figures
 This table holds every measured figure of these notes, and it is the one place to update when a
 new run replaces them. Figures that touch the SRAMs are estimates.
 
-Rows marked ``whole sign-off run, 1d084d7`` are from
-``make signoff NPROC=8 SIGNOFF_ARGS="-j 6 --record"`` from a clean checkout of 1d084d7 beside
-the locked limits, with an empty build folder and a new home folder (the Five RTL faults of
-release 1.1 record in the runs folder). The run built and checked both designs side by side and
-then ran the sign-off command on ``lsa`` (62 minutes) and on ``lsa16`` (108 minutes). It took
-187 minutes in all. The sign-off command ended ``SIGNOFF PASS`` for ``lsa``. For
-``lsa16`` it failed on the slew of one net, which the layout's repair stage now mends, and
-``lsa16`` was signed off from a clean checkout of 410c5ec (`Figures of the lsa16 views`_). The
-figures of this table are those of ``lsa``, whose layout is the same at both commits. They are taken from
-the sign-off command's report and timing reports, and from the run's log, which also holds the
-project's own checks on the final netlist and layout. Rows marked
-``views in the whole run, 1d084d7`` are from the view build and read-back that the same
+Rows marked ``whole sign-off run, 6e8b25c`` are from
+``make signoff NPROC=8 SIGNOFF_ARGS="-j 6 --record"`` from a clean clone of 6e8b25c beside the
+locked limits, with an empty build folder and an empty home folder (the A full bucket after a
+time-base jump record in the runs folder gives the RTL change of that commit). The run built and
+checked both designs side by side and then ran the sign-off command on ``lsa`` and then on
+``lsa16``. It ended ``SIGNOFF PASS lsa: 28 passed`` and ``SIGNOFF PASS lsa16: 28 passed``, and
+the make ended with status 0. It took 180 minutes, from its start at 15:38 to the log's last
+write at 18:37 (UTC). The figures of this table are those of ``lsa``, and those of the
+views of ``lsa16`` are in `Figures of the lsa16 views`_. They are taken from the sign-off
+command's report and timing reports, and from the run's log, which also holds the project's own
+checks on the final netlist and layout. Rows marked
+``views in the whole run, 6e8b25c`` are from the view build and read-back that the same
 ``make signoff`` ran before the sign-off command (``make views``, ``make views-check``,
 ``make views-check-bad``) and the hand-off check that it ran after it. The views are timed in
 the flow's own timing sessions, so their slacks differ slightly from those of the sign-off
@@ -1654,207 +1654,207 @@ command.
    * - Sign-off verdict
      - ``SIGNOFF PASS``: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record
        had nothing to judge. The pending list was empty
-     - whole sign-off run, 1d084d7
+     - whole sign-off run, 6e8b25c
    * - Worst setup slack, every mode and corner
-     - 0.0 ps at the lockup latch ``scan_lockup_14_2`` after ``tdo_q``, which borrows time
-     - whole sign-off run, 1d084d7
+     - 0.0 ps at the lockup latch ``scan_lockup_15_2`` after ``tdo_q``, which borrows time
+     - whole sign-off run, 6e8b25c
    * - Worst setup slack on flops, SS (``clk`` in ``func`` and ``mbist``)
-     - +40.8 ps, from ``g_bank[0].u_bank.s3[11]`` to ``g_bank[0].u_bank.s3_older1``
-     - whole sign-off run, 1d084d7
+     - +26.2 ps, from ``u_skew.g_queue[1].entry_seq[1]`` to ``u_skew.emit_reference[0]``
+     - whole sign-off run, 6e8b25c
    * - Worst hold slack, every mode, SS, TT, FF
-     - +21.8, +14.6, +8.7 ps, from ``g_bank[2].u_bank.s3[0]`` to the scan input of
-       ``g_bank[2].u_bank.txq_mem[1][29]``
-     - whole sign-off run, 1d084d7
+     - +18.4, +11.5, +6.6 ps, from ``g_skew_hist[0].u_hist.compute_forward[3]`` to the scan input
+       of ``g_skew_hist[0].u_hist.compute_forward[6]``
+     - whole sign-off run, 6e8b25c
    * - Worst output setup slack, ``func`` and ``mbist``, SS, TT, FF (budget 510 ps)
-     - +148.6, +233.6, +282.6 ps at ``fail_flag[4]``
-     - whole sign-off run, 1d084d7
+     - +133.1, +225.8, +275.9 ps, at ``fail_flag[8]`` at SS and TT and at ``fail_flag[4]`` at FF
+     - whole sign-off run, 6e8b25c
    * - Worst output hold slack, SS, TT, FF
-     - +120.3, +75.7, +51.1 ps at ``res_lane[0]``
-     - whole sign-off run, 1d084d7
+     - +126.1, +85.3, +59.6 ps, at ``scan_out[1]`` at SS and at ``scan_out[16]`` at TT and FF
+     - whole sign-off run, 6e8b25c
    * - ``trst_n`` recovery at SS and removal at FF, ``func``
-     - +10.71 ns and +65.6 ps
-     - whole sign-off run, 1d084d7
+     - +10.68 ns and +75.9 ps
+     - whole sign-off run, 6e8b25c
    * - Clear of the BIST request toggles from ``u_rst_sync.sync_q``
-     - recovery +891.0 ps at SS in ``func`` and ``mbist``, under the bound of 941 ps, and no
-       removal check there. Recovery +9,695.5 ps at SS and removal +101.5 ps at FF in the scan
+     - recovery +791.6 ps at SS in ``func`` and ``mbist``, under the bound of 941 ps, and no
+       removal check there. Recovery +9,587.2 ps at SS and removal +152.1 ps at FF in the scan
        modes
-     - whole sign-off run, 1d084d7
+     - whole sign-off run, 6e8b25c
    * - Input ports against their budgets
      - not reported apart from the worst setup slack above, which covers them. The worst ``hclk``
-       path of ``func`` at SS starts at ``haddr[1]``, with +863.4 ps
-     - whole sign-off run, 1d084d7
+       path of ``func`` at SS starts at ``haddr[1]``, with +818.2 ps
+     - whole sign-off run, 6e8b25c
    * - Setup slack of the change of ``scan_en``, scan modes, SS, TT, FF
-     - +2,043, +2,322, +2,474 ps at the scan enable of ``tdo_q``, which captures on the falling
-       edge of ``tck``, and +6,680, +7,095, +7,327 ps at every other. Its hold slack is no less
+     - +2,003, +2,301, +2,466 ps at the scan enable of ``tdo_q``, which captures on the falling
+       edge of ``tck``, and +6,636, +7,071, +7,319 ps at every other. Its hold slack is no less
        than the worst hold of the scan modes above
-     - whole sign-off run, 1d084d7
+     - whole sign-off run, 6e8b25c
    * - ``scan_en`` tree from its pin, SS, TT, FF
-     - scan enables 102.5 to 1,205.6, 69.0 to 818.2, 50.1 to 600.9 ps, clock gates 383.5 to 935.7,
-       261.0 to 626.8, 190.4 to 456.0 ps (see `Scan`_). Worst hold from ``scan_en`` +33.6, +20.4,
-       +10.0 ps
-     - views in the whole run, 1d084d7
+     - scan enables 161.9 to 1,241.0, 111.0 to 831.2, 81.6 to 598.5 ps, clock gates 263.5 to 634.6,
+       186.8 to 431.4, 140.2 to 320.3 ps (see `Scan`_). Worst hold from ``scan_en`` +105.3, +60.9,
+       +34.0 ps
+     - views in the whole run, 6e8b25c
    * - ``scan_en`` tree, counted by the flow after the clock trees
-     - 1,435 buffers and inverters in 23 levels, at most 24 loads a net, 19,043 enables, of
+     - 1,622 buffers and inverters in 29 levels, at most 24 loads a net, 19,043 enables, of
        which 18,919 on scan flops and 124 on clock gates
-     - whole sign-off run, 1d084d7
+     - whole sign-off run, 6e8b25c
    * - ``clk`` insertion delay (mean arrival at the registers), SS, TT, FF, every mode
-     - 319.6, 240.5, 196.4 ps
-     - whole sign-off run, 1d084d7
+     - 326.1, 245.5, 200.4 ps
+     - whole sign-off run, 6e8b25c
    * - ``hclk`` insertion delay, SS, TT, FF, every mode
-     - 104.5, 79.7, 65.8 ps
-     - whole sign-off run, 1d084d7
+     - 107.8, 80.1, 65.0 ps
+     - whole sign-off run, 6e8b25c
    * - ``tck`` insertion delay, SS, TT, FF, every mode
-     - 125.3, 94.2, 77.0 ps
-     - whole sign-off run, 1d084d7
+     - 125.3, 95.1, 78.4 ps
+     - whole sign-off run, 6e8b25c
    * - ``clk`` port registers, largest offset from the mean, SS, TT, FF, ``func`` and ``mbist``
-       (723 registers, limit 30 ps)
-     - 6.9, 6.2, 7.0 ps
-     - whole sign-off run, 1d084d7
+       (722 registers, limit 30 ps)
+     - 12.7, 8.8, 8.7 ps
+     - whole sign-off run, 6e8b25c
    * - ``clk`` port registers, largest offset from the mean, SS, TT, FF, ``scan_shift`` and
        ``scan_capture`` (18,764 registers with ``scan_en``, the sign-off command's limit 500 ps)
-     - 13.4, 11.1, 9.7 ps
-     - whole sign-off run, 1d084d7
+     - 13.0, 8.8, 9.1 ps
+     - whole sign-off run, 6e8b25c
    * - ``hclk`` port registers, largest offset from the mean, SS, TT, FF, every mode (89
        registers, 112 in the scan modes)
-     - 0.9, 1.0, 1.1 ps
-     - whole sign-off run, 1d084d7
+     - 0.6, 0.8, 0.9 ps
+     - whole sign-off run, 6e8b25c
    * - ``tck`` port registers, largest offset from the mean, SS, TT, FF, every mode (14
        registers, 51 in the scan modes)
-     - 0.9, 0.4, 0.4 ps
-     - whole sign-off run, 1d084d7
+     - 0.4, 1.4, 1.8 ps
+     - whole sign-off run, 6e8b25c
    * - Clock slew at the clock pins, TT (limit 60 ps)
-     - 34.8 ps at most, on 18,934 pins
-     - whole sign-off run, 1d084d7
+     - 36.9 ps at most, on 18,934 pins
+     - whole sign-off run, 6e8b25c
    * - Clock skew, as the clocks check records it
-     - 21.2 ps
-     - whole sign-off run, 1d084d7
+     - 24.0 ps
+     - whole sign-off run, 6e8b25c
    * - Power on the all-lanes workload, TT
-     - 131.2 mW, of which 100.0 mW in the SRAMs (estimate)
-     - whole sign-off run, 1d084d7
+     - 130.1 mW, of which 100.0 mW in the SRAMs (estimate)
+     - whole sign-off run, 6e8b25c
    * - Static drop at the workload's power (limit 2.4%)
-     - VDD 2.14% (15.0 mV) at (179.388, 1.890) um, VSS 1.84% (12.9 mV) at (214.265, 24.792) um
-     - whole sign-off run, 1d084d7
+     - VDD 2.12% (14.8 mV) at (179.469, 197.370) um, VSS 1.97% (13.8 mV) at (133.947, 1.620) um
+     - whole sign-off run, 6e8b25c
    * - Left for the chip's grid at the workload's power, derived from the drop
-     - VDD 0.26% (1.8 mV), VSS 0.56% (3.9 mV)
-     - whole sign-off run, 1d084d7
+     - VDD 0.28% (2.0 mV), VSS 0.43% (3.0 mV)
+     - whole sign-off run, 6e8b25c
    * - Left for the chip's grid at 1.25 times the workload's power, derived from the drop
-     - VDD 0.32% (2.2 mV), which is 11% of the 3% limit, and VSS 0.70% (4.9 mV), which is 23%
+     - VDD 0.35% (2.5 mV), which is 12% of the 3% limit, and VSS 0.53% (3.7 mV), which is 18%
        of it
-     - whole sign-off run, 1d084d7
+     - whole sign-off run, 6e8b25c
    * - Placement
-     - 87,698 placed cells, 58.4% utilization, 13,642 um2 of standard cells and 19,966 um2 of
+     - 89,550 placed cells, 58.5% utilization, 13,699 um2 of standard cells and 19,966 um2 of
        SRAMs in a die of 59,009 um2 (goal 58,950 to 59,070 um2), every cell within 12.42 um of a
        tap (limit 30 um)
-     - whole sign-off run, 1d084d7
+     - whole sign-off run, 6e8b25c
    * - SLVT share of the final layout's cells (limit 32%)
-     - 4.1%
-     - whole sign-off run, 1d084d7
+     - 4.8%
+     - whole sign-off run, 6e8b25c
    * - Routed signal wire
-     - 698,932 um and 917,760 vias on M2 to M7 (M2 102,715, M3 196,441, M4 139,674, M5 135,848,
-       M6 89,463, M7 34,790 um)
-     - whole sign-off run, 1d084d7
+     - 703,495 um and 923,831 vias on M2 to M7 (M2 102,109, M3 196,995, M4 141,781, M5 134,263,
+       M6 94,135, M7 34,212 um)
+     - whole sign-off run, 6e8b25c
    * - Router DRC, opens, shorts
-     - 0, 0 of 91,305 signal nets, 0
-     - whole sign-off run, 1d084d7
+     - 0, 0 of 93,179 signal nets, 0
+     - whole sign-off run, 6e8b25c
    * - Deck DRC beyond a stock block's rules
-     - 0 in 120 of the 600 windows. The 56,392 markers of the 16 rules that stock blocks break
+     - 0 in 120 of the 600 windows. The 57,580 markers of the 16 rules that stock blocks break
        too are not judged
-     - whole sign-off run, 1d084d7
+     - whole sign-off run, 6e8b25c
    * - LVS
-     - pass, with the SRAMs as black boxes: no short, 0 of 91,307 nets open, every one of the
+     - pass, with the SRAMs as black boxes: no short, 0 of 93,181 nets open, every one of the
        837 ports labelled on its pin
-     - whole sign-off run, 1d084d7
+     - whole sign-off run, 6e8b25c
    * - Testbench on the RTL
      - 12 of 12 runs pass
-     - whole sign-off run, 1d084d7
+     - whole sign-off run, 6e8b25c
    * - Bench goals
      - one marker every 32 cycles on every lane in each direction (limit 32), 0 lost (limit 0),
        9 cycles from receive to result (limit 10)
-     - whole sign-off run, 1d084d7
+     - whole sign-off run, 6e8b25c
    * - Coverage of the RTL (limit 90%)
-     - lines 99.5% (1,198 of 1,204), branches 99.1% (531 of 536)
-     - whole sign-off run, 1d084d7
+     - lines 99.5% (1,201 of 1,207), branches 99.1% (532 of 537)
+     - whole sign-off run, 6e8b25c
    * - Mutants caught
      - 30 of 30 (limit 85%), and 19 of 20 in the control logic (limit 70%). The survivor is
        ``u_ahb.answer`` stuck at 1 as the condition that loads ``hrdata``
-     - whole sign-off run, 1d084d7
+     - whole sign-off run, 6e8b25c
    * - Testbench on the netlists
      - all 12 runs pass on the synthesized and on the final netlist, each from four start states
        (three seeds and all ones)
-     - whole sign-off run, 1d084d7
+     - whole sign-off run, 6e8b25c
    * - Equivalence, with ``scan_en`` and ``scan_mode`` at 0
      - the final netlist proved equal to the RTL and to the synthesized netlist, in 18,929 of
        18,929 registers, 101 of 101 outputs and 2,198 of 2,198 SRAM inputs. The ``scan_out``
        ports are not compared
-     - whole sign-off run, 1d084d7
+     - whole sign-off run, 6e8b25c
    * - Reset from an unknown state, final netlist
      - no unknown on ``res_valid``, ``fail_flag``, ``hreadyout``, ``hresp`` or ``tdo`` after reset,
        and a lost reset is caught
-     - whole sign-off run, 1d084d7
+     - whole sign-off run, 6e8b25c
    * - STATUS.READY after the release of ``rst_n``, final netlist
      - 292 ``clk`` cycles
-     - whole sign-off run, 1d084d7
+     - whole sign-off run, 6e8b25c
    * - Memory BIST of the final netlist from the TAP
      - 14 of 14 SRAMs pass, done read 5,817 ``clk`` cycles after the start, READY again 5,839
        cycles after it. A stuck bit in macro 9 is caught
-     - whole sign-off run, 1d084d7
+     - whole sign-off run, 6e8b25c
    * - Scan shift through all 24 chains of the final netlist
      - 24 of 24 pass, and a cut chain is caught
-     - whole sign-off run, 1d084d7
+     - whole sign-off run, 6e8b25c
    * - Stitching wire
-     - 3.94% of the routed wire, 27,528 um (limit 5%)
-     - whole sign-off run, 1d084d7
+     - 4.00% of the routed wire, 28,159 um (limit 5%)
+     - whole sign-off run, 6e8b25c
    * - Lockup latch steps in ``func`` and ``mbist``
      - two excepted steps from ``clk`` to ``hclk`` and ``tck``, and two back, each from a lockup
        latch to a scan input. Cut latch outputs are caught
-     - whole sign-off run, 1d084d7
+     - whole sign-off run, 6e8b25c
    * - GDS of the views
-     - the same 145,149 fill and tap cells of 22 kinds as the final DEF, and the SHA-256
-       84fe0b1f86aeaf9a of the GDS that sign-off's DRC and LVS read (``make handoff-check``). A
+     - the same 145,294 fill and tap cells of 22 kinds as the final DEF, and the SHA-256
+       6b3faac88856919c of the GDS that sign-off's DRC and LVS read (``make handoff-check``). A
        GDS with one byte added is refused
-     - views in the whole run, 1d084d7
+     - views in the whole run, 6e8b25c
    * - Signal and supply pins of the views
      - the same 835 signal pins in the abstract, the 12 timing models and the netlist, every one on
        the edge of the block placed in a small top, ``VDD`` and ``VSS`` on M9 and as ``pg_pin``
        of every model, 820 port budgets with their checks or arcs in ``func`` and ``mbist`` and
        821 in the scan modes
-     - views in the whole run, 1d084d7
+     - views in the whole run, 6e8b25c
    * - Netlist with supply pins
-     - 87,712 cells, the same as ``lsa.v``, with all 175,424 supply pins on ``VDD`` or ``VSS`` by
+     - 89,564 cells, the same as ``lsa.v``, with all 179,128 supply pins on ``VDD`` or ``VSS`` by
        their type
-     - views in the whole run, 1d084d7
+     - views in the whole run, 6e8b25c
    * - Slack read back from the netlist, SPEF and SDC files, against the final layout
      - all 102 worst slacks (setup and hold of every path group, four modes, three corners)
        agree, with a largest difference of 0.000 ps, and so do the 8 of the flow's final report,
        within 1 ps
-     - views in the whole run, 1d084d7
+     - views in the whole run, 6e8b25c
    * - Worst slack that the views give, every mode
-     - setup 0.0 ps at the lockup latch after ``tdo_q`` (+31.3 ps in the ``clk`` group of
-       ``func`` and ``mbist`` at SS), hold +21.8, +14.6, +8.6 ps at SS, TT, FF
-     - views in the whole run, 1d084d7
+     - setup 0.0 ps at the lockup latch after ``tdo_q`` (+20.4 ps in the ``clk`` group of
+       ``func`` and ``mbist`` at SS), hold +18.3, +11.5, +6.6 ps at SS, TT, FF
+     - views in the whole run, 6e8b25c
    * - Boundary slack through the timing models against flat timing without clock reconvergence
        credit
-     - every group of every mode and corner within 0.25 ps below and 1.27 ps above (bound 15 ps
+     - every group of every mode and corner within 0.31 ps below and 1.08 ps above (bound 15 ps
        below and 2 ps above), see the table below. The flat timing with the credit gives the
-       ``clk`` outputs up to 21.9, 16.1 and 13.0 ps more at SS, TT and FF, which the models leave
+       ``clk`` outputs up to 21.2, 13.4 and 9.3 ps more at SS, TT and FF, which the models leave
        out
-     - views in the whole run, 1d084d7
+     - views in the whole run, 6e8b25c
    * - ``res_valid`` clock-to-output through the ``func`` models, from the ``clk`` pin, SS, TT, FF
-     - 522.0, 375.6, 291.9 ps
-     - views in the whole run, 1d084d7
+     - 510.8, 369.1, 288.9 ps
+     - views in the whole run, 6e8b25c
    * - Four copies under a bump grid from (13, 38) um, one in each orientation, by the placement
        rule
      - each under 24 pads (12 VDD, 12 VSS), with 24 of 24 supply pin pieces of each rail under a
        pad of its own rail, and 835 of 835 signal pins with a track through them
-     - views in the whole run, 1d084d7
+     - views in the whole run, 6e8b25c
    * - Read-back of spoilt views
-     - fails on all ten: the abstract without ``haddr[6]``, the slow SPEF without its 1,464 clock
+     - fails on all ten: the abstract without ``haddr[6]``, the slow SPEF without its 1,368 clock
        nets, the ``func`` SDC without clock uncertainty (hold 8.0 ps above the layout's at SS), a
        model without the setup check of ``haddr[0]``, a model without the arcs of ``hrdata[0]``,
        a model without its ``VSS`` ``pg_pin``, ``lsa_pg.v`` with the ``VDD`` pin of one cell open,
        the FN copy 50 um off the rule, the S copy at the offset of N, and ``tck`` narrowed to a
        wire
-     - views in the whole run, 1d084d7
+     - views in the whole run, 6e8b25c
 
 .. list-table:: Boundary slack in ps, flat timing without credit / the model in the small top, worst group of each kind
    :header-rows: 1
@@ -1867,54 +1867,53 @@ command.
      - Hold, outputs
    * - ``func``, ``mbist``
      - SS
-     - 178.2 / 179.0
-     - 45.9 / 47.2
-     - 94.1 / 94.2
-     - 76.6 / 77.4
+     - 149.6 / 150.7
+     - 29.8 / 30.7
+     - 73.0 / 73.1
+     - 78.7 / 79.8
    * - ``func``, ``mbist``
      - TT
-     - 268.5 / 269.2
-     - 26.5 / 27.5
-     - 194.9 / 195.0
-     - 44.8 / 45.5
+     - 245.9 / 246.7
+     - 15.8 / 16.1
+     - 180.8 / 180.8
+     - 50.6 / 51.2
    * - ``func``, ``mbist``
      - FF
-     - 315.2 / 315.8
-     - 13.6 / 13.8
-     - 251.7 / 251.5
-     - 26.5 / 27.0
+     - 299.7 / 300.4
+     - 10.2 / 10.4
+     - 241.7 / 241.4
+     - 34.7 / 35.4
    * - ``scan_shift``, ``scan_capture``
      - SS
-     - 2,035.0 / 2,035.4
-     - 33.6 / 34.4
-     - 2,865.6 / 2,865.8
-     - 76.6 / 77.4
+     - 2,006.9 / 2,007.3
+     - 29.8 / 30.7
+     - 2,847.1 / 2,847.2
+     - 78.7 / 79.8
    * - ``scan_shift``, ``scan_capture``
      - TT
-     - 2,318.3 / 2,318.6
-     - 20.4 / 20.8
-     - 2,898.2 / 2,898.2
-     - 44.8 / 45.5
+     - 2,307.4 / 2,307.7
+     - 15.8 / 16.1
+     - 2,886.2 / 2,886.2
+     - 50.6 / 51.2
    * - ``scan_shift``, ``scan_capture``
      - FF
-     - 2,474.6 / 2,474.9
-     - 10.0 / 10.2
-     - 2,915.9 / 2,915.9
-     - 26.5 / 27.0
+     - 2,472.8 / 2,473.1
+     - 10.2 / 10.4
+     - 2,907.5 / 2,907.5
+     - 34.7 / 35.4
 
 The two modes of each pair give the same figures, since their constraints differ only in the
 BIST select (``func`` and ``mbist``) or not at all (the scan modes). The block has no path from an
-input to an output. The table is from the views in the whole run of 1d084d7.
+input to an output. The table is from the views in the whole run of 6e8b25c.
 
 Figures of the lsa16 views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are from ``make DESIGN=lsa16 signoff NPROC=8 SIGNOFF_ARGS="-j 6 --record"``
-from a clean checkout of 410c5ec beside the locked limits, with an empty build folder and a new
-home folder. It took 123 minutes and ended ``SIGNOFF PASS lsa16: 28 passed``. The views, their
-read-back and the spoilt views are those that it built (``make DESIGN=lsa16 views``,
-``views-check`` and ``views-check-bad``). The run at 1d084d7 gave the same figures for every row
-below but the GDS, since the repair of the ``scan_mode`` net changed one buffer.
+The figures below are from the whole sign-off run of 6e8b25c described in `Measured figures`_,
+which ended ``SIGNOFF PASS lsa16: 28 passed``. The views, their read-back and the spoilt views are
+those that it built for ``lsa16`` (``make DESIGN=lsa16 views``, ``views-check`` and
+``views-check-bad``) before the sign-off command, and the GDS row includes the hand-off check that
+it ran after it.
 
 .. list-table::
    :header-rows: 1
@@ -1923,8 +1922,8 @@ below but the GDS, since the repair of the ``scan_mode`` net changed one buffer.
    * - Figure
      - Value
    * - GDS of the views
-     - the same 153,469 fill and tap cells of 22 kinds as the final DEF, and the SHA-256
-       0f1d37c81b7331ee of the GDS that sign-off's DRC and LVS read (``make DESIGN=lsa16
+     - the same 155,835 fill and tap cells of 22 kinds as the final DEF, and the SHA-256
+       91665bbe72902112 of the GDS that sign-off's DRC and LVS read (``make DESIGN=lsa16
        handoff-check``). A GDS with one byte added is refused
    * - Signal and supply pins of the views
      - the same 1,043 signal pins in the abstract, the 12 timing models and the netlist, every one
@@ -1932,32 +1931,32 @@ below but the GDS, since the repair of the ``scan_mode`` net changed one buffer.
        and as ``pg_pin`` of every model, 1,028 port budgets with their checks or arcs in ``func``
        and ``mbist`` and 1,029 in the scan modes
    * - Netlist with supply pins
-     - 102,884 cells, the same as ``lsa16.v``, with all 205,768 supply pins on ``VDD`` or ``VSS``
+     - 100,997 cells, the same as ``lsa16.v``, with all 201,994 supply pins on ``VDD`` or ``VSS``
        by their type
    * - Slack read back from the netlist, SPEF and SDC files, against the final layout
      - all 102 worst slacks agree, with a largest difference of 0.000 ps, and so do the 8 of the
        flow's final report, within 1 ps
    * - Worst slack that the views give, every mode
-     - setup 0.0 ps at the borrowing lockup latch, hold +18.8, +12.9, +8.8 ps at SS, TT, FF
+     - setup 0.0 ps at the borrowing lockup latch, hold +20.7, +12.3, +8.8 ps at SS, TT, FF
    * - Boundary slack through the timing models against flat timing without clock reconvergence
        credit
-     - every group of every mode and corner within 0.11 ps below and 1.22 ps above (bound 15 ps
+     - every group of every mode and corner within 0.39 ps below and 1.18 ps above (bound 15 ps
        below and 2 ps above), see the table below. The flat timing with the credit gives the
-       ``clk`` outputs up to 16.9, 12.4 and 13.1 ps more at SS, TT and FF, which the models leave
+       ``clk`` outputs up to 27.3, 20.0 and 15.8 ps more at SS, TT and FF, which the models leave
        out
    * - ``res_valid`` clock-to-output through the ``func`` models, from the ``clk`` pin, SS, TT, FF
-     - 509.7, 372.1, 293.4 ps
+     - 539.0, 391.6, 306.9 ps
    * - ``scan_en`` tree from its pin, SS, TT, FF
-     - scan enables 126.3 to 1,394.7, 90.5 to 934.3, 69.0 to 685.5 ps on 21,968 pins, clock
-       gates 268.5 to 922.4, 193.5 to 615.9, 147.2 to 448.5 ps on 170. Worst hold from ``scan_en``
-       +74.8, +47.9, +29.8 ps
+     - scan enables 172.3 to 1,252.6, 118.3 to 849.7, 87.5 to 623.4 ps on 21,968 pins, clock
+       gates 206.8 to 997.4, 143.7 to 670.0, 107.5 to 492.5 ps on 170. Worst hold from ``scan_en``
+       +115.5, +69.1, +41.3 ps
    * - Four copies under a bump grid from (13, 38) um, one in each orientation, by the placement
        rule of ``lsa16``
      - at the locations of `Placement rule of lsa16`_, each under 24 pads (12 VDD, 12 VSS), with
        24 of 24 supply pin pieces of each rail under a pad of its own rail, and 1,043 of 1,043
        signal pins with a track through them
    * - Read-back of spoilt views
-     - fails on all eleven: the ten of ``lsa`` (the slow SPEF without its 1,649 clock nets, the
+     - fails on all eleven: the ten of ``lsa`` (the slow SPEF without its 1,612 clock nets, the
        ``func`` SDC without clock uncertainty with hold 8.0 ps above the layout's at SS), and the
        placement rule derived from the abstract with ``tck`` narrowed to a wire
 
@@ -1972,61 +1971,60 @@ below but the GDS, since the repair of the ``scan_mode`` net changed one buffer.
      - Hold, outputs
    * - ``func``, ``mbist``
      - SS
-     - 97.8 / 98.2
-     - 48.9 / 50.1
-     - 87.5 / 87.7
-     - 85.0 / 85.1
+     - 127.5 / 128.6
+     - 20.7 / 21.2
+     - 48.7 / 48.7
+     - 32.8 / 33.7
    * - ``func``, ``mbist``
      - TT
-     - 217.3 / 217.6
-     - 29.0 / 30.1
-     - 192.7 / 192.8
-     - 51.6 / 51.7
+     - 235.4 / 236.3
+     - 12.3 / 12.6
+     - 162.9 / 162.9
+     - 20.4 / 21.1
    * - ``func``, ``mbist``
      - FF
-     - 281.2 / 281.5
-     - 19.7 / 20.6
-     - 250.4 / 250.4
-     - 30.3 / 30.4
+     - 297.6 / 298.3
+     - 10.0 / 10.2
+     - 227.3 / 227.0
+     - 13.2 / 13.9
    * - ``scan_shift``, ``scan_capture``
      - SS
-     - 2,410.2 / 2,410.6
-     - 48.9 / 50.1
-     - 2,876.7 / 2,876.9
-     - 85.0 / 85.1
+     - 1,976.4 / 1,977.0
+     - 20.7 / 21.2
+     - 2,836.0 / 2,836.2
+     - 32.8 / 33.7
    * - ``scan_shift``, ``scan_capture``
      - TT
-     - 2,579.0 / 2,579.3
-     - 29.0 / 30.1
-     - 2,903.9 / 2,904.0
-     - 51.6 / 51.7
+     - 2,287.7 / 2,288.1
+     - 12.3 / 12.6
+     - 2,878.2 / 2,878.3
+     - 20.4 / 21.1
    * - ``scan_shift``, ``scan_capture``
      - FF
-     - 2,671.0 / 2,671.3
-     - 19.7 / 20.6
-     - 2,918.3 / 2,918.3
-     - 30.3 / 30.4
+     - 2,462.2 / 2,462.6
+     - 10.0 / 10.2
+     - 2,901.3 / 2,901.3
+     - 13.2 / 13.9
 
-In the scan modes the ``clk`` outputs have 7,648.2 / 7,648.1 ps of setup slack at SS, far from the
-worst output there, and 7,665.1 ps in the flat timing with the credit.
+In the scan modes the ``clk`` outputs have 7,594.7 / 7,594.3 ps of setup slack at SS, far from the
+worst output there, and 7,609.3 ps in the flat timing with the credit.
 
 Open items
 ----------
 
-``lsa`` is signed off at the figures above by the whole sign-off run of 1d084d7
-(``SIGNOFF PASS lsa: 28 passed``), and ``lsa16`` by its whole run of 410c5ec
-(``SIGNOFF PASS lsa16: 28 passed``). No release run (``--release``) has been made on these
-designs. Release 1.1 is commit e4325fc, with the RTL before the mends of the Five RTL faults of
-release 1.1 record, and its release runs ended ``SIGNOFF PASS`` for both designs. These items are
-open:
+``lsa`` and ``lsa16`` are signed off at the figures above by one whole sign-off run of 6e8b25c
+(``SIGNOFF PASS lsa: 28 passed`` and ``SIGNOFF PASS lsa16: 28 passed``). No release run
+(``--release``) has been made on these designs. Release 1.1 is commit e4325fc, with the RTL
+before the mends of the Five RTL faults of release 1.1 record, and its release runs ended
+``SIGNOFF PASS`` for both designs. These items are open:
 
-* The DRC deck ran on 120 of the die's 600 windows, so the rest of the die has not been checked
-  by it. The kit has no antenna rules, and LVS traced the metal to the cell pins with no device
-  extraction, since ASAP7 has no LVS deck.
+* The DRC deck ran on 120 of the die's 600 windows (131 of 651 in ``lsa16``), so the rest of the
+  die has not been checked by it. The kit has no antenna rules, and LVS traced the metal to the
+  cell pins with no device extraction, since ASAP7 has no LVS deck.
 * The SRAMs have typical views and no layout (see `SRAM views`_).
 * The three SPEF files are one extraction, the timing models hold no power, and an output path
-  reads up to 21.9 ps less slack through a model than in the block's flat timing with clock
-  reconvergence credit, 16.9 ps in ``lsa16`` (see `Views`_).
+  reads up to 21.2 ps less slack through a model than in the block's flat timing with clock
+  reconvergence credit, 27.3 ps in ``lsa16`` (see `Views`_).
 * The supply pins, the feed points and the drop hold for a copy in any orientation placed by the
   placement rule. A copy placed off the rule needs them derived again, and the drop of a mirrored
   copy was not analysed on its own (see `Supply`_).
@@ -2044,5 +2042,5 @@ open:
   only the order of that bank's drops, and the testbench does not check that order.
 * The drop of the mirrored copies of ``lsa16`` was not analysed on its own.
 * The time-base sync on the natural wrap of 2**27 cycles is tested by the testbench run
-  ``tbase_wrap`` (``make bench-wrap``) on the RTL only, where it passes in 64 s (67 s for ``lsa16``). It is not in the
+  ``tbase_wrap`` (``make bench-wrap``) on the RTL only, where it passes in 79 s at 6e8b25c (76 s for ``lsa16``). It is not in the
   sign-off command's bench, and it has not been run on the netlists.

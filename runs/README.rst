@@ -256,6 +256,26 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - 0
      - router 0, deck 0
      - 61,766 um2 die
+   * - Flow of both designs with the full bucket ordered by epoch, then by stamp (A full bucket after a
+       time-base jump record)
+     - 0435d8d
+     - routed and repaired
+     - 0.0 ps
+     - 0
+     - +18.3 ps ``lsa``, +20.7 ps ``lsa16``
+     - 0
+     - not run
+     - as the fixed outlines
+   * - ``make signoff`` of both designs with the part ``full_bucket_jump`` in ``wraps`` (same record):
+       SIGNOFF PASS for ``lsa`` and ``lsa16``, 28 passed each
+     - 6e8b25c
+     - sign-off
+     - 0.0 ps at the borrowing latch
+     - 0
+     - +18.4 ps ``lsa`` (+6.6 ps FF), +19.3 ps ``lsa16`` (+8.5 ps FF)
+     - 0
+     - router 0, deck 0
+     - 59,009 and 61,766 um2 dies
 
 Rebuild with two skew references
 --------------------------------

@@ -92,3 +92,88 @@ Three bad-RTL cases hold the bench to the new order, and each is caught by ``wra
 Not shown at the ports: a transmit of the old epoch sent in the cycle after a sync that reaches the bank after the jump. It
 retires one of two old entries that the sweeper retires anyway, so the set of results is the same whichever goes, unless a
 receive of the other races it in the same cycles, which the model refuses to predict.
+
+Layout and sign-off
+-------------------
+
+Both designs were laid out anew from the mended RTL in their fixed outlines; no ECO or metal patch applies. The order adds an
+epoch subtract and compare to the choice of every match bank, and synthesis of ``lsa`` gives 73,005 cells against 72,164 before
+(10,913 um2 of cells, 53.3% starting utilization) and of ``lsa16`` 80,872 against 80,721 (12,391 um2, 53.3%). The stitch numbered the scan chains anew, so
+the chain descriptions were written again from the new layouts (125851a): in ``lsa`` the ``tck`` chain is now 15 and the
+``hclk`` chain 18, in ``lsa16`` the ``hclk`` chain is 16.
+
+``make signoff NPROC=8 SIGNOFF_ARGS="-j 6 --record"`` ran from a clean clone of 6e8b25c beside the locked limits, with an
+empty build folder and an empty home folder. Its final DEFs are byte for byte those that the checkout built at the same
+thread count (MD5 9c59fb40 for ``lsa``, e608bc7b for ``lsa16``). It ran every own check on both designs, built and read
+back both sets of views, and ran the sign-off command on each design in turn::
+
+    SIGNOFF PASS lsa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lsa16: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 180 minutes. A first whole run from 125851a, before the part's second section, was stopped during ``lsa``'s
+sign-off, so that the run of record would hold the final bench. The bank's ``s3_older1`` path, which the new compare lengthens
+and which was ``lsa``'s worst flop path before at +40.8 ps, now reads +44.0 ps at SS. The worst flop paths are now in the
+skew unit (``lsa``, +26.2 ps) and the register block (``lsa16``, +22.9 ps), placed differently in the new layouts. Hold lost about 3 ps at SS in
+``lsa``. Each design's sign-off mutants left the survivor of before: 98 in ``lsa`` and 92 in ``lsa16``, 19 of 20 against a
+bar of 14, and none in the new logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - ``lsa``, 1d084d7
+     - ``lsa``, 6e8b25c
+     - ``lsa16``, 410c5ec
+     - ``lsa16``, 6e8b25c
+   * - Verdict
+     - 28 passed
+     - 28 passed
+     - 28 passed
+     - 28 passed
+   * - Hold slack SS, TT, FF
+     - +21.8, +14.6, +8.7 ps
+     - +18.4, +11.5, +6.6 ps
+     - +18.9, +13.0, +8.6 ps
+     - +19.3, +11.3, +8.5 ps
+   * - Setup slack on flops, SS
+     - +40.8 ps
+     - +26.2 ps
+     - +32.1 ps
+     - +22.9 ps
+   * - Static drop VDD, VSS; power
+     - 2.14%, 1.84%; 131.2 mW
+     - 2.12%, 1.97%; 130.1 mW
+     - 2.12%, 1.85%; 133.5 mW
+     - 2.26%, 1.87%; 133.8 mW
+   * - Routed wire
+     - 698,932 um
+     - 703,495 um
+     - 739,677 um
+     - 746,386 um
+   * - Coverage of lines, branches
+     - 99.5%, 99.1%
+     - 99.5%, 99.1%
+     - 99.3%, 98.2%
+     - 99.3%, 98.2%
+   * - Mutants, all and control
+     - 30/30, 19/20
+     - 30/30, 19/20
+     - 30/30, 19/20
+     - 30/30, 19/20
+   * - Cells after synthesis, placed
+     - 72,164, 87,698
+     - 73,005, 89,550
+     - 80,721, 102,870
+     - 80,872, 100,983
+   * - Stitching wire
+     - 3.94%
+     - 4.00%
+     - 4.31%
+     - 4.14%
+
+The own checks passed on both designs: reset from an unknown start, BIST from the TAP with a stuck bit caught, scan shift
+through all 24 chains with a cut chain caught, the SLVT share (4.8% and 6.5%), and the views with their read-back (102
+slacks within 0.000 ps, models within 0.31 ps below and 1.08 ps above flat timing for ``lsa``, 0.39 and 1.18 ps for
+``lsa16``). ``tbase_wrap`` passes on the RTL of 6e8b25c at both lane counts (``make bench-wrap``, 79 s and 76 s). The
+drain figures of ``wraps`` are unchanged, 3,997 cycles for 3,000 entries in ``lsa`` and 5,314 for 4,000 in ``lsa16``.
