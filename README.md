@@ -17,24 +17,21 @@ registers, TAP and BIST in the east strip. `runs/place_detail.png` shows the pla
 The RTL on main mends five faults of release 1.1, in both designs. The faults were receives of the old epoch lost at a
 time-base jump, stale entries that outlived the two-bit epoch tag, histogram update queues that overran above the marker
 rate, a held skew reference forced in by a full queue in `lsa`, and a memory BIST started by a TAP reset. Each has a
-bench case that fails on release 1.1 and passes now (Five RTL faults of release 1.1 record under `runs/`). Both layouts
-were built anew from the mended RTL in their fixed outlines. No ECO or metal patch applies, and none from an earlier
-layout remains in the tree.
+bench case that fails on release 1.1 and passes now (Five RTL faults of release 1.1 record under `runs/`). It also mends a
+fault of the mended RTL of 65017b9: a transmit into a full bucket just after a time-base jump retired the younger of two
+old entries, so that a receive of that entry still in the merge was lost. The match bank now orders a full bucket's entries
+by epoch and then by stamp, and the part `full_bucket_jump` of the run `wraps` fails on 65017b9 and passes now (A full
+bucket after a time-base jump record under `runs/`). Both layouts were built anew from this RTL in their fixed outlines.
+No ECO or metal patch applies, and none from an earlier layout remains in the tree.
 
-The mended design is signed off. `make signoff` ran from a clean checkout of 1d084d7, cloned beside the locked limits,
-with an empty build folder and an empty home folder, in 187 minutes, and ended `SIGNOFF PASS lsa: 28 passed`. On `lsa16`
-it ended `SIGNOFF FAIL` on one check, electrical: the `scan_mode` input buffer drove two pins at 200.1 ps against the
-200 ps limit, because the layout's timer gives a net under constant case analysis no slew. The repair stage now checks
-and repairs the limits with `scan_mode` and `scan_en` free (0269235). It changes one buffer of `lsa16` and nothing in
-`lsa`, whose final DEF and netlist at that commit are those of the passing run. `make DESIGN=lsa16 signoff` then ran
-from a clean checkout of 410c5ec in the same way and ended `SIGNOFF PASS lsa16: 28 passed` in 123 minutes. Frozen,
-antenna, rebuilt, levels, faults and record were not applicable in both (`--record` wrote the figures instead of
-comparing them). Every own script passed on both designs, both sets of views were built and read back, and both hand-off
-checks passed. `runs/signoff.csv` holds the figures of those two runs, `lsa`'s from the first and `lsa16`'s from the
-second. The per-bank grace check added to `wraps` after them (0c9e2ec) changes the bench alone. CI (`.ci/run` on a clean
-clone of 6d51732 with an empty home folder) ran the sign-off command's lock, design, bench, mutants and coverage checks
-of both designs with it and ended 15 passed, 0 failed in 13 minutes. `lsa16`'s mutant 92, at which the check was
-aimed, still survives (Open, below). The figures below are from these runs unless a row says otherwise. No release run (`--release`) has been made on the mended design, so no release is named for it yet.
+The design is signed off. `make signoff NPROC=8 SIGNOFF_ARGS="-j 6 --record"` ran from a clean checkout of 6e8b25c,
+cloned beside the locked limits, with an empty build folder and an empty home folder, in 180 minutes, and ended
+`SIGNOFF PASS lsa: 28 passed` and `SIGNOFF PASS lsa16: 28 passed`. Frozen, antenna, rebuilt, levels, faults and record were not applicable
+(`--record` wrote the figures instead of comparing them). Every own script passed on both designs, both sets of views
+were built and read back, and both hand-off checks passed. `runs/signoff.csv` holds the figures of that run. CI (`.ci/run` on
+a clean clone of 053e030, whose tree differs from this one only in this file, with an empty home folder) ended 15 passed,
+0 failed in 18 minutes. The figures below are from that run unless a row says otherwise. No release run (`--release`) has been made on this design,
+so no release is named for it yet.
 
 Release 1.1 is commit e4325fc, and its layouts are those of the whole run of a05f815 (Whole sign-off run of both designs
 record under `runs/`). It added `lsa16` and left `lsa` as released in 1.0.1. Its release runs passed on both designs
@@ -57,9 +54,9 @@ Open:
 
 - No release run has been made on the mended design (above). It takes about 60 minutes for `lsa` and 100 for `lsa16`.
 - The DRC deck runs on 120 of the die's 600 windows, so the rest of the die has not been checked by it.
-- Views: the three SPEF files are one extraction, and the models hold no power. An output path reads up to 21.9 ps less
+- Views: the three SPEF files are one extraction, and the models hold no power. An output path reads up to 21.2 ps less
   slack through a model than in the block's flat timing, which counts clock reconvergence credit that a model cannot
-  hold. Without that credit the models are within 0.25 ps below and 1.27 ps above flat timing (bound 15 and 2 ps). The
+  hold. Without that credit the models are within 0.31 ps below and 1.08 ps above flat timing (bound 15 and 2 ps). The
   drop of a mirrored copy was not analysed on its own, and a copy placed off the placement rule needs its supply pins
   and feed points derived again. The SRAMs have typical views only.
 - The alignment of `clk`, `hclk` and `tck` at the pins in the scan modes is not timed beyond the clock uncertainty.
@@ -70,8 +67,8 @@ Open:
   set of drops nor their counts in a grace window change. A test that tells it would have to check the order of each
   bank's drops against the cycle model, which the bench does not do. The natural wrap of the time base comes only after
   2**27 cycles, so the testbench run `tbase_wrap` stands on its own as `make bench-wrap`: it passes on the RTL and bench of
-  0c9e2ec (64 s in the simulator at 12 lanes, 67 s at 16), the sign-off command does not run it, and it has not been run on the netlists,
-  where it would take about 10 hours each.
+  6e8b25c (79 s in the simulator at 12 lanes, 76 s at 16, run beside the whole run), the sign-off command does not run it,
+  and it has not been run on the netlists, where it would take about 10 hours each.
 - The bound on the drain of old entries after a jump (`2 * N + 1,088` cycles) and the lag of a skew that waited for its
   reference (`8 * NUM_LANES` cycles) are estimates from the rates, which the bench checks or measures but no proof
   covers. The bench's drain was not measured under continuous traffic at the rate next to a jump. In the whole runs the
@@ -82,6 +79,11 @@ Open:
   and holds their queues at six of eight entries.
 - The single receive in the cycle after a sync, which fault 1 also named, passed on release 1.1 in the bench, so that
   part of the fault was not reproduced.
+- A full bucket: two entries of one older epoch are ordered by their stamps alone, so where that epoch's time base wrapped
+  between them (an epoch of more than 2**27 cycles) the younger would go, because the bank keeps no stamp of an epoch's
+  end. A transmit of the old epoch that reaches its bank after the jump was not shown at the ports, since the entry it
+  retires is one that the sweeper retires anyway. The full-bucket case ran at 12 and 16 lanes, not at 15, because the
+  bench's vectors are written for those two counts.
 
 `signoff/pending` lists every open sign-off item with its figure and reason; it is empty.
 
@@ -92,7 +94,7 @@ Open:
 buses 16 wide. It is built with `make DESIGN=lsa16` into `build/lsa16` and signed off with `signoff/lsa16.toml`, whose
 limits are `lsa`'s with a die area of its own. Its layout picture is `runs/lsa16_final_route.png`.
 
-Stage: the mended design is signed off at 16 lanes by `make DESIGN=lsa16 signoff` from a clean checkout of 410c5ec (Status,
+Stage: the mended design is signed off at 16 lanes by the whole run of 6e8b25c, which signed off both designs (Status,
 above). Release 1.1 (e4325fc) holds its first release, with the RTL before the mends: there `make signoff` from a clean
 checkout of a05f815 and the release run on the files of e4325fc ended `SIGNOFF PASS` (First full pass of lsa16 and Whole
 sign-off run of both designs records). `lsa16` has hand-off views, read back like `lsa`'s, and a placement rule of its
@@ -101,7 +103,7 @@ own (integration notes).
 Its outline is derived from its first synthesis with the deeper skew queue (ae87534), as `lsa`'s was, and is fixed from
 here on (Physical design, section The 16-lane derivative): 12,185 um2 of cells and 19,966 um2 of macros at 53% and 1.5:1
 give a core of 5586 sites by 745 rows, 301.64 x 201.15 um, and with the four-row margin a die of 303.80 x 203.31 um,
-**61,766 um2**. The mended RTL synthesizes to 12,361 um2 of cells, 53.3% in that core.
+**61,766 um2**. The RTL of 6e8b25c synthesizes to 12,391 um2 of cells, 53.3% in that core.
 
 The design review of the derivative plan found one RTL fault at 16 lanes (case D1): a starved skew drain let a held
 reference be forced in by a full four-entry queue, and a lane was binned against the wrong reference. The skew unit's queue
@@ -110,33 +112,33 @@ holds `NUM_LANES + 2` entries above 12 lanes (ae87534), with its read defined at
 
 | Target | Limit | `lsa16` | Run, commit |
 |---|---|---|---|
-| Clock, setup slack in all four modes at SS, TT and FF | 0.941 ns, at least 0 | 0.0 ps at the borrowing lockup latch `scan_lockup_14_2` after `tdo_q`, every mode and corner | whole run, 410c5ec |
-| Setup slack on flops, SS | at least 0 | `func` and `mbist` +32.1 ps (`u_lsa.u_skew.queue_head[0]` to `emit_reference[31]`); `scan_shift` and `scan_capture` +4,554.7 ps (`scan_lockup_15_0` to `u_lsa.u_ahb.hrdata[11]`, `hclk`) | whole run, 410c5ec |
-| Hold slack, every mode | at least 0 | +18.9 ps SS, +13.0 ps TT, +8.6 ps FF | whole run, 410c5ec |
-| Change of `scan_en`, scan modes | at least 0 | setup +6,485 ps on the rising-edge flops and +2,405 ps at `tdo_q` at SS; hold +30.1 ps at FF | whole run, 410c5ec |
-| BIST request toggles cleared from the `rst_n` synchronizer | at least 0 | recovery +880.3 ps against its 941 ps bound in `func` and `mbist` at SS; in the scan modes recovery +9,694.5 ps at SS, removal +97.1 ps at FF | whole run, 410c5ec |
-| Port register clock spread (`clk`, SS) | 30 ps from the mean | 9.9 ps over 929 registers (12.1 ps in the scan modes, over 21,813) | whole run, 410c5ec |
-| Slew, capacitance, fanout | within the limits | pass in every mode and corner (the `scan_mode` net, 200.1 ps at 1d084d7, repaired) | whole run, 410c5ec |
-| Static drop per rail | 2.4% | VDD 2.12%, VSS 1.85%, at 133.5 mW (workload, TT) | whole run, 410c5ec |
-| Routing | 0 violations, opens, shorts | 0, 739,677 um of wire | whole run, 410c5ec |
-| DRC deck | 0 markers beyond a stock block's rules | 0, on 131 of the die's 651 windows | whole run, 410c5ec |
-| LVS | pass | pass (metal and vias traced to the cells' pins) | whole run, 410c5ec |
-| Die area | 61,706 to 61,826 um2 | 61,766 um2 | whole run, 410c5ec |
-| Scan | 24 chains within 10 flops, lockup latches | 24 chains of 915 to 916 flops, five lockup latches, all 24 shift on the final netlist | own checks, whole run, 410c5ec |
-| Stitching wire | under 5% of routed wire | 4.31% (31,880 um) | own checks, whole run, 410c5ec |
-| SLVT share | at most 32% | 5.9% of 102,870 cells | own checks, whole run, 410c5ec |
-| Utilization, aspect | 53% starting, 1.5:1 | 53.3%, 1.500, 59.4% placed | own checks and sign-off, whole run, 410c5ec |
-| Line and branch coverage | 90% | 99.3%, 98.2% | whole run, 410c5ec |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | 30 of 30 (2 more proved equivalent), 19 of 20; survivor 92 (Status, Open) | whole run, 410c5ec; CI with the bench of 0c9e2ec |
-| Registers proved against the RTL | all | 21,978 of 21,978 | whole run, 410c5ec |
-| Bench at 16 lanes | every run passes | 12 runs pass; `tbase_wrap` passes on the RTL | whole run, 410c5ec; CI and `make DESIGN=lsa16 bench-wrap` with the bench of 0c9e2ec |
-| Netlist simulation | every run on both netlists, four starts | 24 of 24 | whole run, 410c5ec |
-| Hand-off views read back | within 1 ps | 102 of 102 slacks, largest difference 0.000 ps | views in the whole run, 410c5ec |
-| Timing models of four modes at three corners, in a small top | within 15 ps below, 2 ps above flat | 0.11 ps below, 1.22 ps above at most, against flat timing without clock reconvergence credit (up to 16.9 ps on the `clk` outputs, which a model cannot hold) | views in the whole run, 410c5ec |
-| Four copies in N, FN, FS, S by the placement rule | every pad over its own rail, every pin on a track | 24 of 24 pads, 1,043 of 1,043 pins in each | views in the whole run, 410c5ec |
-| Hand-off GDS is the signed-off GDS | same SHA-256 | 0f1d37c81b7331ee in both | `make handoff-check`, whole run, 410c5ec |
-| Cells | at most 150,000 | 80,721 after synthesis, 102,870 placed | whole run, 410c5ec |
-| Sign-off verdict | `SIGNOFF PASS` | 28 passed | whole run, 410c5ec |
+| Clock, setup slack in all four modes at SS, TT and FF | 0.941 ns, at least 0 | 0.0 ps at the borrowing lockup latch `scan_lockup_14_2` after `tdo_q`, every mode and corner | whole run, 6e8b25c |
+| Setup slack on flops, SS | at least 0 | `func` and `mbist` +22.9 ps (`u_lsa.u_regs.state_q[2]` to `addr_q[0]`); `scan_shift` and `scan_capture` +4,469.9 ps (`u_lsa.u_tap.state_q[1]` to `tdo_q`) | whole run, 6e8b25c |
+| Hold slack, every mode | at least 0 | +19.3 ps SS, +11.3 ps TT, +8.5 ps FF | whole run, 6e8b25c |
+| Change of `scan_en`, scan modes | at least 0 | setup +6,617 ps on the rising-edge flops and +1,992 ps at `tdo_q` at SS; hold +40.4 ps at FF | whole run, 6e8b25c |
+| BIST request toggles cleared from the `rst_n` synchronizer | at least 0 | recovery +899.4 ps against its 941 ps bound in `func` and `mbist` at SS; in the scan modes recovery +9,678.8 ps at SS, removal +109.5 ps at FF | whole run, 6e8b25c |
+| Port register clock spread (`clk`, SS) | 30 ps from the mean | 17.7 ps over 931 registers (22.3 ps in the scan modes, over 21,813) | whole run, 6e8b25c |
+| Slew, capacitance, fanout | within the limits | pass in every mode and corner | whole run, 6e8b25c |
+| Static drop per rail | 2.4% | VDD 2.26%, VSS 1.87%, at 133.8 mW (workload, TT) | whole run, 6e8b25c |
+| Routing | 0 violations, opens, shorts | 0, 746,386 um of wire | whole run, 6e8b25c |
+| DRC deck | 0 markers beyond a stock block's rules | 0, on 131 of the die's 651 windows | whole run, 6e8b25c |
+| LVS | pass | pass (metal and vias traced to the cells' pins) | whole run, 6e8b25c |
+| Die area | 61,706 to 61,826 um2 | 61,766 um2 | whole run, 6e8b25c |
+| Scan | 24 chains within 10 flops, lockup latches | 24 chains of 915 to 916 flops, five lockup latches, all 24 shift on the final netlist | own checks, whole run, 6e8b25c |
+| Stitching wire | under 5% of routed wire | 4.14% (30,920 um) | own checks, whole run, 6e8b25c |
+| SLVT share | at most 32% | 6.5% of 100,983 cells | own checks, whole run, 6e8b25c |
+| Utilization, aspect | 53% starting, 1.5:1 | 53.3%, 1.500, 59.2% placed | own checks and sign-off, whole run, 6e8b25c |
+| Line and branch coverage | 90% | 99.3%, 98.2% | whole run, 6e8b25c |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 30 of 30 (2 more proved equivalent), 19 of 20; survivor 92 (Status, Open) | whole run, 6e8b25c |
+| Registers proved against the RTL | all | 21,978 of 21,978 | whole run, 6e8b25c |
+| Bench at 16 lanes | every run passes | 12 runs pass; `tbase_wrap` passes on the RTL | whole run, 6e8b25c; `make DESIGN=lsa16 bench-wrap` at 6e8b25c |
+| Netlist simulation | every run on both netlists, four starts | 24 of 24 | whole run, 6e8b25c |
+| Hand-off views read back | within 1 ps | 102 of 102 slacks, largest difference 0.000 ps | views in the whole run, 6e8b25c |
+| Timing models of four modes at three corners, in a small top | within 15 ps below, 2 ps above flat | 0.39 ps below, 1.18 ps above at most, against flat timing without clock reconvergence credit (up to 27.3 ps, which a model cannot hold) | views in the whole run, 6e8b25c |
+| Four copies in N, FN, FS, S by the placement rule | every pad over its own rail, every pin on a track | 24 of 24 pads, 1,043 of 1,043 pins in each | views in the whole run, 6e8b25c |
+| Hand-off GDS is the signed-off GDS | same SHA-256 | 91665bbe72902112 in both | `make handoff-check`, whole run, 6e8b25c |
+| Cells | at most 150,000 | 80,872 after synthesis, 100,983 placed | whole run, 6e8b25c |
+| Sign-off verdict | `SIGNOFF PASS` | 28 passed | whole run, 6e8b25c |
 
 Closed for `lsa16`: the specification's Sizing section and the interface at 16 lanes; review cases D1 and D2; the bench at
 16 lanes, its bad inputs (`tb/run_bench.py --cases --design design_lsa16.json`) and `tbase_wrap` on the RTL; the outline,
@@ -162,44 +164,44 @@ Open for `lsa16`:
 The frozen netlist of b43248e has 10,736 um2 of standard cells and 19,966 um2 of macros. At 53% starting utilization and
 1.5:1 that gave a core of 5459 sites by 728 rows, 294.79 x 196.56 um (57,943 um2), and, with a 1.08 um margin, a die of
 296.95 x 198.72 um, 59,009 um2. The outline is now fixed at these figures (`flow/config.tcl`), and the specification's
-limits hold the die area to it. Synthesis of the mended RTL with the RTL's register names gives 10,864 um2 of cells, 53.2% in
+limits hold the die area to it. Synthesis of the RTL of 6e8b25c with the RTL's register names gives 10,913 um2 of cells, 53.3% in
 that core.
 
 ## Targets
 
-Each figure names the run that made it. The whole sign-off run of the mended design is recorded in the Five RTL faults of
-release 1.1 record under `runs/`, with its figures in `runs/signoff.csv`. Figures that touch the SRAMs rest on their
+Each figure names the run that made it. The whole sign-off run of the mended design is recorded in the A full bucket after a
+time-base jump record under `runs/`, with its figures in `runs/signoff.csv`. Figures that touch the SRAMs rest on their
 typical-only timing views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk setup, slow corner, 5% OCV, 28 ps uncertainty | slack >= 0 at 0.941 ns | 0.0 ps at the borrowing lockup latch `scan_lockup_14_2`; +40.8 ps on flops (`g_bank[0].u_bank.s3[11]` to `s3_older1`) | whole run, 1d084d7 |
-| hold in every mode | slack >= 0 | +21.8, +14.6, +8.7 ps at the slow, typical and fast corners | whole run, 1d084d7 |
-| setup and hold in `mbist`, `scan_shift`, `scan_capture` | slack >= 0 | pass at every corner; in the scan modes +4,610.0 ps of setup on flops at SS | whole run, 1d084d7 |
-| change of `scan_en` against the 10 ns tester cycle and its 2 ns budget | slack >= 0 | setup +6,680 ps on the rising-edge flops and +2,043 ps at `tdo_q`, which captures on the falling edge of `tck`, at SS; hold +9.4 ps at FF | whole run, 1d084d7 |
-| BIST request toggles cleared from the `rst_n` synchronizer | slack >= 0 | recovery +891.0 ps against its 941 ps bound in `func` and `mbist` at SS; in the scan modes recovery +9,695.5 ps at SS and removal +101.5 ps at FF | whole run, 1d084d7 |
-| port registers against the mean clock arrival | within 30 ps | 6.9 ps over 723 registers (13.4 ps in the scan modes, over 18,764 registers) | whole run, 1d084d7 |
-| static drop per rail at the workload's power | 2.4% | 2.14% VDD, 1.84% VSS at 131.2 mW | whole run, 1d084d7 |
-| die area, outline fixed at RTL freeze | 58,950 to 59,070 um2 | 59,009 um2 | whole run, 1d084d7 |
-| router DRC, opens, shorts | 0 | 0, 698,932 um of wire | whole run, 1d084d7 |
-| deck DRC, beyond a stock block's rules | 0 | 0 in 120 of 600 windows | whole run, 1d084d7 |
-| LVS | clean | pass (SRAMs as black boxes) | whole run, 1d084d7 |
-| markers every 32 cycles on every lane, both directions | 32 cycles, 0 lost | 32 cycles, 0 lost | bench `+test=workload`, whole run, 1d084d7 |
-| receive marker to east result port | 10 cycles | 9 cycles | bench `+test=latency`, whole run, 1d084d7 |
-| coverage of lines and branches | 90% | 99.5%, 99.1% | whole run, 1d084d7 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | whole run, 1d084d7 |
-| registers proved against the RTL | all | 18,929 of 18,929, no `[[retimed]]` entry | whole run, 1d084d7 |
-| placed trial layout (before the clock tree) | WNS >= -47 ps | 0.0 ps, TNS 0 | flow's detailed placement, whole run, 1d084d7 |
-| SLVT share of cells | at most 32% | 4.1% of 87,698 cells | own check on the final layout, whole run, 1d084d7 |
-| starting utilization, aspect | 53%, 1.5:1 | 53.2% in the fixed core, 1.500 (58.4% after routing) | own check and sign-off, whole run, 1d084d7 |
-| scan chains | 24, lengths within 10 flops | 24 of 788 to 789 flops, five lockup latches | own check on the final layout, whole run, 1d084d7 |
-| stitching wire | under 5% of routed wire | 3.94% (27,528 um) | own check on the final layout, whole run, 1d084d7 |
-| scan shift, reset from unknown, BIST from the TAP on the final netlist | pass | pass, 24 of 24 chains, 14 of 14 macros | own checks, whole run, 1d084d7 |
-| hand-off views read back | within 1 ps | 102 of 102 slacks, largest difference 0.000 ps | views in the whole run, 1d084d7 |
-| timing models of four modes at three corners, in a small top | within 15 ps below, 2 ps above flat | 0.25 ps below, 1.27 ps above at most, against flat timing without clock reconvergence credit (up to 21.9 ps, which a model cannot hold) | views in the whole run, 1d084d7 |
-| four copies in N, FN, FS, S by the placement rule | every pad over its own rail, every pin on a track | 24 of 24 pads, 835 of 835 pins in each | views in the whole run, 1d084d7 |
-| hand-off GDS is the signed-off GDS | same SHA-256 | 84fe0b1f86aeaf9a in both | `make handoff-check`, whole run, 1d084d7 |
-| cells | about 50,000 planned | 72,164 after synthesis at 12 lanes, 87,698 placed | whole run, 1d084d7 |
+| clk setup, slow corner, 5% OCV, 28 ps uncertainty | slack >= 0 at 0.941 ns | 0.0 ps at the borrowing lockup latch `scan_lockup_15_2`; +26.2 ps on flops (`u_skew.g_queue[1].entry_seq[1]` to `emit_reference[0]`) | whole run, 6e8b25c |
+| hold in every mode | slack >= 0 | +18.4, +11.5, +6.6 ps at the slow, typical and fast corners | whole run, 6e8b25c |
+| setup and hold in `mbist`, `scan_shift`, `scan_capture` | slack >= 0 | pass at every corner; in the scan modes +4,447.4 ps of setup on flops at SS (`u_tap.state_q[3]` to `tdo_q`) | whole run, 6e8b25c |
+| change of `scan_en` against the 10 ns tester cycle and its 2 ns budget | slack >= 0 | setup +6,636 ps on the rising-edge flops and +2,003 ps at `tdo_q`, which captures on the falling edge of `tck`, at SS; hold +37.9 ps at FF | whole run, 6e8b25c |
+| BIST request toggles cleared from the `rst_n` synchronizer | slack >= 0 | recovery +791.6 ps against its 941 ps bound in `func` and `mbist` at SS; in the scan modes recovery +9,587.2 ps at SS and removal +152.1 ps at FF | whole run, 6e8b25c |
+| port registers against the mean clock arrival | within 30 ps | 12.7 ps over 722 registers (13.0 ps in the scan modes, over 18,764 registers) | whole run, 6e8b25c |
+| static drop per rail at the workload's power | 2.4% | 2.12% VDD, 1.97% VSS at 130.1 mW | whole run, 6e8b25c |
+| die area, outline fixed at RTL freeze | 58,950 to 59,070 um2 | 59,009 um2 | whole run, 6e8b25c |
+| router DRC, opens, shorts | 0 | 0, 703,495 um of wire | whole run, 6e8b25c |
+| deck DRC, beyond a stock block's rules | 0 | 0 in 120 of 600 windows | whole run, 6e8b25c |
+| LVS | clean | pass (SRAMs as black boxes) | whole run, 6e8b25c |
+| markers every 32 cycles on every lane, both directions | 32 cycles, 0 lost | 32 cycles, 0 lost | bench `+test=workload`, whole run, 6e8b25c |
+| receive marker to east result port | 10 cycles | 9 cycles | bench `+test=latency`, whole run, 6e8b25c |
+| coverage of lines and branches | 90% | 99.5%, 99.1% | whole run, 6e8b25c |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | whole run, 6e8b25c |
+| registers proved against the RTL | all | 18,929 of 18,929, no `[[retimed]]` entry | whole run, 6e8b25c |
+| placed trial layout (before the clock tree) | WNS >= -47 ps | 0.0 ps, TNS 0 | flow's detailed placement, whole run, 6e8b25c |
+| SLVT share of cells | at most 32% | 4.8% of 89,550 cells | own check on the final layout, whole run, 6e8b25c |
+| starting utilization, aspect | 53%, 1.5:1 | 53.3% in the fixed core, 1.500 (58.5% after routing) | own check and sign-off, whole run, 6e8b25c |
+| scan chains | 24, lengths within 10 flops | 24 of 788 to 789 flops, five lockup latches | own check on the final layout, whole run, 6e8b25c |
+| stitching wire | under 5% of routed wire | 4.00% (28,159 um) | own check on the final layout, whole run, 6e8b25c |
+| scan shift, reset from unknown, BIST from the TAP on the final netlist | pass | pass, 24 of 24 chains, 14 of 14 macros | own checks, whole run, 6e8b25c |
+| hand-off views read back | within 1 ps | 102 of 102 slacks, largest difference 0.000 ps | views in the whole run, 6e8b25c |
+| timing models of four modes at three corners, in a small top | within 15 ps below, 2 ps above flat | 0.31 ps below, 1.08 ps above at most, against flat timing without clock reconvergence credit (up to 21.2 ps, which a model cannot hold) | views in the whole run, 6e8b25c |
+| four copies in N, FN, FS, S by the placement rule | every pad over its own rail, every pin on a track | 24 of 24 pads, 835 of 835 pins in each | views in the whole run, 6e8b25c |
+| hand-off GDS is the signed-off GDS | same SHA-256 | 6b3faac88856919c in both | `make handoff-check`, whole run, 6e8b25c |
+| cells | about 50,000 planned | 73,005 after synthesis at 12 lanes, 89,550 placed | whole run, 6e8b25c |
 
 ## Building and testing
 
