@@ -260,7 +260,7 @@ BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 WRAP_NETLIST ?=
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-.PHONY: bench-wrap bench-wrap-bad
+.PHONY: bench-wrap bench-wrap-bad bench-bucket-wrap
 
 # the bench's sources for $(1): the RTL with the bench's models, or the netlist with the cell models
 define wrap_sources
@@ -280,6 +280,12 @@ bench-wrap-bad:
 	! python3 scripts/gate_sim.py judge --run $(WRAP_BUILD)/wrap_sync_as_jump --verdict BENCH
 	grep -m 3 'BENCH ERROR.*unexpected latency' $(WRAP_BUILD)/wrap_sync_as_jump/sim.log
 	@echo "pass: the bench failed on the results of a jump at the wrap"
+
+# full buckets stamped on both sides of the wrap, met by a transmit after the next jump
+bench-bucket-wrap:
+	$(call wrap_sources,$(WRAP_BUILD)/bucket_wrap)
+	$(call run_bench_alone,$(WRAP_BUILD)/bucket_wrap,bucket_wrap)
+	python3 scripts/gate_sim.py judge --run $(WRAP_BUILD)/bucket_wrap --verdict BENCH
 
 # Scan shift through every chain of a netlist, as the committed description describes them, and the
 # same on a copy with one chain cut, which the run must catch. SCAN_NETLIST picks the netlist, such

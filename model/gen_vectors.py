@@ -1645,6 +1645,79 @@ def tbase_wrap(sync_early=0):
     return s
 
 
+def bucket_wrap():
+    """Full buckets of two entries of the epoch before a jump, transmitted on both sides of the time base's wrap.
+
+    The entry stamped just before the wrap holds the larger stamp but is the older, so a transmit of the new
+    epoch must retire it. Some lanes fill each bucket in transmit order, and others put the older entry in
+    entry 1 through a number of the bucket that is transmitted first and received in between.
+    """
+    start = 200
+    wrap = start + 2 + TBASE_PERIOD
+    length = wrap + 4400
+    s = Script("bucket_wrap", watchdog_ns=int((length + 60000) * 0.95))
+    rng = random.Random(41)
+    s.wait_ready()
+    s.write(TIMEOUT, (1 << 26) - 1)
+    s.write(REF_LANE, 0)
+    s.write(BIN_SHIFT, (15 << 8) | 14)
+    s.say("a jump, 2**27 cycles of count, then full buckets stamped across the wrap meet a later jump")
+    trace = Trace(length)
+    trace.sync(start)
+    sync = wrap + 1400
+    trace.sync(sync)
+
+    def send(cycle, lane, seq):
+        trace.tx(cycle, lane, seq, rng.randrange(32))
+
+    def receive(cycle, lane, seq):
+        trace.rx(cycle, lane, seq, rng.randrange(32), rng.randrange(128))
+
+    # Every lane receives its second number in the cycle after the sync, which carries the old epoch. The
+    # receives arrive together, so the merge holds some of them, and the transmits of the new epoch three
+    # cycles later can reach the bank first. One number for all lanes keeps the skew slot from starting
+    # afresh while it is busy.
+    first = 0x4C5E
+    for lane in range(NUM_LANES):
+        if lane % 2:
+            send(wrap - 1000 + lane, lane, first + 384)
+            receive(wrap - 700 + lane, lane, first + 384)
+        send(wrap - 800 + lane, lane, first)
+        send(wrap + 400 + lane, lane, first + 128)
+        receive(sync + 1, lane, first + 128)
+    for lane in (4, 5, 10):
+        send(sync + 4, lane, first + 256)
+        receive(sync + 104, lane, first + 256)
+
+    # A few lanes transmit 0x8000 + i every 32 cycles, in buckets 0 to 3 only and never received, so that
+    # i = 1 lies about 3,700 cycles before the wrap and i = 129 about 370 after it. Traffic of the new epoch
+    # starts at once after the sync. Its transmits at sync + 2 and sync + 34 meet their buckets in the
+    # grace, while the sweeper keeps the old entries, so the older entry's drop must leave first.
+    stream = wrap - 3752
+    ordered = []
+    for lane in (0, 3, 6, 9):
+        for index in range(4):
+            older = stream + 32 * index + lane
+            if lane in (3, 9):
+                send(older - 400, lane, 0x7F80 + index)
+                receive(older + 200, lane, 0x7F80 + index)
+            send(older, lane, 0x8000 + index)
+            send(stream + 32 * (128 + index) + lane, lane, 0x8080 + index)
+            send(sync + 2 + 32 * index, lane, 0x1000 + index)
+            receive(sync + 66 + 32 * index, lane, 0x1000 + index)
+            if index < 2:
+                ordered.append((lane, 0x8000 + index, 0x8080 + index))
+
+    s.play(trace)
+    s.results("exact", 3000)
+    s.say("the older entry of each full bucket met in the grace left first")
+    for lane, older, younger in ordered:
+        s.add(f"drop_order {lane} {older} {younger}")
+    s.check_counters()
+    s.check_histograms()
+    return s
+
+
 def jump_in_flight(s=None):
     s = part(s, "jump_in_flight")
     rng = random.Random(25)
@@ -1826,7 +1899,7 @@ def trst_bist(s=None):
 
 
 RUNS = [workload, latency, loopback32, rst_clk, rst_ahb, rst_tap, bist, hazards, wraps, regs, skew, skew_hold,
-        tbase_wrap]
+        tbase_wrap, bucket_wrap]
 
 
 def bad_cases():

@@ -145,9 +145,10 @@ module lsa_tb;
   longint      last_taken_rx = 0;
   int          probe_delay[$];
 
-  // pin and result-port cycles of receives, keyed by lane and sequence number
+  // pin and result-port cycles of receives, and result-port cycles of drops, keyed by lane and sequence number
   longint      receive_cycle[int unsigned];
   longint      result_cycle[int unsigned];
+  longint      drop_cycle[int unsigned];
 
   // Time-base jumps and the drops of the entries that each one left in an old epoch. The bound on the last
   // such drop is drain_per_entry cycles for each entry in the tables at the jump, plus drain_extra.
@@ -326,6 +327,17 @@ module lsa_tb;
     grace_bank_drops.delete();
   endtask
 
+  // Check that two drops of a lane left the result port in this order.
+  function automatic void check_drop_order(int lane, logic [15:0] first, logic [15:0] second);
+    int unsigned first_key = {lane[3:0], first};
+    int unsigned second_key = {lane[3:0], second};
+    if (!drop_cycle.exists(first_key) || !drop_cycle.exists(second_key))
+      report_error($sformatf("drops of lane %0d seq %0d and %0d not both seen", lane, first, second));
+    else if (drop_cycle[first_key] >= drop_cycle[second_key])
+      report_error($sformatf("drop of lane %0d seq %0d left in cycle %0d, not before that of seq %0d in cycle %0d", lane,
+                             first, drop_cycle[first_key], second, drop_cycle[second_key]));
+  endfunction
+
   function automatic void take_drop(int lane, logic [15:0] seq);
     int unsigned key = {lane[3:0], seq};
     if (!expected_drop.exists(key) || expected_drop[key] == 0) begin
@@ -355,6 +367,7 @@ module lsa_tb;
             report_error($sformatf("drop of lane %0d seq %0d with latency %0d", res_lane, res_seq, res_latency));
           take_drop(int'(res_lane), res_seq);
           drops_seen++;
+          drop_cycle[{res_lane, res_seq}] = cycle;
           if (drain_on)
             drain_drop(int'(res_lane), res_seq);
           flag_deadline[res_lane] = cycle + 3;
@@ -790,6 +803,10 @@ module lsa_tb;
         drain_floor = a;
         grace_minimum = b;
         grace_bank_minimum = c;
+      end
+      "drop_order": begin
+        void'($sscanf(line, "%s %d %d %d", word, a, b, c));
+        check_drop_order(a, 16'(b), 16'(c));
       end
       "figure": begin
         void'($sscanf(line, "%s %s", word, word));
