@@ -208,9 +208,12 @@ sees at most 4 events in 32 cycles, which take 8 of its 32 port cycles. In ``lsa
 
 A transmit into a full bucket retires the older entry by the rule of Interface, Matching. An entry's stamp counts from the start of
 its own epoch, so the bank orders two entries by their epochs first, the earlier epoch being the older. It places two entries of
-the current epoch against the time base, which may have wrapped between their stamps, and two entries of one older epoch by their
-stamps alone. An older epoch whose time base wrapped between the two stamps (an epoch of more than ``2**27`` cycles) would have
-them in the wrong order; the bank keeps no stamp of an epoch's end to tell.
+the current epoch against the time base, which may have wrapped between their stamps. The time base of an older epoch may have
+wrapped between two stamps too, so two entries of one older epoch go by the gap between their stamps mod ``2**27``: the entry
+whose stamp lies less than ``2**26`` below the other's is the older. Two entries within TIMEOUT of their transmits are less than
+``2**26`` cycles apart, because TIMEOUT is below ``2**26``. An entry past TIMEOUT stays until the sweeper's next visit, so with
+TIMEOUT within that delay of ``2**26`` it and an entry transmitted after it into its bucket can be ``2**26`` cycles or more apart,
+and the bank would then take the younger for the older.
 
 The time base counts the epoch in four bits and gives the banks all four, while markers carry the low two. A marker is at most
 one epoch older than the bank, so the bank restores its high bits on arrival, one less than its own when the marker's low bits

@@ -336,6 +336,7 @@ module lsa_match_bank #(
     logic        expired [2];
     logic        other [2];
     logic        older1;
+    logic [26:0] stamp_gap;
     logic [3:0]  epoch_before;
 
     assign epoch_before = epoch_now - 4'd1;
@@ -427,13 +428,17 @@ module lsa_match_bank #(
 
         // Entry 1 has the larger age. The entry of the earlier epoch is the older. The stamps of an epoch count from
         // its own start, so only two entries of the current epoch are placed against the time base, which may have
-        // wrapped between their stamps; two entries of one older epoch go by their stamps alone.
+        // wrapped between their stamps. Two entries of one older epoch go by the gap between their stamps mod 2**27:
+        // entry 1 is the older when entry 0's stamp lies above it by less than 2**26.
+        stamp_gap = bucket[0].ts[31:5] - bucket[1].ts[31:5];
         if (bucket[0].epoch != bucket[1].epoch) begin
             older1 = epoch_age[1] > epoch_age[0];
         end else if (current[0] && not_after_now[0] != not_after_now[1]) begin
             older1 = not_after_now[0];
-        end else begin
+        end else if (current[0]) begin
             older1 = bucket[1].ts[31:5] < bucket[0].ts[31:5];
+        end else begin
+            older1 = stamp_gap != '0 && !stamp_gap[26];
         end
     end
 
