@@ -22,6 +22,7 @@ STEPS = {
         ("gate-checks", ["make", "gate-checks"]),
         ("equivalence", ["make", "equivalence"]),
         ("early", ["make", "early"]),
+        ("wrap", ["make", "bench-wrap", "bench-bucket-wrap"]),
     ],
     "lsa16 bench": [
         ("bench-cases16", ["python3", "tb/run_bench.py", "--rtl-cases", "--design", "design_lsa16.json",
@@ -33,6 +34,7 @@ STEPS = {
         ("place16", ["make", "DESIGN=lsa16", "place"]),
         ("equivalence16", ["make", "DESIGN=lsa16", "equivalence"]),
         ("early16", ["make", "DESIGN=lsa16", "early"]),
+        ("wrap16", ["make", "DESIGN=lsa16", "bench-wrap", "bench-bucket-wrap"]),
     ],
 }
 LOGS = pathlib.Path("build/ci/logs")
