@@ -276,6 +276,17 @@ clock tree, clocks are ideal and hold is only an estimate. Area counts cells, ta
      - 0
      - router 0, deck 0
      - 59,009 and 61,766 um2 dies
+   * - ``make signoff`` of both designs with two entries of one older epoch ordered by the gap between their stamps (A
+       full bucket across the natural wrap of the time base record): SIGNOFF PASS for ``lsa``, SIGNOFF FAIL for ``lsa16``
+       in slack alone
+     - f445b6c
+     - sign-off
+     - 0.0 ps at the borrowing latch ``lsa``; -9.3 ps ``lsa16``, from ``scan_in[1]`` to its chain's first flop
+     - 0 ``lsa``; -19.6 ps over 4 endpoints ``lsa16``
+     - +19.9 ps ``lsa`` (+7.1 ps FF), +18.5 ps ``lsa16`` (+7.1 ps FF)
+     - 0
+     - router 0, deck 0
+     - 59,009 and 61,766 um2 dies
 
 Rebuild with two skew references
 --------------------------------
