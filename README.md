@@ -21,17 +21,25 @@ bench case that fails on release 1.1 and passes now (Five RTL faults of release 
 fault of the mended RTL of 65017b9: a transmit into a full bucket just after a time-base jump retired the younger of two
 old entries, so that a receive of that entry still in the merge was lost. The match bank now orders a full bucket's entries
 by epoch and then by stamp, and the part `full_bucket_jump` of the run `wraps` fails on 65017b9 and passes now (A full
-bucket after a time-base jump record under `runs/`). Both layouts were built anew from this RTL in their fixed outlines.
-No ECO or metal patch applies, and none from an earlier layout remains in the tree.
+bucket after a time-base jump record under `runs/`). A later fault of that order is mended too: two entries of one older
+epoch whose time base wrapped by itself between their transmits were ordered by their stamps as plain numbers, so the
+younger went. The bank now orders them by the gap between their stamps mod 2**27, and the testbench run `bucket_wrap`,
+which reaches the natural wrap, fails on c00c297 and passes now (A full bucket across the natural wrap of the time base
+record under `runs/`). Both layouts were built anew from this RTL in their fixed outlines. No ECO or metal patch applies,
+and none from an earlier layout remains in the tree.
 
-The design is signed off. `make signoff NPROC=8 SIGNOFF_ARGS="-j 6 --record"` ran from a clean checkout of 6e8b25c,
-cloned beside the locked limits, with an empty build folder and an empty home folder, in 180 minutes, and ended
-`SIGNOFF PASS lsa: 28 passed` and `SIGNOFF PASS lsa16: 28 passed`. Frozen, antenna, rebuilt, levels, faults and record were not applicable
-(`--record` wrote the figures instead of comparing them). Every own script passed on both designs, both sets of views
-were built and read back, and both hand-off checks passed. `runs/signoff.csv` holds the figures of that run. CI (`.ci/run` on
-a clean clone of 053e030, whose tree differs from this one only in this file, with an empty home folder) ended 15 passed,
-0 failed in 18 minutes. The figures below are from that run unless a row says otherwise. No release run (`--release`) has been made on this design,
-so no release is named for it yet.
+`lsa` is signed off and `lsa16` is not. `make signoff NPROC=8 SIGNOFF_ARGS="-j 6 --record"` ran from a clean checkout of
+f445b6c, cloned beside the locked limits, with an empty build folder and an empty home folder, in 188 minutes. It ended
+`SIGNOFF PASS lsa: 28 passed` and `SIGNOFF FAIL lsa16 (not signed off): 27 passed; failed: slack`. Frozen, antenna, rebuilt,
+levels, faults and record were not applicable (`--record` wrote the figures instead of comparing them). In `lsa16` four
+paths from scan inputs to the first flop of their chains miss setup at SS in `func` and `mbist`, by 9.3 ps at worst: the
+hold repair left nine to twelve buffers on each, with about 100 ps of hold slack to spare, and the repair stage of the routed
+layout read them as met with its own extraction. `signoff/pending` lists them. Every own script passed on both designs,
+both sets of views were built and read back, and `lsa`'s hand-off check passed; `lsa16`'s did not run after the failed
+sign-off. `runs/signoff.csv` holds the figures of that run. CI (`.ci/run` on a clean clone of 128769e, whose tree differs
+from this one only in documents and records, with an empty home folder) ended 17 passed, 0 failed in 18 minutes. The
+figures below are from that run unless a row says otherwise. No release run (`--release`) has been made on this design, so
+no release is named for it yet.
 
 Release 1.1 is commit e4325fc, and its layouts are those of the whole run of a05f815 (Whole sign-off run of both designs
 record under `runs/`). It added `lsa16` and left `lsa` as released in 1.0.1. Its release runs passed on both designs
@@ -42,16 +50,18 @@ record under `runs/`). The scan modes time the change of `scan_en` with the test
 tracks wider, so that a routing track runs through it in every orientation of a copy.
 
 Closed: the specification, interface and design review; the reference model and the self-checking testbench (12 runs in
-the bench list and `tbase_wrap` on its own, all passing on the mended RTL at both lane counts); constraints by mode,
+the bench list, and `tbase_wrap` and `bucket_wrap` on their own, all passing on the mended RTL at both lane counts); constraints by mode,
 with `scan_en` timed in the scan modes and the lockup latch exceptions written from the latch cells; the flow from
 synthesis through scan stitching, clock trees, routing, the routed-layout repair stage and the GDS, with every register
 paired by name with the RTL; the power grid, its supply feed points and the static drop; the kit's DRC deck on the
 sampled windows; the project's own checks on the final netlist; the hand-off views (`make views`) for copies in N, FN,
 FS and S placed by the placement rule, with timing models of every mode and corner, and their read-back; the integration
-notes; the whole sign-off run of the mended design.
+notes; the whole sign-off run of the mended design for `lsa`.
 
 Open:
 
+- `lsa16` fails sign-off on the layout of f445b6c, by four scan-input paths that miss setup by up to 9.3 ps (Status, and
+  Open for `lsa16` below).
 - No release run has been made on the mended design (above). It takes about 60 minutes for `lsa` and 100 for `lsa16`.
 - The DRC deck runs on 120 of the die's 600 windows, so the rest of the die has not been checked by it.
 - Views: the three SPEF files are one extraction, and the models hold no power. An output path reads up to 21.2 ps less
@@ -66,9 +76,10 @@ Open:
   bank then drops the bucket's other entry instead, and the shared result port sets the pace either way, so neither the
   set of drops nor their counts in a grace window change. A test that tells it would have to check the order of each
   bank's drops against the cycle model, which the bench does not do. The natural wrap of the time base comes only after
-  2**27 cycles, so the testbench run `tbase_wrap` stands on its own as `make bench-wrap`: it passes on the RTL and bench of
-  6e8b25c (79 s in the simulator at 12 lanes, 76 s at 16, run beside the whole run), the sign-off command does not run it,
-  and it has not been run on the netlists, where it would take about 10 hours each.
+  2**27 cycles, so the testbench runs `tbase_wrap` and `bucket_wrap` stand on their own (`make bench-wrap` and
+  `make bench-bucket-wrap`). CI runs both on the RTL at both lane counts, and they pass on the RTL of 299c352 (69 s and 57 s
+  in the simulator at 12 lanes, 73 s and 58 s at 16). The sign-off command does not run them, and they have not been run
+  on the netlists.
 - The bound on the drain of old entries after a jump (`2 * N + 1,088` cycles) and the lag of a skew that waited for its
   reference (`8 * NUM_LANES` cycles) are estimates from the rates, which the bench checks or measures but no proof
   covers. The bench's drain was not measured under continuous traffic at the rate next to a jump. In the whole runs the
@@ -79,13 +90,14 @@ Open:
   and holds their queues at six of eight entries.
 - The single receive in the cycle after a sync, which fault 1 also named, passed on release 1.1 in the bench, so that
   part of the fault was not reproduced.
-- A full bucket: two entries of one older epoch are ordered by their stamps alone, so where that epoch's time base wrapped
-  between them (an epoch of more than 2**27 cycles) the younger would go, because the bank keeps no stamp of an epoch's
-  end. A transmit of the old epoch that reaches its bank after the jump was not shown at the ports, since the entry it
-  retires is one that the sweeper retires anyway. The full-bucket case ran at 12 and 16 lanes, not at 15, because the
-  bench's vectors are written for those two counts.
+- A full bucket: the gap between two stamps of one older epoch is read correctly while they are less than 2**26 cycles
+  apart, which holds for entries within TIMEOUT. An entry past TIMEOUT waits for the sweeper's next visit, so with TIMEOUT
+  within that delay of 2**26 (about 1,024 cycles at the specified rate, more while old entries drain) the younger of two
+  such entries could go. No run covers that case. A transmit of the old epoch that reaches its bank after the jump was not
+  shown at the ports, since the entry it retires is one that the sweeper retires anyway. The full-bucket cases ran at 12
+  and 16 lanes, not at 15, because the bench's vectors are written for those two counts.
 
-`signoff/pending` lists every open sign-off item with its figure and reason; it is empty.
+`signoff/pending` lists every open sign-off item with its figure and reason: the two setup items of `lsa16` above.
 
 ## lsa16, the 16-lane derivative
 
@@ -94,8 +106,9 @@ Open:
 buses 16 wide. It is built with `make DESIGN=lsa16` into `build/lsa16` and signed off with `signoff/lsa16.toml`, whose
 limits are `lsa`'s with a die area of its own. Its layout picture is `runs/lsa16_final_route.png`.
 
-Stage: the mended design is signed off at 16 lanes by the whole run of 6e8b25c, which signed off both designs (Status,
-above). Release 1.1 (e4325fc) holds its first release, with the RTL before the mends: there `make signoff` from a clean
+Stage: the RTL of f445b6c is not signed off at 16 lanes. Its whole run failed the slack check by four scan-input paths
+(Status, above), and `signoff/pending` lists them. The RTL of 6e8b25c, before the last mend of the full-bucket order, was
+signed off at 16 lanes by the whole run of that commit. Release 1.1 (e4325fc) holds its first release, with the RTL before the mends: there `make signoff` from a clean
 checkout of a05f815 and the release run on the files of e4325fc ended `SIGNOFF PASS` (First full pass of lsa16 and Whole
 sign-off run of both designs records). `lsa16` has hand-off views, read back like `lsa`'s, and a placement rule of its
 own (integration notes).
@@ -103,7 +116,7 @@ own (integration notes).
 Its outline is derived from its first synthesis with the deeper skew queue (ae87534), as `lsa`'s was, and is fixed from
 here on (Physical design, section The 16-lane derivative): 12,185 um2 of cells and 19,966 um2 of macros at 53% and 1.5:1
 give a core of 5586 sites by 745 rows, 301.64 x 201.15 um, and with the four-row margin a die of 303.80 x 203.31 um,
-**61,766 um2**. The RTL of 6e8b25c synthesizes to 12,391 um2 of cells, 53.3% in that core.
+**61,766 um2**. The RTL of f445b6c synthesizes to 12,399 um2 of cells, 53.3% in that core.
 
 The design review of the derivative plan found one RTL fault at 16 lanes (case D1): a starved skew drain let a held
 reference be forced in by a full four-entry queue, and a lane was binned against the wrong reference. The skew unit's queue
@@ -112,42 +125,47 @@ holds `NUM_LANES + 2` entries above 12 lanes (ae87534), with its read defined at
 
 | Target | Limit | `lsa16` | Run, commit |
 |---|---|---|---|
-| Clock, setup slack in all four modes at SS, TT and FF | 0.941 ns, at least 0 | 0.0 ps at the borrowing lockup latch `scan_lockup_14_2` after `tdo_q`, every mode and corner | whole run, 6e8b25c |
-| Setup slack on flops, SS | at least 0 | `func` and `mbist` +22.9 ps (`u_lsa.u_regs.state_q[2]` to `addr_q[0]`); `scan_shift` and `scan_capture` +4,469.9 ps (`u_lsa.u_tap.state_q[1]` to `tdo_q`) | whole run, 6e8b25c |
-| Hold slack, every mode | at least 0 | +19.3 ps SS, +11.3 ps TT, +8.5 ps FF | whole run, 6e8b25c |
-| Change of `scan_en`, scan modes | at least 0 | setup +6,617 ps on the rising-edge flops and +1,992 ps at `tdo_q` at SS; hold +40.4 ps at FF | whole run, 6e8b25c |
-| BIST request toggles cleared from the `rst_n` synchronizer | at least 0 | recovery +899.4 ps against its 941 ps bound in `func` and `mbist` at SS; in the scan modes recovery +9,678.8 ps at SS, removal +109.5 ps at FF | whole run, 6e8b25c |
-| Port register clock spread (`clk`, SS) | 30 ps from the mean | 17.7 ps over 931 registers (22.3 ps in the scan modes, over 21,813) | whole run, 6e8b25c |
-| Slew, capacitance, fanout | within the limits | pass in every mode and corner | whole run, 6e8b25c |
-| Static drop per rail | 2.4% | VDD 2.26%, VSS 1.87%, at 133.8 mW (workload, TT) | whole run, 6e8b25c |
-| Routing | 0 violations, opens, shorts | 0, 746,386 um of wire | whole run, 6e8b25c |
-| DRC deck | 0 markers beyond a stock block's rules | 0, on 131 of the die's 651 windows | whole run, 6e8b25c |
-| LVS | pass | pass (metal and vias traced to the cells' pins) | whole run, 6e8b25c |
-| Die area | 61,706 to 61,826 um2 | 61,766 um2 | whole run, 6e8b25c |
-| Scan | 24 chains within 10 flops, lockup latches | 24 chains of 915 to 916 flops, five lockup latches, all 24 shift on the final netlist | own checks, whole run, 6e8b25c |
-| Stitching wire | under 5% of routed wire | 4.14% (30,920 um) | own checks, whole run, 6e8b25c |
-| SLVT share | at most 32% | 6.5% of 100,983 cells | own checks, whole run, 6e8b25c |
-| Utilization, aspect | 53% starting, 1.5:1 | 53.3%, 1.500, 59.2% placed | own checks and sign-off, whole run, 6e8b25c |
-| Line and branch coverage | 90% | 99.3%, 98.2% | whole run, 6e8b25c |
-| Mutants, all modules and control | 26 of 30, 14 of 20 | 30 of 30 (2 more proved equivalent), 19 of 20; survivor 92 (Status, Open) | whole run, 6e8b25c |
-| Registers proved against the RTL | all | 21,978 of 21,978 | whole run, 6e8b25c |
-| Bench at 16 lanes | every run passes | 12 runs pass; `tbase_wrap` passes on the RTL | whole run, 6e8b25c; `make DESIGN=lsa16 bench-wrap` at 6e8b25c |
-| Netlist simulation | every run on both netlists, four starts | 24 of 24 | whole run, 6e8b25c |
-| Hand-off views read back | within 1 ps | 102 of 102 slacks, largest difference 0.000 ps | views in the whole run, 6e8b25c |
-| Timing models of four modes at three corners, in a small top | within 15 ps below, 2 ps above flat | 0.39 ps below, 1.18 ps above at most, against flat timing without clock reconvergence credit (up to 27.3 ps, which a model cannot hold) | views in the whole run, 6e8b25c |
-| Four copies in N, FN, FS, S by the placement rule | every pad over its own rail, every pin on a track | 24 of 24 pads, 1,043 of 1,043 pins in each | views in the whole run, 6e8b25c |
-| Hand-off GDS is the signed-off GDS | same SHA-256 | 91665bbe72902112 in both | `make handoff-check`, whole run, 6e8b25c |
-| Cells | at most 150,000 | 80,872 after synthesis, 100,983 placed | whole run, 6e8b25c |
-| Sign-off verdict | `SIGNOFF PASS` | 28 passed | whole run, 6e8b25c |
+| Clock, setup slack in all four modes at SS, TT and FF | 0.941 ns, at least 0 | **missed**: -9.3 ps in `func` and `mbist` at SS, from `scan_in[1]` to the first flop of its chain (four chain heads miss, 19.6 ps in all); 0.0 ps at the borrowing lockup latch `scan_lockup_13_2` after `tdo_q` in the scan modes | whole run, f445b6c |
+| Setup slack on flops, SS | at least 0 | `func` and `mbist` +32.7 ps from flop to flop (`u_lsa.u_regs.state_q[2]` to `addr_q[2]`), with the scan-input misses above; `scan_shift` and `scan_capture` +4,438.2 ps (`u_lsa.u_tap.state_q[1]` to `tdo_q`) | whole run, f445b6c |
+| Hold slack, every mode | at least 0 | +18.5 ps SS, +13.0 ps TT, +7.1 ps FF | whole run, f445b6c |
+| Change of `scan_en`, scan modes | at least 0 | setup +5,890 ps on the rising-edge flops and +2,190 ps at `tdo_q` at SS; hold +85.8 ps at FF | whole run, f445b6c |
+| BIST request toggles cleared from the `rst_n` synchronizer | at least 0 | recovery +773.4 ps against its 941 ps bound in `func` and `mbist` at SS; in the scan modes recovery +9,534.1 ps at SS, removal +180.7 ps at FF | whole run, f445b6c |
+| Port register clock spread (`clk`, SS) | 30 ps from the mean | 7.3 ps over 931 registers (9.2 ps in the scan modes, over 21,813) | whole run, f445b6c |
+| Slew, capacitance, fanout | within the limits | pass in every mode and corner | whole run, f445b6c |
+| Static drop per rail | 2.4% | VDD 2.25%, VSS 1.85%, at 133.5 mW (workload, TT) | whole run, f445b6c |
+| Routing | 0 violations, opens, shorts | 0, 761,879 um of wire | whole run, f445b6c |
+| DRC deck | 0 markers beyond a stock block's rules | 0, on 131 of the die's 651 windows | whole run, f445b6c |
+| LVS | pass | pass (metal and vias traced to the cells' pins) | whole run, f445b6c |
+| Die area | 61,706 to 61,826 um2 | 61,766 um2 | whole run, f445b6c |
+| Scan | 24 chains within 10 flops, lockup latches | 24 chains of 915 to 916 flops, five lockup latches, all 24 shift on the final netlist | own checks, whole run, f445b6c |
+| Stitching wire | under 5% of routed wire | 4.30% (32,771 um) | own checks, whole run, f445b6c |
+| SLVT share | at most 32% | 6.1% of 104,980 cells | own checks, whole run, f445b6c |
+| Utilization, aspect | 53% starting, 1.5:1 | 53.3%, 1.500, 59.8% placed | own checks and sign-off, whole run, f445b6c |
+| Line and branch coverage | 90% | 99.3%, 98.2% | whole run, f445b6c |
+| Mutants, all modules and control | 26 of 30, 14 of 20 | 30 of 30 (2 more proved equivalent), 19 of 20; survivor 92 (Status, Open) | whole run, f445b6c |
+| Registers proved against the RTL | all | 21,978 of 21,978 | whole run, f445b6c |
+| Bench at 16 lanes | every run passes | 12 runs pass; `tbase_wrap` and `bucket_wrap` pass on the RTL | whole run, f445b6c; CI at 128769e |
+| Netlist simulation | every run on both netlists, four starts | 24 of 24 | whole run, f445b6c |
+| Hand-off views read back | within 1 ps | 102 of 102 slacks, largest difference 0.000 ps | views in the whole run, f445b6c |
+| Timing models of four modes at three corners, in a small top | within 15 ps below, 2 ps above flat | 0.17 ps below, 0.85 ps above at most, against flat timing without clock reconvergence credit (up to 19.8 ps, which a model cannot hold) | views in the whole run, f445b6c |
+| Four copies in N, FN, FS, S by the placement rule | every pad over its own rail, every pin on a track | 24 of 24 pads, 1,043 of 1,043 pins in each | views in the whole run, f445b6c |
+| Hand-off GDS is the signed-off GDS | same SHA-256 | not checked: the check runs after a passing sign-off (GDS 608868a383cf2fcf) | whole run, f445b6c |
+| Cells | at most 150,000 | 80,958 after synthesis, 104,980 placed | whole run, f445b6c |
+| Sign-off verdict | `SIGNOFF PASS` | **`SIGNOFF FAIL`**, 27 passed, slack failed | whole run, f445b6c |
 
 Closed for `lsa16`: the specification's Sizing section and the interface at 16 lanes; review cases D1 and D2; the bench at
-16 lanes, its bad inputs (`tb/run_bench.py --cases --design design_lsa16.json`) and `tbase_wrap` on the RTL; the outline,
-now a locked limit, and the floorplan; the flow to GDS with scan, clock trees, routing and the repair stage; the hand-off
-views and their read-back, the placement rule and the integration notes; the whole sign-off run of the mended design from
-a clean checkout, with `SIGNOFF PASS` and every own check; CI for both designs.
+16 lanes, its bad inputs (`tb/run_bench.py --cases --design design_lsa16.json`), `tbase_wrap` and `bucket_wrap` on the
+RTL; the outline, now a locked limit, and the floorplan; the flow to GDS with scan, clock trees, routing and the repair
+stage; the hand-off views and their read-back, the placement rule and the integration notes; every own check on the layout
+of f445b6c; CI for both designs.
 
 Open for `lsa16`:
 
+- Sign-off of the RTL of f445b6c: the paths from `scan_in[0]`, `scan_in[1]`, `scan_in[3]` and `scan_in[6]` to the first
+  flops of their chains miss setup at SS in `func` and `mbist` by up to 9.3 ps. Each carries nine to twelve hold buffers and
+  keeps about 100 ps of hold slack at FF in every mode. The repair stage of the routed layout times with its own extraction
+  and read them as met. The mend is an ECO of the routed layout timed with the sign-off parasitics, which has not been
+  written, followed by a new sign-off run of `lsa16`.
 - No release run has been made on the mended design.
 - Mutant 93's change applied to entry 1 of a bucket cannot be told at the ports: every write of a bucket writes both
   entries' keys, so an operation two cycles behind a transmit into entry 1 always reads the right key. The draw does not
@@ -157,60 +175,62 @@ Open for `lsa16`:
 - The DRC deck runs on 131 of the die's 651 windows. The SRAMs have typical timing views only, so the figures that touch
   them are estimates, and their power is only what their views state. The models hold no power, and the drop of a
   mirrored copy was not analysed on its own.
-- `tbase_wrap` has not run on the netlists of `lsa16`.
+- `tbase_wrap` and `bucket_wrap` have not run on the netlists of `lsa16`.
 
 ## Outline
 
 The frozen netlist of b43248e has 10,736 um2 of standard cells and 19,966 um2 of macros. At 53% starting utilization and
 1.5:1 that gave a core of 5459 sites by 728 rows, 294.79 x 196.56 um (57,943 um2), and, with a 1.08 um margin, a die of
 296.95 x 198.72 um, 59,009 um2. The outline is now fixed at these figures (`flow/config.tcl`), and the specification's
-limits hold the die area to it. Synthesis of the RTL of 6e8b25c with the RTL's register names gives 10,913 um2 of cells, 53.3% in
+limits hold the die area to it. Synthesis of the RTL of f445b6c with the RTL's register names gives 10,905 um2 of cells, 53.3% in
 that core.
 
 ## Targets
 
-Each figure names the run that made it. The whole sign-off run of the mended design is recorded in the A full bucket after a
-time-base jump record under `runs/`, with its figures in `runs/signoff.csv`. Figures that touch the SRAMs rest on their
+Each figure names the run that made it. The whole sign-off run of the mended design is recorded in the A full bucket across the
+natural wrap of the time base record under `runs/`, with its figures in `runs/signoff.csv`. Figures that touch the SRAMs rest on their
 typical-only timing views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk setup, slow corner, 5% OCV, 28 ps uncertainty | slack >= 0 at 0.941 ns | 0.0 ps at the borrowing lockup latch `scan_lockup_15_2`; +26.2 ps on flops (`u_skew.g_queue[1].entry_seq[1]` to `emit_reference[0]`) | whole run, 6e8b25c |
-| hold in every mode | slack >= 0 | +18.4, +11.5, +6.6 ps at the slow, typical and fast corners | whole run, 6e8b25c |
-| setup and hold in `mbist`, `scan_shift`, `scan_capture` | slack >= 0 | pass at every corner; in the scan modes +4,447.4 ps of setup on flops at SS (`u_tap.state_q[3]` to `tdo_q`) | whole run, 6e8b25c |
-| change of `scan_en` against the 10 ns tester cycle and its 2 ns budget | slack >= 0 | setup +6,636 ps on the rising-edge flops and +2,003 ps at `tdo_q`, which captures on the falling edge of `tck`, at SS; hold +37.9 ps at FF | whole run, 6e8b25c |
-| BIST request toggles cleared from the `rst_n` synchronizer | slack >= 0 | recovery +791.6 ps against its 941 ps bound in `func` and `mbist` at SS; in the scan modes recovery +9,587.2 ps at SS and removal +152.1 ps at FF | whole run, 6e8b25c |
-| port registers against the mean clock arrival | within 30 ps | 12.7 ps over 722 registers (13.0 ps in the scan modes, over 18,764 registers) | whole run, 6e8b25c |
-| static drop per rail at the workload's power | 2.4% | 2.12% VDD, 1.97% VSS at 130.1 mW | whole run, 6e8b25c |
-| die area, outline fixed at RTL freeze | 58,950 to 59,070 um2 | 59,009 um2 | whole run, 6e8b25c |
-| router DRC, opens, shorts | 0 | 0, 703,495 um of wire | whole run, 6e8b25c |
-| deck DRC, beyond a stock block's rules | 0 | 0 in 120 of 600 windows | whole run, 6e8b25c |
-| LVS | clean | pass (SRAMs as black boxes) | whole run, 6e8b25c |
-| markers every 32 cycles on every lane, both directions | 32 cycles, 0 lost | 32 cycles, 0 lost | bench `+test=workload`, whole run, 6e8b25c |
-| receive marker to east result port | 10 cycles | 9 cycles | bench `+test=latency`, whole run, 6e8b25c |
-| coverage of lines and branches | 90% | 99.5%, 99.1% | whole run, 6e8b25c |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | whole run, 6e8b25c |
-| registers proved against the RTL | all | 18,929 of 18,929, no `[[retimed]]` entry | whole run, 6e8b25c |
-| placed trial layout (before the clock tree) | WNS >= -47 ps | 0.0 ps, TNS 0 | flow's detailed placement, whole run, 6e8b25c |
-| SLVT share of cells | at most 32% | 4.8% of 89,550 cells | own check on the final layout, whole run, 6e8b25c |
-| starting utilization, aspect | 53%, 1.5:1 | 53.3% in the fixed core, 1.500 (58.5% after routing) | own check and sign-off, whole run, 6e8b25c |
-| scan chains | 24, lengths within 10 flops | 24 of 788 to 789 flops, five lockup latches | own check on the final layout, whole run, 6e8b25c |
-| stitching wire | under 5% of routed wire | 4.00% (28,159 um) | own check on the final layout, whole run, 6e8b25c |
-| scan shift, reset from unknown, BIST from the TAP on the final netlist | pass | pass, 24 of 24 chains, 14 of 14 macros | own checks, whole run, 6e8b25c |
-| hand-off views read back | within 1 ps | 102 of 102 slacks, largest difference 0.000 ps | views in the whole run, 6e8b25c |
-| timing models of four modes at three corners, in a small top | within 15 ps below, 2 ps above flat | 0.31 ps below, 1.08 ps above at most, against flat timing without clock reconvergence credit (up to 21.2 ps, which a model cannot hold) | views in the whole run, 6e8b25c |
-| four copies in N, FN, FS, S by the placement rule | every pad over its own rail, every pin on a track | 24 of 24 pads, 835 of 835 pins in each | views in the whole run, 6e8b25c |
-| hand-off GDS is the signed-off GDS | same SHA-256 | 6b3faac88856919c in both | `make handoff-check`, whole run, 6e8b25c |
-| cells | about 50,000 planned | 73,005 after synthesis at 12 lanes, 89,550 placed | whole run, 6e8b25c |
+| clk setup, slow corner, 5% OCV, 28 ps uncertainty | slack >= 0 at 0.941 ns | 0.0 ps at the borrowing lockup latch `scan_lockup_14_2`; +43.5 ps on flops (`g_lane[5].u_rx_stamp.capture_phase[1]` to `hold_ts[31]`) | whole run, f445b6c |
+| hold in every mode | slack >= 0 | +19.9, +13.5, +7.1 ps at the slow, typical and fast corners | whole run, f445b6c |
+| setup and hold in `mbist`, `scan_shift`, `scan_capture` | slack >= 0 | pass at every corner; in the scan modes +4,466.1 ps of setup on flops at SS (`u_tap.state_q[3]` to `tdo_q`) | whole run, f445b6c |
+| change of `scan_en` against the 10 ns tester cycle and its 2 ns budget | slack >= 0 | setup +6,129 ps on the rising-edge flops and +2,280 ps at `tdo_q`, which captures on the falling edge of `tck`, at SS; hold +27.2 ps at FF | whole run, f445b6c |
+| BIST request toggles cleared from the `rst_n` synchronizer | slack >= 0 | recovery +883.7 ps against its 941 ps bound in `func` and `mbist` at SS; in the scan modes recovery +9,713.9 ps at SS and removal +94.7 ps at FF | whole run, f445b6c |
+| port registers against the mean clock arrival | within 30 ps | 9.9 ps over 722 registers (14.3 ps in the scan modes, over 18,764 registers) | whole run, f445b6c |
+| static drop per rail at the workload's power | 2.4% | 2.08% VDD, 1.84% VSS at 130.2 mW | whole run, f445b6c |
+| die area, outline fixed at RTL freeze | 58,950 to 59,070 um2 | 59,009 um2 | whole run, f445b6c |
+| router DRC, opens, shorts | 0 | 0, 708,974 um of wire | whole run, f445b6c |
+| deck DRC, beyond a stock block's rules | 0 | 0 in 120 of 600 windows | whole run, f445b6c |
+| LVS | clean | pass (SRAMs as black boxes) | whole run, f445b6c |
+| markers every 32 cycles on every lane, both directions | 32 cycles, 0 lost | 32 cycles, 0 lost | bench `+test=workload`, whole run, f445b6c |
+| receive marker to east result port | 10 cycles | 9 cycles | bench `+test=latency`, whole run, f445b6c |
+| coverage of lines and branches | 90% | 99.5%, 99.1% | whole run, f445b6c |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | whole run, f445b6c |
+| registers proved against the RTL | all | 18,929 of 18,929, no `[[retimed]]` entry | whole run, f445b6c |
+| placed trial layout (before the clock tree) | WNS >= -47 ps | 0.0 ps, TNS 0 | flow's detailed placement, whole run, f445b6c |
+| SLVT share of cells | at most 32% | 4.3% of 88,703 cells | own check on the final layout, whole run, f445b6c |
+| starting utilization, aspect | 53%, 1.5:1 | 53.3% in the fixed core, 1.500 (58.5% after routing) | own check and sign-off, whole run, f445b6c |
+| scan chains | 24, lengths within 10 flops | 24 of 788 to 789 flops, five lockup latches | own check on the final layout, whole run, f445b6c |
+| stitching wire | under 5% of routed wire | 3.95% (27,988 um) | own check on the final layout, whole run, f445b6c |
+| scan shift, reset from unknown, BIST from the TAP on the final netlist | pass | pass, 24 of 24 chains, 14 of 14 macros | own checks, whole run, f445b6c |
+| hand-off views read back | within 1 ps | 102 of 102 slacks, largest difference 0.000 ps | views in the whole run, f445b6c |
+| timing models of four modes at three corners, in a small top | within 15 ps below, 2 ps above flat | 0.22 ps below, 0.74 ps above at most, against flat timing without clock reconvergence credit (up to 26.4 ps, which a model cannot hold) | views in the whole run, f445b6c |
+| four copies in N, FN, FS, S by the placement rule | every pad over its own rail, every pin on a track | 24 of 24 pads, 835 of 835 pins in each | views in the whole run, f445b6c |
+| hand-off GDS is the signed-off GDS | same SHA-256 | 11764c12b1866efc in both | `make handoff-check`, whole run, f445b6c |
+| cells | about 50,000 planned | 72,493 after synthesis at 12 lanes, 88,703 placed | whole run, f445b6c |
 
 ## Building and testing
 
 The test command is `make ci` (it is what `.ci/run` calls). It runs the model's own tests, the testbench's bad inputs, the
 sign-off command's lock, design, bench, mutants and coverage checks, the flow through global placement with its floorplan and
 threshold checks, the chain and feed-point checks on their bad inputs, the netlist reset and BIST simulations with their bad
-inputs, the equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout. Beside those it
+inputs, the equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, and the bench runs
+`tbase_wrap` and `bucket_wrap`, which reach the natural wrap of the time base. Beside those it
 runs, for `lsa16`, the sign-off command's lock, design, bench, mutants and coverage checks, the flow through global placement
-with its checks, the equivalence of its placed netlist with the RTL and the early sign-off of its placed layout. The two
+with its checks, the equivalence of its placed netlist with the RTL, the early sign-off of its placed layout and the two
+natural-wrap runs. The two
 designs run side by side, each step into its own log under `build/ci/logs`. It ends with a line `N passed, N failed`.
 
 For `lsa16`, CI leaves out the netlist simulations, the bad inputs of the floorplan, chain and feed-point checks (the
@@ -231,7 +251,8 @@ run (`make DESIGN=lsa16 signoff`), and the rest of the flow with its own checks 
 | `make early` | sign-off of constraints and taps on the placed layout |
 | `make DESIGN=lsa16 ...` | the same targets for the 16-lane derivative `lsa16`, in `build/lsa16`, with `flow/config_lsa16.tcl`, `constraints/lsa16_*.sdc` and `signoff/lsa16.toml` |
 | `python3 tb/run_bench.py` | every run of the bench list, locally (`--design design_lsa16.json` for `lsa16`) |
-| `make bench-wrap` | the testbench run `tbase_wrap` on its own, outside `make ci`: the time base's natural wrap after 2**27 cycles, a sync in the cycle where it wraps, marker pairs and sweeper visits across it (about 3 minutes on the RTL; `WRAP_NETLIST=` runs it on a netlist instead) |
+| `make bench-wrap` | the testbench run `tbase_wrap` on its own: the time base's natural wrap after 2**27 cycles, a sync in the cycle where it wraps, marker pairs and sweeper visits across it (about 2 minutes on the RTL; `WRAP_NETLIST=` runs it on a netlist instead) |
+| `make bench-bucket-wrap` | the testbench run `bucket_wrap` on its own: full buckets of two entries stamped on both sides of the natural wrap, met by a transmit of the next epoch after a jump |
 | `make bench-wrap-bad` | the same run on expected results that take the sync at the wrap for a jump, which must fail |
 | `python3 model/gen_vectors.py` | rewrites the testbench vectors from the reference model |
 
