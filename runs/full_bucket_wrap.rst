@@ -107,10 +107,19 @@ The four misses are the paths from ``scan_in[0]``, ``[1]``, ``[3]`` and ``[6]`` 
 this layout lie in lane 0's receive timestamper and in match bank 4. The functional modes give those inputs half the clock
 period outside the block, so the paths must stay short. Each carries nine to twelve hold buffers, about 40 ps each at SS, and keeps
 about 100 ps of hold slack at FF in every mode, so the buffers are more than hold needs. The repair stage of the routed
-layout timed the same paths as met with its own extraction and repaired nothing. In the layouts of 6e8b25c these inputs led
+layout timed the same paths as met with its own extraction and repaired nothing. The flow's timer, in the session that writes the views, reads
+the ``scan_in[1]`` path at +38.8 ps at SS, 48 ps above the sign-off figure, while for ``lsa`` both read the worst ``clk``
+input at +167.4 ps. The difference is the reference of the port budgets, which the constraints take as the clock pin
+nearest the mean arrival. In the flow's session that was an SRAM's clock pin
+(``u_lsa.g_lat_hist[2].u_hist.g_sram.u_sram.u_macro/clk``, 331 ps at SS); the sign-off command, one corner a session, took
+the register ``u_lsa.g_lane[3].u_rx_stamp.hold_seq[1]`` (388 ps). The SRAM clock pins arrive early on purpose, so the flow
+started every ``clk`` input budget about 50 ps early. A report of the path in the flow's timer on the final layout shows
+both references. Why the two sessions pick different pins (the flow's session holds several corners and reads the SRAMs
+as plain cells) was not settled. In the layouts of 6e8b25c these inputs led
 to other flops with 137 ps of setup to spare. ``lsa16``'s hand-off check did not run, because the make target stops at the
-failed sign-off. The misses stand in ``signoff/pending``; the mend is an ECO of the routed layout timed with the sign-off
-parasitics, which has not been written.
+failed sign-off. The misses stand in ``signoff/pending``. The mend has not been written: the repair stage must time the
+port budgets against the register that the sign-off command takes, and an ECO of the routed layout can then take out the
+hold buffers that hold does not need.
 
 .. list-table::
    :header-rows: 1

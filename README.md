@@ -34,7 +34,7 @@ f445b6c, cloned beside the locked limits, with an empty build folder and an empt
 levels, faults and record were not applicable (`--record` wrote the figures instead of comparing them). In `lsa16` four
 paths from scan inputs to the first flop of their chains miss setup at SS in `func` and `mbist`, by 9.3 ps at worst: the
 hold repair left nine to twelve buffers on each, with about 100 ps of hold slack to spare, and the repair stage of the routed
-layout read them as met with its own extraction. `signoff/pending` lists them. Every own script passed on both designs,
+layout read them as met, because its session took an SRAM clock pin that arrives about 50 ps early as the reference of the `clk` port budgets, where the sign-off command took a register. `signoff/pending` lists them. Every own script passed on both designs,
 both sets of views were built and read back, and `lsa`'s hand-off check passed; `lsa16`'s did not run after the failed
 sign-off. `runs/signoff.csv` holds the figures of that run. CI (`.ci/run` on a clean clone of 128769e, whose tree differs
 from this one only in documents and records, with an empty home folder) ended 17 passed, 0 failed in 18 minutes. The
@@ -163,9 +163,10 @@ Open for `lsa16`:
 
 - Sign-off of the RTL of f445b6c: the paths from `scan_in[0]`, `scan_in[1]`, `scan_in[3]` and `scan_in[6]` to the first
   flops of their chains miss setup at SS in `func` and `mbist` by up to 9.3 ps. Each carries nine to twelve hold buffers and
-  keeps about 100 ps of hold slack at FF in every mode. The repair stage of the routed layout times with its own extraction
-  and read them as met. The mend is an ECO of the routed layout timed with the sign-off parasitics, which has not been
-  written, followed by a new sign-off run of `lsa16`.
+  keeps about 100 ps of hold slack at FF in every mode. The repair stage of the routed layout read them as met, because it
+  took an SRAM clock pin as the reference of the `clk` port budgets (Status). The mend, not yet written, is a repair stage
+  that times the budgets against the sign-off command's reference register and an ECO that takes out the spare hold
+  buffers, followed by a new sign-off run of `lsa16`.
 - No release run has been made on the mended design.
 - Mutant 93's change applied to entry 1 of a bucket cannot be told at the ports: every write of a bucket writes both
   entries' keys, so an operation two cycles behind a transmit into entry 1 always reads the right key. The draw does not
