@@ -22,7 +22,8 @@ Choosing lsa or lsa16
 Both blocks are the same RTL at a different lane count, with the same clocks, resets,
 modes, port names, pin sides and port budgets. Place four copies of ``lsa16`` to serve all 64
 lanes of the chip, one copy for each 16-lane group. Four copies of ``lsa`` serve 12 of each
-group's 16 lanes, 48 in all. Both are signed off at the figures below.
+group's 16 lanes, 48 in all. ``lsa`` is signed off at the figures below. ``lsa16`` is not, because
+its last sign-off run missed setup by 9.3 ps at SS on four scan input paths (see `Open items`_).
 
 .. list-table::
    :header-rows: 1
@@ -38,20 +39,20 @@ group's 16 lanes, 48 in all. Both are signed off at the figures below.
      - 236,036 um2
      - 247,066 um2
    * - Power at the workload, TT, one copy (SRAMs from their views, an estimate)
-     - 130.1 mW
-     - 133.8 mW
+     - 130.2 mW
+     - 133.5 mW
    * - Static drop, VDD and VSS
-     - 2.12%, 1.97%
-     - 2.26%, 1.87%
+     - 2.08%, 1.84%
+     - 2.25%, 1.85%
    * - Cells after synthesis, placed
-     - 73,005, 89,550
-     - 80,872, 100,983
+     - 72,493, 88,703
+     - 80,958, 104,980
    * - Signal pins
      - 835
      - 1,043
    * - Sign-off run of the figures
-     - whole run of both designs at 6e8b25c, ``SIGNOFF PASS``
-     - whole run of both designs at 6e8b25c, ``SIGNOFF PASS``
+     - whole run of both designs at f445b6c, ``SIGNOFF PASS``
+     - whole run of both designs at f445b6c, ``SIGNOFF FAIL``, setup 9.3 ps short at SS
 
 What differs at the ports and registers of ``lsa16`` (Interface specification):
 
@@ -90,9 +91,9 @@ bits for the same 14 SRAMs, so read the ID register over AHB to tell the two blo
 ``lsa16`` has its own hand-off views, with ``lsa16`` in place of ``lsa`` in every file name and
 the cell name (see `Views of lsa16`_), and its own placement rule (see `Placement rule of
 lsa16`_). Its 24 scan chains hold 915 or 916 flops. Chains 2, 5, 8, 11, 14, 17, 20 and 23 hold
-916, an even count, and the other 16 hold 915 and invert. Chain 14
-crosses from ``clk`` to ``tck`` and back through three lockup latches (``scan_lockup_14_0`` to
-``scan_lockup_14_2``), and chain 16 from ``clk`` to ``hclk`` and back through two
+916, an even count, and the other 16 hold 915 and invert. Chain 13
+crosses from ``clk`` to ``tck`` and back through three lockup latches (``scan_lockup_13_0`` to
+``scan_lockup_13_2``), and chain 16 from ``clk`` to ``hclk`` and back through two
 (``scan_lockup_16_0``, ``scan_lockup_16_1``). The Scan chains of lsa16 description lists every
 cell of every chain in order. The BIST runs and reads back as in `TAP and memory BIST`_.
 
@@ -184,8 +185,8 @@ Note these limits of the views:
   increased.
 * A model cannot give the clock reconvergence credit of the tree that a port register shares
   with its budget's reference register, and a top cannot give it to a path that ends outside the
-  block. Flat timing of the block alone counts it, so an output reads up to 21.2 ps less slack
-  through a model than there at SS (27.3 ps in ``lsa16``). Without that credit, the models and
+  block. Flat timing of the block alone counts it, so an output reads up to 26.4 ps less slack
+  through a model than there at SS (19.8 ps in ``lsa16``). Without that credit, the models and
   the flat timing agree within 2 ps.
 * The model writer leaves out every path exception with ``-through`` or ``-to``. It therefore
   gives ``rst_n`` and ``trst_n`` setup and hold against ``clk`` at their synchronizers, where the
@@ -267,9 +268,9 @@ is flat, and every cell and register name of the block begins with ``u_lsa.``, t
 ``make DESIGN=lsa16 views-check`` and ``make DESIGN=lsa16 views-check-bad`` read the views back as
 described above, and the notes above hold.
 
-Flat timing of the block alone gives the result and fail flag outputs of ``lsa16`` up to 27.3 ps
+Flat timing of the block alone gives the result and fail flag outputs of ``lsa16`` up to 19.8 ps
 of clock reconvergence credit at SS, on the part of the clock tree that their registers share
-with that reference register, against 21.2 ps in ``lsa``. Through the models the ``clk`` outputs
+with that reference register, against 26.4 ps in ``lsa``. Through the models the ``clk`` outputs
 read that much less slack than in that timing, and within 0.9 ps of the flat slack without the
 credit (see `Figures of the lsa16 views`_). Plan the ``clk`` output budgets of ``lsa16`` with the
 models' figures, since the chip's capture registers share no clock buffer inside the block.
@@ -686,7 +687,7 @@ Pins of lsa16
 ~~~~~~~~~~~~~
 
 The pins of ``lsa16`` below are those of its LEF abstract, built by ``make DESIGN=lsa16 views`` in
-the whole sign-off run of 6e8b25c. The layers and the order along each edge are those of ``lsa``:
+the whole sign-off run of f445b6c. The layers and the order along each edge are those of ``lsa``:
 each of the 16 lanes has a slot of its own on the west edge, lane 0 at the south end, with its
 receive pins below its transmit pins. ``make DESIGN=lsa16 pin-table
 PIN_LAYOUT=build/views_lsa16/lsa16.lef`` writes the tables from the abstract.
@@ -1524,7 +1525,7 @@ layout.
      - Flops
      - Clocks
      - Lockup latches
-   * - 0 to 2, 4, 5, 7 to 9, 11, 12, 14, 16, 19, 21, 22
+   * - 0 to 2, 4, 5, 7 to 9, 11, 12, 15, 16, 19, 21, 22
      - 788
      - ``clk``
      - none
@@ -1532,11 +1533,11 @@ layout.
      - 789
      - ``clk``
      - none
-   * - 15
+   * - 14
      - 788
      - ``clk``, 42 flops on ``tck`` rising, ``tdo_q`` on ``tck`` falling
-     - ``scan_lockup_15_0`` (``clk`` to ``tck``), ``scan_lockup_15_1`` (to ``tdo_q``),
-       ``scan_lockup_15_2`` (back to ``clk``)
+     - ``scan_lockup_14_0`` (``clk`` to ``tck``), ``scan_lockup_14_1`` (to ``tdo_q``),
+       ``scan_lockup_14_2`` (back to ``clk``)
    * - 18
      - 788
      - ``clk``, 112 flops on ``hclk``
@@ -1568,26 +1569,26 @@ scan flop then has both of its inputs timed at the tester's cycle in both modes.
      - Worst setup slack
      - Worst hold slack
    * - SS
-     - 161.9
-     - 1241.0
-     - 263.5
-     - 634.6
-     - 6618.0
-     - 105.3
+     - 137.3
+     - 1766.9
+     - 172.5
+     - 591.7
+     - 6090.8
+     - 64.9
    * - TT
-     - 111.0
-     - 831.2
-     - 186.8
-     - 431.4
-     - 7060.5
-     - 60.9
+     - 94.7
+     - 1184.9
+     - 118.4
+     - 398.4
+     - 6706.1
+     - 43.8
    * - FF
-     - 81.6
-     - 598.5
-     - 140.2
-     - 320.3
-     - 7312.1
-     - 34.0
+     - 71.1
+     - 860.1
+     - 87.4
+     - 292.6
+     - 7047.8
+     - 29.7
 
 The figures come from ``make views`` (``flow/views_scan_enable.tcl`` on the hand-off netlist,
 parasitics and ``scan_capture`` constraints) in the run named in `Measured figures`_. Change
@@ -1627,20 +1628,20 @@ Measured figures
 This table holds every measured figure of these notes, and it is the one place to update when a
 new run replaces them. Figures that touch the SRAMs are estimates.
 
-Rows marked ``whole sign-off run, 6e8b25c`` are from
-``make signoff NPROC=8 SIGNOFF_ARGS="-j 6 --record"`` from a clean clone of 6e8b25c beside the
-locked limits, with an empty build folder and an empty home folder (the A full bucket after a
-time-base jump record in the runs folder gives the RTL change of that commit). The run built and
-checked both designs side by side and then ran the sign-off command on ``lsa`` and then on
-``lsa16``. It ended ``SIGNOFF PASS lsa: 28 passed`` and ``SIGNOFF PASS lsa16: 28 passed``, and
-the make ended with status 0. It took 180 minutes, from its start at 15:38 to the log's last
-write at 18:37 (UTC). The figures of this table are those of ``lsa``, and those of the
+Rows marked ``whole sign-off run, f445b6c`` are from
+``make signoff NPROC=8 SIGNOFF_ARGS="-j 6 --record"`` from a clean clone of f445b6c beside the
+locked limits, with an empty build folder and an empty home folder (the A full bucket across the
+natural wrap of the time base record in the runs folder gives the RTL change that it carries). The
+run built and checked both designs side by side and then ran the sign-off command on ``lsa`` and
+then on ``lsa16``. It ended ``SIGNOFF PASS lsa: 28 passed`` and ``SIGNOFF FAIL lsa16 (not signed
+off): 27 passed; failed: slack``, and the make ended with status 2, so the hand-off check of
+``lsa16`` did not run. It took 188 minutes, from its start at 21:50 to its end at 00:58 (UTC). The figures of this table are those of ``lsa``, and those of the
 views of ``lsa16`` are in `Figures of the lsa16 views`_. They are taken from the sign-off
 command's report and timing reports, and from the run's log, which also holds the project's own
 checks on the final netlist and layout. Rows marked
-``views in the whole run, 6e8b25c`` are from the view build and read-back that the same
+``views in the whole run, f445b6c`` are from the view build and read-back that the same
 ``make signoff`` ran before the sign-off command (``make views``, ``make views-check``,
-``make views-check-bad``) and the hand-off check that it ran after it. The views are timed in
+``make views-check-bad``) and the hand-off check that it ran after the sign-off command of ``lsa``. The views are timed in
 the flow's own timing sessions, so their slacks differ slightly from those of the sign-off
 command.
 
@@ -1653,208 +1654,210 @@ command.
      - Run, commit
    * - Sign-off verdict
      - ``SIGNOFF PASS``: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record
-       had nothing to judge. The pending list was empty
-     - whole sign-off run, 6e8b25c
+       had nothing to judge. The pending list holds nothing of ``lsa``, and the two setup misses of
+       ``lsa16`` (see `Open items`_)
+     - whole sign-off run, f445b6c
    * - Worst setup slack, every mode and corner
-     - 0.0 ps at the lockup latch ``scan_lockup_15_2`` after ``tdo_q``, which borrows time
-     - whole sign-off run, 6e8b25c
+     - 0.0 ps at the lockup latch ``scan_lockup_14_2`` after ``tdo_q``, which borrows time
+     - whole sign-off run, f445b6c
    * - Worst setup slack on flops, SS (``clk`` in ``func`` and ``mbist``)
-     - +26.2 ps, from ``u_skew.g_queue[1].entry_seq[1]`` to ``u_skew.emit_reference[0]``
-     - whole sign-off run, 6e8b25c
+     - +43.5 ps, from ``g_lane[5].u_rx_stamp.capture_phase[1]`` to ``g_lane[5].u_rx_stamp.hold_ts[31]``
+     - whole sign-off run, f445b6c
    * - Worst hold slack, every mode, SS, TT, FF
-     - +18.4, +11.5, +6.6 ps, from ``g_skew_hist[0].u_hist.compute_forward[3]`` to the scan input
-       of ``g_skew_hist[0].u_hist.compute_forward[6]``
-     - whole sign-off run, 6e8b25c
+     - +19.9, +13.5, +7.1 ps, from ``g_bank[1].u_bank.s3_older1`` to the scan input of
+       ``g_bank[1].u_bank.s4_clear[0]``
+     - whole sign-off run, f445b6c
    * - Worst output setup slack, ``func`` and ``mbist``, SS, TT, FF (budget 510 ps)
-     - +133.1, +225.8, +275.9 ps, at ``fail_flag[8]`` at SS and TT and at ``fail_flag[4]`` at FF
-     - whole sign-off run, 6e8b25c
+     - +164.2, +242.0, +283.9 ps, at ``res_lane[0]`` at SS, ``fail_flag[5]`` at TT and
+       ``fail_flag[2]`` at FF
+     - whole sign-off run, f445b6c
    * - Worst output hold slack, SS, TT, FF
-     - +126.1, +85.3, +59.6 ps, at ``scan_out[1]`` at SS and at ``scan_out[16]`` at TT and FF
-     - whole sign-off run, 6e8b25c
+     - +130.3, +82.9, +58.6 ps, at ``res_latency[28]``
+     - whole sign-off run, f445b6c
    * - ``trst_n`` recovery at SS and removal at FF, ``func``
-     - +10.68 ns and +75.9 ps
-     - whole sign-off run, 6e8b25c
+     - +10.69 ns and +69.7 ps
+     - whole sign-off run, f445b6c
    * - Clear of the BIST request toggles from ``u_rst_sync.sync_q``
-     - recovery +791.6 ps at SS in ``func`` and ``mbist``, under the bound of 941 ps, and no
-       removal check there. Recovery +9,587.2 ps at SS and removal +152.1 ps at FF in the scan
+     - recovery +883.7 ps at SS in ``func`` and ``mbist``, under the bound of 941 ps, and no
+       removal check there. Recovery +9,713.9 ps at SS and removal +94.7 ps at FF in the scan
        modes
-     - whole sign-off run, 6e8b25c
+     - whole sign-off run, f445b6c
    * - Input ports against their budgets
      - not reported apart from the worst setup slack above, which covers them. The worst ``hclk``
-       path of ``func`` at SS starts at ``haddr[1]``, with +818.2 ps
-     - whole sign-off run, 6e8b25c
+       path of ``func`` at SS starts at ``haddr[0]``, with +833.0 ps
+     - whole sign-off run, f445b6c
    * - Setup slack of the change of ``scan_en``, scan modes, SS, TT, FF
-     - +2,003, +2,301, +2,466 ps at the scan enable of ``tdo_q``, which captures on the falling
-       edge of ``tck``, and +6,636, +7,071, +7,319 ps at every other. Its hold slack is no less
+     - +2,280, +2,486, +2,598 ps at the scan enable of ``tdo_q``, which captures on the falling
+       edge of ``tck``, and +6,129, +6,733, +7,067 ps at every other. Its hold slack is no less
        than the worst hold of the scan modes above
-     - whole sign-off run, 6e8b25c
+     - whole sign-off run, f445b6c
    * - ``scan_en`` tree from its pin, SS, TT, FF
-     - scan enables 161.9 to 1,241.0, 111.0 to 831.2, 81.6 to 598.5 ps, clock gates 263.5 to 634.6,
-       186.8 to 431.4, 140.2 to 320.3 ps (see `Scan`_). Worst hold from ``scan_en`` +105.3, +60.9,
-       +34.0 ps
-     - views in the whole run, 6e8b25c
+     - scan enables 137.3 to 1,766.9, 94.7 to 1,184.9, 71.1 to 860.1 ps, clock gates 172.5 to
+       591.7, 118.4 to 398.4, 87.4 to 292.6 ps (see `Scan`_). Worst hold from ``scan_en`` +64.9,
+       +43.8, +29.7 ps
+     - views in the whole run, f445b6c
    * - ``scan_en`` tree, counted by the flow after the clock trees
-     - 1,622 buffers and inverters in 29 levels, at most 24 loads a net, 19,043 enables, of
+     - 1,374 buffers and inverters in 28 levels, at most 24 loads a net, 19,043 enables, of
        which 18,919 on scan flops and 124 on clock gates
-     - whole sign-off run, 6e8b25c
+     - whole sign-off run, f445b6c
    * - ``clk`` insertion delay (mean arrival at the registers), SS, TT, FF, every mode
-     - 326.1, 245.5, 200.4 ps
-     - whole sign-off run, 6e8b25c
+     - 297.1, 224.6, 183.6 ps
+     - whole sign-off run, f445b6c
    * - ``hclk`` insertion delay, SS, TT, FF, every mode
-     - 107.8, 80.1, 65.0 ps
-     - whole sign-off run, 6e8b25c
+     - 120.7, 91.5, 75.1 ps
+     - whole sign-off run, f445b6c
    * - ``tck`` insertion delay, SS, TT, FF, every mode
-     - 125.3, 95.1, 78.4 ps
-     - whole sign-off run, 6e8b25c
+     - 123.8, 93.9, 77.3 ps
+     - whole sign-off run, f445b6c
    * - ``clk`` port registers, largest offset from the mean, SS, TT, FF, ``func`` and ``mbist``
        (722 registers, limit 30 ps)
-     - 12.7, 8.8, 8.7 ps
-     - whole sign-off run, 6e8b25c
+     - 9.9, 6.4, 5.8 ps
+     - whole sign-off run, f445b6c
    * - ``clk`` port registers, largest offset from the mean, SS, TT, FF, ``scan_shift`` and
        ``scan_capture`` (18,764 registers with ``scan_en``, the sign-off command's limit 500 ps)
-     - 13.0, 8.8, 9.1 ps
-     - whole sign-off run, 6e8b25c
+     - 14.3, 8.9, 8.2 ps
+     - whole sign-off run, f445b6c
    * - ``hclk`` port registers, largest offset from the mean, SS, TT, FF, every mode (89
        registers, 112 in the scan modes)
-     - 0.6, 0.8, 0.9 ps
-     - whole sign-off run, 6e8b25c
+     - 0.7, 0.8, 0.9 ps
+     - whole sign-off run, f445b6c
    * - ``tck`` port registers, largest offset from the mean, SS, TT, FF, every mode (14
        registers, 51 in the scan modes)
-     - 0.4, 1.4, 1.8 ps
-     - whole sign-off run, 6e8b25c
+     - 0.9, 0.9, 1.4 ps
+     - whole sign-off run, f445b6c
    * - Clock slew at the clock pins, TT (limit 60 ps)
-     - 36.9 ps at most, on 18,934 pins
-     - whole sign-off run, 6e8b25c
+     - 38.4 ps at most, on 18,934 pins
+     - whole sign-off run, f445b6c
    * - Clock skew, as the clocks check records it
-     - 24.0 ps
-     - whole sign-off run, 6e8b25c
+     - 26.1 ps
+     - whole sign-off run, f445b6c
    * - Power on the all-lanes workload, TT
-     - 130.1 mW, of which 100.0 mW in the SRAMs (estimate)
-     - whole sign-off run, 6e8b25c
+     - 130.2 mW, of which 100.0 mW in the SRAMs (estimate)
+     - whole sign-off run, f445b6c
    * - Static drop at the workload's power (limit 2.4%)
-     - VDD 2.12% (14.8 mV) at (179.469, 197.370) um, VSS 1.97% (13.8 mV) at (133.947, 1.620) um
-     - whole sign-off run, 6e8b25c
+     - VDD 2.08% (14.5 mV) at (179.388, 1.890) um, VSS 1.84% (12.9 mV) at (133.866, 1.620) um
+     - whole sign-off run, f445b6c
    * - Left for the chip's grid at the workload's power, derived from the drop
-     - VDD 0.28% (2.0 mV), VSS 0.43% (3.0 mV)
-     - whole sign-off run, 6e8b25c
+     - VDD 0.32% (2.3 mV), VSS 0.56% (3.9 mV)
+     - whole sign-off run, f445b6c
    * - Left for the chip's grid at 1.25 times the workload's power, derived from the drop
-     - VDD 0.35% (2.5 mV), which is 12% of the 3% limit, and VSS 0.53% (3.7 mV), which is 18%
+     - VDD 0.41% (2.8 mV), which is 14% of the 3% limit, and VSS 0.70% (4.9 mV), which is 23%
        of it
-     - whole sign-off run, 6e8b25c
+     - whole sign-off run, f445b6c
    * - Placement
-     - 89,550 placed cells, 58.5% utilization, 13,699 um2 of standard cells and 19,966 um2 of
+     - 88,703 placed cells, 58.5% utilization, 13,706 um2 of standard cells and 19,966 um2 of
        SRAMs in a die of 59,009 um2 (goal 58,950 to 59,070 um2), every cell within 12.42 um of a
        tap (limit 30 um)
-     - whole sign-off run, 6e8b25c
+     - whole sign-off run, f445b6c
    * - SLVT share of the final layout's cells (limit 32%)
-     - 4.8%
-     - whole sign-off run, 6e8b25c
+     - 4.3%
+     - whole sign-off run, f445b6c
    * - Routed signal wire
-     - 703,495 um and 923,831 vias on M2 to M7 (M2 102,109, M3 196,995, M4 141,781, M5 134,263,
-       M6 94,135, M7 34,212 um)
-     - whole sign-off run, 6e8b25c
+     - 708,974 um and 924,562 vias on M2 to M7 (M2 103,635, M3 195,747, M4 140,104, M5 137,130,
+       M6 93,747, M7 38,610 um)
+     - whole sign-off run, f445b6c
    * - Router DRC, opens, shorts
-     - 0, 0 of 93,179 signal nets, 0
-     - whole sign-off run, 6e8b25c
+     - 0, 0 of 92,365 signal nets, 0
+     - whole sign-off run, f445b6c
    * - Deck DRC beyond a stock block's rules
-     - 0 in 120 of the 600 windows. The 57,580 markers of the 16 rules that stock blocks break
+     - 0 in 120 of the 600 windows. The 56,993 markers of the 16 rules that stock blocks break
        too are not judged
-     - whole sign-off run, 6e8b25c
+     - whole sign-off run, f445b6c
    * - LVS
-     - pass, with the SRAMs as black boxes: no short, 0 of 93,181 nets open, every one of the
+     - pass, with the SRAMs as black boxes: no short, 0 of 92,367 nets open, every one of the
        837 ports labelled on its pin
-     - whole sign-off run, 6e8b25c
+     - whole sign-off run, f445b6c
    * - Testbench on the RTL
      - 12 of 12 runs pass
-     - whole sign-off run, 6e8b25c
+     - whole sign-off run, f445b6c
    * - Bench goals
      - one marker every 32 cycles on every lane in each direction (limit 32), 0 lost (limit 0),
        9 cycles from receive to result (limit 10)
-     - whole sign-off run, 6e8b25c
+     - whole sign-off run, f445b6c
    * - Coverage of the RTL (limit 90%)
-     - lines 99.5% (1,201 of 1,207), branches 99.1% (532 of 537)
-     - whole sign-off run, 6e8b25c
+     - lines 99.5% (1,204 of 1,210), branches 99.1% (533 of 538)
+     - whole sign-off run, f445b6c
    * - Mutants caught
      - 30 of 30 (limit 85%), and 19 of 20 in the control logic (limit 70%). The survivor is
        ``u_ahb.answer`` stuck at 1 as the condition that loads ``hrdata``
-     - whole sign-off run, 6e8b25c
+     - whole sign-off run, f445b6c
    * - Testbench on the netlists
      - all 12 runs pass on the synthesized and on the final netlist, each from four start states
        (three seeds and all ones)
-     - whole sign-off run, 6e8b25c
+     - whole sign-off run, f445b6c
    * - Equivalence, with ``scan_en`` and ``scan_mode`` at 0
      - the final netlist proved equal to the RTL and to the synthesized netlist, in 18,929 of
        18,929 registers, 101 of 101 outputs and 2,198 of 2,198 SRAM inputs. The ``scan_out``
        ports are not compared
-     - whole sign-off run, 6e8b25c
+     - whole sign-off run, f445b6c
    * - Reset from an unknown state, final netlist
      - no unknown on ``res_valid``, ``fail_flag``, ``hreadyout``, ``hresp`` or ``tdo`` after reset,
        and a lost reset is caught
-     - whole sign-off run, 6e8b25c
+     - whole sign-off run, f445b6c
    * - STATUS.READY after the release of ``rst_n``, final netlist
      - 292 ``clk`` cycles
-     - whole sign-off run, 6e8b25c
+     - whole sign-off run, f445b6c
    * - Memory BIST of the final netlist from the TAP
      - 14 of 14 SRAMs pass, done read 5,817 ``clk`` cycles after the start, READY again 5,839
        cycles after it. A stuck bit in macro 9 is caught
-     - whole sign-off run, 6e8b25c
+     - whole sign-off run, f445b6c
    * - Scan shift through all 24 chains of the final netlist
      - 24 of 24 pass, and a cut chain is caught
-     - whole sign-off run, 6e8b25c
+     - whole sign-off run, f445b6c
    * - Stitching wire
-     - 4.00% of the routed wire, 28,159 um (limit 5%)
-     - whole sign-off run, 6e8b25c
+     - 3.95% of the routed wire, 27,988 um (limit 5%)
+     - whole sign-off run, f445b6c
    * - Lockup latch steps in ``func`` and ``mbist``
      - two excepted steps from ``clk`` to ``hclk`` and ``tck``, and two back, each from a lockup
        latch to a scan input. Cut latch outputs are caught
-     - whole sign-off run, 6e8b25c
+     - whole sign-off run, f445b6c
    * - GDS of the views
-     - the same 145,294 fill and tap cells of 22 kinds as the final DEF, and the SHA-256
-       6b3faac88856919c of the GDS that sign-off's DRC and LVS read (``make handoff-check``). A
+     - the same 145,381 fill and tap cells of 22 kinds as the final DEF, and the SHA-256
+       11764c12b1866efc of the GDS that sign-off's DRC and LVS read (``make handoff-check``). A
        GDS with one byte added is refused
-     - views in the whole run, 6e8b25c
+     - views in the whole run, f445b6c
    * - Signal and supply pins of the views
      - the same 835 signal pins in the abstract, the 12 timing models and the netlist, every one on
        the edge of the block placed in a small top, ``VDD`` and ``VSS`` on M9 and as ``pg_pin``
        of every model, 820 port budgets with their checks or arcs in ``func`` and ``mbist`` and
        821 in the scan modes
-     - views in the whole run, 6e8b25c
+     - views in the whole run, f445b6c
    * - Netlist with supply pins
-     - 89,564 cells, the same as ``lsa.v``, with all 179,128 supply pins on ``VDD`` or ``VSS`` by
+     - 88,717 cells, the same as ``lsa.v``, with all 177,434 supply pins on ``VDD`` or ``VSS`` by
        their type
-     - views in the whole run, 6e8b25c
+     - views in the whole run, f445b6c
    * - Slack read back from the netlist, SPEF and SDC files, against the final layout
      - all 102 worst slacks (setup and hold of every path group, four modes, three corners)
        agree, with a largest difference of 0.000 ps, and so do the 8 of the flow's final report,
        within 1 ps
-     - views in the whole run, 6e8b25c
+     - views in the whole run, f445b6c
    * - Worst slack that the views give, every mode
-     - setup 0.0 ps at the lockup latch after ``tdo_q`` (+20.4 ps in the ``clk`` group of
-       ``func`` and ``mbist`` at SS), hold +18.3, +11.5, +6.6 ps at SS, TT, FF
-     - views in the whole run, 6e8b25c
+     - setup 0.0 ps at the lockup latch after ``tdo_q`` (+33.0 ps in the ``clk`` group of
+       ``func`` and ``mbist`` at SS), hold +21.3, +14.5, +7.9 ps at SS, TT, FF
+     - views in the whole run, f445b6c
    * - Boundary slack through the timing models against flat timing without clock reconvergence
        credit
-     - every group of every mode and corner within 0.31 ps below and 1.08 ps above (bound 15 ps
+     - every group of every mode and corner within 0.22 ps below and 0.74 ps above (bound 15 ps
        below and 2 ps above), see the table below. The flat timing with the credit gives the
-       ``clk`` outputs up to 21.2, 13.4 and 9.3 ps more at SS, TT and FF, which the models leave
+       ``clk`` outputs up to 26.4, 15.0 and 10.6 ps more at SS, TT and FF, which the models leave
        out
-     - views in the whole run, 6e8b25c
+     - views in the whole run, f445b6c
    * - ``res_valid`` clock-to-output through the ``func`` models, from the ``clk`` pin, SS, TT, FF
-     - 510.8, 369.1, 288.9 ps
-     - views in the whole run, 6e8b25c
+     - 494.3, 361.7, 285.5 ps
+     - views in the whole run, f445b6c
    * - Four copies under a bump grid from (13, 38) um, one in each orientation, by the placement
        rule
      - each under 24 pads (12 VDD, 12 VSS), with 24 of 24 supply pin pieces of each rail under a
        pad of its own rail, and 835 of 835 signal pins with a track through them
-     - views in the whole run, 6e8b25c
+     - views in the whole run, f445b6c
    * - Read-back of spoilt views
-     - fails on all ten: the abstract without ``haddr[6]``, the slow SPEF without its 1,368 clock
+     - fails on all ten: the abstract without ``haddr[6]``, the slow SPEF without its 1,365 clock
        nets, the ``func`` SDC without clock uncertainty (hold 8.0 ps above the layout's at SS), a
        model without the setup check of ``haddr[0]``, a model without the arcs of ``hrdata[0]``,
        a model without its ``VSS`` ``pg_pin``, ``lsa_pg.v`` with the ``VDD`` pin of one cell open,
        the FN copy 50 um off the rule, the S copy at the offset of N, and ``tck`` narrowed to a
        wire
-     - views in the whole run, 6e8b25c
+     - views in the whole run, f445b6c
 
 .. list-table:: Boundary slack in ps, flat timing without credit / the model in the small top, worst group of each kind
    :header-rows: 1
@@ -1867,53 +1870,53 @@ command.
      - Hold, outputs
    * - ``func``, ``mbist``
      - SS
-     - 149.6 / 150.7
-     - 29.8 / 30.7
-     - 73.0 / 73.1
-     - 78.7 / 79.8
+     - 167.4 / 167.8
+     - 29.6 / 30.2
+     - 104.8 / 104.7
+     - 86.5 / 86.8
    * - ``func``, ``mbist``
      - TT
-     - 245.9 / 246.7
-     - 15.8 / 16.1
-     - 180.8 / 180.8
-     - 50.6 / 51.2
+     - 260.4 / 260.7
+     - 14.6 / 14.9
+     - 202.3 / 202.4
+     - 50.6 / 50.8
    * - ``func``, ``mbist``
      - FF
-     - 299.7 / 300.4
-     - 10.2 / 10.4
-     - 241.7 / 241.4
-     - 34.7 / 35.4
+     - 308.6 / 308.7
+     - 9.3 / 9.4
+     - 255.7 / 255.7
+     - 29.7 / 29.7
    * - ``scan_shift``, ``scan_capture``
      - SS
-     - 2,006.9 / 2,007.3
-     - 29.8 / 30.7
-     - 2,847.1 / 2,847.2
-     - 78.7 / 79.8
+     - 2,280.5 / 2,280.9
+     - 29.6 / 30.2
+     - 2,860.4 / 2,860.5
+     - 86.5 / 86.8
    * - ``scan_shift``, ``scan_capture``
      - TT
-     - 2,307.4 / 2,307.7
-     - 15.8 / 16.1
-     - 2,886.2 / 2,886.2
-     - 50.6 / 51.2
+     - 2,485.5 / 2,485.8
+     - 14.6 / 14.9
+     - 2,894.5 / 2,894.5
+     - 50.6 / 50.8
    * - ``scan_shift``, ``scan_capture``
      - FF
-     - 2,472.8 / 2,473.1
-     - 10.2 / 10.4
-     - 2,907.5 / 2,907.5
-     - 34.7 / 35.4
+     - 2,598.9 / 2,599.2
+     - 9.3 / 9.4
+     - 2,913.0 / 2,913.0
+     - 29.7 / 29.7
 
 The two modes of each pair give the same figures, since their constraints differ only in the
 BIST select (``func`` and ``mbist``) or not at all (the scan modes). The block has no path from an
-input to an output. The table is from the views in the whole run of 6e8b25c.
+input to an output. The table is from the views in the whole run of f445b6c.
 
 Figures of the lsa16 views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are from the whole sign-off run of 6e8b25c described in `Measured figures`_,
-which ended ``SIGNOFF PASS lsa16: 28 passed``. The views, their read-back and the spoilt views are
-those that it built for ``lsa16`` (``make DESIGN=lsa16 views``, ``views-check`` and
-``views-check-bad``) before the sign-off command, and the GDS row includes the hand-off check that
-it ran after it.
+The figures below are from the whole sign-off run of f445b6c described in `Measured figures`_,
+which ended ``SIGNOFF FAIL lsa16 (not signed off): 27 passed; failed: slack`` (see `Open
+items`_). The views, their read-back and the spoilt views are those that it built for ``lsa16``
+(``make DESIGN=lsa16 views``, ``views-check`` and ``views-check-bad``) before the sign-off command.
+The make stopped at the failed sign-off, so ``make DESIGN=lsa16 handoff-check`` did not run.
 
 .. list-table::
    :header-rows: 1
@@ -1922,41 +1925,41 @@ it ran after it.
    * - Figure
      - Value
    * - GDS of the views
-     - the same 155,835 fill and tap cells of 22 kinds as the final DEF, and the SHA-256
-       91665bbe72902112 of the GDS that sign-off's DRC and LVS read (``make DESIGN=lsa16
-       handoff-check``). A GDS with one byte added is refused
+     - the same 150,868 fill and tap cells of 22 kinds as the final DEF, in a copy of the final
+       layout's GDS with the same SHA-256 608868a383cf2fcf. The hand-off check (``make
+       DESIGN=lsa16 handoff-check``) did not run
    * - Signal and supply pins of the views
      - the same 1,043 signal pins in the abstract, the 12 timing models and the netlist, every one
        on the edge of the block placed in a small top, ``VDD`` and ``VSS`` on M9 (24 pieces each)
        and as ``pg_pin`` of every model, 1,028 port budgets with their checks or arcs in ``func``
        and ``mbist`` and 1,029 in the scan modes
    * - Netlist with supply pins
-     - 100,997 cells, the same as ``lsa16.v``, with all 201,994 supply pins on ``VDD`` or ``VSS``
+     - 104,994 cells, the same as ``lsa16.v``, with all 209,988 supply pins on ``VDD`` or ``VSS``
        by their type
    * - Slack read back from the netlist, SPEF and SDC files, against the final layout
      - all 102 worst slacks agree, with a largest difference of 0.000 ps, and so do the 8 of the
        flow's final report, within 1 ps
    * - Worst slack that the views give, every mode
-     - setup 0.0 ps at the borrowing lockup latch, hold +20.7, +12.3, +8.8 ps at SS, TT, FF
+     - setup 0.0 ps at the borrowing lockup latch, hold +18.3, +12.8, +7.1 ps at SS, TT, FF
    * - Boundary slack through the timing models against flat timing without clock reconvergence
        credit
-     - every group of every mode and corner within 0.39 ps below and 1.18 ps above (bound 15 ps
+     - every group of every mode and corner within 0.17 ps below and 0.85 ps above (bound 15 ps
        below and 2 ps above), see the table below. The flat timing with the credit gives the
-       ``clk`` outputs up to 27.3, 20.0 and 15.8 ps more at SS, TT and FF, which the models leave
+       ``clk`` outputs up to 19.8, 14.2 and 11.4 ps more at SS, TT and FF, which the models leave
        out
    * - ``res_valid`` clock-to-output through the ``func`` models, from the ``clk`` pin, SS, TT, FF
-     - 539.0, 391.6, 306.9 ps
+     - 487.9, 365.5, 296.3 ps
    * - ``scan_en`` tree from its pin, SS, TT, FF
-     - scan enables 172.3 to 1,252.6, 118.3 to 849.7, 87.5 to 623.4 ps on 21,968 pins, clock
-       gates 206.8 to 997.4, 143.7 to 670.0, 107.5 to 492.5 ps on 170. Worst hold from ``scan_en``
-       +115.5, +69.1, +41.3 ps
+     - scan enables 264.3 to 1,995.5, 177.9 to 1,347.3, 129.2 to 987.8 ps on 21,968 pins, clock
+       gates 265.3 to 803.7, 179.0 to 543.1, 130.7 to 398.4 ps on 170. Worst hold from ``scan_en``
+       +157.2, +93.1, +54.1 ps
    * - Four copies under a bump grid from (13, 38) um, one in each orientation, by the placement
        rule of ``lsa16``
      - at the locations of `Placement rule of lsa16`_, each under 24 pads (12 VDD, 12 VSS), with
        24 of 24 supply pin pieces of each rail under a pad of its own rail, and 1,043 of 1,043
        signal pins with a track through them
    * - Read-back of spoilt views
-     - fails on all eleven: the ten of ``lsa`` (the slow SPEF without its 1,612 clock nets, the
+     - fails on all eleven: the ten of ``lsa`` (the slow SPEF without its 1,658 clock nets, the
        ``func`` SDC without clock uncertainty with hold 8.0 ps above the layout's at SS), and the
        placement rule derived from the abstract with ``tck`` narrowed to a wire
 
@@ -1971,60 +1974,71 @@ it ran after it.
      - Hold, outputs
    * - ``func``, ``mbist``
      - SS
-     - 127.5 / 128.6
-     - 20.7 / 21.2
-     - 48.7 / 48.7
-     - 32.8 / 33.7
+     - 38.8 / 39.6
+     - 44.4 / 44.9
+     - 72.5 / 72.7
+     - 110.5 / 111.2
    * - ``func``, ``mbist``
      - TT
-     - 235.4 / 236.3
-     - 12.3 / 12.6
-     - 162.9 / 162.9
-     - 20.4 / 21.1
+     - 190.1 / 190.8
+     - 25.2 / 25.5
+     - 168.2 / 168.3
+     - 83.3 / 84.0
    * - ``func``, ``mbist``
      - FF
-     - 297.6 / 298.3
-     - 10.0 / 10.2
-     - 227.3 / 227.0
-     - 13.2 / 13.9
+     - 270.0 / 270.6
+     - 17.2 / 17.4
+     - 219.1 / 219.0
+     - 66.7 / 67.2
    * - ``scan_shift``, ``scan_capture``
      - SS
-     - 1,976.4 / 1,977.0
-     - 20.7 / 21.2
-     - 2,836.0 / 2,836.2
-     - 32.8 / 33.7
+     - 2,241.2 / 2,241.6
+     - 44.4 / 44.9
+     - 2,865.9 / 2,866.1
+     - 110.5 / 111.2
    * - ``scan_shift``, ``scan_capture``
      - TT
-     - 2,287.7 / 2,288.1
-     - 12.3 / 12.6
-     - 2,878.2 / 2,878.3
-     - 20.4 / 21.1
+     - 2,461.7 / 2,462.0
+     - 25.2 / 25.5
+     - 2,898.4 / 2,898.4
+     - 83.3 / 84.0
    * - ``scan_shift``, ``scan_capture``
      - FF
-     - 2,462.2 / 2,462.6
-     - 10.0 / 10.2
-     - 2,901.3 / 2,901.3
-     - 13.2 / 13.9
+     - 2,583.3 / 2,583.6
+     - 17.2 / 17.4
+     - 2,916.0 / 2,915.9
+     - 66.7 / 67.2
 
-In the scan modes the ``clk`` outputs have 7,594.7 / 7,594.3 ps of setup slack at SS, far from the
-worst output there, and 7,609.3 ps in the flat timing with the credit.
+In the scan modes the ``clk`` outputs have 7,638.1 / 7,638.0 ps of setup slack at SS, far from the
+worst output there, and 7,657.9 ps in the flat timing with the credit.
 
 Open items
 ----------
 
-``lsa`` and ``lsa16`` are signed off at the figures above by one whole sign-off run of 6e8b25c
-(``SIGNOFF PASS lsa: 28 passed`` and ``SIGNOFF PASS lsa16: 28 passed``). No release run
+``lsa`` is signed off at the figures above by one whole sign-off run of f445b6c (``SIGNOFF PASS
+lsa: 28 passed``). ``lsa16`` is not signed off. The same run ended ``SIGNOFF FAIL lsa16 (not signed
+off): 27 passed; failed: slack``, and ``signoff/pending`` lists the miss as
+``lsa16:slack:setup/func/SS`` and ``lsa16:slack:setup/mbist/SS``. No release run
 (``--release``) has been made on these designs. Release 1.1 is commit e4325fc, with the RTL
 before the mends of the Five RTL faults of release 1.1 record, and its release runs ended
 ``SIGNOFF PASS`` for both designs. These items are open:
+
+* ``lsa16`` misses setup in ``func`` and ``mbist`` at SS by 9.3 ps, from ``scan_in[1]`` to the
+  scan input of ``u_lsa.g_lane[0].u_rx_stamp.seq_last_q[13]``. Four endpoints miss, 19.6 ps in
+  all, each the first flop of the chain of ``scan_in[0]``, ``scan_in[1]``, ``scan_in[3]`` or
+  ``scan_in[6]``. Each of these paths carries nine to twelve hold buffers and keeps about 100 ps
+  of hold slack at FF in every mode. The repair stage of the routed layout read them as met,
+  because its timing session took an SRAM clock pin, which arrives about 50 ps early, as the
+  reference of the ``clk`` port budgets, where sign-off took a register. Until they are mended,
+  ``lsa16`` is not signed off, and its hand-off check has not been run.
 
 * The DRC deck ran on 120 of the die's 600 windows (131 of 651 in ``lsa16``), so the rest of the
   die has not been checked by it. The kit has no antenna rules, and LVS traced the metal to the
   cell pins with no device extraction, since ASAP7 has no LVS deck.
 * The SRAMs have typical views and no layout (see `SRAM views`_).
 * The three SPEF files are one extraction, the timing models hold no power, and an output path
-  reads up to 21.2 ps less slack through a model than in the block's flat timing with clock
-  reconvergence credit, 27.3 ps in ``lsa16`` (see `Views`_).
+  reads up to 26.4 ps less slack through a model than in the block's flat timing with clock
+  reconvergence credit, 19.8 ps in ``lsa16`` (see `Views`_).
 * The supply pins, the feed points and the drop hold for a copy in any orientation placed by the
   placement rule. A copy placed off the rule needs them derived again, and the drop of a mirrored
   copy was not analysed on its own (see `Supply`_).
@@ -2041,6 +2055,9 @@ before the mends of the Five RTL faults of release 1.1 record, and its release r
   epoch through the grace after a jump in one entry of each bucket of match bank 1, which changes
   only the order of that bank's drops, and the testbench does not check that order.
 * The drop of the mirrored copies of ``lsa16`` was not analysed on its own.
-* The time-base sync on the natural wrap of 2**27 cycles is tested by the testbench run
-  ``tbase_wrap`` (``make bench-wrap``) on the RTL only, where it passes in 79 s at 6e8b25c (76 s for ``lsa16``). It is not in the
-  sign-off command's bench, and it has not been run on the netlists.
+* The natural wrap of the time base at 2**27 cycles is tested by the testbench runs
+  ``tbase_wrap`` (``make bench-wrap``) and ``bucket_wrap`` (``make bench-bucket-wrap``), which
+  check the time-base sync and the order of a full bucket across the wrap. CI runs both on the RTL
+  of both designs, and at 299c352 they passed in the simulator in 69 s and 57 s for ``lsa`` and in
+  73 s and 58 s for ``lsa16``. They are not in the sign-off command's bench, and they have not been
+  run on the netlists.
