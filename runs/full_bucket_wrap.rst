@@ -114,8 +114,9 @@ nearest the mean arrival. In the flow's session that was an SRAM's clock pin
 (``u_lsa.g_lat_hist[2].u_hist.g_sram.u_sram.u_macro/clk``, 331 ps at SS); the sign-off command, one corner a session, took
 the register ``u_lsa.g_lane[3].u_rx_stamp.hold_seq[1]`` (388 ps). The SRAM clock pins arrive early on purpose, so the flow
 started every ``clk`` input budget about 50 ps early. A report of the path in the flow's timer on the final layout shows
-both references. Why the two sessions pick different pins (the flow's session holds several corners and reads the SRAMs
-as plain cells) was not settled. In the layouts of 6e8b25c these inputs led
+both references. In a session of the flow's timer the SRAM instances read ``is_macro`` 0, so the helper that the
+constraints call to find that pin counts the SRAMs' clock pins among the clock's sinks; which pins the sign-off command's
+session counts was not read, only the register it chose. In the layouts of 6e8b25c these inputs led
 to other flops with 137 ps of setup to spare. ``lsa16``'s hand-off check did not run, because the make target stops at the
 failed sign-off. The misses stand in ``signoff/pending``. The mend has not been written: the repair stage must time the
 port budgets against the register that the sign-off command takes, and an ECO of the routed layout can then take out the
